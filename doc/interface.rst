@@ -1,0 +1,484 @@
+Baudette-PEA slice interface
+============================
+
+This guide gives everything that is seen at the ports of ``pea_slice`` and of
+its hardened partition ``pea_cluster``, and at the AXI4-Lite registers. The
+figures that a testbench needs are given once, here. Sizes follow
+``pea_pkg::CLUSTER_ELEMENTS`` (written CE below, 8 in this revision). A cluster
+has CE elements in two columns and R = CE/2 rows.
+
+All times are counted in core_clk rising edges. An instruction is *accepted*
+at edge t when ``instr_valid`` is high at edge t. Edge t+k is the k-th core_clk
+rising edge after it.
+
+Geometry and numbering
+----------------------
+
+The slice frame has north at the top. Element rows are numbered 0 to 2R-1 from
+north to south and columns 0 to 3 from west to east. The slice element number
+of the element at row r and column c is n = 4r + c.
+
+The four clusters are numbered k as follows.
+
+=====  ==========  ==============  ===================================
+k      position    slice rows      mirrored
+=====  ==========  ==============  ===================================
+0      north-west  0 to R-1        not mirrored (drawn position)
+1      north-east  0 to R-1        in x (east and west swapped)
+2      south-west  R to 2R-1       in y (north and south swapped)
+3      south-east  R to 2R-1       in x and in y
+=====  ==========  ==============  ===================================
+
+Each cluster has its own frame, in which local row 0 and local column 0 lie on
+the slice's outer edges. The element at slice row r and column c has the local
+row r' = r (k = 0, 1) or 2R-1-r (k = 2, 3), the local column c' = c (k = 0, 2)
+or 3-c (k = 1, 3), and the local index j = 2r' + c'. At CE = 8 the local index
+of every slice element is:
+
+===  ====  ====  ====  ====
+row  c=0   c=1   c=2   c=3
+===  ====  ====  ====  ====
+0    0/0   0/1   1/1   1/0
+1    0/2   0/3   1/3   1/2
+2    0/4   0/5   1/5   1/4
+3    0/6   0/7   1/7   1/6
+4    2/6   2/7   3/7   3/6
+5    2/4   2/5   3/5   3/4
+6    2/2   2/3   3/3   3/2
+7    2/0   2/1   3/1   3/0
+===  ====  ====  ====  ====
+
+(Each entry is cluster/local index.)
+
+Instruction word
+----------------
+
+The sequencer sends one 64-bit instruction per cycle on ``instr_data``. Every
+element executes it under its own activity mask. Fields that an instruction
+does not use are ignored, and bits 63 to 59 are reserved (ignored).
+
+==========  ======  ===========================================================
+bits        field   meaning
+==========  ======  ===========================================================
+3:0         alu     ALU function (table below)
+6:4         rd      destination register
+9:7         rs1     first source register, operand a
+12:10       rs2     second source register
+13          isel    operand b is the immediate when 1, else register rs2
+29:14       imm     16-bit immediate
+32:30       xdir    X-net direction for XMOV (table below)
+33          xwr     write the ALU result into the X-net output register
+35:34       mem     0 none, 1 load, 2 store, 3 none
+37:36       pair    register pair p: registers 2p (low half) and 2p+1 (high)
+38          inc     post-increment the address register after a load or store
+40:39       aop     address register: 0 keep, 1 set to aimm, 2 set to a[7:0],
+                    3 add aimm
+43:41       mop     mask: 0 keep, 1 set, 2 load cond, 3 and cond, 4 or cond,
+                    5 to 7 keep
+46:44       cond    condition source (table below)
+47          cinv    invert the condition
+49:48       net     0 none, 1 send, 2 receive, 3 none
+50          orf     the result joins the OR-tree
+58:51       aimm    8-bit address immediate
+63:59       -       reserved
+==========  ======  ===========================================================
+
+The operands are a = register rs1 and b = imm when isel is 1, else register
+rs2. The accumulator d is register rd.
+
+=====  ======  ===============================================  ===============
+code   name    result (16 bits)                                 C flag
+=====  ======  ===============================================  ===============
+0      NOP     no register is written; the result is 0          0
+1      ADD     a + b                                            carry out
+2      SUB     a - b                                            1 when a >= b
+                                                                (unsigned)
+3      AND     a & b                                            0
+4      OR      a | b                                            0
+5      XOR     a ^ b                                            0
+6      SHL     a << b[3:0]                                      0
+7      SHR     a >> b[3:0], zero fill                           0
+8      SRA     a >> b[3:0], sign fill                           0
+9      MUL     a[7:0] * b[7:0], unsigned                        0
+10     MAC     d + a[7:0] * b[7:0], unsigned, modulo 2^16       carry out
+11     MOV     b                                                0
+12     XMOV    the X-net output register of the neighbour in    0
+               direction xdir
+13-15  NOP     as code 0                                        0
+=====  ======  ===============================================  ===============
+
+Every ALU function but NOP writes its result into rd. The flags Z (result is
+zero), N (result bit 15) and C are written by every instruction whose ALU
+function is not NOP.
+
+X-net directions, in the slice frame:
+
+====  ====  ====  ====  ====  ====  ====  ====
+0     1     2     3     4     5     6     7
+====  ====  ====  ====  ====  ====  ====  ====
+N     NE    E     SE    S     SW    W     NW
+====  ====  ====  ====  ====  ====  ====  ====
+
+N is row - 1 and E is column + 1. A neighbour outside the slice is read from
+the X-net input ports (see X-net ports).
+
+Conditions: 0 Z, 1 N, 2 C, 3 SR (the last send was refused), 4 RE (the last
+receive found no packet), 5 M (the activity mask), 6 constant 1, 7 constant 0.
+The condition is the selected source exclusive-or cinv.
+
+Element state after a core reset: registers, X-net output register and
+address register 0, flags 0, mask 1 (active), send and receive buffers empty.
+Private memory contents are not reset.
+
+Execution rules
+^^^^^^^^^^^^^^^
+
+Activity mask
+  An element whose mask is 0 keeps its registers, flags, address register,
+  X-net output register and memory unchanged, sends nothing and receives
+  nothing. It still executes the mask field (mop), so that it can be enabled
+  again, as in the older array chip ("The Design and the Testing of a
+  64-Processor Array", section 2.2.3). The mask field acts after everything
+  else in the instruction, so the instruction that carries it executes under
+  the old mask and the next instruction sees the new mask.
+
+Ordering
+  Every instruction sees the registers, flags, mask and address register as
+  left by all earlier instructions, including the one immediately before it.
+  There is no stall and no delay slot.
+
+X-net
+  An instruction with xwr = 1 writes its ALU result into its element's X-net
+  output register. A XMOV in the next instruction, in any neighbour, reads the
+  new value. The X-net visibility distance is therefore one instruction.
+
+Memory
+  A load writes the 32-bit word at the address register into the pair:
+  register 2p gets bits 15:0 and register 2p+1 bits 31:16. A store writes
+  {register 2p+1, register 2p}. The access uses the address register as left
+  by earlier instructions. After the access, inc adds 1 (modulo 256). The aop
+  field acts after the access and overrides inc when it is not 0.
+
+Send
+  A send builds a two-flit packet: the head carries a (the destination word)
+  and the tail carries b (the data). If the element's send buffer is empty the
+  packet enters it and SR is cleared. If it holds a packet, nothing is sent and
+  SR is set. A send never blocks.
+
+Receive
+  A receive takes the oldest packet from the element's receive buffer: the
+  tail word goes to register 2p and the head word to register 2p+1, and RE is
+  cleared. If the buffer is empty nothing is written and RE is set. A receive
+  in an instruction that also loads (mem = 1) is not executed: the packet stays
+  and RE is unchanged.
+
+Write conflicts within one instruction
+  A pair written by a load or a receive wins over the ALU's write to rd.
+
+OR-tree
+  An instruction with orf = 1 contributes the ALU result of every active
+  element (0 from a masked one). The slice outputs the OR of all 32
+  contributions.
+
+Timing of instructions
+^^^^^^^^^^^^^^^^^^^^^^
+
+==========================================================  ================
+event, for an instruction accepted at edge t                 edge
+==========================================================  ================
+registers, flags, mask, X-net output register written        t+6
+store written into the private memory                        t+5
+``ortree_data`` and ``ortree_valid`` driven (orf = 1)        after t+9
+head flit of an uncontended send on ``rtr_out``               after t+9
+tail flit of that send                                       after t+10
+X-net input ports sampled by a XMOV                          t+6
+X-net output ports change (xwr = 1)                          after t+6
+==========================================================  ================
+
+``ortree_valid`` is high for exactly one cycle for each accepted instruction
+with orf = 1, ORTREE_LATENCY = 9 cycles after its acceptance. The slice
+requirement of at most 5 cycles from the element result register (written at
+t+6) to the slice output is met with 3.
+
+Packets and the router
+----------------------
+
+Flit format
+^^^^^^^^^^^
+
+A packet is exactly two flits, head then tail, on a 20-bit link.
+
+=========  ==================================================================
+bits       meaning
+=========  ==================================================================
+19         1 on the head flit, 0 on the tail flit
+18:16      reserved: sent as 0, ignored on input
+15:0       head: destination word. Tail: data word
+=========  ==================================================================
+
+Destination word:
+
+=========  ==================================================================
+bits       meaning
+=========  ==================================================================
+15:12      dx, signed slice offset east (positive) or west
+11:8       dy, signed slice offset south (positive) or north
+7:6        carried unchanged
+5:0        slice element number n of the destination
+=========  ==================================================================
+
+Routing
+^^^^^^^
+
+Router stage 2 in the slice top is an 8x8 crossbar between four cluster
+inputs, four chip input ports, four cluster outputs and four chip output
+ports. A packet from an element with dx = dy = 0 is delivered to element n of
+this slice. Any other packet leaves on a chip port chosen by dimension order:
+dx > 0 east (port 0), dx < 0 west (port 1), dx = 0 and dy < 0 north (port 2),
+dx = 0 and dy > 0 south (port 3). The destination word leaves unchanged.
+
+Router stage 3 in the chip spine carries the packet to the destination slice.
+Every packet that arrives on a chip input port is delivered to element n of
+this slice, whatever its offset, so a packet can never circulate between
+slices. On delivery the offset field (bits 15:8) of the head word is cleared,
+so the receiving element always reads dx = dy = 0. A destination number n that
+is not an element of the slice (n >= 4CE) is delivered to element n mod 4CE.
+
+Stage 2 serves chip input ports ahead of cluster inputs and round-robin
+within each group. Once an output grants a head flit it stays with that input
+until the tail has passed. A grant takes one cycle: a head flit at the front
+of an input buffer with its output free is moved to that output's register at
+the next edge.
+
+Buffers and blocking
+^^^^^^^^^^^^^^^^^^^^
+
+Each element has a one-packet send buffer and a one-packet receive buffer.
+Router stage 1 in the cluster sends the send buffers round-robin on one link to
+the spine, and delivers arriving packets by element number. A packet for an
+element whose receive buffer is full waits in the cluster's input buffer until
+a receive empties it, and every later packet for that cluster waits behind it
+(as do packets behind those in stage 2). Programs must therefore receive every
+packet that is sent to them. This rule is part of the programming model and
+the testbench checks that its programs keep it.
+
+Chip router ports
+^^^^^^^^^^^^^^^^^
+
+Each of the four ports has a 20-bit flit each way with valid and ready, bit
+slice [20p+19:20p] for port p. A flit is transferred at an edge at which valid
+and ready are both high. ``rtr_out_valid`` never waits for ``rtr_out_ready``,
+and a flit, once valid, stays unchanged until transferred. ``rtr_in_ready`` is
+registered and does not depend on ``rtr_in_valid``. A sender may hold
+``rtr_out_ready`` low for any time; packets then wait in the slice and block
+other traffic to that port.
+
+X-net ports
+-----------
+
+The X-net links the slice to the eight slices around it. Slices tile by
+translation, and the chip joins each output to the abutting slice's input of
+the opposite edge, pin to pin. Each corner port is joined by a short jumper
+over the corner to the diagonal slice's opposite corner.
+
+==================  =====  ========================================================
+port                width  content
+==================  =====  ========================================================
+``xnet_n_out``      64     X-net output registers of row 0, column c at [16c+15:16c]
+``xnet_s_out``      64     row 2R-1, column c at [16c+15:16c]
+``xnet_w_out``      16·2R  column 0, row r at [16r+15:16r]
+``xnet_e_out``      16·2R  column 3, row r at [16r+15:16r]
+``xnet_nw_out``     16     element (0, 0)
+``xnet_ne_out``     16     element (0, 3)
+``xnet_sw_out``     16     element (2R-1, 0)
+``xnet_se_out``     16     element (2R-1, 3)
+``xnet_n_in``       64     the north slice's row 2R-1, column c at [16c+15:16c]
+``xnet_s_in``       64     the south slice's row 0, column c
+``xnet_w_in``       16·2R  the west slice's column 3, row r at [16r+15:16r]
+``xnet_e_in``       16·2R  the east slice's column 0, row r
+``xnet_nw_in``      16     the north-west slice's element (2R-1, 3)
+``xnet_ne_in``      16     the north-east slice's element (2R-1, 0)
+``xnet_sw_in``      16     the south-west slice's element (0, 3)
+``xnet_se_in``      16     the south-east slice's element (0, 0)
+==================  =====  ========================================================
+
+The element at (r, c) reads the neighbour at (r+dr, c+dc). When that position
+lies outside the slice, the value comes from ``xnet_n_in`` (row -1, column
+c+dc), ``xnet_s_in`` (row 2R), ``xnet_w_in`` (column -1, row r+dr),
+``xnet_e_in`` (column 4) or the corner input for the positions (-1, -1),
+(-1, 4), (2R, -1) and (2R, 4). All slices execute in lockstep, so an input
+changes at the same edge as the outputs of this slice.
+
+Staging
+-------
+
+Staging moves blocks between chip memory and the private memories through the
+two 256x128 banks. One row is one 32-bit word of every element's memory at one
+address. A row takes CE bank entries. Entry j of a row holds, in 32-bit lanes
+k = 0 to 3, the word of cluster k's element with local index j.
+
+On ``stg_in`` and ``stg_out`` each entry is two 64-bit beats: the first beat
+holds lanes 0 and 1 ({cluster 1, cluster 0}) and the second lanes 2 and 3
+({cluster 3, cluster 2}). A transfer of N rows starting at row address A
+carries, in order, row A, A+1 and so on (modulo 256), and within a row entry
+0 to CE-1, so 2·CE·N beats.
+
+Load (chip memory to private memories)
+  Write BASE and COUNT, then write 1 to CTRL.LOAD. The slice raises
+  ``stg_in_ready`` and takes 2·CE·COUNT beats. One bank fills at one beat a
+  cycle while the other drains into the private memories, so the input is
+  never held off while the program leaves memory slots free (below). A full
+  reload (COUNT = 256 at A = 0) takes 128·CE·4 = 4,096 beats at CE = 8.
+  STATUS.LOAD_DONE is set once the last row is written into the private
+  memories.
+
+Unload (private memories to chip memory)
+  Write BASE and COUNT, then write 1 to CTRL.UNLOAD. The slice reads the rows
+  and sends 2·CE·COUNT beats on ``stg_out``. STATUS.UNLOAD_DONE is set after
+  the last beat is accepted.
+
+``stg_in_ready`` is low unless a load is active and a bank has room, and is
+registered. ``stg_out_valid`` does not wait for ``stg_out_ready``, and the
+beat stays unchanged until taken. Beats on ``stg_in`` outside a load are not
+taken.
+
+Row commands and instructions
+  A row is written into (or read from) every private memory of the slice in
+  one cycle. A row command never shares a cycle with an instruction's memory
+  access. It takes the next cycle in which the instruction reaching the
+  elements' read stage has mem = none, or in which no instruction is valid.
+  A masked element's load or store still holds the slot. A program that
+  accesses memory in every cycle therefore stalls staging, and then
+  ``stg_in_ready`` falls once both banks are full. When a program accesses a
+  row that a staging command is moving, the order of the two is not defined:
+  keep programs away from the rows being staged.
+
+AXI4-Lite registers
+-------------------
+
+The slave is on axi_clk, with an 8-bit address and 32-bit data. Addresses are
+byte addresses of 32-bit registers. Write strobes select bytes of read-write
+registers. Every register resets to 0, except ID.
+
+========  ==========  ======  =======================================================
+offset    name        access  fields
+========  ==========  ======  =======================================================
+0x00      ID          RO      [31:16] 0xBA7E, [15:8] version 0x01, [7:0] CE
+0x04      CTRL        WO      [0] LOAD, [1] UNLOAD: write 1 to start; reads 0
+0x08      BASE        RW      [7:0] first row address
+0x0C      COUNT       RW      [8:0] number of rows, 1 to 256
+0x10      STATUS      RO/W1C  [0] BUSY (RO), [1] LOAD_DONE, [2] UNLOAD_DONE,
+                              [3] CMD_ERROR (each W1C), [24:16] rows done (RO)
+0x14      RTR_STATUS  RO/W1C  [7:0] stage-2 input buffer p not empty (inputs 0-3
+                              clusters, 4-7 chip ports), [15:8] stage-2 output p
+                              held by a packet (outputs 0-3 clusters, 4-7 chip
+                              ports), [16] STARVED (W1C, reserved: reads 0)
+========  ==========  ======  =======================================================
+
+A start while BUSY, a start with COUNT = 0 or above 256, or LOAD and UNLOAD
+together is ignored and sets CMD_ERROR. Rows done counts the rows finished by
+the running or last command.
+
+Responses: OKAY (0) for every mapped register, SLVERR (2) for a write to ID,
+DECERR (3) for an unmapped address (reads return 0).
+
+Requests that meet
+  Write address and write data may arrive in either order or together; the
+  write takes effect at the edge at which ``s_axi_bvalid`` rises. A read
+  returns the register as it is at the edge that accepts its address, so a
+  read accepted at the same edge as a write takes effect returns the old
+  value. A status bit that the core sets at the same edge as a write of 1
+  clears it stays set. The slave has one write and one read in flight at a
+  time.
+
+Clocks and resets
+-----------------
+
+============  =========  ==========================================================
+port          period     use
+============  =========  ==========================================================
+core_clk      1.176 ns   every core register
+axi_clk       2.352 ns   the AXI4-Lite slave; core_clk divided by two, rising with
+                         a core_clk edge
+scan_clk      10 ns      every register in scan shift, asynchronous
+============  =========  ==========================================================
+
+``core_rst_n`` and ``axi_rst_n`` are active low. They may be asserted at any
+time and are synchronized inside.
+
+Core reset alone
+  While ``core_rst_n`` is low the core is held in reset: ``instr_valid`` is
+  ignored, ``stg_in_ready``, ``rtr_in_ready``, the AXI ready outputs and every
+  valid output are low. The AXI ready outputs fall before the core enters
+  reset, so no AXI transfer is accepted that the core in reset cannot take.
+  A running staging command is abandoned. After ``core_rst_n`` rises, the
+  sequencer sends no instruction at the first RESET_QUIET_CYCLES - 1 = 15
+  core_clk edges; the 16th edge may accept one. Every slice of the array then
+  leaves reset in lockstep.
+
+AXI reset alone
+  While ``axi_rst_n`` is low the AXI registers are held at their reset values
+  and the ready and valid outputs of the slave are low. The core keeps
+  running, and a staging command already started completes; if it completes
+  during the reset its DONE bit is not set. After ``axi_rst_n`` rises the
+  slave accepts a request within AXI_RESET_CYCLES = 8 axi_clk cycles.
+
+Scan
+----
+
+``scan_mode`` selects scan_clk for every register. ``scan_en`` selects the
+shift path and holds every clock gate open. The slice has SCAN_CHAINS = 46
+chains, ``scan_in[i]`` to ``scan_out[i]``: chains 10k to 10k+9 run through
+cluster k, and chains 40 to 45 through the slice top. Each chain has at most
+500 flip-flops. In functional mode hold ``scan_mode`` and ``scan_en`` at 0.
+
+Cluster partition ports
+-----------------------
+
+The cluster is drawn once and placed four times; the slice top remaps X-net
+directions and element numbers for the mirrored copies, so every port below is
+in the cluster's own frame. Every pin but the X-net pins is on the south edge.
+
+====================  =====  ===  ============================================
+port                  width  dir  content
+====================  =====  ===  ============================================
+clk                   1      in   gated core clock from the root gate
+rst_n                 1      in   synchronous reset, active low
+scan_en               1      in   shift enable
+scan_in, scan_out     10     in,  scan chains
+                             out
+instr_data            64     in   instruction, X-net direction in local frame
+instr_valid           1      in   instruction valid
+instr_row_op          2      in   row command beside the instruction:
+                                  0 none, 1 write rows, 2 read rows
+instr_row_addr        8      in   private-memory address of the row command
+row_wr_valid          1      in   write one row register
+row_wr_elem           4      in   local index of that element
+row_wr_data           32     in   word for it
+row_rd_elem           4      in   local index of the row register to read
+row_rd_data           32     out  that row register, two edges later
+up_flit               17     out  {head, word} to stage 2
+up_valid, up_ready    1      out,
+                             in
+dn_flit               17     in   {head, word} from stage 2, offset cleared
+dn_elem               4      in   local index of the destination, with a head
+dn_valid, dn_ready    1      in,
+                             out
+or_data               16     out  OR of the cluster's contributions
+or_valid              1      out
+xnet_n_out/in         32     out, local row 0 / the row above it, column c' at
+                             in   [16c'+15:16c']
+xnet_s_out/in         32          local row R-1 / the row below it
+xnet_w_out/in         16R         local column 0 / the column west of it,
+                                  row r' at [16r'+15:16r']
+xnet_e_out/in         16R         local column 1 / the column east of it
+xnet_nw_out/in ...    16          corner elements / their diagonal neighbours
+====================  =====  ===  ============================================
+
+Cluster timing, with the instruction at the cluster pins sampled at edge u:
+local decode register at u+1, private memory access at edge u+2 (also for the
+row command beside it), registers and X-net output registers at u+3, or_data
+and or_valid after u+4. Row register writes presented at edge w are in the row
+register after w+1, and a row read started at edge w returns the row register
+as it is at edge w+1. A read row command loads the row registers at u+3.
+``up_valid`` and ``dn_ready`` come from registers.
