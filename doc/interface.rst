@@ -479,6 +479,8 @@ Cluster timing, with the instruction at the cluster pins sampled at edge u:
 local decode register at u+1, private memory access at edge u+2 (also for the
 row command beside it), registers and X-net output registers at u+3, or_data
 and or_valid after u+4. Row register writes presented at edge w are in the row
-register after w+1, and a row read started at edge w returns the row register
-as it is at edge w+1. A read row command loads the row registers at u+3.
+register after w+1. A row read with ``row_rd_elem`` sampled at edge w gives,
+on ``row_rd_data`` after edge w+1, that row register as it stood after edge w.
+A read row command loads the row registers at u+3, and a write row command
+stores the row registers as they stand before edge u+2.
 ``up_valid`` and ``dn_ready`` come from registers.
