@@ -4,7 +4,7 @@ Baudette-PEA slice interface
 This guide gives everything that is seen at the ports of ``pea_slice`` and of
 its hardened partition ``pea_cluster``, and at the AXI4-Lite registers. The
 figures that a testbench needs are given once, here. Sizes follow
-``pea_pkg::CLUSTER_ELEMENTS`` (written CE below, 8 in this revision). A cluster
+``pea_pkg::CLUSTER_ELEMENTS`` (written CE below, 6 in this revision). A cluster
 has CE elements in two columns and R = CE/2 rows.
 
 All times are counted in core_clk rising edges. An instruction is *accepted*
@@ -32,7 +32,7 @@ k      position    slice rows      mirrored
 Each cluster has its own frame, in which local row 0 and local column 0 lie on
 the slice's outer edges. The element at slice row r and column c has the local
 row r' = r (k = 0, 1) or 2R-1-r (k = 2, 3), the local column c' = c (k = 0, 2)
-or 3-c (k = 1, 3), and the local index j = 2r' + c'. At CE = 8 the local index
+or 3-c (k = 1, 3), and the local index j = 2r' + c'. At CE = 6 the local index
 of every slice element is:
 
 ===  ====  ====  ====  ====
@@ -41,11 +41,9 @@ row  c=0   c=1   c=2   c=3
 0    0/0   0/1   1/1   1/0
 1    0/2   0/3   1/3   1/2
 2    0/4   0/5   1/5   1/4
-3    0/6   0/7   1/7   1/6
-4    2/6   2/7   3/7   3/6
-5    2/4   2/5   3/5   3/4
-6    2/2   2/3   3/3   3/2
-7    2/0   2/1   3/1   3/0
+3    2/4   2/5   3/5   3/4
+4    2/2   2/3   3/3   3/2
+5    2/0   2/1   3/1   3/0
 ===  ====  ====  ====  ====
 
 (Each entry is cluster/local index.)
@@ -177,7 +175,7 @@ Write conflicts within one instruction
 
 OR-tree
   An instruction with orf = 1 contributes the ALU result of every active
-  element (0 from a masked one). The slice outputs the OR of all 32
+  element (0 from a masked one). The slice outputs the OR of all 4CE
   contributions.
 
 Timing of instructions
@@ -328,7 +326,7 @@ Load (chip memory to private memories)
   ``stg_in_ready`` and takes 2·CE·COUNT beats. One bank fills at one beat a
   cycle while the other drains into the private memories, so the input is
   never held off while the program leaves memory slots free (below). A full
-  reload (COUNT = 256 at A = 0) takes 128·CE·4 = 4,096 beats at CE = 8.
+  reload (COUNT = 256 at A = 0) takes 128·CE·4 beats, 3,072 at CE = 6.
   STATUS.LOAD_DONE is set once the last row is written into the private
   memories.
 
@@ -456,7 +454,7 @@ row_wr_valid          1      in   write one row register
 row_wr_elem           4      in   local index of that element
 row_wr_data           32     in   word for it
 row_rd_elem           4      in   local index of the row register to read
-row_rd_data           32     out  that row register, two edges later
+row_rd_data           32     out  that row register, one edge later
 up_flit               17     out  {head, word} to stage 2
 up_valid, up_ready    1      out,
                              in

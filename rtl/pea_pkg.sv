@@ -3,7 +3,7 @@
 package pea_pkg;
 
   // Size
-  parameter int CLUSTER_ELEMENTS = 8;
+  parameter int CLUSTER_ELEMENTS = 6;
   parameter int CLUSTER_ROWS = CLUSTER_ELEMENTS / 2;
   parameter int CLUSTERS = 4;
   parameter int SLICE_ROWS = 2 * CLUSTER_ROWS;

@@ -1,0 +1,35 @@
+# Baudette-PEA slice
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+SHELL := /bin/bash
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+SIGNOFF_OUT := $(ROOT)/build/signoff-ci
+
+.PHONY: all ci function early check-floorplan signoff clean
+
+all: cluster-place slice-place
+
+include flow/cluster.mk
+include flow/slice.mk
+
+# Testbench, coverage and mutants through the sign-off tool
+function:
+	signoff lock
+	signoff run signoff/cluster.toml --only lock,design,bench --out $(SIGNOFF_OUT)/cluster-function
+	signoff run signoff/slice.toml --only lock,design,bench --out $(SIGNOFF_OUT)/slice-function
+
+# Constraints and taps of each level before routing
+early: cluster-place slice-synth
+	signoff run signoff/cluster.toml --early build/cluster/place.odb --out $(SIGNOFF_OUT)/cluster-early
+	signoff run signoff/slice.toml --early build/slice/synth.v --out $(SIGNOFF_OUT)/slice-early
+
+# Floorplan and scan targets of the placed cluster
+check-floorplan: cluster-place
+	$(MAKE) cluster-check
+
+ci: function cluster-ci early check-floorplan
+
+clean:
+	rm -rf build/cluster build/slice build/signoff-ci

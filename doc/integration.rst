@@ -1,0 +1,77 @@
+Integrating the Baudette-PEA slice
+==================================
+
+The slice is a hard block of about 194 x 452 um that the chip places 64 times
+by translation (R0) in an array, with the instruction sequencer to the west of
+every row of slices and router stage 3 and chip memory to the east. This guide
+states what the chip must provide. The ports and their timing are in the
+interface guide (doc/interface.rst).
+
+Clocks
+------
+
+core_clk and axi_clk arrive as clock inputs on the west edge. The chip must
+deliver axi_clk as core_clk divided by two, rising with a core_clk edge. The
+phase error between the two at the slice pins must stay within 20 ps, which
+the slice's constraints carry as inter-clock uncertainty. scan_clk is used in
+scan shift only and has no phase relation to the others.
+
+All slices of the array run in lockstep. The skew of core_clk between two
+abutting slices must stay within the X-net abutment window below.
+
+Resets
+------
+
+``core_rst_n`` and ``axi_rst_n`` may be asserted asynchronously. Every slice
+synchronizes the release on its own, so the sequencer must send no
+instruction at the first 15 core_clk edges after ``core_rst_n`` rises. The
+16th edge may accept an instruction, and every slice then executes it.
+
+X-net
+-----
+
+Each X-net output meets the abutting slice's input of the opposite edge pin to
+pin. Each slice budgets 706 ps outside its own pins, in and out, so each side
+keeps 435 ps inside. An abutment path has 1,141 - 2 x 435 = 271 ps for the
+abutment wire, the skew between the two slices' clock trees and their OCV.
+
+A corner element's diagonal neighbour lies in a slice that touches this one
+only at a point. The four corner ports (``xnet_nw_out`` and so on) lie at the
+very ends of the edges. The chip joins each corner output to the diagonal
+slice's opposite corner input with a short jumper over the corner. The chip
+drives the X-net inputs of slices on the array's edge with a value of its
+choice (for example 0).
+
+Router
+------
+
+The four chip router ports are valid/ready links with 20-bit flits. Router
+stage 3 in the chip spine must deliver every packet to the slice given by the
+sender's offset (dx, dy) and the slice's position. The destination slice
+delivers any packet that arrives on a chip port to its element number whatever
+the offset, so stage 3 need not rewrite the offset, and a packet can never
+circulate between slices. A packet that is not received blocks the links
+behind it; programs must receive every packet sent to them.
+
+Staging
+-------
+
+Chip memory reaches the slice over ``stg_in`` and ``stg_out``, 64-bit
+valid/ready links in the beat order of the interface guide. A full reload of
+the slice's 24 KB takes 3,072 beats with the input never held off, provided
+that the program leaves memory slots free.
+
+Power
+-----
+
+The slice has one supply pair, VDD and VSS, with straps up to M7. The chip
+feeds it from its M8 straps, at the crossings with the slice's M7 straps. The
+static drop inside the slice, from those feed points to the cluster pins, is
+held to 2% of the supply, and the drop inside each cluster to 1%.
+
+Scan
+----
+
+The slice has 46 scan chains of at most 500 flip-flops each, from
+``scan_in[i]`` to ``scan_out[i]``, clocked by scan_clk with ``scan_mode`` and
+``scan_en`` high in shift. Hold both low in functional mode.

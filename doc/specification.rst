@@ -1,0 +1,327 @@
+Baudette-PEA slice specification
+================================
+
+The Baudette-PEA slice is the repeated tile of an array processor that carries
+64 slices under one instruction sequencer. A slice holds 24
+processing elements in four copies of one hardened cluster partition
+(``pea_cluster``) and a top level (``pea_slice``) in a central spine. The
+sequencer broadcasts one decoded 64-bit instruction per cycle, and every
+element executes it under its own activity mask: one 16-bit ALU operation
+(with an 8x8 multiply step) on an 8-entry register file, and one load or store
+of a register pair in its private 1 KB memory. The slice sustains 24 element
+operations per cycle at 850 MHz in ASAP7.
+
+What is seen at the ports and the registers is given in the interface guide
+(doc/interface.rst). This document is the plan: the units, the floorplan, the
+clocking, the power and test structure, and the sizes and margins derived from
+the requirements. Integration rules for the chip are in doc/integration.rst.
+
+Organisation
+------------
+
+===============  ==========================================================
+level            content
+===============  ==========================================================
+``pea_cluster``  ``CLUSTER_ELEMENTS`` elements (6) in two columns, the cluster
+                 input register stage, router stage 1, the first OR-tree
+                 level and the row-register path; six ``fakeram7_256x32``
+``pea_slice``    four clusters; the instruction pipeline with the X-net
+                 direction remap and the clock-gate enables; the OR-tree
+                 root; router stage 2; staging with two ``fakeram_256x128``
+                 banks; the AXI4-Lite slave; reset synchronizers, clock
+                 multiplexers and root clock gates
+===============  ==========================================================
+
+Element
+^^^^^^^
+
+Each element has an 8-entry 16-bit register file, a 16-bit ALU with an 8x8
+multiply step (16-bit product, with an accumulate form), a 1-bit activity mask
+with condition flags, an 8-bit address register, a 16-bit X-net output register
+and a private 256x32 memory. A masked element keeps every register, its X-net
+output and its memory unchanged but still executes mask instructions, as the
+G register does in the older array chip ("The Design and the Testing of a
+64-Processor Array", section 2.2.3).
+
+The element pipeline has four stages after the cluster input register:
+
+=======  ==================================================================
+stage    work
+=======  ==================================================================
+D        decode into one-hot controls
+R        register file read with bypass, private memory access (address,
+         write data and enable sampled at the end of R), address register
+E        ALU and multiplier, X-net select, memory read data, flags, mask,
+         send and receive buffers; the result register is written
+W        register file written from the result register
+=======  ==================================================================
+
+Results are bypassed from E and W, so every instruction sees the results of
+all earlier ones. The sequencer has no stall input and nothing in the element
+pipeline stalls, so every element of every slice runs in lockstep. The X-net
+output register is written at the end of E and read by a neighbour's XMOV in
+its E stage, so the visibility distance is one instruction.
+
+The longest path of the element is the E-stage multiply-accumulate feeding the
+store data of the next instruction into the memory's write port (50 ps setup).
+The memory pins are on the macro's west edge and face the element's logic.
+
+Cluster
+^^^^^^^
+
+The cluster registers the instruction once at its pins and gives every
+element its own decode register. Router stage 1 gives every element a
+one-packet send buffer and a one-packet receive buffer, sends round-robin on
+one 17-bit link to the spine, and holds arriving packets in a two-flit input
+buffer until the destination's receive buffer is free. The OR level registers
+the OR of the active elements' flagged results.
+
+Each element has a 32-bit row register. The top writes the row registers one
+element a cycle over a 32-bit bus, and one row command writes every row
+register into its memory at the same address in the same cycle (or reads a row
+into the row registers). All 24 memories of the slice are so loaded at once, as
+in the older chip ("The Design and the Testing of a 64-Processor Array",
+section 1.2.3).
+
+Slice top
+^^^^^^^^^
+
+==================  ===========================================================
+unit                content
+==================  ===========================================================
+instruction         west input register, spine register, one register per
+pipeline            cluster with the direction remap, the row-command slot and
+                    the in-flight valid register for the clock-gate enables
+OR-tree root        OR of the four cluster results, a spine register and a west
+                    output register
+router stage 2      8x8 crossbar, a two-flit input buffer per input, one
+                    separable allocator (request to grant in one cycle), a
+                    two-entry output register per output; wormhole, one packet
+                    per output at a time
+staging             two banks, 64-to-128 and 128-to-64 packing, the four
+                    32-bit cluster buses and the row scheduler
+AXI4-Lite           slave on axi_clk with the staging command and status
+                    registers, identification and router status
+==================  ===========================================================
+
+The number of elements per cluster was set from the first synthesis. At 8
+elements a cluster came to 35,299 cells, so four clusters and the top would
+have held about 153,000 cells. At 6 elements the slice holds about 119,000,
+the nearest of 6, 8 and 10 to the planned 110,000. Throughput and reload time
+scale with the element count: 24 element operations per cycle and a full
+reload of 3,072 beats.
+
+The mirrored clusters see the instruction in their own frame: the top swaps
+east and west for the north-east copy, north and south for the south-west copy
+and both for the south-east copy, and maps slice element numbers to local
+indices for router stage 2. The cluster netlist is the same in all four places.
+
+Stage 2 serves chip ports ahead of cluster inputs, and round-robin within each
+group. Its grants depend only on registered state (input buffer heads, output
+occupancy and locks), so the allocator is a few gate levels deep. It keeps its
+request and grant signals by name and at least 120 ps of setup slack on its
+grant endpoints, because the starvation guard of the first ECO adds two or
+three gate levels there.
+
+Staging
+^^^^^^^
+
+A row is one 32-bit word of every element's memory, so it takes
+``CLUSTER_ELEMENTS`` bank entries of 128 bits, and a block is
+floor(256 / ``CLUSTER_ELEMENTS``) rows (32 at 8 elements, 42 at 6 and 25 at 10,
+with a short last block). One bank fills from ``stg_in`` at 64 bits per cycle
+while the other drains at 128 bits per cycle, one word to each cluster bus.
+Draining a row takes ``CLUSTER_ELEMENTS`` bus cycles and one row command, so a
+block drains in well under the 2 x 256 cycles that the other bank takes to
+fill. A full reload of 24 KB is therefore 128 input beats per element, 3,072
+beats at 24 elements, with the input never held off.
+
+A row command uses a cycle in which the instruction that reaches the elements'
+read stage makes no memory access. The scheduler inspects the instruction in
+the spine and sends the row command beside it, so the command meets the free
+slot. A program that uses the memory in every cycle stalls staging.
+
+Sizes and margins
+-----------------
+
+Clock periods
+^^^^^^^^^^^^^
+
+The period is 1/850 MHz rounded down to the picosecond: 1,176 ps. axi_clk is
+core_clk divided by two, 2,352 ps, and scan_clk is 10,000 ps. With 35 ps of
+setup uncertainty a core path has 1,141 ps before derating, and 5% OCV on cells
+and nets comes on top.
+
+Port budgets
+^^^^^^^^^^^^
+
+Every budget counts from the mean clock arrival at the registers.
+
+============  ======================  =============  ==========================
+ports         outside (in / out, ps)  inside (ps)    note
+============  ======================  =============  ==========================
+``instr_``    640 / -                 501            west input register
+``ortree_``   - / 590                 551            west output register
+``s_axi_``    1,180 / 1,180           1,137          axi_clk, registered both
+                                                     sides
+``rtr_``      590 / 590               551            ready and valid from
+                                                     registers
+``stg_``      530 / 530               611
+``xnet_``     706 / 706 in the SDC    435            470 / 470 in the limits
+============  ======================  =============  ==========================
+
+X-net budgets of two abutted slices must add up. With the specification's 470
+ps outside on each side, each slice could use 671 ps inside, and two abutted
+copies would need 1,342 ps of a 1,141 ps window. The SDC therefore sets the
+X-net input and output delays to 706 ps. That leaves 435 ps inside each slice
+and 1,141 - 2 x 435 = 271 ps for the abutment wire, the skew between the two
+trees and their OCV. The project's flat-timing script times a slice abutted to
+its own copy on each edge and corner.
+
+OR-tree latency
+^^^^^^^^^^^^^^^
+
+The element result register is written 6 cycles after the slice accepts the
+instruction. The cluster OR register, the spine register and the west output
+register follow, so the OR result leaves the slice 3 cycles after the result
+register, within the specification's 5.
+
+Scan chains
+^^^^^^^^^^^
+
+Chains have at most 500 flip-flops. Each cluster has 10 chains and the top 6,
+46 in all (``pea_pkg::SCAN_CHAINS``). The count per cluster leaves room for
+the flops that clock-tree and timing repair never add and for a chain that
+stitching by location leaves longer than the mean.
+
+Power and IR drop
+^^^^^^^^^^^^^^^^^
+
+There is one supply pair, VDD and VSS. The 3% static drop is split as 1% inside
+the cluster, from its M6 pins, and 2% in the slice, from the feed points to the
+cluster pins. The drops add, so the two shares together meet the 3% of the
+specification. The slice is fed at the chip's M8 strap crossings over its M7
+straps, at the pitch that the integration notes state. SRAM power for IR is
+1.5 mW per 256x32 and 4 mW per 256x128, and each cluster instance counts at the
+slice with its own measured full-load power.
+
+Floorplan
+---------
+
+The cluster is drawn once, in the north-west position, and placed four times
+in a 2 x 2 array: the north-east copy mirrored in x, the south-west copy in y
+and the south-east copy in both. In its own frame the north and west edges
+face the slice's outer edges, the east edge faces the other cluster across the
+plain channel and the south edge faces the spine. X-net pins lie on all four
+edges at the row or column that they serve, so mirrored copies face each other
+with straight wires. Every other pin is on the south edge, grouped by unit.
+
+The cluster is sized at 46% utilization (cells, taps and macros over the
+core). Each element row is 44 um tall: an upright 256x32 memory (42 um) and
+the room for its halo and the rails. The two memories of a row stand back to
+back on the cluster's vertical centre line with their pins facing out into
+their own element's logic, so each element's logic lies between its memory and
+the cluster edge, and the X-net between the two columns crosses the memories on
+M5 and M6.
+
+Every memory stands upright: only R0, MX, MY and R180 are allowed, because all
+fins and gates of a FinFET process run in one direction. The floorplan scripts
+fail on any other orientation. The spine is therefore sized from the upright
+256x128 bank (84 um tall), not from a rotated one.
+
+The slice is a tall rectangle with the spine running west to east across its
+middle. A ring of top-level rows, about 4 um wide, runs round the slice edge
+and holds the port buffers of the outer X-net pins and the tracks on which the
+outer X-net buses change order between the cluster pins and the slice pins.
+The spine spans the full width: the instruction, OR-tree and AXI interfaces
+meet it at its west end, the router and staging interfaces at its east end. The
+banks stand in the spine's east half, the crossbar east of centre, and the
+instruction and OR-tree registers west of centre. The root clock multiplexers
+and gates stand in the spine next to each cluster's clock pin.
+
+Slices tile by translation. A west output of row r lies at the same height as
+the east input of row r, and a north output of column c at the same x as the
+south input of column c, so abutted copies meet pin to pin.
+
+==================  ==================  ==========================================
+item                plan                derivation
+==================  ==================  ==========================================
+cluster             90 x 132 um         3 rows of 44 um; width from 46%
+                                        utilization
+channel             at most 12 um       plain, between the two clusters of a row
+spine               about 92 um         84 um bank, halos and rows
+ring                4 um                X-net port buffers and reordering
+slice               about 200 x 364 um  4 + 90 + 12 + 90 + 4 by
+                                        4 + 132 + 92 + 132 + 4
+==================  ==================  ==========================================
+
+The slice is about 1.8:1, near the 2:1 of the requirements. It is shorter than
+a slice of 8-element clusters would be, and the upright banks make the spine
+taller than a rotated pair would.
+
+Clocks, resets and modes
+------------------------
+
+core_clk and axi_clk each pass a clock multiplexer with scan_clk at the spine's
+west end, selected by ``scan_mode``. In shift every register is clocked by
+scan_clk, and every clock gate's test enable is held on by ``scan_en``.
+
+Each cluster's clock pin is fed from a root clock gate in the spine next to
+that pin. Its enable is a register, written one cycle ahead, that is the OR of
+four terms:
+
+* the valid bits of every instruction (and row command) in flight from the
+  spine register through the cluster OR register, kept in a shift register on
+  the ungated clock, so the term is the same in every cluster and every slice
+  and no instruction is ever left inside a stopped pipeline;
+* a stage-2 grant toward that cluster, or a flit in its stage-1 buffers;
+* staging activity for that cluster;
+* the cluster's synchronized reset, held for the reset pipeline's depth plus
+  one cycle, so that synchronous resets take effect in an idle cluster.
+
+A cycle that is clocked for the router or staging alone carries only bubbles
+through the element pipeline, so lockstep holds. The staging, router and AXI
+blocks of the top have root gates built the same way. Registers that face a
+slice port stay on ungated clocks. Yosys adds leaf gates for register enables,
+and every register with both a reset and an enable has the reset in its gate's
+enable.
+
+Each reset is synchronized in its own domain and resets registers
+synchronously, because ASAP7's scan flip-flops have no asynchronous reset. The
+interface guide states what each reset alone does and the first cycle after
+it.
+
+Test
+----
+
+The design is full scan. The project's odb scripts swap every flip-flop for
+its scan twin and stitch chains by location, each cluster with its own chains,
+which the slice passes to ``scan_in`` and ``scan_out``. A chain never crosses
+from one root clock gate's branch to another without a lockup latch, and never
+ends on a synchronizer's first stage.
+
+Figures measured by the project
+-------------------------------
+
+Utilization, channel width, SLVT share per level, idle power against full load,
+OR-tree latency, X-net and stage-2 one-cycle behaviour, scan chain length and
+shift, the four-state reset check and flat timing are the project's own
+scripts or testbench assertions, each with a pending key until met. The
+testbench prints ``FIGURE element_ops_per_cycle`` (sustained workload) and
+``FIGURE reload_cycles`` (first to last accepted ``stg_`` input beat of a full
+reload, plus one).
+
+ECO provisions
+--------------
+
+Both ECOs change only the top, with the partitions and the clock tree frozen.
+The base revision therefore keeps the allocator's request and grant signals by
+name with 120 ps of slack on the grant endpoints, reserves the STARVED bit of
+RTR_STATUS (it reads 0) and already turns a write of 1 to it into a
+one-core-cycle strobe, lays an ungated core_clk leaf next to the allocator for
+the new flip-flops, and leaves spare cells in the spine near the allocator and
+the AXI slave and room in a top scan chain. The guard's counter saturates at 3
+and clears on a grant, the guard never takes an output that a packet holds,
+and set wins over clear on the sticky bit. The ECO revision is signed off as
+its own configuration with the slice limits, a frozen table and at most 250
+cells added or moved.

@@ -1,0 +1,27 @@
+include = "signoff/cluster.limits.toml"
+design = "designs/cluster.json"
+
+[files]
+synth = "build/cluster/synth.v"
+odb = "build/cluster/final.odb"
+gds = "build/cluster/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/cluster_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cluster_shift.sdc"]
+
+# Memories
+[[macro]]
+name = "fakeram7_256x32"
+
+# Scan is added after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan twins and stitched into chains after synthesis"
