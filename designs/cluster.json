@@ -31,6 +31,7 @@
       "rtl/pea_clock_control.sv",
       "rtl/pea_instr_pipe.sv",
       "rtl/pea_ortree_root.sv",
+      "rtl/pea_flit_buffer.sv",
       "rtl/pea_flit_fifo.sv",
       "rtl/pea_router_arbiter.sv",
       "rtl/pea_router_stage2.sv",

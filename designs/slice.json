@@ -14,6 +14,7 @@
     "rtl/pea_clock_control.sv",
     "rtl/pea_instr_pipe.sv",
     "rtl/pea_ortree_root.sv",
+    "rtl/pea_flit_buffer.sv",
     "rtl/pea_flit_fifo.sv",
     "rtl/pea_router_arbiter.sv",
     "rtl/pea_router_stage2.sv",
@@ -79,7 +80,8 @@
   "model": "tb/pea_model.sv",
   "macros": [
     "fakeram_256x128",
-    "fakeram7_256x32"
+    "fakeram7_256x32",
+    "pea_cluster"
   ],
   "platform": "asap7",
   "flow": {

@@ -11,6 +11,35 @@ All times are counted in core_clk rising edges. An instruction is *accepted*
 at edge t when ``instr_valid`` is high at edge t. Edge t+k is the k-th core_clk
 rising edge after it.
 
+Slice ports
+-----------
+
+===================================  =====  ===  =========  ==========================================
+port                                 width  dir  clock      content
+===================================  =====  ===  =========  ==========================================
+``core_clk``, ``axi_clk``            1      in   -          core clock and AXI clock
+``scan_clk``                         1      in   -          scan shift clock
+``core_rst_n``, ``axi_rst_n``        1      in   -          resets, active low, asynchronous
+``scan_en``, ``scan_mode``           1      in   -          shift enable, scan clock select
+``scan_in``, ``scan_out``            46     in,  scan_clk   scan chains
+                                            out
+``instr_data``, ``instr_valid``      64, 1  in   core_clk   instruction from the sequencer
+``ortree_data``, ``ortree_valid``    16, 1  out  core_clk   OR-tree result to the sequencer
+``s_axi_aw*``, ``s_axi_w*``,         -      -    axi_clk    AXI4-Lite slave, 8-bit address, 32-bit
+``s_axi_b*``, ``s_axi_ar*``,                                data, without the PROT signals
+``s_axi_r*``
+``rtr_in_flit``, ``rtr_in_valid``,   80, 4  in,  core_clk   chip router ports in, port p at bits
+``rtr_in_ready``                     4      out             [20p+19:20p]
+``rtr_out_flit``, ``rtr_out_valid``, 80, 4  out, core_clk   chip router ports out
+``rtr_out_ready``                    4      in
+``stg_in_data``, ``stg_in_valid``,   64, 1  in,  core_clk   chip memory to the slice
+``stg_in_ready``                     1      out
+``stg_out_data``, ``stg_out_valid``, 64, 1  out, core_clk   slice to chip memory
+``stg_out_ready``                    1      in
+``xnet_*_out``, ``xnet_*_in``        -      out, core_clk   X-net to the eight abutting slices (see
+                                            in              X-net ports)
+===================================  =====  ===  =========  ==========================================
+
 Geometry and numbering
 ----------------------
 
@@ -328,7 +357,8 @@ Load (chip memory to private memories)
   never held off while the program leaves memory slots free (below). A full
   reload (COUNT = 256 at A = 0) takes 128·CE·4 beats, 3,072 at CE = 6.
   STATUS.LOAD_DONE is set once the last row is written into the private
-  memories.
+  memories, 234 core cycles after the last beat of a full reload at CE = 6,
+  because a bank drains only once its block is complete.
 
 Unload (private memories to chip memory)
   Write BASE and COUNT, then write 1 to CTRL.UNLOAD. The slice reads the rows
@@ -355,8 +385,8 @@ AXI4-Lite registers
 -------------------
 
 The slave is on axi_clk, with an 8-bit address and 32-bit data. Addresses are
-byte addresses of 32-bit registers. Write strobes select bytes of read-write
-registers. Every register resets to 0, except ID.
+byte addresses of 32-bit registers. Write strobes select the bytes of every
+writable field, and address bits 1:0 are ignored. Every register resets to 0, except ID.
 
 ========  ==========  ======  =======================================================
 offset    name        access  fields
