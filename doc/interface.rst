@@ -166,8 +166,11 @@ Activity mask
   nothing. It still executes the mask field (mop), so that it can be enabled
   again, as in the older array chip ("The Design and the Testing of a
   64-Processor Array", section 2.2.3). The mask field acts after everything
-  else in the instruction, so the instruction that carries it executes under
-  the old mask and the next instruction sees the new mask.
+  else in the instruction: its condition sees the flags as this instruction
+  leaves them (Z, N and C of its own result, SR and RE of its own send or
+  receive) and the mask as it was before. The instruction that carries the
+  mask field executes under the old mask, and the next instruction sees the
+  new one.
 
 Ordering
   Every instruction sees the registers, flags, mask and address register as
@@ -502,6 +505,11 @@ xnet_w_out/in         16R         local column 0 / the column west of it,
 xnet_e_out/in         16R         local column 1 / the column east of it
 xnet_nw_out/in ...    16          corner elements / their diagonal neighbours
 ====================  =====  ===  ============================================
+
+A row-bus write and a read row command that load the same row register at
+the same edge leave the row-bus word in it. A write row command in the slot
+right after a read row command stores the row registers from before the read;
+the slice's row scheduler never issues that pair.
 
 Cluster timing, with the instruction at the cluster pins sampled at edge u:
 local decode register at u+1, private memory access at edge u+2 (also for the

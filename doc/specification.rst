@@ -50,9 +50,10 @@ stage    work
 =======  ==================================================================
 D        decode into one-hot controls
 R        register file read with bypass, private memory access (address,
-         write data and enable sampled at the end of R), address register
+         write data and enable sampled at the end of R)
 E        ALU and multiplier, X-net select, memory read data, flags, mask,
-         send and receive buffers; the result register is written
+         address register, send and receive buffers; the result register
+         is written, and a load or receive writes its pair directly
 W        register file written from the result register
 =======  ==================================================================
 
@@ -62,15 +63,19 @@ pipeline stalls, so every element of every slice runs in lockstep. The X-net
 output register is written at the end of E and read by a neighbour's XMOV in
 its E stage, so the visibility distance is one instruction.
 
-The longest path of the element is the E-stage multiply-accumulate feeding the
-store data of the next instruction into the memory's write port (50 ps setup).
+The longest path of the element runs from the E-stage multiply-accumulate
+through the zero flag and the mask of the same instruction to the write enable
+of the next instruction's store (50 ps setup at the memory). The memory's chip
+enable rises for every load and store, masked or not, so that the late mask
+reaches only the write enable.
 The memory pins are on the macro's west edge and face the element's logic.
 
 Cluster
 ^^^^^^^
 
-The cluster registers the instruction once at its pins and gives every
-element its own decode register. Router stage 1 gives every element a
+The cluster registers the instruction once at its pins and decodes it for
+its elements; synthesis shares the decode registers that are equal in every
+element. Router stage 1 gives every element a
 one-packet send buffer and a one-packet receive buffer, sends round-robin on
 one 17-bit link to the spine, and holds arriving packets in a two-flit input
 buffer until the destination's receive buffer is free. The OR level registers
