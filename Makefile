@@ -13,6 +13,7 @@ all: cluster-place slice-place
 
 include flow/cluster.mk
 include flow/slice.mk
+include tests/reset_xcheck/reset_xcheck.mk
 
 # Testbench, coverage and mutants through the sign-off tool
 function:
@@ -29,7 +30,7 @@ early: cluster-place slice-synth
 check-floorplan: cluster-place
 	$(MAKE) cluster-check
 
-ci: function cluster-ci early check-floorplan
+ci: function reset-xcheck cluster-ci early check-floorplan
 
 clean:
 	rm -rf build/cluster build/slice build/signoff-ci

@@ -155,7 +155,9 @@ module pea_axi_slave
   end
 
   always_ff @(posedge axi_clk) begin
-    if (write_do) begin
+    if (axi_reset) begin
+      bresp_q <= RESP_OKAY;
+    end else if (write_do) begin
       bresp_q <= write_resp;
     end
   end
@@ -345,6 +347,13 @@ module pea_axi_slave
   always_ff @(posedge axi_clk) begin
     if (ar_accept) begin
       rdata_q <= read_value;
+    end
+  end
+
+  always_ff @(posedge axi_clk) begin
+    if (axi_reset) begin
+      rresp_q <= RESP_OKAY;
+    end else if (ar_accept) begin
       rresp_q <= read_resp;
     end
   end
