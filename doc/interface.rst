@@ -165,12 +165,11 @@ Activity mask
   X-net output register and memory unchanged, sends nothing and receives
   nothing. It still executes the mask field (mop), so that it can be enabled
   again, as in the older array chip ("The Design and the Testing of a
-  64-Processor Array", section 2.2.3). The mask field acts after everything
-  else in the instruction: its condition sees the flags as this instruction
-  leaves them (Z, N and C of its own result, SR and RE of its own send or
-  receive) and the mask as it was before. The instruction that carries the
-  mask field executes under the old mask, and the next instruction sees the
-  new one.
+  64-Processor Array", section 2.2.3). The condition of the mask field reads
+  the flags and the mask as earlier instructions left them, so it never sees
+  the flags that its own instruction writes: to mask on a result, test it in
+  the next instruction. The instruction that carries the mask field executes
+  under the old mask, and the next instruction sees the new one.
 
 Ordering
   Every instruction sees the registers, flags, mask and address register as

@@ -63,11 +63,13 @@ pipeline stalls, so every element of every slice runs in lockstep. The X-net
 output register is written at the end of E and read by a neighbour's XMOV in
 its E stage, so the visibility distance is one instruction.
 
-The longest path of the element runs from the E-stage multiply-accumulate
-through the zero flag and the mask of the same instruction to the write enable
-of the next instruction's store (50 ps setup at the memory). The memory's chip
-enable rises for every load and store, masked or not, so that the late mask
-reaches only the write enable.
+The longest paths of the element start at the E-stage multiply-accumulate or
+at a late X-net input, and end at the result register or, through the bypass,
+at the write data of the next instruction's store (50 ps setup at the memory).
+A mask condition reads the flags as earlier instructions left them, because
+the flags of the instruction in E settle too late to gate the next store's
+write enable. The memory's chip enable rises for every load and store, masked
+or not, so that the mask reaches only the write enable.
 The memory pins are on the macro's west edge and face the element's logic.
 
 Cluster

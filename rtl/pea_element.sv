@@ -443,33 +443,24 @@ module pea_element
     end
   end
 
-  // Read the condition from the flags as this instruction leaves them
+  // Read the condition from the flags that earlier instructions left
+  // The flags of this instruction are not used, because its result settles
+  // too late to gate the next store's write enable.
   logic [7:0] cond_source;
-  logic       cond_early;
-  logic       cond_late;
+  logic       cond_value;
 
-  assign cond_source[COND_Z] = !result_write && flag_zero;
-  assign cond_source[COND_N] = !result_write && flag_negative;
-  assign cond_source[COND_C] = !result_write && flag_carry;
-  assign cond_source[COND_SR] = send_attempt ? send_full : flag_refused;
-  assign cond_source[COND_RE] = recv_attempt ? !recv_valid : flag_empty;
+  assign cond_source[COND_Z] = flag_zero;
+  assign cond_source[COND_N] = flag_negative;
+  assign cond_source[COND_C] = flag_carry;
+  assign cond_source[COND_SR] = flag_refused;
+  assign cond_source[COND_RE] = flag_empty;
   assign cond_source[COND_M] = mask;
   assign cond_source[COND_TRUE] = 1'b1;
   assign cond_source[COND_FALSE] = 1'b0;
-  assign cond_early = |(cond_source & ex_cond);
+  assign cond_value = (|(cond_source & ex_cond)) ^ ex_cinv;
 
-  // Keep the new ALU flags apart, because they settle last and gate the next store
-  assign cond_late = result_write && ((ex_cond[COND_Z] && alu_zero) || (ex_cond[COND_N] && alu_result[WORD_W-1]) || (ex_cond[COND_C] && alu_carry));
-
-  // Compute the mask for either condition value and let the late flags choose
-  logic mask_if_true;
-  logic mask_if_false;
-  logic mask_early;
-
-  assign mask_if_true = ex_mask_set || (ex_mask_hold && mask) || (!ex_cinv && (ex_mask_take || (ex_mask_both && mask)));
-  assign mask_if_false = ex_mask_set || (ex_mask_hold && mask) || (ex_cinv && (ex_mask_take || (ex_mask_both && mask)));
-  assign mask_early = cond_early ? mask_if_true : mask_if_false;
-  assign mask_next = cond_late ? mask_if_true : mask_early;
+  // Compute the next mask
+  assign mask_next = ex_mask_set || (ex_mask_hold && mask) || (cond_value && (ex_mask_take || (ex_mask_both && mask)));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
