@@ -49,7 +49,8 @@
     "instance": "dut.u_cluster_0",
     "plusargs": [
       "+test=workload"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "tb/pea_model.sv",
@@ -66,7 +67,7 @@
   },
   "goal": {
     "figure": "bench_element_ops_per_cycle",
-    "claimed": 32.0
+    "claimed": 24.0
   },
   "lineage": {
     "kind": "own",

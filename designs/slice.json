@@ -74,7 +74,8 @@
       "+test=axi_reset",
       "+test=axi",
       "+test=staging"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "tb/pea_model.sv",
@@ -93,7 +94,7 @@
   },
   "goal": {
     "figure": "bench_element_ops_per_cycle",
-    "claimed": 32.0
+    "claimed": 24.0
   },
   "lineage": {
     "kind": "own",

@@ -401,8 +401,9 @@ offset    name        access  fields
                               [3] CMD_ERROR (each W1C), [24:16] rows done (RO)
 0x14      RTR_STATUS  RO/W1C  [7:0] stage-2 input buffer p not empty (inputs 0-3
                               clusters, 4-7 chip ports), [15:8] stage-2 output p
-                              held by a packet (outputs 0-3 clusters, 4-7 chip
-                              ports), [16] STARVED (W1C, reserved: reads 0)
+                              holds a flit or is held by a packet (outputs 0-3
+                              clusters, 4-7 chip ports), [16] STARVED (W1C,
+                              reserved: reads 0)
 ========  ==========  ======  =======================================================
 
 A start while BUSY, a start with COUNT = 0 or above 256, or LOAD and UNLOAD
@@ -437,9 +438,10 @@ scan_clk      10 ns      every register in scan shift, asynchronous
 time and are synchronized inside.
 
 Core reset alone
-  While ``core_rst_n`` is low the core is held in reset: ``instr_valid`` is
-  ignored, ``stg_in_ready``, ``rtr_in_ready``, the AXI ready outputs and every
-  valid output are low. The AXI ready outputs fall before the core enters
+  From at most 8 core_clk edges after ``core_rst_n`` falls until it rises,
+  the core is held in reset: ``instr_valid`` is ignored, and ``stg_in_ready``,
+  ``rtr_in_ready``, the AXI ready outputs and every valid output are low. An
+  AXI response already raised stays until it is taken. The AXI ready outputs fall before the core enters
   reset, so no AXI transfer is accepted that the core in reset cannot take.
   A running staging command is abandoned. After ``core_rst_n`` rises, the
   sequencer sends no instruction at the first RESET_QUIET_CYCLES - 1 = 15

@@ -140,6 +140,7 @@ module pea_router_stage2
 
   // Output state
   logic [PORTS-1:0] out_full;
+  logic [PORTS-1:0] out_not_empty;
   logic [PORTS-1:0] locked_q;
   logic [PORTS-1:0] out_free;
 
@@ -246,6 +247,7 @@ module pea_router_stage2
     assign dn_flit[k] = head_data[DOWN_W-1:ELEMENT_INDEX_W];
     assign dn_elem[k] = head_data[ELEMENT_INDEX_W-1:0];
     assign dn_valid[k] = down_not_empty[k];
+    assign out_not_empty[k] = down_not_empty[k];
   end
 
   // Chip outputs
@@ -272,11 +274,12 @@ module pea_router_stage2
 
     assign rtr_out_flit[FLIT_W*p +: FLIT_W] = {head_data[WORD_W], 3'b000, head_data[WORD_W-1:0]};
     assign rtr_out_valid[p] = not_empty;
+    assign out_not_empty[O] = not_empty;
   end
 
   // Status and clock enables
   assign input_busy = in_not_empty;
-  assign output_held = locked_q;
+  assign output_held = locked_q | out_not_empty;
   assign router_active = (|in_not_empty) || (|in_push) || (|down_not_empty);
 
   for (genvar k = 0; k < CLUSTERS; k++) begin : g_traffic
