@@ -46,9 +46,18 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "instance": "dut.u_cluster_0",
+    "instance": "dut.g_cluster[0].u_cluster",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=reload",
+      "+test=xnet",
+      "+test=memory",
+      "+test=router",
+      "+test=idle",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=axi",
+      "+test=staging"
     ],
     "timescale": "1ns/1ps"
   },

@@ -15,9 +15,12 @@ sdc = ["constraints/cluster_func.sdc"]
 name = "shift"
 sdc = ["constraints/cluster_shift.sdc"]
 
-# Memories
+# Memories; the staging banks belong to the slice RTL that the testbench runs
 [[macro]]
 name = "fakeram7_256x32"
+
+[[macro]]
+name = "fakeram_256x128"
 
 # Scan is added after synthesis
 [[inserted]]
