@@ -21,7 +21,6 @@ module pea_alu
   input  logic              subtract,
 
   output logic [WORD_W-1:0] result,
-  output logic              zero,
   output logic              carry
 );
 
@@ -60,11 +59,6 @@ module pea_alu
                 | ({WORD_W{select_xmov}} & neighbor)
                 | logic_result;
 
-  // Detect zero before the result mux, because the zero flag can gate the next store
-  assign zero = (select_add && sum[WORD_W-1:0] == '0)
-              || (select_mac && accumulate[WORD_W-1:0] == '0)
-              || (select_xmov && neighbor == '0)
-              || (!(select_add || select_mac || select_xmov) && logic_result == '0);
 
   assign carry = (select_add & sum[WORD_W]) | (select_mac & accumulate[WORD_W]);
 

@@ -368,7 +368,6 @@ module pea_element
   end
 
   // Compute the result
-  logic alu_zero;
   logic alu_carry;
 
   pea_alu u_alu (
@@ -388,7 +387,6 @@ module pea_element
     .select_xmov (ex_select_xmov),
     .subtract    (ex_subtract),
     .result      (alu_result),
-    .zero        (alu_zero),
     .carry       (alu_carry)
   );
 
@@ -417,13 +415,29 @@ module pea_element
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      flag_zero <= 1'b0;
       flag_negative <= 1'b0;
       flag_carry <= 1'b0;
     end else if (result_write) begin
-      flag_zero <= alu_zero;
       flag_negative <= alu_result[WORD_W-1];
       flag_carry <= alu_carry;
+    end
+  end
+
+  // Decide the zero flag from the result register a cycle later
+  // A late X-net input or the multiply-accumulate leaves no time for a zero
+  // detect in E; the flag is only read by the next instruction's mask.
+  logic zero_from_result;
+  logic zero_held;
+
+  assign flag_zero = zero_from_result ? (wb_result == '0) : zero_held;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      zero_from_result <= 1'b0;
+      zero_held <= 1'b0;
+    end else begin
+      zero_from_result <= result_write;
+      zero_held <= flag_zero;
     end
   end
 
