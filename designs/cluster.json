@@ -70,8 +70,7 @@
   "flow": {
     "config": "flow/cluster/config.mk",
     "sdc": [
-      "constraints/cluster_func.sdc",
-      "constraints/cluster_shift.sdc"
+      "constraints/cluster_func.sdc"
     ]
   },
   "goal": {

@@ -88,8 +88,7 @@
   "flow": {
     "config": "flow/slice/config.mk",
     "sdc": [
-      "constraints/slice_func.sdc",
-      "constraints/slice_shift.sdc"
+      "constraints/slice_func.sdc"
     ]
   },
   "goal": {

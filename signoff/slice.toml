@@ -38,6 +38,31 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan twins and stitched into chains after synthesis"
 
+# Ports that the specification leaves to the project
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.590]
+load_ff = 4.0
+
+[[timing.port]]
+name = "*_clk"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*_rst_n"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 1.180]
+output_ns = [0.0, 1.180]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
 # Reserved and unused port bits
 [[allow]]
 what = "unread_input"

@@ -1,0 +1,85 @@
+# Slice placement
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build $::env(SLICE_BUILD)
+read_db $build/pdn.odb
+
+# Read the slow corner
+source $platform/liberty_suppressions.tcl
+foreach vt {L R} {
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_SS_nldm_2*.lib*]
+  }
+}
+read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+read_liberty $::env(CLUSTER_SLOW_LIB)
+read_sdc constraints/slice_func.sdc
+source $platform/setRC.tcl
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
+
+# Buffer every port
+# buffer_ports leaves out the clocks, which the tree will drive, and inputs
+# held by case analysis, which get a buffer of their own.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+foreach port [get_ports {scan_mode scan_en scan_in*}] {
+  set name [string map {[ _ ] {}} [get_name $port]]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [get_name $port]] \
+    -buffer_name ${name}_input -net_name ${name}_buffered
+}
+
+# Give each constant load a tie cell of its own
+repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_L/H
+
+# Place globally
+set start [clock seconds]
+global_placement -timing_driven -density 0.55
+puts "place: global placement took [expr {[clock seconds] - $start}] s"
+
+# Repair slew, capacitance and long wires
+set start [clock seconds]
+estimate_parasitics -placement
+repair_design
+detailed_placement
+puts "place: repair took [expr {[clock seconds] - $start}] s"
+
+# Repair setup
+set start [clock seconds]
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
+puts "place: timing repair took [expr {[clock seconds] - $start}] s"
+
+# Repair the scan control nets
+# Case analysis holds scan_en and scan_mode constant in func, so the repairs
+# above see no timing on them and timing repair even strips their buffers.
+# They switch in test and reach every clock gate, so they are freed for one
+# more pass of repair_design.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
+# Legalize
+detailed_placement
+check_placement -verbose
+
+# Report timing at the slow corner
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $build/place_timing.rpt
+report_checks -path_delay max -format end -group_path_count 200 > $build/place_endpoints.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Write and draw
+# Only cells and macros are drawn, without nets, rows or taps.
+write_db $build/place.odb
+gui::show {
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Misc/Instances/*" visible false
+  gui::fit
+  save_image -resolution 0.2 $::env(SLICE_BUILD)/place.png
+} false
