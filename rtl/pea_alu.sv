@@ -6,7 +6,6 @@ module pea_alu
   input  logic [WORD_W-1:0] operand_a,
   input  logic [WORD_W-1:0] operand_b,
   input  logic [WORD_W-1:0] operand_d,
-  input  logic [WORD_W-1:0] neighbor,
 
   input  logic              select_add,
   input  logic              select_and,
@@ -17,7 +16,6 @@ module pea_alu
   input  logic              select_sra,
   input  logic              select_mac,
   input  logic              select_mov,
-  input  logic              select_xmov,
   input  logic              subtract,
 
   output logic [WORD_W-1:0] result,
@@ -43,7 +41,7 @@ module pea_alu
   assign shift_right = operand_a >> operand_b[3:0];
   assign shift_arithmetic = signed'(operand_a) >>> operand_b[3:0];
 
-  // Select the result, all zero for NOP
+  // Select the result, all zero for NOP and XMOV
   logic [WORD_W-1:0] logic_result;
 
   assign logic_result = ({WORD_W{select_and}} & (operand_a & operand_b))
@@ -56,7 +54,6 @@ module pea_alu
 
   assign result = ({WORD_W{select_add}} & sum[WORD_W-1:0])
                 | ({WORD_W{select_mac}} & accumulate[WORD_W-1:0])
-                | ({WORD_W{select_xmov}} & neighbor)
                 | logic_result;
 
 

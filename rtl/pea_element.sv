@@ -368,13 +368,13 @@ module pea_element
   end
 
   // Compute the result
-  logic alu_carry;
+  logic [WORD_W-1:0] compute_result;
+  logic              alu_carry;
 
   pea_alu u_alu (
     .operand_a   (ex_operand_a),
     .operand_b   (ex_operand_b),
     .operand_d   (ex_operand_d),
-    .neighbor    (neighbor),
     .select_add  (ex_select_add),
     .select_and  (ex_select_and),
     .select_or   (ex_select_or),
@@ -384,11 +384,13 @@ module pea_element
     .select_sra  (ex_select_sra),
     .select_mac  (ex_select_mac),
     .select_mov  (ex_select_mov),
-    .select_xmov (ex_select_xmov),
     .subtract    (ex_subtract),
-    .result      (alu_result),
+    .result      (compute_result),
     .carry       (alu_carry)
   );
+
+  // Select the X-net word at the last level, because it arrives late from the pins
+  assign alu_result = ex_select_xmov ? neighbor : compute_result;
 
   // Gate every write with the mask
   logic send_attempt;
