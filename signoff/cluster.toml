@@ -28,3 +28,59 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan twins and stitched into chains after synthesis"
+
+# Port budgets from the slice (derived in the specification)
+[[timing.port]]
+name = "xnet_*"
+modes = ["func"]
+input_ns = [0.0, 0.776]
+output_ns = [0.0, 0.776]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "instr_*"
+modes = ["func"]
+input_ns = [0.0, 0.353]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "row_*"
+modes = ["func"]
+input_ns = [0.0, 0.353]
+output_ns = [0.0, 0.353]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "up_*"
+modes = ["func"]
+input_ns = [0.0, 0.353]
+output_ns = [0.0, 0.353]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "dn_*"
+modes = ["func"]
+input_ns = [0.0, 0.353]
+output_ns = [0.0, 0.353]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "or_*"
+modes = ["func"]
+output_ns = [0.0, 0.353]
+load_ff = 4.0
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.353]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "clk"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"

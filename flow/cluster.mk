@@ -1,0 +1,88 @@
+# Cluster partition flow
+
+CLUSTER_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+CLUSTER_BUILD := $(CLUSTER_ROOT)/build/cluster
+CLUSTER_FLOW := $(CLUSTER_ROOT)/flow/cluster
+CLUSTER_THREADS ?= 4
+
+# Synthesis in ORFS
+# The platform overwrites DONT_USE_CELLS, so the list goes on the command line.
+# DFFHQx4 has no scan twin, and SLVT is kept for timing repair.
+CLUSTER_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CLUSTER_FLOW)/config.mk WORK_HOME=$(CLUSTER_BUILD)/orfs \
+  DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL'
+CLUSTER_RESULTS = $(CLUSTER_BUILD)/orfs/results/asap7/cluster/base
+
+# Take the sources and Liberty lists from ORFS, once
+-include $(CLUSTER_BUILD)/files.mk
+$(CLUSTER_BUILD)/files.mk: $(CLUSTER_FLOW)/config.mk $(CLUSTER_ROOT)/designs/cluster.json
+	mkdir -p $(CLUSTER_BUILD)
+	$(CLUSTER_ORFS) print-VERILOG_FILES print-WC_NLDM_LIB_FILES print-BC_NLDM_LIB_FILES \
+	  print-TC_NLDM_LIB_FILES print-ADDITIONAL_LIBS | sed 's/^\([A-Z_]*\):/CLUSTER_\1 =/' > $@
+
+CLUSTER_SYNTH_INPUTS = $(CLUSTER_VERILOG_FILES) \
+  $(CLUSTER_ROOT)/designs/cluster.json $(CLUSTER_FLOW)/config.mk $(CLUSTER_ROOT)/flow/scripts/synth.tcl \
+  $(CLUSTER_ROOT)/flow/scripts/reset_enable_map.v $(CLUSTER_ROOT)/constraints/cluster_func.sdc
+
+$(CLUSTER_BUILD)/synth.odb: $(CLUSTER_SYNTH_INPUTS)
+	mkdir -p $(CLUSTER_BUILD)
+	$(CLUSTER_ORFS) clean_synth
+	$(CLUSTER_ORFS) synth
+	cp $(CLUSTER_RESULTS)/1_2_yosys.v $(CLUSTER_BUILD)/synth.v
+	cp $(CLUSTER_RESULTS)/1_synth.odb $@
+
+# Own stages in OpenROAD
+# Each stage reads the database before it and writes its own. Pictures are
+# drawn without a display.
+CLUSTER_CORNER = slow
+CLUSTER_OPENROAD = cd $(CLUSTER_ROOT) && \
+  CLUSTER_BUILD=$(CLUSTER_BUILD) CLUSTER_CORNER=$(CLUSTER_CORNER) QT_QPA_PLATFORM=offscreen \
+  CLUSTER_SLOW_LIBS="$(CLUSTER_WC_NLDM_LIB_FILES) $(CLUSTER_ADDITIONAL_LIBS)" \
+  CLUSTER_FAST_LIBS="$(CLUSTER_BC_NLDM_LIB_FILES) $(CLUSTER_ADDITIONAL_LIBS)" \
+  CLUSTER_TYPICAL_LIBS="$(CLUSTER_TC_NLDM_LIB_FILES) $(CLUSTER_ADDITIONAL_LIBS)" \
+  openroad -exit -no_splash -threads $(CLUSTER_THREADS)
+
+$(CLUSTER_BUILD)/floorplan.odb: $(CLUSTER_BUILD)/synth.odb $(CLUSTER_FLOW)/floorplan.tcl
+	$(CLUSTER_OPENROAD) -log $(CLUSTER_BUILD)/floorplan.log $(CLUSTER_FLOW)/floorplan.tcl
+
+$(CLUSTER_BUILD)/pdn.odb: $(CLUSTER_BUILD)/floorplan.odb $(CLUSTER_FLOW)/pdn.tcl
+	$(CLUSTER_OPENROAD) -log $(CLUSTER_BUILD)/pdn.log $(CLUSTER_FLOW)/pdn.tcl
+
+$(CLUSTER_BUILD)/scan.odb: $(CLUSTER_BUILD)/pdn.odb $(CLUSTER_FLOW)/scan.tcl
+	$(CLUSTER_OPENROAD) -log $(CLUSTER_BUILD)/scan.log $(CLUSTER_FLOW)/scan.tcl
+
+$(CLUSTER_BUILD)/place.odb: $(CLUSTER_BUILD)/scan.odb $(CLUSTER_FLOW)/place.tcl $(CLUSTER_ROOT)/constraints/cluster_func.sdc
+	$(CLUSTER_OPENROAD) -log $(CLUSTER_BUILD)/place.log $(CLUSTER_FLOW)/place.tcl
+
+# Abstract and timing views, one corner a session
+# With several corners loaded, every view would get the slow clock-to-output.
+$(CLUSTER_BUILD)/pea_cluster_%.lib: CLUSTER_CORNER = $*
+$(CLUSTER_BUILD)/pea_cluster_%.lib: $(CLUSTER_BUILD)/place.odb $(CLUSTER_FLOW)/views.tcl
+	$(CLUSTER_OPENROAD) -log $(CLUSTER_BUILD)/views_$*.log $(CLUSTER_FLOW)/views.tcl
+
+$(CLUSTER_BUILD)/pea_cluster.lef: $(CLUSTER_BUILD)/pea_cluster_slow.lib
+
+$(addprefix $(CLUSTER_BUILD)/,floorplan.odb pdn.odb scan.odb place.odb): $(CLUSTER_FLOW)/setup.tcl
+
+.PHONY: cluster-synth cluster-floorplan cluster-pdn cluster-scan cluster-place cluster-views
+cluster-synth: $(CLUSTER_BUILD)/synth.odb
+cluster-floorplan: $(CLUSTER_BUILD)/floorplan.odb
+cluster-pdn: $(CLUSTER_BUILD)/pdn.odb
+cluster-scan: $(CLUSTER_BUILD)/scan.odb
+cluster-place: $(CLUSTER_BUILD)/place.odb
+cluster-views: $(CLUSTER_BUILD)/pea_cluster.lef \
+  $(addprefix $(CLUSTER_BUILD)/pea_cluster_,slow.lib fast.lib typical.lib)
+
+# Checks
+# The CI run stops after global placement. It fails on a name in the SDC that
+# matches nothing, an unconstrained endpoint, an illegal SRAM or a loose
+# supply pin, and then holds the result to the floorplan and scan targets.
+.PHONY: cluster-ci cluster-check
+cluster-ci: $(CLUSTER_BUILD)/scan.odb
+	$(CLUSTER_OPENROAD) -log $(CLUSTER_BUILD)/ci.log $(CLUSTER_FLOW)/ci.tcl
+	cd $(CLUSTER_ROOT) && CHECK_DB=$(CLUSTER_BUILD)/ci.odb \
+	  openroad -exit -no_splash -threads $(CLUSTER_THREADS) scripts/check_floorplan.tcl
+
+cluster-check: $(CLUSTER_BUILD)/place.odb
+	cd $(CLUSTER_ROOT) && CHECK_DB=$(CLUSTER_BUILD)/place.odb \
+	  openroad -exit -no_splash -threads $(CLUSTER_THREADS) scripts/check_floorplan.tcl
