@@ -32,7 +32,6 @@ reason = "flops are swapped for scan twins and stitched into chains after synthe
 # Port budgets from the slice (derived in the specification)
 [[timing.port]]
 name = "xnet_*"
-modes = ["func"]
 input_ns = [0.0, 0.776]
 output_ns = [0.0, 0.776]
 driver = "BUFx2_ASAP7_75t_R"
@@ -40,13 +39,11 @@ load_ff = 4.0
 
 [[timing.port]]
 name = "instr_*"
-modes = ["func"]
 input_ns = [0.0, 0.353]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "row_*"
-modes = ["func"]
 input_ns = [0.0, 0.353]
 output_ns = [0.0, 0.353]
 driver = "BUFx2_ASAP7_75t_R"
@@ -54,7 +51,6 @@ load_ff = 4.0
 
 [[timing.port]]
 name = "up_*"
-modes = ["func"]
 input_ns = [0.0, 0.353]
 output_ns = [0.0, 0.353]
 driver = "BUFx2_ASAP7_75t_R"
@@ -62,7 +58,6 @@ load_ff = 4.0
 
 [[timing.port]]
 name = "dn_*"
-modes = ["func"]
 input_ns = [0.0, 0.353]
 output_ns = [0.0, 0.353]
 driver = "BUFx2_ASAP7_75t_R"
@@ -70,17 +65,26 @@ load_ff = 4.0
 
 [[timing.port]]
 name = "or_*"
-modes = ["func"]
 output_ns = [0.0, 0.353]
 load_ff = 4.0
 
 [[timing.port]]
 name = "rst_n"
-modes = ["func"]
 input_ns = [0.0, 0.353]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "clk"
-modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.200]
+output_ns = [0.0, 2.200]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_en"
 driver = "BUFx2_ASAP7_75t_R"

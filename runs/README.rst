@@ -1,0 +1,32 @@
+Runs
+====
+
+Each row is a run that decided something, failed ones too, with its record.
+Timing is at the slow corner (SS, 0.63 V, 100 C) in the func mode with 5% OCV
+and 35 ps of setup uncertainty. Before the clock tree, clocks are ideal and
+hold is not judged (shown as -). Area is standard-cell area without the
+memories.
+
+=====================  ============  ===================  =========  ===========  =====  ========  ===  ============  ============
+run                    level         stage reached        RTL        WNS (ps)     TNS    hold      ovf  DRC           area (um2)
+                                                                                  (ps)   (ps)
+=====================  ============  ===================  =========  ===========  =====  ========  ===  ============  ============
+`synth-ce8`_           cluster       synthesis, 8 elem.   33d8a23    -            -      -         -    -             4,147
+`place-ce6-1`_         cluster       placement            33d8a23    -299         -7771  -         -    -             -
+`place-ce6-2`_         cluster       placement            5c9bca0    -68.6        -510   -         -    -             -
+`place-ce6-3`_         cluster       placement            50968c3    -70.3        -6502  -         -    -             -
+`place-ce6-4`_         cluster       placement            c7424b5    +15.5        0      -         -    -             3,329
+`slice-place-1`_       slice         placement            50968c3    -158         -50204 -         -    -             -
+`slice-place-2`_       slice         placement            c7424b5    +1.6         0      -         -    -             1,182
+=====================  ============  ===================  =========  ===========  =====  ========  ===  ============  ============
+
+The figures of the last cluster and slice rows come from the flow at commit
+3eacf04 (cluster) and de05653 (slice) on RTL c7424b5.
+
+.. _synth-ce8: 2026-12-21-element-count.rst
+.. _place-ce6-1: 2026-12-21-cluster-placement.rst
+.. _place-ce6-2: 2026-12-21-cluster-placement.rst
+.. _place-ce6-3: 2026-12-21-cluster-placement.rst
+.. _place-ce6-4: 2026-12-21-cluster-placement.rst
+.. _slice-place-1: 2026-12-21-slice-placement.rst
+.. _slice-place-2: 2026-12-21-slice-placement.rst
