@@ -7,7 +7,7 @@ SHELL := /bin/bash
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 SIGNOFF_OUT := $(ROOT)/build/signoff-ci
 
-.PHONY: all ci function early check-floorplan signoff clean
+.PHONY: all ci function early check-floorplan clean
 
 all: cluster-place slice-place
 
@@ -16,14 +16,25 @@ include flow/slice.mk
 include tests/reset_xcheck/reset_xcheck.mk
 
 # Testbench, coverage and mutants through the sign-off tool
-function:
-	signoff lock
-	signoff run signoff/cluster.toml --only lock,design,bench --out $(SIGNOFF_OUT)/cluster-function
-	signoff run signoff/slice.toml --only lock,design,bench --out $(SIGNOFF_OUT)/slice-function
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+
+.PHONY: function-cluster function-slice early-cluster early-slice
+
+function: function-cluster function-slice
+
+function-cluster:
+	signoff run signoff/cluster.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/cluster-function
+
+function-slice:
+	signoff run signoff/slice.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/slice-function
 
 # Constraints and taps of each level before routing
-early: cluster-place slice-synth
+early: early-cluster early-slice
+
+early-cluster: cluster-place
 	signoff run signoff/cluster.toml --early build/cluster/place.odb --out $(SIGNOFF_OUT)/cluster-early
+
+early-slice: slice-synth
 	signoff run signoff/slice.toml --early build/slice/synth.v --out $(SIGNOFF_OUT)/slice-early
 
 # Floorplan and scan targets of the placed cluster
