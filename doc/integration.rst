@@ -36,9 +36,20 @@ keeps 435 ps inside. An abutment path has 1,141 - 2 x 435 = 271 ps for the
 abutment wire, the skew between the two slices' clock trees and their OCV.
 
 A corner element's diagonal neighbour lies in a slice that touches this one
-only at a point. The four corner ports (``xnet_nw_out`` and so on) lie at the
-very ends of the edges. The chip joins each corner output to the diagonal
-slice's opposite corner input with a short jumper over the corner. The chip
+only at a point. The four corner ports lie at the very ends of the edges, one
+corner to an edge, so that no corner port of an abutted copy touches another:
+
+==========================  ======================
+ports                       edge
+==========================  ======================
+``xnet_nw_out``, ``_in``    north, at its west end
+``xnet_ne_out``, ``_in``    east, at its north end
+``xnet_se_out``, ``_in``    south, at its east end
+``xnet_sw_out``, ``_in``    west, at its south end
+==========================  ======================
+
+The chip joins each corner output to the diagonal slice's opposite corner input
+with a short jumper over the corner. The chip
 drives the X-net inputs of slices on the array's edge with a value of its
 choice (for example 0).
 

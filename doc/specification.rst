@@ -251,20 +251,46 @@ the east input of row r, and a north output of column c at the same x as the
 south input of column c, so abutted copies meet pin to pin.
 
 ==================  ==================  ==========================================
-item                plan                derivation
+item                size                derivation
 ==================  ==================  ==========================================
-cluster             90 x 132 um         3 rows of 44 um; width from 46%
-                                        utilization
-channel             at most 12 um       plain, between the two clusters of a row
-spine               about 92 um         84 um bank, halos and rows
-ring                4 um                X-net port buffers and reordering
-slice               about 200 x 364 um  4 + 90 + 12 + 90 + 4 by
-                                        4 + 132 + 92 + 132 + 4
+cluster             90.07 x 133.11 um   3 rows of 44.01 um and 0.54 um margins;
+                                        width from 46% utilization
+channel             11.97 um            plain, between the two clusters of a row
+spine               91.9 um             84 um bank, halos and rows
+ring                4.0 to 4.2 um       X-net port buffers and reordering
+slice               200.3 x 366.4 um    1.83:1
 ==================  ==================  ==========================================
 
-The slice is about 1.8:1, near the 2:1 of the requirements. It is shorter than
-a slice of 8-element clusters would be, and the upright banks make the spine
+The slice is 1.83:1, near the 2:1 of the requirements. It is shorter than a
+slice of 8-element clusters would be, and the upright banks make the spine
 taller than a rotated pair would.
+
+Cluster port budgets
+^^^^^^^^^^^^^^^^^^^^
+
+The cluster's own constraints budget its pins from the slice.
+
+==========================  ======================  ===========  ====================
+pins                        outside (in / out, ps)  inside (ps)  derivation
+==========================  ======================  ===========  ====================
+``instr_*``, ``row_*``,     353 / 353               788          spine register at
+``up_*``, ``dn_*``,                                              the south edge
+``or_*``, ``rst_n``
+X-net, all edges            776 / 776               365          706 + 70 ps ring
+``scan_*`` (shift)          2,200 / 2,200           -            2,000 + 200 ps top
+==========================  ======================  ===========  ====================
+
+Each spine pin faces one top register right at the cluster's south edge. The
+top's side needs about 190 ps: 53 to 59 ps of clock to output of a scan
+flip-flop, about 30 ps of port buffer and 12 um of wire, 2 x 30 ps of port
+register skew and 40 ps for the difference between the cluster's abstract and
+the routed block. 353 ps (30% of the period) leaves the top 160 ps of margin.
+
+At the slice edge an X-net path has 470 ps of the period inside the slice. The
+ring takes 70 ps of it (40 ps of port buffers and reordering tracks, 30 ps of
+port register skew), so the cluster's outside is 706 + 70 = 776 ps. Between two
+clusters a path then uses 2 x 365 ps and leaves 411 ps for the channel or the
+spine crossing.
 
 Clocks, resets and modes
 ------------------------
