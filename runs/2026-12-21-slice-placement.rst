@@ -27,6 +27,18 @@ every path group of the slice meets timing: X-net inputs +1.6 ps,
 ``stg_out_ready`` into the staging clock enable +5.9 ps, top to top more than
 +200 ps.
 
+The stage-2 allocator keeps the slack that the first ECO needs on its grant
+endpoints (at least 120 ps), read from the placed database with placement
+parasitics:
+
+==========================================  =========  ===================
+endpoints                                   count      worst setup slack
+==========================================  =========  ===================
+wormhole locks (``locked_q``)               8          +291 ps
+tail routing (``current_q``)                48         +407 ps
+output registers (``u_fifo`` heads)         152        +204 ps
+==========================================  =========  ===================
+
 .. image:: pictures/slice_place.png
 
 The cluster views come from a placed database without a clock tree, so the
