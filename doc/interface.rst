@@ -302,6 +302,10 @@ registered and does not depend on ``rtr_in_valid``. A sender may hold
 ``rtr_out_ready`` low for any time; packets then wait in the slice and block
 other traffic to that port.
 
+A core reset drops every flit inside the slice. After it, each chip input port
+must start with a head flit: the chip resets its router stage 3 with the same
+``core_rst_n``, and a tail flit that arrives before any head is not defined.
+
 X-net ports
 -----------
 
