@@ -14,6 +14,7 @@ all: cluster-place slice-place
 include flow/cluster.mk
 include flow/slice.mk
 include tests/reset_xcheck/reset_xcheck.mk
+include scripts/checks.mk
 
 # Testbench, coverage and mutants through the sign-off tool
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants

@@ -1,7 +1,7 @@
 Integrating the Baudette-PEA slice
 ==================================
 
-The slice is a hard block of about 194 x 452 um that the chip places 64 times
+The slice is a hard block of 200.3 x 366.4 um that the chip places 64 times
 by translation (R0) in an array, with the instruction sequencer to the west of
 every row of slices and router stage 3 and chip memory to the east. This guide
 states what the chip must provide. The ports and their timing are in the
@@ -17,7 +17,8 @@ the slice's constraints carry as inter-clock uncertainty. scan_clk is used in
 scan shift only and has no phase relation to the others.
 
 All slices of the array run in lockstep. The skew of core_clk between two
-abutting slices must stay within the X-net abutment window below.
+abutting slices must stay within 30 ps, the skew that the project's flat
+timing of two abutted copies assumes.
 
 Resets
 ------

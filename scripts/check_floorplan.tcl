@@ -256,6 +256,27 @@ foreach inst [$block getInsts] {
 judge [expr {$plain == 0 && $scan_flops > 0}] "every flop is a scan flop ($scan_flops scan, $plain plain)"
 judge [expr {$loose == 0}] "every test enable comes from scan_en ($loose elsewhere)"
 
+# Check the chains once stitched
+# Chains are stitched after placement, so a placed database has none yet.
+if {[llength [[[$block findBTerm "scan_in\[0\]"] getNet] getITerms]] == 0} {
+  puts "note  scan chains are not stitched in this database and are not judged"
+} else {
+  source flow/cluster/chains.tcl
+  set file [open rtl/pea_pkg.sv]
+  regexp {CLUSTER_SCAN_CHAINS\s*=\s*(\d+)} [read $file] -> wanted
+  close $file
+  if {[catch {trace_chains} chains]} {
+    judge 0 "every chain runs from scan_in to scan_out ($chains)"
+  } else {
+    set lengths [lmap chain $chains {lindex $chain 1}]
+    judge [expr {[llength $chains] == $wanted}] "[llength $chains] chains for $wanted scan ports"
+    judge [expr {[tcl::mathop::+ {*}$lengths] == $scan_flops}] "chains hold [tcl::mathop::+ {*}$lengths] of $scan_flops scan flops"
+    judge [expr {[tcl::mathfunc::max {*}$lengths] <= 500}] "longest chain has [tcl::mathfunc::max {*}$lengths] flops, at most 500"
+    judge [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= 1}] \
+      "chains are balanced ([tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops)"
+  }
+}
+
 if {$failures} {
   puts "$failures checks failed"
   exit 1
