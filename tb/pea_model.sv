@@ -209,6 +209,10 @@ package pea_model_pkg;
     logic [15:0] xout [ELEMENTS];
     logic [31:0] mem [ELEMENTS][256];
 
+    // Words written by a store or a staging load, kept apart from 'x
+    // because a two-state simulator reads 'x as an ordinary value
+    bit written [ELEMENTS][256];
+
     // Network state
     bit send_busy [ELEMENTS];
     int send_cycle [ELEMENTS];
@@ -217,14 +221,47 @@ package pea_model_pkg;
     flight_t inbound [ELEMENTS][$];
     packet_t outbound [ROUTER_PORTS][$];
 
+    // Change these queues only through a copy: Verilator 5.046 can lose an
+    // entry when push_back or delete acts on a queue picked by a variable
+    // index inside a class.
+    function void add_inbound(int e, flight_t flight);
+      flight_t waiting [$];
+      waiting = inbound[e];
+      waiting.push_back(flight);
+      inbound[e] = waiting;
+    endfunction
+
+    function void drop_inbound(int e);
+      flight_t waiting [$];
+      waiting = inbound[e];
+      waiting.delete(0);
+      inbound[e] = waiting;
+    endfunction
+
+    function void add_outbound(int port, packet_t packet);
+      packet_t waiting [$];
+      waiting = outbound[port];
+      waiting.push_back(packet);
+      outbound[port] = waiting;
+    endfunction
+
+    function void drop_outbound(int port, int index);
+      packet_t waiting [$];
+      waiting = outbound[port];
+      waiting.delete(index);
+      outbound[port] = waiting;
+    endfunction
+
     // Bench program faults found by the model
     int program_errors;
     string last_error;
 
     function new();
       for (int e = 0; e < ELEMENTS; e++)
-        for (int a = 0; a < 256; a++)
+        for (int a = 0; a < 256; a++) begin
           mem[e][a] = 'x;
+          written[e][a] = 0;
+        end
       program_errors = 0;
       reset();
     endfunction
@@ -250,15 +287,16 @@ package pea_model_pkg;
         xout[e] = '0;
         send_busy[e] = 0;
         recv_full[e] = 0;
-        inbound[e].delete();
+        inbound[e] = {};
       end
       for (int p = 0; p < ROUTER_PORTS; p++)
-        outbound[p].delete();
+        outbound[p] = {};
     endfunction
 
     // Mark a private-memory word unknown
     function void forget_word(int e, int addr);
       mem[e][addr[7:0]] = 'x;
+      written[e][addr[7:0]] = 0;
     endfunction
 
     // Neighbour value for element e in direction dir
@@ -309,9 +347,9 @@ package pea_model_pkg;
       flight.source = 8'(source);
       port = (head[15:8] == 8'h00) ? -1 : route_port(head);
       if (port < 0)
-        inbound[int'(head[5:0]) % ELEMENTS].push_back(flight);
+        add_inbound(int'(head[5:0]) % ELEMENTS, flight);
       else
-        outbound[port].push_back(flight.packet);
+        add_outbound(port, flight.packet);
     endfunction
 
     // Execute one instruction on every element at its write-back edge
@@ -387,12 +425,15 @@ package pea_model_pkg;
 
           // Memory access and address register
           if (ins.mem == MEM_LOAD) begin
+            if (!written[e][areg[e]])
+              program_error($sformatf("element %0d loads row %0d, which holds no known word", e, areg[e]));
             word = mem[e][areg[e]];
             regs[e][2 * p] = word[15:0];
             regs[e][2 * p + 1] = word[31:16];
             pair_written = 1;
           end else if (ins.mem == MEM_STORE) begin
             mem[e][areg[e]] = {regs[e][2 * p + 1], regs[e][2 * p]};
+            written[e][areg[e]] = 1;
           end
           if (ins.aop == AOP_SET)
             areg[e] = ins.aimm;
@@ -466,7 +507,7 @@ package pea_model_pkg;
         if (!recv_full[e] && inbound[e].size() != 0) begin
           recv_buf[e] = inbound[e][0].packet;
           recv_full[e] = 1;
-          inbound[e].delete(0);
+          drop_inbound(e);
         end
       end
     endfunction
@@ -477,14 +518,14 @@ package pea_model_pkg;
       flight.packet.head = {8'h00, head[7:0]};
       flight.packet.tail = tail;
       flight.source = 8'(-1 - port);
-      inbound[int'(head[5:0]) % ELEMENTS].push_back(flight);
+      add_inbound(int'(head[5:0]) % ELEMENTS, flight);
     endfunction
 
     // Take an observed packet off a chip output port, 0 when unexpected
     function bit chip_departure(int port, logic [15:0] head, logic [15:0] tail);
       for (int i = 0; i < outbound[port].size(); i++) begin
         if (outbound[port][i].head === head && outbound[port][i].tail === tail) begin
-          outbound[port].delete(i);
+          drop_outbound(port, i);
           return 1;
         end
       end
@@ -520,6 +561,8 @@ package pea_model_pkg;
       beat_place(base, beat, row, low, high);
       mem[low][row] = data[31:0];
       mem[high][row] = data[63:32];
+      written[low][row] = 1;
+      written[high][row] = 1;
     endfunction
 
     function logic [63:0] stage_out(int base, int beat);
@@ -528,6 +571,15 @@ package pea_model_pkg;
       int high;
       beat_place(base, beat, row, low, high);
       return {mem[high][row], mem[low][row]};
+    endfunction
+
+    // Whether lane half (0 low, 1 high) of an unload beat holds a known word
+    function bit stage_known(int base, int beat, int half);
+      int row;
+      int low;
+      int high;
+      beat_place(base, beat, row, low, high);
+      return written[half ? high : low][row];
     endfunction
 
     // X-net output ports

@@ -10,6 +10,8 @@ module pea_slice_tb;
   localparam int EDGE_W = 16 * SLICE_ROWS;
   localparam int RESET_GRACE = 8;
   localparam int SETTLE_CYCLES = 120;
+  localparam int Z_ALL = -1;
+  localparam int Z_NONE = -2;
 
   // Clocks
   real period_ns = 1.176;
@@ -17,19 +19,42 @@ module pea_slice_tb;
   logic axi_clk = 0;
   logic scan_clk = 0;
 
+  // In the scan phase the bench's cycle runs at the scan_clk period and
+  // reaches the slice on scan_clk alone
+  localparam real SCAN_PERIOD_NS = 10.0;
+  bit scan_request = 0;
+  bit scan_phase = 0;
+  logic functional_hold = 0;
+
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.176;
     forever begin
       #(period_ns / 2.0);
       core_clk = 1;
-      axi_clk = ~axi_clk;
+      axi_clk = scan_phase ? 1'b1 : ~axi_clk;
       #(period_ns / 2.0);
       core_clk = 0;
+      if (scan_phase)
+        axi_clk = 0;
+
+      // Switch while every clock pin is low, so that no mux output glitches
+      if (scan_request && !scan_phase && axi_clk == 1'b0) begin
+        scan_phase = 1;
+        period_ns = SCAN_PERIOD_NS;
+      end
     end
   end
 
-  initial forever #5.0 scan_clk = ~scan_clk;
+  initial forever #(SCAN_PERIOD_NS / 2.0) scan_clk = ~scan_clk;
+
+  logic core_clk_pin;
+  logic axi_clk_pin;
+  logic scan_clk_pin;
+
+  assign core_clk_pin = scan_phase ? functional_hold : core_clk;
+  assign axi_clk_pin = scan_phase ? functional_hold : axi_clk;
+  assign scan_clk_pin = scan_phase ? core_clk : scan_clk;
 
   // Ports
   logic core_rst_n = 0;
@@ -89,9 +114,9 @@ module pea_slice_tb;
   logic [15:0] xnet_se_in = '0;
 
   pea_slice dut (
-    .core_clk(core_clk),
-    .axi_clk(axi_clk),
-    .scan_clk(scan_clk),
+    .core_clk(core_clk_pin),
+    .axi_clk(axi_clk_pin),
+    .scan_clk(scan_clk_pin),
     .core_rst_n(core_rst_n),
     .axi_rst_n(axi_rst_n),
     .scan_mode(scan_mode),
@@ -164,6 +189,17 @@ module pea_slice_tb;
     random_state ^= random_state >> 17;
     random_state ^= random_state << 5;
     return random_state;
+  endfunction
+
+  // Separate stream for the idle values of inputs, so that the tests' own
+  // random choices do not depend on the number of bubbles
+  bit [31:0] noise_state = 32'h6b8b_4567;
+
+  function automatic bit [31:0] noise32();
+    noise_state ^= noise_state << 13;
+    noise_state ^= noise_state >> 17;
+    noise_state ^= noise_state << 5;
+    return noise_state;
   endfunction
 
   function automatic int random_below(int limit);
@@ -267,6 +303,9 @@ module pea_slice_tb;
   int core_release = 1 << 30;
   bit axi_low = 1;
   int axi_fall = 0;
+  bit write_address_held = 0;
+  bit write_data_held = 0;
+  bit read_held = 0;
   int axi_release = 1 << 30;
   int quiet_rows_first = -1;
   int quiet_rows_last = -1;
@@ -421,6 +460,9 @@ module pea_slice_tb;
     if (!axi_rst_n && !axi_low) begin
       axi_low = 1;
       axi_fall = cycle;
+      write_address_held = 0;
+      write_data_held = 0;
+      read_held = 0;
       $display("cycle %0d: AXI reset asserted (axi_clk %0d)", cycle, axi_clk);
     end else if (axi_rst_n && axi_low) begin
       axi_low = 0;
@@ -510,6 +552,29 @@ module pea_slice_tb;
         fail("read response changed before it was taken");
     end
 
+    // The slave has one write and one read in flight, so a channel that has
+    // taken its transfer offers no ready until the response is taken
+    if (axi_edge && !axi_low) begin
+      if (write_address_held && pre_awready !== 1'b0)
+        fail("awready high while a write is in flight");
+      if (write_data_held && pre_wready !== 1'b0)
+        fail("wready high while a write is in flight");
+      if (read_held && pre_arready !== 1'b0)
+        fail("arready high while a read is in flight");
+      if (s_axi_awvalid && pre_awready)
+        write_address_held = 1;
+      if (s_axi_wvalid && pre_wready)
+        write_data_held = 1;
+      if (pre_bvalid && s_axi_bready) begin
+        write_address_held = 0;
+        write_data_held = 0;
+      end
+      if (s_axi_arvalid && pre_arready)
+        read_held = 1;
+      if (pre_rvalid && s_axi_rready)
+        read_held = 0;
+    end
+
     // Chip router outputs
     for (int p = 0; p < ROUTER_PORTS; p++) begin
       logic [FLIT_W-1:0] flit;
@@ -562,6 +627,8 @@ module pea_slice_tb;
     end
 
     // Staging input
+    if (!core_low && !load_active && pre_stg_in_ready !== 1'b0)
+      fail("stg_in_ready high outside a load");
     if (!core_low && stg_in_valid && pre_stg_in_ready === 1'b1) begin
       if (!load_active) begin
         fail("stg_in beat taken outside a load");
@@ -586,7 +653,7 @@ module pea_slice_tb;
           logic [63:0] expected;
           expected = model.stage_out(unload_base, unload_taken);
           for (int half = 0; half < 2; half++) begin
-            if ($isunknown(expected[32*half +: 32]))
+            if (!model.stage_known(unload_base, unload_taken, half))
               unload_unknown++;
             else if (pre_stg_out_data[32*half +: 32] !== expected[32*half +: 32])
               fail($sformatf("stg_out beat %0d lane %0d: %h, expected %h", unload_taken, half,
@@ -624,6 +691,7 @@ module pea_slice_tb;
         if (inject_gap[p] > 0)
           inject_gap[p]--;
         rtr_in_valid[p] = 1'b0;
+        rtr_in_flit[FLIT_W*p +: FLIT_W] = FLIT_W'(noise32());
       end
       inject_taken[p] = 0;
     end
@@ -642,10 +710,23 @@ module pea_slice_tb;
       stg_in_valid = 1'b1;
     end else begin
       stg_in_valid = 1'b0;
+      stg_in_data = {noise32(), noise32()};
     end
 
     if (xnet_mode == 1)
       randomize_xnet_inputs();
+
+    // Change the inputs that no valid qualifies, because bubbles change nothing
+    if (!instr_valid)
+      instr_data = {noise32(), noise32()};
+    if (!s_axi_awvalid)
+      s_axi_awaddr = AXI_ADDR_W'(noise32());
+    if (!s_axi_wvalid) begin
+      s_axi_wdata = noise32();
+      s_axi_wstrb = 4'(noise32());
+    end
+    if (!s_axi_arvalid)
+      s_axi_araddr = AXI_ADDR_W'(noise32());
   endtask
 
   // Cycle engine
@@ -671,7 +752,7 @@ module pea_slice_tb;
     next_cycle();
     issued_at = cycle;
     instr_valid = 1'b0;
-    instr_data = '0;
+    instr_data = {noise32(), noise32()};
   endtask
 
   task automatic idle(int count);
@@ -817,10 +898,15 @@ module pea_slice_tb;
         b_seen = 1;
         last_b_rise = cycle;
       end
-      if (order == 1 && aw_done && !w_done && waited >= 3)
+      if (order == 1 && aw_done && !w_done && waited >= 3) begin
+        s_axi_wdata = data;
+        s_axi_wstrb = strobe;
         s_axi_wvalid = 1;
-      if (order == 2 && w_done && !aw_done && waited >= 3)
+      end
+      if (order == 2 && w_done && !aw_done && waited >= 3) begin
+        s_axi_awaddr = addr;
         s_axi_awvalid = 1;
+      end
     end
     if (!b_seen && response !== 'x)
       fail("write response seen before the write was accepted");
@@ -1014,17 +1100,10 @@ module pea_slice_tb;
     return i;
   endfunction
 
-  task automatic test_workload();
+  // Store into rows 16 to 31, which the random instructions load, and leave
+  // the address register at row 16
+  task automatic fill_workload_rows();
     instr_t i;
-    real figure;
-    $display("workload: element numbers and rows 16 to 31");
-    init_ids();
-    issue(alu_ri(ALU_ADD, 0, 7, 16'h1100));
-    issue(alu_ri(ALU_XOR, 1, 7, 16'h5a00));
-    issue(alu_ri(ALU_MUL, 2, 7, 16'h0093));
-    issue(alu_ri(ALU_SHL, 3, 7, 16'd9));
-    issue(alu_ri(ALU_SUB, 4, 7, 16'd7));
-    issue(alu_ri(ALU_OR, 5, 7, 16'h8000));
     issue(addr_op(AOP_SET, 0, 8'd16));
     for (int k = 0; k < 16; k++) begin
       i = mem_op(MEM_STORE, k % 3, 1);
@@ -1035,6 +1114,20 @@ module pea_slice_tb;
       i.imm = 16'(k * 16'h0123 + 1);
       issue(i);
     end
+    issue(addr_op(AOP_SET, 0, 8'd16));
+  endtask
+
+  task automatic test_workload();
+    real figure;
+    $display("workload: element numbers and rows 16 to 31");
+    init_ids();
+    issue(alu_ri(ALU_ADD, 0, 7, 16'h1100));
+    issue(alu_ri(ALU_XOR, 1, 7, 16'h5a00));
+    issue(alu_ri(ALU_MUL, 2, 7, 16'h0093));
+    issue(alu_ri(ALU_SHL, 3, 7, 16'd9));
+    issue(alu_ri(ALU_SUB, 4, 7, 16'd7));
+    issue(alu_ri(ALU_OR, 5, 7, 16'h8000));
+    fill_workload_rows();
     drain();
 
     $display("workload: 3000 instructions back to back");
@@ -1206,6 +1299,8 @@ module pea_slice_tb;
     read_all(0, 5);
 
     $display("memory: masked elements keep their state");
+    issue(addr_op(AOP_SET, 0, 8'd130));
+    issue(mem_op(MEM_STORE, 2, 0));
     issue(addr_op(AOP_SET, 0, 8'd120));
     issue(mem_op(MEM_STORE, 0, 0));
     issue(alu_ri(ALU_AND, 6, 7, 16'd1));
@@ -1262,6 +1357,79 @@ module pea_slice_tb;
     issue(alu_ri(ALU_ADD, 5, 5, 16'd128));
     issue(mask_op(MOP_ONE, 0, 0));
     read_all(5, 5);
+
+    $display("memory: every mask operation in every element");
+    mask_map_init();
+    issue(mov_i(5, 16'h0000));
+    for (int mop = 0; mop < 8; mop++)
+      for (int cinv = 0; cinv < 2; cinv++)
+        for (int combination = 0; combination < 4; combination++)
+          mask_case(mop, cinv, (combination & 1) ? Z_ALL : Z_NONE, 0, (combination & 2) ? Z_ALL : Z_NONE);
+    for (int mop = MOP_LOAD; mop <= MOP_OR; mop++)
+      for (int cinv = 0; cinv < 2; cinv++) begin
+        mask_case(mop, cinv, 0, 0, 1);
+        mask_case(mop, cinv, 2, 1, 0);
+        mask_case(mop, cinv, 4, 0, 3);
+      end
+
+    $display("memory: every condition source in a mask AND and OR");
+    for (int cond = 0; cond < 8; cond++)
+      for (int cinv = 0; cinv < 2; cinv++) begin
+        issue(mask_op(MOP_ONE, 0, 0));
+        issue(alu_ri(ALU_SUB, 6, 7, 16'(3 * cond + cinv + 4)));
+        issue(mask_op(MOP_AND, cond, cinv));
+        mask_map_read();
+        issue(mask_op(MOP_LOAD, COND_FALSE, 0));
+        issue(mask_op(MOP_OR, cond, cinv));
+        mask_map_read();
+      end
+    issue(mask_op(MOP_ONE, 0, 0));
+    read_all(5, 5);
+  endtask
+
+  // Build element maps for the OR-tree, with bit n in r2 for elements 0 to
+  // 15 and bit n-16 in r3 for the others
+  task automatic mask_map_init();
+    issue(mask_op(MOP_ONE, 0, 0));
+    issue(alu_ri(ALU_SHR, 6, 7, 16'd4));
+    issue(alu_ri(ALU_XOR, 2, 6, 16'd1));
+    issue(alu_rr(ALU_SHL, 2, 2, 7));
+    issue(alu_rr(ALU_SHL, 3, 6, 7));
+  endtask
+
+  // Only active elements contribute, so the two maps show the mask
+  task automatic mask_map_read();
+    issue(with_orf(alu_rr(ALU_MOV, 6, 0, 2)));
+    issue(with_orf(alu_rr(ALU_MOV, 6, 0, 3)));
+  endtask
+
+  // Set Z in every element, in none, or where bit k of the element number is clear
+  function automatic instr_t set_z(int pattern);
+    if (pattern == Z_ALL)
+      return alu_ri(ALU_AND, 6, 7, 16'h0000);
+    if (pattern == Z_NONE)
+      return alu_ri(ALU_OR, 6, 7, 16'h0100);
+    return alu_ri(ALU_AND, 6, 7, 16'(1 << pattern));
+  endfunction
+
+  // Give the mask one pattern and Z another, apply a mask operation on Z,
+  // and read the new mask. The operation carries an add, which runs under
+  // the old mask.
+  task automatic mask_case(int mop, bit cinv, int mask_pattern, bit mask_invert, int cond_pattern);
+    instr_t i;
+    issue(mask_op(MOP_ONE, 0, 0));
+    issue(set_z(mask_pattern));
+    i = set_z(cond_pattern);
+    i.mop = MOP_LOAD;
+    i.cond = COND_Z;
+    i.cinv = mask_invert;
+    issue(i);
+    i = alu_ri(ALU_ADD, 5, 5, 16'd1);
+    i.mop = 3'(mop);
+    i.cond = COND_Z;
+    i.cinv = cinv;
+    issue(i);
+    mask_map_read();
   endtask
 
   // Destination words for chip ports east, west, north and south
@@ -1302,11 +1470,19 @@ module pea_slice_tb;
     issue(send_op(0, 1));
   endtask
 
+  // Sender of the blocking packets into cluster k, from the next cluster
+  function automatic int blocking_sender(int k, int round);
+    return slice_elem((k + 1) % CLUSTERS, (round + 3) % CLUSTER_ELEMENTS);
+  endfunction
+
+  function automatic logic [15:0] blocking_data(int k, int round, int packet);
+    return 16'hb000 + 16'(round * 16 + k * 4 + packet);
+  endfunction
+
   task automatic test_router();
     instr_t i;
     int t;
-    int a;
-    int b;
+    int target;
 
     init_ids();
     issue(addr_op(AOP_SET, 0, 8'h00));
@@ -1319,7 +1495,7 @@ module pea_slice_tb;
     issue(alu_ri(ALU_OR, 0, 0, 16'h0080));
     issue(alu_ri(ALU_XOR, 1, 7, 16'h5a00));
     issue(send_op(0, 1));
-    issue(send_op(0, 1));
+    issue(send_op(0, 7));
     read_cond(COND_SR);
     settle();
     issue(recv_op(1));
@@ -1349,26 +1525,46 @@ module pea_slice_tb;
     read_cond(COND_RE);
     read_all(4, 5);
 
-    $display("router: a second packet to a full receive buffer");
-    a = 1;
-    b = ELEMENTS - 2;
-    single_send(a, 16'h0040 | 16'(b), 16'hbee1);
-    settle();
-    issue(mov_i(1, 16'hbee2));
-    issue(send_op(0, 1));
-    settle();
-    isolate(b);
-    i = recv_op(2);
-    i.mem = MEM_LOAD;
-    issue(i);
-    issue(recv_op(1));
-    settle();
-    isolate(b);
-    issue(recv_op(0));
-    for (int r = 0; r < 6; r++)
-      read_reg(r);
-    issue(mask_op(MOP_ONE, 0, 0));
-    read_cond(COND_RE);
+    // The second packet to an element waits in its cluster until the first
+    // is received, and a third one, to another element of that cluster,
+    // waits behind it in stage 2. The model delivers the third at once, so
+    // nothing receives it before the blocking packet has moved. Each round
+    // blocks one element in every cluster, and six rounds cover them all.
+    for (int round = 0; round < CLUSTER_ELEMENTS; round++) begin
+      $display("router: a second packet to a full receive buffer, local element %0d of every cluster", round);
+      for (int k = 0; k < CLUSTERS; k++)
+        single_send(blocking_sender(k, round), 16'h0040 | 16'(slice_elem(k, round)), blocking_data(k, round, 1));
+      settle();
+      for (int k = 0; k < CLUSTERS; k++) begin
+        isolate(blocking_sender(k, round));
+        issue(mov_i(1, blocking_data(k, round, 2)));
+        issue(send_op(0, 1));
+      end
+      for (int k = 0; k < CLUSTERS; k++)
+        single_send(slice_elem((k + 2) % CLUSTERS, (round + 1) % CLUSTER_ELEMENTS),
+          16'(slice_elem(k, (round + 1) % CLUSTER_ELEMENTS)), blocking_data(k, round, 3));
+      settle();
+      for (int k = 0; k < CLUSTERS; k++) begin
+        isolate(slice_elem(k, round));
+        i = recv_op(2);
+        i.mem = MEM_LOAD;
+        issue(i);
+        issue(recv_op(1));
+      end
+      settle();
+      for (int k = 0; k < CLUSTERS; k++) begin
+        isolate(slice_elem(k, round));
+        issue(recv_op(0));
+        for (int r = 0; r < 6; r++)
+          read_reg(r);
+        isolate(slice_elem(k, (round + 1) % CLUSTER_ELEMENTS));
+        issue(recv_op(0));
+        read_reg(0);
+        read_reg(1);
+      end
+      issue(mask_op(MOP_ONE, 0, 0));
+      read_cond(COND_RE);
+    end
 
     $display("router: uncontended sends through stage 2");
     for (int k = 0; k < CLUSTERS; k++) begin
@@ -1400,6 +1596,60 @@ module pea_slice_tb;
       settle();
       reg_expect(REG_RTR_STATUS, 32'h0);
     end
+
+    // Cluster 1 or 2 takes the held port first. The others send in the
+    // order opposite to the rotation, so that neither their arrival order
+    // nor a fixed priority gives the order of round-robin from the first.
+    for (int p = 0; p < ROUTER_PORTS; p++) begin
+      int first;
+      first = 1 + p % 2;
+      $display("router: round-robin among the clusters at chip port %0d, cluster %0d first", p, first);
+      out_ready_mode[p] = 2;
+      out_log[p].delete();
+      single_send(slice_elem(first, 1), port_dest(p, 1), 16'h7400 + 16'(first));
+      idle(12);
+      for (int m = 1; m < CLUSTERS; m++) begin
+        int k;
+        k = (first + CLUSTERS - m) % CLUSTERS;
+        single_send(slice_elem(k, 1), port_dest(p, 1), 16'h7400 + 16'(k));
+      end
+      idle(20);
+      out_ready_mode[p] = 0;
+      settle();
+      if (out_log[p].size() != 2 * CLUSTERS) begin
+        fail($sformatf("port %0d carried %0d flits, expected %0d", p, out_log[p].size(), 2 * CLUSTERS));
+      end else begin
+        for (int m = 0; m < CLUSTERS; m++)
+          if (out_log[p][2 * m + 1].flit[15:0] !== 16'h7400 + 16'((first + m) % CLUSTERS))
+            fail($sformatf("port %0d packet %0d came from %h, expected cluster %0d", p, m,
+              out_log[p][2 * m + 1].flit[15:0], (first + m) % CLUSTERS));
+      end
+    end
+    issue(mask_op(MOP_ONE, 0, 0));
+
+    // Five packets from the chip ports queue for one element. The last two,
+    // from ports 3 and 0, wait together for the cluster output, and
+    // round-robin after port 2 serves port 3 first, which is also the
+    // arrival order that the model keeps.
+    $display("router: round-robin among the chip ports toward one element");
+    target = slice_elem(0, 2);
+    inject_queue[0].push_back(chip_packet(target, 0));
+    idle(12);
+    inject_queue[1].push_back(chip_packet(target, 2));
+    idle(12);
+    inject_queue[2].push_back(chip_packet(target, 0));
+    idle(12);
+    inject_queue[3].push_back(chip_packet(target, 2));
+    idle(4);
+    inject_queue[0].push_back(chip_packet(target, 0));
+    settle();
+    for (int m = 0; m < 5; m++) begin
+      isolate(target);
+      issue(recv_op(0));
+      read_reg(0);
+      read_reg(1);
+      settle();
+    end
     issue(mask_op(MOP_ONE, 0, 0));
   endtask
 
@@ -1414,6 +1664,19 @@ module pea_slice_tb;
       idle(gap);
     end
     idle(40);
+
+    // Bubbles change nothing, so an add into its own source and a chained
+    // X-net move must not repeat while no instruction is valid
+    $display("idle: accumulating instructions between idle gaps");
+    issue(mov_i(5, 16'h0000));
+    issue(with_xwr(alu_ri(ALU_XOR, 4, 7, 16'h2c00)));
+    for (int gap = 1; gap <= 8; gap++) begin
+      issue(alu_ri(ALU_ADD, 5, 5, 16'(gap * 16'h0111)));
+      idle(gap);
+      issue(with_xwr(xmov(4, gap % 8)));
+      idle(gap);
+    end
+    read_all(4, 5);
 
     $display("idle: gap while cluster 0's router is busy");
     issue(with_xwr(alu_ri(ALU_ADD, 6, 7, 16'h4400)));
@@ -1455,6 +1718,36 @@ module pea_slice_tb;
     issue(recv_op(2));
     read_cond(COND_RE);
     read_all(2, 5);
+
+    // Clusters 0 to 2 take packets in waves from ports 0 to 2, while cluster
+    // 3 gets nothing until two packets arrive late in the stream
+    $display("idle: packets into a long-idle cluster while the router serves the others");
+    idle(40);
+    inject_random = 1;
+    for (int wave = 0; wave < CLUSTER_ELEMENTS; wave++) begin
+      for (int k = 0; k < 3; k++)
+        inject_queue[k].push_back(chip_packet(slice_elem(k, wave), wave + k));
+      if (wave == 3 || wave == 5)
+        inject_queue[PORT_SOUTH].push_back(chip_packet(slice_elem(3, wave), wave));
+      idle(25);
+    end
+    inject_random = 0;
+    settle();
+    reg_expect(REG_RTR_STATUS, 32'h0);
+    issue(recv_op(1));
+    read_cond(COND_RE);
+    read_all(2, 3);
+
+    $display("idle: back-to-back packets from every chip port to every idle cluster");
+    idle(100);
+    for (int p = 0; p < ROUTER_PORTS; p++)
+      for (int m = 0; m < CLUSTERS; m++)
+        inject_queue[p].push_back(chip_packet(slice_elem((p + m) % CLUSTERS, p), m));
+    settle();
+    reg_expect(REG_RTR_STATUS, 32'h0);
+    issue(recv_op(2));
+    read_cond(COND_RE);
+    read_all(4, 5);
   endtask
 
   // Background instructions for the reset tests: ALU work, sends to the
@@ -1577,6 +1870,7 @@ module pea_slice_tb;
     int released;
 
     init_ids();
+    fill_workload_rows();
     for (int phase = 0; phase < 2; phase++) begin
       $display("axi_reset: reset in mid-traffic, asserted with axi_clk %0s", phase ? "low" : "high");
       stage_load(50, 16, 1);
@@ -1789,6 +2083,41 @@ module pea_slice_tb;
 
     init_ids();
     read_all(7, 7);
+    scan_clock_phase();
+  endtask
+
+  // With scan_mode high every register takes scan_clk. This phase holds
+  // core_clk and axi_clk high, keeps scan_en low and runs instructions, a
+  // store, an unload, a load and AXI accesses on scan_clk alone, so it
+  // fails if either clock multiplexer passes its functional clock.
+  task automatic scan_clock_phase();
+    $display("axi: instructions, staging and registers on scan_clk with scan_mode high");
+    drain();
+    scan_request = 1;
+    wait (scan_phase);
+    scan_mode = 1;
+    next_cycle();
+    functional_hold = 1;
+    $display("cycle %0d: scan_mode high, core_clk and axi_clk held, scan_clk period %0.1f ns", cycle, period_ns);
+
+    reg_expect(REG_ID, registers.id_value());
+    reg_write(REG_BASE, 32'h96);
+    reg_expect(REG_BASE, 32'h96);
+    init_ids();
+    issue(with_orf(alu_ri(ALU_MUL, 6, 7, 16'h0035)));
+    issue(with_xwr(alu_ri(ALU_XOR, 5, 7, 16'h5a5a)));
+    issue(with_orf(xmov(4, DIR_SE)));
+    issue(addr_op(AOP_SET, 0, 8'd90));
+    issue(alu_ri(ALU_ADD, 0, 7, 16'h0f00));
+    issue(alu_ri(ALU_SHL, 1, 7, 16'd5));
+    issue(mem_op(MEM_STORE, 0, 1));
+    idle(4);
+    stage_unload(90, 1);
+    finish_unload(1);
+    stage_load(91, 1, 0);
+    finish_load(1);
+    issue(mem_op(MEM_LOAD, 1, 0));
+    read_all(2, 4);
   endtask
 
   task automatic test_staging();
@@ -1826,6 +2155,22 @@ module pea_slice_tb;
     stage_unload(40, 2 * ROWS_PER_BLOCK + 2);
     finish_unload(2 * ROWS_PER_BLOCK + 2);
     stg_ready_mode = 0;
+
+    // Every instruction leaves the memory slot free, so the input must never
+    // be held off, as in an idle reload
+    $display("staging: a program that never uses the memory");
+    stage_load(140, 2 * ROWS_PER_BLOCK + 2, 0);
+    for (int k = 0; k < 2 * load_total && load_active; k++) begin
+      i = workload_instr();
+      i.mem = (random32() & 1) ? 2'd3 : MEM_NONE;
+      issue(i);
+    end
+    finish_load(2 * ROWS_PER_BLOCK + 2);
+    if (load_last - load_first + 1 != load_total)
+      fail($sformatf("a load of %0d beats beside a program without memory accesses took %0d cycles",
+        load_total, load_last - load_first + 1));
+    stage_unload(140, 2 * ROWS_PER_BLOCK + 2);
+    finish_unload(2 * ROWS_PER_BLOCK + 2);
 
     $display("staging: element loads and stores of staged rows");
     issue(addr_op(AOP_SET, 0, 8'd42));
