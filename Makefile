@@ -15,6 +15,7 @@ include flow/cluster.mk
 include flow/slice.mk
 include tests/reset_xcheck/reset_xcheck.mk
 include scripts/checks.mk
+include tests/checks.mk
 
 # Testbench, coverage and mutants through the sign-off tool
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants

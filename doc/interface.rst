@@ -8,7 +8,9 @@ figures that a testbench needs are given once, here. Sizes follow
 has CE elements in two columns and R = CE/2 rows.
 
 All times are counted in core_clk rising edges. An instruction is *accepted*
-at edge t when ``instr_valid`` is high at edge t. Edge t+k is the k-th core_clk
+at edge t when ``instr_valid`` is high at edge t. The sequencer holds ``instr_valid`` low
+when it has no instruction: a NOP with ``instr_valid`` high is an instruction,
+and it keeps every cluster clock running. Edge t+k is the k-th core_clk
 rising edge after it.
 
 Slice ports
