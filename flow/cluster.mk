@@ -18,7 +18,8 @@ CLUSTER_RESULTS = $(CLUSTER_BUILD)/orfs/results/asap7/cluster/base
 $(CLUSTER_BUILD)/files.mk: $(CLUSTER_FLOW)/config.mk $(CLUSTER_ROOT)/designs/cluster.json
 	mkdir -p $(CLUSTER_BUILD)
 	$(CLUSTER_ORFS) print-VERILOG_FILES print-WC_NLDM_LIB_FILES print-BC_NLDM_LIB_FILES \
-	  print-TC_NLDM_LIB_FILES print-ADDITIONAL_LIBS | sed 's/^\([A-Z_]*\):/CLUSTER_\1 =/' > $@
+	  print-TC_NLDM_LIB_FILES print-ADDITIONAL_LIBS print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS \
+	  print-GDS_FILES | sed 's/^\([A-Z_]*\):/CLUSTER_\1 =/' > $@
 
 CLUSTER_SYNTH_INPUTS = $(CLUSTER_VERILOG_FILES) \
   $(CLUSTER_ROOT)/designs/cluster.json $(CLUSTER_FLOW)/config.mk $(CLUSTER_ROOT)/flow/scripts/synth.tcl \
@@ -36,7 +37,7 @@ $(CLUSTER_BUILD)/synth.odb: $(CLUSTER_SYNTH_INPUTS)
 # drawn without a display.
 CLUSTER_CORNER = slow
 CLUSTER_OPENROAD = cd $(CLUSTER_ROOT) && \
-  CLUSTER_BUILD=$(CLUSTER_BUILD) CLUSTER_CORNER=$(CLUSTER_CORNER) QT_QPA_PLATFORM=offscreen \
+  CLUSTER_BUILD=$(CLUSTER_BUILD) CLUSTER_CORNER="$(CLUSTER_CORNER)" QT_QPA_PLATFORM=offscreen \
   CLUSTER_SLOW_LIBS="$(CLUSTER_WC_NLDM_LIB_FILES) $(CLUSTER_ADDITIONAL_LIBS)" \
   CLUSTER_FAST_LIBS="$(CLUSTER_BC_NLDM_LIB_FILES) $(CLUSTER_ADDITIONAL_LIBS)" \
   CLUSTER_TYPICAL_LIBS="$(CLUSTER_TC_NLDM_LIB_FILES) $(CLUSTER_ADDITIONAL_LIBS)" \
@@ -54,24 +55,81 @@ $(CLUSTER_BUILD)/scan.odb: $(CLUSTER_BUILD)/pdn.odb $(CLUSTER_FLOW)/scan.tcl
 $(CLUSTER_BUILD)/place.odb: $(CLUSTER_BUILD)/scan.odb $(CLUSTER_FLOW)/place.tcl $(CLUSTER_ROOT)/constraints/cluster_func.sdc
 	$(CLUSTER_OPENROAD) -log $(CLUSTER_BUILD)/place.log $(CLUSTER_FLOW)/place.tcl
 
+# Scan stitching, clock tree and repair
+$(CLUSTER_BUILD)/stitch.odb: $(CLUSTER_BUILD)/place.odb $(CLUSTER_FLOW)/stitch.tcl $(CLUSTER_FLOW)/chains.tcl
+	$(CLUSTER_OPENROAD) -log $(CLUSTER_BUILD)/stitch.log $(CLUSTER_FLOW)/stitch.tcl
+
+# These stages load the slow and the fast corner together.
+$(addprefix $(CLUSTER_BUILD)/,cts.odb repair.odb grt.odb final.odb): CLUSTER_CORNER = slow fast
+
+$(CLUSTER_BUILD)/cts.odb: $(CLUSTER_BUILD)/stitch.odb $(CLUSTER_FLOW)/cts.tcl \
+  $(CLUSTER_ROOT)/constraints/cluster_func.sdc
+	$(CLUSTER_OPENROAD) -log $(CLUSTER_BUILD)/cts.log $(CLUSTER_FLOW)/cts.tcl
+
+$(CLUSTER_BUILD)/repair.odb: $(CLUSTER_BUILD)/cts.odb $(CLUSTER_FLOW)/repair.tcl $(CLUSTER_FLOW)/timing.tcl \
+  $(CLUSTER_ROOT)/constraints/cluster_func.sdc
+	$(CLUSTER_OPENROAD) -log $(CLUSTER_BUILD)/repair.log $(CLUSTER_FLOW)/repair.tcl
+
+# Routing
+# Detailed routing runs on 8 threads.
+$(CLUSTER_BUILD)/grt.odb: $(CLUSTER_BUILD)/repair.odb $(CLUSTER_FLOW)/grt.tcl $(CLUSTER_FLOW)/timing.tcl \
+  $(CLUSTER_ROOT)/constraints/cluster_func.sdc
+	$(CLUSTER_OPENROAD) -log $(CLUSTER_BUILD)/grt.log $(CLUSTER_FLOW)/grt.tcl
+
+$(CLUSTER_BUILD)/route.odb: CLUSTER_THREADS = 8
+$(CLUSTER_BUILD)/route.odb: $(CLUSTER_BUILD)/grt.odb $(CLUSTER_FLOW)/route.tcl
+	$(CLUSTER_OPENROAD) -log $(CLUSTER_BUILD)/route.log $(CLUSTER_FLOW)/route.tcl
+
+# Fill, netlist, parasitics and chain record
+$(CLUSTER_BUILD)/final.odb: $(CLUSTER_BUILD)/route.odb $(CLUSTER_FLOW)/final.tcl $(CLUSTER_FLOW)/chains.tcl \
+  $(CLUSTER_ROOT)/constraints/cluster_func.sdc
+	$(CLUSTER_OPENROAD) -log $(CLUSTER_BUILD)/final.log $(CLUSTER_FLOW)/final.tcl
+
+$(addprefix $(CLUSTER_BUILD)/,final.def final.v final.spef scan_chains.txt): $(CLUSTER_BUILD)/final.odb
+
+$(addprefix $(CLUSTER_BUILD)/,floorplan.odb pdn.odb scan.odb place.odb stitch.odb cts.odb repair.odb \
+  grt.odb route.odb final.odb): $(CLUSTER_FLOW)/setup.tcl
+
+# Stream the GDS
+# KLayout finds the LEFs from the DEF's folder, so the technology file is
+# written there. The SRAMs have no layout and stay empty cells.
+$(CLUSTER_BUILD)/klayout.lyt: $(CLUSTER_BUILD)/files.mk
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $@ \
+	  --lef-files $(CLUSTER_TECH_LEF) $(CLUSTER_SC_LEF) $(CLUSTER_ADDITIONAL_LEFS) \
+	  --reference-dir $(CLUSTER_BUILD)
+
+$(CLUSTER_BUILD)/final.gds: $(CLUSTER_BUILD)/final.def $(CLUSTER_BUILD)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=pea_cluster \
+	  -rd in_def=$(CLUSTER_BUILD)/final.def -rd in_files="$(CLUSTER_GDS_FILES)" \
+	  -rd seal_file= -rd layer_map= -rd out_file=$@ -rd tech_file=$(CLUSTER_BUILD)/klayout.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(CLUSTER_BUILD)/gds.log 2>&1 || (tail $(CLUSTER_BUILD)/gds.log; exit 1)
+
 # Abstract and timing views, one corner a session
 # With several corners loaded, every view would get the slow clock-to-output.
 $(CLUSTER_BUILD)/pea_cluster_%.lib: CLUSTER_CORNER = $*
-$(CLUSTER_BUILD)/pea_cluster_%.lib: $(CLUSTER_BUILD)/place.odb $(CLUSTER_FLOW)/views.tcl
+$(CLUSTER_BUILD)/pea_cluster_%.lib: $(CLUSTER_BUILD)/final.odb $(CLUSTER_FLOW)/views.tcl \
+  $(CLUSTER_ROOT)/constraints/cluster_func.sdc
 	$(CLUSTER_OPENROAD) -log $(CLUSTER_BUILD)/views_$*.log $(CLUSTER_FLOW)/views.tcl
 
 $(CLUSTER_BUILD)/pea_cluster.lef: $(CLUSTER_BUILD)/pea_cluster_slow.lib
 
-$(addprefix $(CLUSTER_BUILD)/,floorplan.odb pdn.odb scan.odb place.odb): $(CLUSTER_FLOW)/setup.tcl
-
-.PHONY: cluster-synth cluster-floorplan cluster-pdn cluster-scan cluster-place cluster-views
+.PHONY: cluster-synth cluster-floorplan cluster-pdn cluster-scan cluster-place cluster-stitch cluster-cts \
+  cluster-repair cluster-grt cluster-route cluster-final cluster-gds cluster-views
 cluster-synth: $(CLUSTER_BUILD)/synth.odb
 cluster-floorplan: $(CLUSTER_BUILD)/floorplan.odb
 cluster-pdn: $(CLUSTER_BUILD)/pdn.odb
 cluster-scan: $(CLUSTER_BUILD)/scan.odb
 cluster-place: $(CLUSTER_BUILD)/place.odb
+cluster-stitch: $(CLUSTER_BUILD)/stitch.odb
+cluster-cts: $(CLUSTER_BUILD)/cts.odb
+cluster-repair: $(CLUSTER_BUILD)/repair.odb
+cluster-grt: $(CLUSTER_BUILD)/grt.odb
+cluster-route: $(CLUSTER_BUILD)/route.odb
+cluster-final: $(CLUSTER_BUILD)/final.odb
+cluster-gds: $(CLUSTER_BUILD)/final.gds
 cluster-views: $(CLUSTER_BUILD)/pea_cluster.lef \
-  $(addprefix $(CLUSTER_BUILD)/pea_cluster_,slow.lib fast.lib typical.lib)
+  $(addprefix $(CLUSTER_BUILD)/,pea_cluster_slow.lib pea_cluster_fast.lib pea_cluster_typical.lib)
 
 # Checks
 # The CI run stops after global placement. It fails on a name in the SDC that
@@ -86,3 +144,8 @@ cluster-ci: $(CLUSTER_BUILD)/scan.odb
 cluster-check: $(CLUSTER_BUILD)/place.odb
 	cd $(CLUSTER_ROOT) && CHECK_DB=$(CLUSTER_BUILD)/place.odb \
 	  openroad -exit -no_splash -threads $(CLUSTER_THREADS) scripts/check_floorplan.tcl
+
+# Sign-off of the routed block
+.PHONY: cluster-signoff
+cluster-signoff: $(CLUSTER_BUILD)/final.odb $(CLUSTER_BUILD)/final.gds
+	cd $(CLUSTER_ROOT) && signoff run signoff/cluster.toml --out build/cluster_signoff

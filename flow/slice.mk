@@ -8,6 +8,8 @@ SLICE_NETLIST = $(SLICE_ORFS)/results/asap7/slice/base/1_2_yosys.v
 # Cluster views
 CLUSTER_LEF ?= $(SLICE_ROOT)/build/cluster/pea_cluster.lef
 CLUSTER_SLOW_LIB ?= $(SLICE_ROOT)/build/cluster/pea_cluster_slow.lib
+CLUSTER_FAST_LIB ?= $(SLICE_ROOT)/build/cluster/pea_cluster_fast.lib
+CLUSTER_GDS ?= $(SLICE_ROOT)/build/cluster/final.gds
 
 # Run synthesis in ORFS
 # DFFHQx4 has no scan twin. The platform sets DONT_USE_CELLS itself, so the
@@ -20,15 +22,22 @@ SLICE_SYNTH = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Run a stage of our own in OpenROAD
 # Pictures are drawn without a display.
 SLICE_STAGE = cd $(SLICE_ROOT) && SLICE_BUILD=$(SLICE_BUILD) CLUSTER_LEF=$(CLUSTER_LEF) \
-  CLUSTER_SLOW_LIB=$(CLUSTER_SLOW_LIB) QT_QPA_PLATFORM=offscreen \
+  CLUSTER_SLOW_LIB=$(CLUSTER_SLOW_LIB) CLUSTER_FAST_LIB=$(CLUSTER_FAST_LIB) QT_QPA_PLATFORM=offscreen \
   openroad -no_init -threads 4 -exit
 
-.PHONY: slice-synth slice-floorplan slice-pdn slice-place
+.PHONY: slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-stitch slice-cts slice-groute slice-route slice-final slice-gds
 
 slice-synth: $(SLICE_BUILD)/synth.v
 slice-floorplan: $(SLICE_BUILD)/floorplan.odb
 slice-pdn: $(SLICE_BUILD)/pdn.odb
+slice-scan: $(SLICE_BUILD)/scan.odb
 slice-place: $(SLICE_BUILD)/place.odb
+slice-stitch: $(SLICE_BUILD)/stitch.odb
+slice-cts: $(SLICE_BUILD)/cts.odb
+slice-groute: $(SLICE_BUILD)/groute.odb
+slice-route: $(SLICE_BUILD)/route.odb
+slice-final: $(SLICE_BUILD)/final.odb
+slice-gds: $(SLICE_BUILD)/final.gds
 
 SLICE_SYNTH_INPUTS = $(wildcard $(SLICE_ROOT)/rtl/*.sv) $(SLICE_ROOT)/flow/slice/config.mk \
   $(SLICE_ROOT)/flow/slice/canonicalize.tcl \
@@ -46,6 +55,47 @@ $(SLICE_BUILD)/floorplan.odb: $(SLICE_BUILD)/synth.v $(SLICE_ROOT)/flow/slice/fl
 $(SLICE_BUILD)/pdn.odb: $(SLICE_BUILD)/floorplan.odb $(SLICE_ROOT)/flow/slice/pdn.tcl
 	$(SLICE_STAGE) -log $(SLICE_BUILD)/pdn.log $(SLICE_ROOT)/flow/slice/pdn.tcl
 
-$(SLICE_BUILD)/place.odb: $(SLICE_BUILD)/pdn.odb $(SLICE_ROOT)/flow/slice/place.tcl \
+$(SLICE_BUILD)/scan.odb: $(SLICE_BUILD)/pdn.odb $(SLICE_ROOT)/flow/slice/scan.tcl
+	$(SLICE_STAGE) -log $(SLICE_BUILD)/scan.log $(SLICE_ROOT)/flow/slice/scan.tcl
+
+$(SLICE_BUILD)/place.odb: $(SLICE_BUILD)/scan.odb $(SLICE_ROOT)/flow/slice/place.tcl \
   $(SLICE_ROOT)/constraints/slice_func.sdc $(CLUSTER_SLOW_LIB)
 	$(SLICE_STAGE) -log $(SLICE_BUILD)/place.log $(SLICE_ROOT)/flow/slice/place.tcl
+
+$(SLICE_BUILD)/stitch.odb: $(SLICE_BUILD)/place.odb $(SLICE_ROOT)/flow/slice/stitch.tcl $(SLICE_ROOT)/rtl/pea_pkg.sv
+	$(SLICE_STAGE) -log $(SLICE_BUILD)/stitch.log $(SLICE_ROOT)/flow/slice/stitch.tcl
+
+$(SLICE_BUILD)/cts.odb: $(SLICE_BUILD)/stitch.odb $(SLICE_ROOT)/flow/slice/cts.tcl $(SLICE_ROOT)/flow/slice/corners.tcl \
+  $(SLICE_ROOT)/constraints/slice_func.sdc $(CLUSTER_SLOW_LIB) $(CLUSTER_FAST_LIB)
+	$(SLICE_STAGE) -log $(SLICE_BUILD)/cts.log $(SLICE_ROOT)/flow/slice/cts.tcl
+
+$(SLICE_BUILD)/groute.odb: $(SLICE_BUILD)/cts.odb $(SLICE_ROOT)/flow/slice/groute.tcl
+	$(SLICE_STAGE) -log $(SLICE_BUILD)/groute.log $(SLICE_ROOT)/flow/slice/groute.tcl
+
+$(SLICE_BUILD)/route.odb: $(SLICE_BUILD)/groute.odb $(SLICE_ROOT)/flow/slice/route.tcl
+	$(SLICE_STAGE) -log $(SLICE_BUILD)/route.log $(SLICE_ROOT)/flow/slice/route.tcl
+
+$(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/route.odb $(SLICE_ROOT)/flow/slice/final.tcl
+	$(SLICE_STAGE) -log $(SLICE_BUILD)/final.log $(SLICE_ROOT)/flow/slice/final.tcl
+
+# Stream the GDS
+# KLayout reads the DEF with the platform's layer map and takes each cell's
+# layout from the kit's GDS and the cluster's, so cells stay instances. The
+# staging banks have no layout and stay empty. The LEF paths in the
+# technology file count from the DEF's folder.
+SLICE_PLATFORM = $(FLOW_HOME)/platforms/asap7
+SLICE_LEFS = $(SLICE_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(SLICE_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(SLICE_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(SLICE_PLATFORM)/lef/fakeram_256x128.lef $(CLUSTER_LEF)
+SLICE_GDS_INPUTS = $(SLICE_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds \
+  $(SLICE_PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds $(CLUSTER_GDS)
+
+$(SLICE_BUILD)/klayout.lyt: $(SLICE_PLATFORM)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(SLICE_LEFS) --reference-dir $(SLICE_BUILD)
+
+$(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/final.odb $(SLICE_BUILD)/klayout.lyt $(CLUSTER_GDS)
+	cd $(SLICE_BUILD) && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=pea_slice \
+	  -rd in_def=final.def -rd in_files="$(SLICE_GDS_INPUTS)" -rd seal_file="" \
+	  -rd out_file=final.gds -rd tech_file=klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > gds.log 2>&1 || (tail -20 gds.log; false)

@@ -28,6 +28,16 @@ set bottom [expr {[$core yMin] / double($dbu)}]
 set top [expr {[$core yMax] / double($dbu)}]
 set center [expr {round(($left + $right) / 2 / 0.054) * 0.054}]
 
+# Find the M4 track grid under the SRAM pins
+# Every pin of fakeram7_256x32 is a 24 nm square on M4 at the macro's edge,
+# which the router reaches only along the pin's own M4 track. Each SRAM is
+# therefore moved down onto the track grid, by less than one pitch.
+set tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
+set track_origin [lindex $tracks 0]
+set track_pitch [expr {[lindex $tracks 1] - $track_origin}]
+set pin_box [lindex [[lindex [[[[lindex [memories] 0] getMaster] findMTerm {rd_out[0]}] getMPins] 0] getGeometry] 0]
+set pin_offset [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+
 # Place the private memories
 # The two SRAMs of an element row stand back to back on the centre line. The
 # pins of fakeram7_256x32 are on its west edge, so the west SRAM stays R0 and
@@ -46,9 +56,11 @@ foreach memory [memories] {
     $memory setOrient MY
     set x $center
   }
-  $memory setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  set y_dbu [expr {round($y * $dbu)}]
+  set y_dbu [expr {$y_dbu - ($y_dbu + $pin_offset - $track_origin) % $track_pitch}]
+  $memory setLocation [expr {round($x * $dbu)}] $y_dbu
   $memory setPlacementStatus FIRM
-  puts "Placed [$memory getName] at $x $y [$memory getOrient]"
+  puts "Placed [$memory getName] at $x [expr {$y_dbu / double($dbu)}] [$memory getOrient]"
 }
 
 # Check the orientations

@@ -3,11 +3,17 @@
 set build $::env(CLUSTER_BUILD)
 set platform $::env(FLOW_HOME)/platforms/asap7
 
-# Read one corner, the slow one unless named
-set corner [expr {[info exists ::env(CLUSTER_CORNER)] ? $::env(CLUSTER_CORNER) : "slow"}]
+# Read the corners, the slow one unless named
+# Repair stages load slow and fast together, so that setup is repaired at the
+# slow corner and hold at the fast one. Views load one corner a session.
+set corners [expr {[info exists ::env(CLUSTER_CORNER)] ? $::env(CLUSTER_CORNER) : "slow"}]
+set corner [lindex $corners 0]
 source $platform/liberty_suppressions.tcl
-foreach lib $::env(CLUSTER_[string toupper $corner]_LIBS) {
-  read_liberty $lib
+define_corners {*}$corners
+foreach name $corners {
+  foreach lib $::env(CLUSTER_[string toupper $name]_LIBS) {
+    read_liberty -corner $name $lib
+  }
 }
 
 # Read the database of the stage before

@@ -1,8 +1,12 @@
 # Cluster abstract and timing views
 
-set previous place
+set previous final
 source [file dirname [info script]]/setup.tcl
-source $platform/setRC.tcl
+
+# Extract parasitics for this corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/pea_cluster_$corner.spef
 
 # Read the constraints without drivers
 # write_timing_model counts a port's driving cell into every arc, so a top
@@ -14,10 +18,12 @@ regsub -all -line {^set_driving_cell .*$} $constraints {} constraints
 set file [open $build/views_$corner.sdc w]
 puts $file $constraints
 close $file
-read_sdc $build/views_$corner.sdc
+set ::clock_tree_built 1
+source $build/views_$corner.sdc
+read_spef $build/pea_cluster_$corner.spef
+puts "Corner $corner: mean clock arrival at the flops [format %.1f [mean_clock_arrival core_clk]] ps"
 
 # Write the views
-estimate_parasitics -placement
 write_timing_model -library_name pea_cluster_$corner -cell_name pea_cluster \
   $build/pea_cluster_$corner.lib
 if {$corner eq "slow"} {

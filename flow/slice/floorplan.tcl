@@ -95,8 +95,12 @@ source $platform/openRoad/make_tracks.tcl
 # The north-west copy is drawn as is, north-east mirrored in x, south-west
 # mirrored in y and south-east both. An unmirrored axis keeps the pins of both
 # layers of its direction on their tracks. On a mirrored axis that cannot be
-# done, because ASAP7 offsets the tracks of M3 and M5 (M4 and M6) unlike, so
-# there the lower layer, M3 or M4, is kept on its tracks.
+# done, because ASAP7 offsets the tracks of M3 and M5 (M4 and M6) unlike.
+# Across y the mirrored copies keep M4 on its tracks. Across x they keep M5
+# on its tracks, and M3 gets a second track pattern through their M3 pins,
+# as far from the first as the positions allow. The router finds no access
+# to some off-track pins of a mirrored copy (DRT-0073), the first M3 or M5
+# pin in name order each time, so every pin must lie on a track.
 proc track_pattern {layer axis} {
   set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
   lassign [expr {$axis eq "x" ? [$grid getGridPatternX 0] : [$grid getGridPatternY 0]}] origin count step
@@ -116,10 +120,36 @@ proc on_track {position size mirrored lower upper axis} {
   return [um [expr {($position - $residue) / $pitch * $pitch + $residue}]]
 }
 
+# Place a copy mirrored in x at or west of a position, with M5 on its
+# tracks, and lay the M3 pattern that its M3 pins need
+proc mirrored_in_x {position size} {
+  lassign [track_pattern M5 x] offset pitch
+  lassign [track_pattern M3 x] lower_offset lower_pitch
+  lassign [track_pattern M3 y] y_offset y_pitch
+  set position [ord::microns_to_dbu $position]
+  set size [ord::microns_to_dbu $size]
+  set residue [expr {(2 * $offset - $size) % $pitch}]
+  set first [expr {($position - $residue) / $pitch * $pitch + $residue}]
+  set best {}
+  for {set k 0} {$k < $lower_pitch / [gcd $pitch $lower_pitch]} {incr k} {
+    set x [expr {$first - $k * $pitch}]
+    set lower [expr {($x + $size - $lower_offset) % $lower_pitch}]
+    set apart [expr {abs($lower - $lower_offset)}]
+    set apart [expr {min($apart, $lower_pitch - $apart)}]
+    if {![llength $best] || $apart > [lindex $best 0]} { set best [list $apart $x $lower] }
+  }
+  lassign $best apart x lower
+  if {$apart} {
+    make_tracks M3 -x_offset [um $lower] -x_pitch [um $lower_pitch] -y_offset [um $y_offset] -y_pitch [um $y_pitch]
+    puts "floorplan: second M3 track pattern from [um $lower] um for the copies mirrored in x"
+  }
+  return [um $x]
+}
+
 proc gcd {a b} { expr {$b == 0 ? $a : [gcd $b [expr {$a % $b}]]} }
 
 set west_x [on_track $west_x $cluster_width 0 M3 M5 x]
-set east_x [on_track [expr {$west_x + $cluster_width + $channel_limit}] $cluster_width 1 M3 M5 x]
+set east_x [mirrored_in_x [expr {$west_x + $cluster_width + $channel_limit}] $cluster_width]
 set north_y [on_track $north_y $cluster_height 0 M4 M6 y]
 set south_y [on_track $south_y $cluster_height 1 M4 M6 y]
 foreach index {0 1 2 3} x [list $west_x $east_x $west_x $east_x] \
@@ -262,56 +292,89 @@ foreach {corner edge start direction} [list \
   place_edge_pins $edge [lmap bit $bits { string cat "xnet_${corner}_in\[$bit\]" }] $odd
 }
 
-# Place the spine's pins at its west and east ends
-# West pins take even tracks and east pins odd ones, so the west pins of a
-# slice never touch the east pins of its west neighbour.
+# Place the spine's pins on M7 at its west and east ends
+# In an abutted row the west spine pins face the east pins of the west
+# neighbour, so the chip cannot reach either from the side. Both groups are
+# therefore M7 pins that the chip lands on from its M8, while the X-net pins
+# keep meeting pin to pin on M4 and M5. Each group fills two M7 tracks, one
+# track in from its edge, so no pin comes within a track of an abutted
+# copy's. Along the edge a pin is 0.192 um long, centred on an M8 track, so
+# that it holds a V7 cut wherever the chip's M8 tracks fall.
 set west_ports [ports_matching {instr_* core_clk axi_clk scan_clk core_rst_n axi_rst_n \
   scan_mode scan_en ortree_* s_axi_* scan_in* scan_out*}]
 set east_ports [ports_matching {rtr_* stg_*}]
+lassign [track_pattern M7 x] m7_offset m7_pitch
+lassign [track_pattern M8 y] m8_offset m8_pitch
+set m7_pitch [um $m7_pitch]
+set m7_offset [um $m7_offset]
+set m8_pitch [um $m8_pitch]
+set m8_offset [um $m8_offset]
+set last_track [expr {int(($die_width - $m7_offset - 0.016) / $m7_pitch)}]
+set spine_columns [dict create \
+  west [list [expr {$m7_offset + $m7_pitch}] [expr {$m7_offset + 3 * $m7_pitch}]] \
+  east [list [expr {$m7_offset + ($last_track - 1) * $m7_pitch}] [expr {$m7_offset + ($last_track - 3) * $m7_pitch}]]]
 set spine_margin 2.0
 set span [expr {$spine_north - $spine_south - 2 * $spine_margin}]
 set count [expr {max([llength $west_ports], [llength $east_ports])}]
-set spine_pitch [snap [expr {$span / $count}] 0.096]
-if {$spine_pitch < 0.096} { error "$count pins do not fit the spine's $span um" }
+set spine_pitch [snap [expr {$span / $count}] $m8_pitch]
+if {$spine_pitch < 2 * $m8_pitch} { error "$count pins do not fit the spine's $span um" }
 set top [expr {$spine_north - $spine_margin}]
-place_edge_pins west [lreverse $west_ports] [track_positions [expr {$top - $spine_pitch * [llength $west_ports]}] $spine_pitch [llength $west_ports]]
-place_edge_pins east [lreverse $east_ports] [track_positions [expr {$top - $spine_pitch * [llength $east_ports] + 0.048}] $spine_pitch [llength $east_ports]]
-puts "floorplan: spine pins every $spine_pitch um, [llength $west_ports] west and [llength $east_ports] east"
+foreach edge {west east} ports [list $west_ports $east_ports] {
+  set bottom [expr {$top - $spine_pitch * [llength $ports]}]
+  set y [expr {$m8_offset + [snap_up [expr {$bottom - $m8_offset}] $m8_pitch]}]
+  set column 0
+  foreach name [lreverse $ports] {
+    set x [lindex [dict get $spine_columns $edge] $column]
+    place_pin -pin_name $name -layer M7 -location [list $x $y] -pin_size [list 0.032 $pin_length]
+    set y [expr {$y + $spine_pitch}]
+    set column [expr {1 - $column}]
+  }
+}
+puts "floorplan: spine pins on M7 every $spine_pitch um, [llength $west_ports] west and [llength $east_ports] east"
 
 # Check that every pin is placed and that abutted slices meet pin to pin
-# A pin on one edge may share its position on the opposite edge only with
-# its own partner: a west output with the east input of the same bit.
+# A pin may touch a pin of the copy abutted east or north of it only on its
+# own layer and only if that is its partner: a west output with the east
+# input of the same bit.
 proc partner {name} {
   foreach {from to} {_w_out _e_in _w_in _e_out _e_in _w_out _e_out _w_in _n_out _s_in _n_in _s_out _s_in _n_out _s_out _n_in} {
     if {[string first $from $name] >= 0} { return [string map [list $from $to] $name] }
   }
   return ""
 }
+set reach [ord::microns_to_dbu 1.0]
+set die_box [$block getDieArea]
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
   set pins [$bterm getBPins]
   if {![llength $pins]} { error "port [$bterm getName] has no pin" }
-  set box [[lindex $pins 0] getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  if {[$box xMin] == 0} { set edge west; set along $y } elseif {[um [$box xMax]] >= $die_width} { set edge east; set along $y } \
-  elseif {[$box yMin] == 0} { set edge south; set along $x } else { set edge north; set along $x }
-  dict lappend at [dict get {west across_x east across_x north across_y south across_y} $edge] [list $along $edge [$bterm getName]]
+  foreach box [[lindex $pins 0] getBoxes] {
+    set layer [[$box getTechLayer] getName]
+    set entry [list [$bterm getName] $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[$box xMin] < $reach} { lappend near(west) $entry }
+    if {[$box xMax] > [$die_box xMax] - $reach} { lappend near(east) $entry }
+    if {[$box yMin] < $reach} { lappend near(south) $entry }
+    if {[$box yMax] > [$die_box yMax] - $reach} { lappend near(north) $entry }
+  }
 }
-foreach axis {across_x across_y} {
-  foreach {first second} [dict get {across_x {west east} across_y {north south}} $axis] break
-  set seen {}
-  foreach entry [dict get $at $axis] {
-    lassign $entry along edge name
-    dict lappend seen $along [list $edge $name]
+foreach {low high dx dy} [list west east [$die_box xMax] 0 south north 0 [$die_box yMax]] {
+  set touching 0
+  foreach mine $near($high) {
+    lassign $mine name layer x0 y0 x1 y1
+    set space [[[ord::get_db_tech] findLayer $layer] getSpacing]
+    foreach theirs $near($low) {
+      lassign $theirs other other_layer u0 v0 u1 v1
+      if {$other_layer ne $layer} continue
+      set u0 [expr {$u0 + $dx}]
+      set u1 [expr {$u1 + $dx}]
+      set v0 [expr {$v0 + $dy}]
+      set v1 [expr {$v1 + $dy}]
+      if {$u0 >= $x1 + $space || $x0 >= $u1 + $space || $v0 >= $y1 + $space || $y0 >= $v1 + $space} continue
+      if {[partner $name] ne $other} { error "pins $name and $other would meet in a copy abutted on the $high edge" }
+      incr touching
+    }
   }
-  dict for {along entries} $seen {
-    if {[llength $entries] == 1} continue
-    if {[llength $entries] > 2} { error "pins $entries share one position" }
-    lassign $entries one two
-    if {[lindex $one 0] eq [lindex $two 0]} { error "pins $entries overlap on the [lindex $one 0] edge" }
-    if {[partner [lindex $one 1]] ne [lindex $two 1]} { error "pins [lindex $one 1] and [lindex $two 1] would meet in an abutted copy" }
-  }
+  puts "floorplan: $touching pin pairs meet across the $high edge"
 }
 
 # Place a standard cell on the free row site nearest to a point

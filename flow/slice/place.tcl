@@ -2,7 +2,7 @@
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set build $::env(SLICE_BUILD)
-read_db $build/pdn.odb
+read_db $build/scan.odb
 
 # Read the slow corner
 source $platform/liberty_suppressions.tcl

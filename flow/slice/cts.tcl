@@ -1,0 +1,367 @@
+# Slice clock tree
+
+set build $::env(SLICE_BUILD)
+read_db $build/stitch.odb
+source [file dirname [info script]]/corners.tcl
+read_sdc constraints/slice_func.sdc
+set block [ord::get_db_block]
+
+# Find the first top chain from the package
+set file [open rtl/pea_pkg.sv]
+set package [read $file]
+close $file
+foreach name {CLUSTERS CLUSTER_SCAN_CHAINS} {
+  if {![regexp "parameter int $name = (\\d+);" $package -> value]} { error "pea_pkg has no $name" }
+  set $name $value
+}
+set first_chain [expr {$CLUSTERS * $CLUSTER_SCAN_CHAINS}]
+
+proc center {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Take the staging banks off the tree
+# The tree builder would put them on one macro tree with the clusters, early
+# against their own flops. They join the register tree once it is built.
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+  set iterm [$inst findITerm clk]
+  lappend banks [list $inst [$iterm getNet]]
+  $iterm disconnect
+}
+
+# Drive each cluster's clock pin from a buffer beside it
+# The tree builder leaves a net with one sink alone, so the root gate would
+# drive the whole pin load over the channel. The buffer is sized for the
+# pin's load at the slow corner.
+foreach pin [get_pins -hierarchical g_cluster*/clk] {
+  set load [get_property [get_lib_pins pea_cluster_slow/pea_cluster/clk] capacitance]
+  set cell [expr {$load > 100 ? "BUFx24_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [center [$iterm getBBox]] x y
+  lassign [center [[$iterm getInst] getBBox]] u v
+  set y [expr {$y + ($y < $v ? -1 : 1) * [ord::microns_to_dbu 3.0]}]
+  set name [string map {g_cluster\[ cluster_ \].u_cluster/clk _clock} [get_full_name $pin]]
+  insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -load_pins $pin \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name ${name}_net
+  puts "cts: [get_full_name $pin] of [format %.0f $load] fF driven by $cell"
+}
+
+# Build the tree
+# Clock wires are estimated on M5, where the tree is routed, instead of the
+# platform's mean of all layers. The builder balances the register tree
+# against each cluster's insertion delay from its Liberty view, by a string
+# of delay buffers at the register tree's root.
+set_wire_rc -clock -layer M5
+set start [clock seconds]
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -sink_clustering_enable -dont_use_dummy_load
+puts "cts: tree built in [expr {[clock seconds] - $start}] s"
+
+# Give each bank a clock buffer of its own beside its pin
+# The buffer hangs on the net that feeds the nearest leaf of the bank's own
+# branch, one level above the leaf, so the bank sees the clock as the
+# flops of that leaf do and adds no wire to the leaf. A leaf is a tree
+# buffer that drives flops, and it belongs to the bank's branch when buffers
+# alone lead up from it to the bank's old clock net.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+proc below {net root} {
+  while {$net ne $root} {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return 0 }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 1
+}
+
+set bank_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+foreach entry $banks index {0 1} {
+  lassign $entry bank root
+  set pin [$bank findITerm clk]
+  lassign [center [$pin getBBox]] x y
+  set best {}
+  foreach net [$block getNets] {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || ![below $net $root]} continue
+    foreach iterm [$net getITerms] {
+      if {![string match SDF* [[[$iterm getInst] getMaster] getName]]} continue
+      lassign [center [[$iterm getInst] getBBox]] u v
+      set distance [expr {abs($u - $x) + abs($v - $y)}]
+      if {![llength $best] || $distance < [lindex $best 0]} { set best [list $distance $driver] }
+    }
+  }
+  if {![llength $best]} { error "no leaf of [$root getName] for [$bank getName]" }
+  set leaf [lindex $best 1]
+  set buffer [odb::dbInst_create $block $bank_buffer bank_${index}_clock]
+  set net [odb::dbNet_create $block bank_${index}_clock_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  lassign [center [$bank getBBox]] u v
+  set side [expr {$x < $u ? -1 : 1}]
+  $buffer setLocation [expr {$x + $side * [ord::microns_to_dbu 2.0]}] $y
+  $buffer setPlacementStatus PLACED
+  puts "cts: [$bank getName] clocked by [$buffer getName] beside the leaf [$leaf getName]"
+}
+
+# Time with the built tree
+# The port budgets count from the mean register arrival, which exists only
+# now, so the constraints are read again.
+set ::clock_tree_built 1
+source constraints/slice_func.sdc
+estimate_parasitics -placement
+
+# Reorder each chain against the clock
+# Within a branch a chain now runs from the flops that the tree clocks
+# latest to those it clocks earliest, leaf by leaf, so that no shift path
+# needs a hold buffer. Leaves within 15 ps of each other count as equal
+# and follow one another from west to east. Each chain keeps its flops and
+# its lockup latches, and buffers that only served the old serial nets are
+# removed.
+proc chain_pins {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {([string match SDF* $master] && $pin eq "SI") || ([string match DLL* $master] && $pin eq "D")} {
+      lappend found $iterm
+    } elseif {[string match BUF* $master]} {
+      set output [[$inst findITerm Y] getNet]
+      if {[$output getBTermCount] && [string match scan_out* [[lindex [$output getBTerms] 0] getName]]} {
+        lappend found $iterm
+      } else {
+        lappend found {*}[chain_pins $output]
+      }
+    }
+  }
+  return $found
+}
+
+proc slow_arrival {iterm} {
+  set pin [sta::find_pin [$iterm getName /]]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict size $times]} {
+    puts "cts: no clock reaches [$iterm getName /]"
+    return 0.0
+  }
+  dict get [dict get $times [lindex [dict keys $times] 0]] slow
+}
+
+set arrivals {}
+sta::worst_slack_cmd max
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} { dict set arrivals $inst [slow_arrival [$inst findITerm CLK]] }
+}
+
+set bucket 15e-12
+set serial_buffers {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> port] || $port < $first_chain} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} { set net [[[$iterm getInst] findITerm Y] getNet] }
+  }
+  set start $net
+  set segments {{}}
+  set ends {}
+  while 1 {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]] && ![$iterm isOutputSignal]} { lappend serial_buffers $inst }
+    }
+    set next [chain_pins $net]
+    if {[llength $next] != 1} { error "chain $port forks or breaks after [$net getName]" }
+    set inst [$next getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master]} {
+      lset segments end [concat [lindex $segments end] [list $inst]]
+      set net [[$inst findITerm QN] getNet]
+    } elseif {[string match DLL* $master]} {
+      lappend ends $next
+      lappend segments {}
+      set net [[$inst findITerm Q] getNet]
+    } else {
+      lappend ends $next
+      break
+    }
+  }
+  set previous $start
+  foreach members $segments end $ends {
+    set leaves {}
+    foreach inst $members {
+      dict lappend leaves [[$inst findITerm CLK] getNet] $inst
+    }
+    set ranked {}
+    dict for {leaf flops} $leaves {
+      set sum 0.0
+      set x 0
+      foreach inst $flops {
+        set sum [expr {$sum + [dict get $arrivals $inst]}]
+        incr x [lindex [center [$inst getBBox]] 0]
+      }
+      lappend ranked [list [expr {-int(floor($sum / [llength $flops] / $bucket))}] [expr {$x / [llength $flops]}] $flops]
+    }
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $ranked]] {
+      set flops [lindex $entry 2]
+      set keyed [lmap inst $flops { list [lindex [center [$inst getBBox]] 1] $inst }]
+      foreach pair [lsort -integer -index 0 $keyed] {
+        set serial [[lindex $pair 1] findITerm SI]
+        $serial disconnect
+        $serial connect $previous
+        set previous [[[lindex $pair 1] findITerm QN] getNet]
+      }
+    }
+    $end disconnect
+    $end connect $previous
+    if {[string match DLL* [[[$end getInst] getMaster] getName]]} { set previous [[[$end getInst] findITerm Q] getNet] }
+  }
+  puts "cts: chain $port reordered over [llength $segments] branches"
+}
+set removed 0
+foreach inst [lsort -unique $serial_buffers] {
+  set output [[$inst findITerm Y] getNet]
+  if {[llength [$output getITerms]] > 1 || [$output getBTermCount]} continue
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  incr removed
+}
+puts "cts: $removed buffers of the old serial nets removed"
+estimate_parasitics -placement
+
+# Read the cluster's insertion delay from its views
+# It is the mean of the rising clock tree paths, min and max, as the mean
+# register arrival of the top is.
+proc insertion {file} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set sum 0.0
+  foreach side {min max} {
+    set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.e]+)"\)} $side]
+    if {![regexp $pattern $text -> value]} { error "$file has no $side clock tree path" }
+    set sum [expr {$sum + $value}]
+  }
+  expr {$sum / 2}
+}
+
+# Report each cluster's register arrival against the top's
+proc cluster_skew {} {
+  set result {}
+  foreach corner {slow fast} {
+    set insertion [insertion $::env(CLUSTER_[string toupper $corner]_LIB)]
+    set mean [sta::time_sta_ui [dict get [lindex [::clock_arrival::measure core_clk] 2] $corner]]
+    foreach pin [get_pins -hierarchical g_cluster*/clk] {
+      set arrival [sta::time_sta_ui [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] core_clk $corner]]
+      set skew [expr {$arrival + $insertion - $mean}]
+      puts [format "cts: %-6s %-32s pin %6.1f ps + insertion %6.1f ps, %+6.1f ps against the top's mean %6.1f ps" \
+        $corner [get_full_name $pin] $arrival $insertion $skew $mean]
+      dict lappend result $corner $skew
+    }
+  }
+  return $result
+}
+
+# Put delay buffers ahead of some pins of one net
+# Each new buffer stands beside the net's driver and takes over the pins, so
+# the buffers form a string from the driver.
+proc delay_ahead {pins count name} {
+  for {set k 0} {$k < $count} {incr k} {
+    set net [get_nets -of_objects [lindex $pins 0]]
+    set driver [driver_of [sta::sta_to_db_net $net]]
+    lassign [center [$driver getBBox]] x y
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $net -load_pins $pins \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name ${name}_$k -net_name ${name}_${k}_net
+    set pins [get_pins [[driver_of [[sta::sta_to_db_pin [lindex $pins 0]] getNet]] getName]/A]
+  }
+}
+
+proc mean_arrival {clock corner} {
+  sta::time_sta_ui [dict get [lindex [::clock_arrival::measure $clock] 2] $corner]
+}
+
+# Align axi_clk with core_clk
+# The two are related, and the AXI slave's registers face the core's. The
+# tree builder balances each clock on its own, so the difference of their
+# mean register arrivals, averaged over the two corners, is made up by delay
+# buffers after the earlier multiplexer.
+set buffer_delay 24.0
+foreach pass {1 2} {
+  set difference 0.0
+  foreach corner {slow fast} {
+    set difference [expr {$difference + ([mean_arrival core_clk $corner] - [mean_arrival axi_clk $corner]) / 2}]
+  }
+  set count [expr {int(round(abs($difference) / $buffer_delay))}]
+  puts "cts: axi_clk comes [format %.1f $difference] ps before core_clk, [expr {$difference > 0 ? "axi" : "core"}] gets $count delay buffers"
+  if {!$count} break
+  set early [expr {$difference > 0 ? "axi" : "core"}]
+  set mux [get_cells u_clock_control.u_${early}_clk_mux.u_mux]
+  set loads [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $mux -filter "direction == output"]] -filter "direction == input"]
+  delay_ahead $loads $count ${early}_clock_delay_$pass
+  estimate_parasitics -placement
+}
+
+# Trim each cluster's branch
+# Where a cluster's registers still come before the top's mean, delay
+# buffers below its root gate make up the difference, split evenly between
+# the slow and the fast corner.
+set trimmed 0
+set skews [cluster_skew]
+foreach index {0 1 2 3} pin [get_pins -hierarchical g_cluster*/clk] {
+  set early [expr {-([lindex [dict get $skews slow] $index] + [lindex [dict get $skews fast] $index]) / 2}]
+  set count [expr {int(floor($early / $buffer_delay))}]
+  if {$count <= 0} continue
+  set driver [driver_of [[sta::sta_to_db_pin $pin] getNet]]
+  delay_ahead [get_pins [$driver getName]/A] $count cluster_${index}_clock_delay
+  incr trimmed $count
+}
+if {$trimmed} {
+  estimate_parasitics -placement
+  cluster_skew
+}
+puts "cts: $trimmed delay buffers added below the cluster root gates"
+
+# Repair the tree's nets and legalize
+estimate_parasitics -placement
+repair_clock_nets
+detailed_placement
+
+# Repair setup at the slow corner and hold at the fast one
+# scan_en is freed here so that the shift paths through the serial inputs
+# get hold repair too. Every gate is open in shift and the same tree clocks
+# both modes.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design
+set start [clock seconds]
+repair_timing -setup -skip_pin_swap -setup_margin 10
+repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+puts "cts: timing repair took [expr {[clock seconds] - $start}] s"
+set_case_analysis 0 [get_ports scan_en]
+
+# Legalize
+detailed_placement
+check_placement -verbose
+
+# Report
+estimate_parasitics -placement
+cluster_skew
+report_clock_skew
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -corner slow -group_path_count 10 -fields {slew cap fanout} -digits 1 > $build/cts_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -fields {slew cap fanout} -digits 1 > $build/cts_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+global_connect
+write_db $build/cts.odb

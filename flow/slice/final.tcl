@@ -1,0 +1,46 @@
+# Slice fill, parasitics and views
+
+set build $::env(SLICE_BUILD)
+read_db $build/route.odb
+source [file dirname [info script]]/corners.tcl
+set ::clock_tree_built 1
+read_sdc constraints/slice_func.sdc
+
+# Fill every row
+# Fillers carry only the rails, so they go in after routing.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+check_placement -verbose
+global_connect
+
+# Write the database, the DEF and the netlist
+# They are written before extraction, which drops the router's patches.
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog $build/final.v
+
+# Extract and write the parasitics of each corner
+# ASAP7 has one set of extraction rules, so both corners carry the same RC.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+foreach corner {slow fast} {
+  write_spef -corner $corner $build/final_$corner.spef
+}
+
+# Report with the extracted parasitics
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_clock_skew
+report_checks -path_delay max -corner slow -group_path_count 10 -fields {slew cap fanout} -digits 1 > $build/final_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -fields {slew cap fanout} -digits 1 > $build/final_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Draw the routed slice
+gui::show {
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Misc/Instances/*" visible false
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  gui::fit
+  save_image -resolution 0.2 $build/route.png
+} false

@@ -1,0 +1,54 @@
+# Slice global route
+
+set build $::env(SLICE_BUILD)
+read_db $build/cts.odb
+source [file dirname [info script]]/corners.tcl
+set ::clock_tree_built 1
+read_sdc constraints/slice_func.sdc
+
+# Route signals and clocks on M2 to M7
+# The clusters own M1 to M6 inside their outlines, so the slice crosses them
+# on M7 alone. The tree's trunks take M4 and up, clear of the pin-dense M2
+# and M3 between the cells.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2 0.5
+set start [clock seconds]
+global_route -congestion_iterations 100 -congestion_report_file $build/groute_congestion.rpt -verbose
+puts "groute: global route took [expr {[clock seconds] - $start}] s"
+
+# Check antennas
+# The ASAP7 technology LEF states no antenna rules, so this finds nothing
+# and there is no diode to repair with.
+check_antennas
+
+# Repair with global route parasitics
+# The router follows the repair incrementally.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+set start [clock seconds]
+repair_timing -setup -skip_pin_swap -setup_margin 5
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 5 -max_buffer_percent 30
+set_case_analysis 0 [get_ports scan_en]
+puts "groute: timing repair took [expr {[clock seconds] - $start}] s"
+
+# Legalize what the repair added and route it
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $build/groute_congestion_final.rpt
+
+# Report
+estimate_parasitics -global_routing
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_clock_skew
+report_checks -path_delay max -corner slow -group_path_count 10 -fields {slew cap fanout} -digits 1 > $build/groute_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -fields {slew cap fanout} -digits 1 > $build/groute_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+global_connect
+write_db $build/groute.odb

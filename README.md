@@ -22,33 +22,45 @@ per cycle and every element executes it under its own activity mask.
 
 ## Targets and results
 
-Figures come from the runs named in the last column, at the commit given in
-[runs/README.rst](runs/README.rst).
+Figures come from the runs named in the last column; the runs table in
+[runs/README.rst](runs/README.rst) gives the commit of each. Placement figures
+are at the slow corner in the func mode with 5% OCV and 35 ps of setup
+uncertainty, with ideal clocks.
 
 | target | specification | measured | state | run |
 |---|---|---|---|---|
-| element operations per cycle | 24 at 6 elements (32 at 8) | 24.00 | met at 6 elements | bench `+test=workload` |
-| full reload | 3,072 beats at 6 elements (4,096 at 8) | 3,072 cycles | met | bench `+test=reload` |
+| element operations per cycle | 24 at 6 elements (the limit file names 32, the figure for 8) | 24.00 | met at 6 elements; the locked goal is listed as pending | bench `+test=workload` |
+| full reload | 3,072 beats at 6 elements, limit at most 4,096 | 3,072 cycles | met | bench `+test=reload` |
 | OR-tree latency from the result register | at most 5 cycles | 3 cycles | met | bench assertions |
 | X-net move, stage-2 grant | one cycle each | one cycle | met | bench assertions |
-| testbench, coverage, mutants | pass, 90%, 85% / 70% | see runs | see runs | `signoff --only` |
-| placed WNS, slow corner, func | no worse than -59 ps | see runs | open | placement runs |
-| core_clk | 1,176 ps at SS 0.63 V 100 C | - | open | - |
-| hold at FF | met | - | open | - |
-| SLVT share per level | at most 28% | - | open | - |
+| testbench, coverage | every run passes, 90% of lines and branches | 10 of 10 runs, 100% / 100% | met (both levels) | `signoff --only` in CI |
+| mutants | 85% of 30, 70% of 20 in control | slice 27/30, 20/20; cluster passes | met | `signoff --only` in CI |
+| four-state reset check | no control output unknown after reset | 0 unknown samples in 607 edges | met | `make reset-xcheck` |
+| placed WNS, cluster | no worse than -59 ps | +15.5 ps, TNS 0 | met | `place-ce6-4` |
+| placed WNS, slice | no worse than -59 ps | +1.6 ps, TNS 0 | met (cluster views from its placement) | `slice-place-2` |
+| stage-2 grant slack (first ECO) | at least 120 ps | +204 ps at placement | met at placement | `slice-place-2` |
+| cluster utilization, channel | 46% start, at most 12 um | 46.9%, 11.88 um | met | `make check-outline` |
+| SLVT share per level | at most 28% | cluster 0.1%, slice 0% (placed) | met at placement | `make vt-share` |
+| core_clk after routing, hold at FF | 1,176 ps at SS 0.63 V 100 C, hold at FF | - | open | - |
 | idle power | at most 15% of full load | - | open | - |
 | static IR drop | 1% cluster, 2% slice | - | open | - |
-| scan chains | at most 500 flops | - | open | - |
+| scan chains | at most 500 flops | cluster 293-294, top 95-339 (stitched, not yet simulated) | open | - |
+| flat timing, abutted copies | no negative slack | - | open | - |
 
 ## Closed and open
 
-Closed: the specification, the interface guide, the RTL of both levels at full
-size, the testbench with its reference model, the four-state reset check, and
-the cluster's functional sign-off items (design, bench, coverage, mutants).
+Closed: the specification, the interface guide and the integration notes; the
+RTL of both levels at full size (6 elements per cluster, 4 x 26,411 + 9,291 =
+114,935 placed cells); the testbench with its reference model, coverage and
+mutants of both levels; the four-state reset check; the constraints of both
+modes at both levels, which pass `signoff run --early`; and both levels placed
+at 1,176 ps within the timing target.
 
-Open: everything from clock-tree synthesis on, at both levels, and the
-sign-off items that need a routed layout. Each open item stands in
-[signoff/pending](signoff/pending) with its figure.
+Open: clock trees, routing, GDS and the full sign-off runs of both levels, the
+flat-timing, idle-power and scan-shift checks on final netlists, and the
+locked throughput goal that names the 8-element figure. Each failing sign-off
+item stands in [signoff/pending](signoff/pending) with its figure. The design
+is not signed off.
 
 ## Tools
 
