@@ -23,7 +23,8 @@ per cycle and every element executes it under its own activity mask.
 ## Targets and results
 
 Figures come from the runs named in the last column; the runs table in
-[runs/README.rst](runs/README.rst) gives the commit of each. Placement figures
+[runs/README.rst](runs/README.rst) gives the commit of each (placement on RTL
+c7424b5 with the flow at 3eacf04 and de05653). CI last passed at b07b886. Placement figures
 are at the slow corner in the func mode with 5% OCV and 35 ps of setup
 uncertainty, with ideal clocks.
 
@@ -42,10 +43,10 @@ uncertainty, with ideal clocks.
 | cluster utilization, channel | 46% start, at most 12 um | 46.9%, 11.88 um | met | `make check-outline` |
 | SLVT share per level | at most 28% | cluster 0.1%, slice 0% (placed) | met at placement | `make vt-share` |
 | core_clk after routing, hold at FF | 1,176 ps at SS 0.63 V 100 C, hold at FF | - | open | - |
-| idle power | at most 15% of full load | - | open | - |
+| idle power | at most 15% of full load | 1.41% on synthesised netlists, 2.88% after the clock tree (estimated parasitics) | open until the final netlist | `make idle-power` |
 | static IR drop | 1% cluster, 2% slice | - | open | - |
-| scan chains | at most 500 flops | cluster 293-294, top 95-339 (stitched, not yet simulated) | open | - |
-| flat timing, abutted copies | no negative slack | - | open | - |
+| scan chains | at most 500 flops | cluster 293-294, top 95-339; all 46 shift correctly on the stitched databases | open until the final netlist | `make scan-shift` |
+| flat timing, abutted copies | no negative slack | before routing: -28 ps setup inside the cluster, hold not yet repaired; all 16 cross-slice links pass | open | `make flat-timing` |
 
 ## Closed and open
 
@@ -81,7 +82,14 @@ floorplan and scan check of the placed cluster.
 ## Building
 
     make cluster-place slice-place    # both levels through placement
-    make signoff                      # every level to GDS and sign-off
+    make cluster-gds cluster-views    # the cluster to GDS and its hand-off views
+    make slice-gds                    # the slice to GDS on the cluster's views
+    make cluster-signoff              # the cluster's full sign-off run
+
+The stages after placement (scan stitching, clock tree, repair, routing,
+GDS) are written for both levels but have not yet run to completion, so no
+routed figure is claimed here. The project's own checks are
+`make reset-xcheck flat-timing vt-share check-outline scan-shift idle-power`.
 
 Make `build/` a link to a folder outside the checkout (for example under
 /var/cache) before a long run.
