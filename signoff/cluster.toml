@@ -29,6 +29,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan twins and stitched into chains after synthesis"
 
+# Reserved instruction bits
+[[allow]]
+what = "unread_input"
+names = ["instr_data[63]", "instr_data[62]", "instr_data[61]", "instr_data[60]", "instr_data[59]"]
+reason = "reserved instruction bits 63 to 59, ignored by every element"
+
 # Port budgets from the slice (derived in the specification)
 [[timing.port]]
 name = "xnet_*"

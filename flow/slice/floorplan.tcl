@@ -96,11 +96,12 @@ source $platform/openRoad/make_tracks.tcl
 # mirrored in y and south-east both. An unmirrored axis keeps the pins of both
 # layers of its direction on their tracks. On a mirrored axis that cannot be
 # done, because ASAP7 offsets the tracks of M3 and M5 (M4 and M6) unlike.
-# Across y the mirrored copies keep M4 on its tracks. Across x they keep M5
-# on its tracks, and M3 gets a second track pattern through their M3 pins,
+# Across y the mirrored copies keep M4 on its tracks. Across x they keep M3
+# on its tracks, and M5 gets a second track pattern through their M5 pins,
 # as far from the first as the positions allow. The router finds no access
-# to some off-track pins of a mirrored copy (DRT-0073), the first M3 or M5
-# pin in name order each time, so every pin must lie on a track.
+# to some off-track pins of a mirrored copy (DRT-0073), the first M5 pin in
+# name order among them, so every pin of the copies mirrored in x must lie
+# on a track.
 proc track_pattern {layer axis} {
   set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
   lassign [expr {$axis eq "x" ? [$grid getGridPatternX 0] : [$grid getGridPatternY 0]}] origin count step
@@ -120,28 +121,28 @@ proc on_track {position size mirrored lower upper axis} {
   return [um [expr {($position - $residue) / $pitch * $pitch + $residue}]]
 }
 
-# Place a copy mirrored in x at or west of a position, with M5 on its
-# tracks, and lay the M3 pattern that its M3 pins need
+# Place a copy mirrored in x at or west of a position, with M3 on its
+# tracks, and lay the M5 pattern that its M5 pins need
 proc mirrored_in_x {position size} {
-  lassign [track_pattern M5 x] offset pitch
-  lassign [track_pattern M3 x] lower_offset lower_pitch
-  lassign [track_pattern M3 y] y_offset y_pitch
+  lassign [track_pattern M3 x] offset pitch
+  lassign [track_pattern M5 x] upper_offset upper_pitch
+  lassign [track_pattern M5 y] y_offset y_pitch
   set position [ord::microns_to_dbu $position]
   set size [ord::microns_to_dbu $size]
   set residue [expr {(2 * $offset - $size) % $pitch}]
   set first [expr {($position - $residue) / $pitch * $pitch + $residue}]
   set best {}
-  for {set k 0} {$k < $lower_pitch / [gcd $pitch $lower_pitch]} {incr k} {
+  for {set k 0} {$k < $upper_pitch / [gcd $pitch $upper_pitch]} {incr k} {
     set x [expr {$first - $k * $pitch}]
-    set lower [expr {($x + $size - $lower_offset) % $lower_pitch}]
-    set apart [expr {abs($lower - $lower_offset)}]
-    set apart [expr {min($apart, $lower_pitch - $apart)}]
-    if {![llength $best] || $apart > [lindex $best 0]} { set best [list $apart $x $lower] }
+    set upper [expr {($x + $size - $upper_offset) % $upper_pitch}]
+    set apart [expr {abs($upper - $upper_offset)}]
+    set apart [expr {min($apart, $upper_pitch - $apart)}]
+    if {![llength $best] || $apart > [lindex $best 0]} { set best [list $apart $x $upper] }
   }
-  lassign $best apart x lower
+  lassign $best apart x upper
   if {$apart} {
-    make_tracks M3 -x_offset [um $lower] -x_pitch [um $lower_pitch] -y_offset [um $y_offset] -y_pitch [um $y_pitch]
-    puts "floorplan: second M3 track pattern from [um $lower] um for the copies mirrored in x"
+    make_tracks M5 -x_offset [um $upper] -x_pitch [um $upper_pitch] -y_offset [um $y_offset] -y_pitch [um $y_pitch]
+    puts "floorplan: second M5 track pattern from [um $upper] um for the copies mirrored in x"
   }
   return [um $x]
 }
