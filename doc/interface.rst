@@ -16,31 +16,31 @@ rising edge after it.
 Slice ports
 -----------
 
-===================================  =====  ===  =========  ==========================================
-port                                 width  dir  clock      content
-===================================  =====  ===  =========  ==========================================
-``core_clk``, ``axi_clk``            1      in   -          core clock and AXI clock
-``scan_clk``                         1      in   -          scan shift clock
-``core_rst_n``, ``axi_rst_n``        1      in   -          resets, active low, asynchronous
-``scan_en``, ``scan_mode``           1      in   -          shift enable, scan clock select
-``scan_in``, ``scan_out``            46     in,  scan_clk   scan chains
-                                            out
-``instr_data``, ``instr_valid``      64, 1  in   core_clk   instruction from the sequencer
-``ortree_data``, ``ortree_valid``    16, 1  out  core_clk   OR-tree result to the sequencer
-``s_axi_aw*``, ``s_axi_w*``,         -      -    axi_clk    AXI4-Lite slave, 8-bit address, 32-bit
-``s_axi_b*``, ``s_axi_ar*``,                                data, without the PROT signals
+=====================================  =====  ===  =========  ==========================================
+port                                   width  dir  clock      content
+=====================================  =====  ===  =========  ==========================================
+``core_clk``, ``axi_clk``              1      in   -          core clock and AXI clock
+``scan_clk``                           1      in   -          scan shift clock
+``core_rst_n``, ``axi_rst_n``          1      in   -          resets, active low, asynchronous
+``scan_en``, ``scan_mode``             1      in   -          shift enable, scan clock select
+``scan_in``, ``scan_out``              46     in   scan_clk   scan chains
+                                              out
+``instr_data``, ``instr_valid``        64, 1  in   core_clk   instruction from the sequencer
+``ortree_data``, ``ortree_valid``      16, 1  out  core_clk   OR-tree result to the sequencer
+``s_axi_aw*``, ``s_axi_w*``,           -      -    axi_clk    AXI4-Lite slave, 8-bit address, 32-bit
+``s_axi_b*``, ``s_axi_ar*``,                                  data, without the PROT signals
 ``s_axi_r*``
-``rtr_in_flit``, ``rtr_in_valid``,   80, 4  in,  core_clk   chip router ports in, port p at bits
-``rtr_in_ready``                     4      out             [20p+19:20p]
-``rtr_out_flit``, ``rtr_out_valid``, 80, 4  out, core_clk   chip router ports out
-``rtr_out_ready``                    4      in
-``stg_in_data``, ``stg_in_valid``,   64, 1  in,  core_clk   chip memory to the slice
-``stg_in_ready``                     1      out
-``stg_out_data``, ``stg_out_valid``, 64, 1  out, core_clk   slice to chip memory
-``stg_out_ready``                    1      in
-``xnet_*_out``, ``xnet_*_in``        -      out, core_clk   X-net to the eight abutting slices (see
-                                            in              X-net ports)
-===================================  =====  ===  =========  ==========================================
+``rtr_in_flit``, ``rtr_in_valid``,     80, 4  in   core_clk   chip router ports in, port p at bits
+``rtr_in_ready``                       4      out             [20p+19:20p]
+``rtr_out_flit``, ``rtr_out_valid``,   80, 4  out  core_clk   chip router ports out
+``rtr_out_ready``                      4      in
+``stg_in_data``, ``stg_in_valid``,     64, 1  in   core_clk   chip memory to the slice
+``stg_in_ready``                       1      out
+``stg_out_data``, ``stg_out_valid``,   64, 1  out  core_clk   slice to chip memory
+``stg_out_ready``                      1      in
+``xnet_*_out``, ``xnet_*_in``          -      out  core_clk   X-net to the eight abutting slices (see
+                                              in              X-net ports)
+=====================================  =====  ===  =========  ==========================================
 
 Geometry and numbering
 ----------------------
@@ -483,7 +483,7 @@ port                  width  dir  content
 clk                   1      in   gated core clock from the root gate
 rst_n                 1      in   synchronous reset, active low
 scan_en               1      in   shift enable
-scan_in, scan_out     10     in,  scan chains
+scan_in, scan_out     10     in   scan chains
                              out
 instr_data            64     in   instruction, X-net direction in local frame
 instr_valid           1      in   instruction valid
@@ -496,15 +496,15 @@ row_wr_data           32     in   word for it
 row_rd_elem           4      in   local index of the row register to read
 row_rd_data           32     out  that row register, one edge later
 up_flit               17     out  {head, word} to stage 2
-up_valid, up_ready    1      out,
+up_valid, up_ready    1      out
                              in
 dn_flit               17     in   {head, word} from stage 2, offset cleared
 dn_elem               4      in   local index of the destination, with a head
-dn_valid, dn_ready    1      in,
+dn_valid, dn_ready    1      in
                              out
 or_data               16     out  OR of the cluster's contributions
 or_valid              1      out
-xnet_n_out/in         32     out, local row 0 / the row above it, column c' at
+xnet_n_out/in         32     out  local row 0 / the row above it, column c' at
                              in   [16c'+15:16c']
 xnet_s_out/in         32          local row R-1 / the row below it
 xnet_w_out/in         16R         local column 0 / the column west of it,

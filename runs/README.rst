@@ -7,18 +7,18 @@ and 35 ps of setup uncertainty. Before the clock tree, clocks are ideal and
 hold is not judged (shown as -). Area is standard-cell area without the
 memories.
 
-=====================  ============  ===================  =========  ===========  =====  ========  ===  ============  ============
-run                    level         stage reached        RTL        WNS (ps)     TNS    hold      ovf  DRC           area (um2)
-                                                                                  (ps)   (ps)
-=====================  ============  ===================  =========  ===========  =====  ========  ===  ============  ============
-`synth-ce8`_           cluster       synthesis, 8 elem.   33d8a23    -            -      -         -    -             4,147
-`place-ce6-1`_         cluster       placement            33d8a23    -299         -7771  -         -    -             -
-`place-ce6-2`_         cluster       placement            5c9bca0    -68.6        -510   -         -    -             -
-`place-ce6-3`_         cluster       placement            50968c3    -70.3        -6502  -         -    -             -
-`place-ce6-4`_         cluster       placement            c7424b5    +15.5        0      -         -    -             3,329
-`slice-place-1`_       slice         placement            50968c3    -158         -50204 -         -    -             -
-`slice-place-2`_       slice         placement            c7424b5    +1.6         0      -         -    -             1,182
-=====================  ============  ===================  =========  ===========  =====  ========  ===  ============  ============
+==================  =======  ==================  =======  ==========  ========  =========  ========  ===  ==========
+run                 level    stage reached       RTL      WNS (ps)    TNS (ps)  hold (ps)  overflow  DRC  area (um2)
+==================  =======  ==================  =======  ==========  ========  =========  ========  ===  ==========
+`synth-ce8`_        cluster  synthesis, 8 elem.  33d8a23  -           -         -          -         -    4,147
+`place-ce6-1`_      cluster  placement           33d8a23  -299        -7,771    -          -         -    -
+`place-ce6-2`_      cluster  placement           5c9bca0  -68.6       -510      -          -         -    -
+`place-ce6-3`_      cluster  placement           50968c3  -70.3       -6,502    -          -         -    -
+`place-ce6-4`_      cluster  placement           c7424b5  +15.5       0         -          -         -    3,329
+`slice-place-1`_    slice    placement           50968c3  -158        -50,204   -          -         -    -
+`slice-place-2`_    slice    placement           c7424b5  +1.6        0         -          -         -    1,182
+`cluster-route-1`_  cluster  detailed routing    c7424b5  +1.2 (grt)  0         +6.8 (FF)  0         0    -
+==================  =======  ==================  =======  ==========  ========  =========  ========  ===  ==========
 
 The figures of the last cluster and slice rows come from the flow at commit
 3eacf04 (cluster) and de05653 (slice) on RTL c7424b5.
@@ -30,3 +30,4 @@ The figures of the last cluster and slice rows come from the flow at commit
 .. _place-ce6-4: 2026-12-21-cluster-placement.rst
 .. _slice-place-1: 2026-12-21-slice-placement.rst
 .. _slice-place-2: 2026-12-21-slice-placement.rst
+.. _cluster-route-1: 2026-12-21-cluster-route.rst
