@@ -7,8 +7,12 @@ set block [ord::get_db_block]
 
 # Fill the rows
 # Plain fillers carry only the rails. Decaps are left out, because placed
-# after routing they can break spacing to the wires.
-set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# after routing they can break spacing to the wires. Each threshold voltage
+# has its own fillers, which the placer matches to the neighbours.
+set fillers {}
+foreach vt {L R SL} {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
 filler_placement $fillers
 check_placement -verbose
 global_connect
