@@ -1,5 +1,5 @@
-Cluster to detailed routing
-===========================
+Cluster to routed GDS
+=====================
 
 The placed cluster (flow at b07b886) was stitched into ten scan chains,
 given its clock tree, repaired at the slow corner for setup and at the fast
@@ -25,6 +25,22 @@ router reaches only along its own M4 track.
 
 .. image:: pictures/cluster_route.png
 
-Not yet run at this point: fill, the GDS, timing with extracted parasitics,
-the hand-off views of the routed block and the cluster's full sign-off run.
-The slice was at global routing on the cluster's placement-based views.
+The final stage then filled the rows (187,053 filler cells), extracted
+parasitics with the platform's RC rules, and streamed the GDS. With the
+extracted parasitics, as the flow's own sta reads them:
+
+==============================  ===================================
+item                            figure
+==============================  ===================================
+setup WNS, slow                 +6.1 ps (``xnet_n_in[10]`` to the
+                                memory of element 0)
+setup WNS, fast                 +137.7 ps
+hold WNS, fast                  +4.8 ps
+hold WNS, slow                  +29.2 ps
+==============================  ===================================
+
+The hand-off views (abstract LEF, one Liberty per corner, each written in
+its own session, and SPEF) were written from this database. Not run at this
+point: the cluster's full sign-off run, so these are the flow's figures, not
+sign-off's, and the memories' typical-only view makes them estimates. The
+slice was at global routing on the cluster's placement-based views.

@@ -19,6 +19,7 @@ run                 level    stage reached       RTL      WNS (ps)    TNS (ps)  
 `slice-place-2`_    slice    placement           c7424b5  +1.6        0         -           -         -    1,182
 `cluster-route-1`_  cluster  detailed routing    c7424b5  +1.2 (grt)  0         +6.8 (FF)   0         0    -
 `slice-groute-1`_   slice    global routing      c7424b5  -103.3      -         -17.3 (FF)  0         -    -
+`cluster-final-1`_  cluster  GDS, extracted      c7424b5  +6.1        0         +4.8 (FF)   0         0    -
 ==================  =======  ==================  =======  ==========  ========  ==========  ========  ===  ==========
 
 The placement rows come from the flow at 3eacf04 (cluster) and de05653
@@ -33,3 +34,4 @@ The placement rows come from the flow at 3eacf04 (cluster) and de05653
 .. _slice-place-2: 2026-12-21-slice-placement.rst
 .. _cluster-route-1: 2026-12-21-cluster-route.rst
 .. _slice-groute-1: 2026-12-21-slice-groute.rst
+.. _cluster-final-1: 2026-12-21-cluster-route.rst

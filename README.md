@@ -42,7 +42,7 @@ uncertainty, with ideal clocks.
 | stage-2 grant slack (first ECO) | at least 120 ps | +204 ps at placement | met at placement | `slice-place-2` |
 | cluster utilization, channel | 46% start, at most 12 um | 46.9%, 11.88 um | met | `make check-outline` |
 | SLVT share per level | at most 28% | cluster 0.1%, slice 0% (placed) | met at placement | `make vt-share` |
-| core_clk after routing, hold at FF | 1,176 ps at SS 0.63 V 100 C, hold at FF | cluster at global route: setup +1.2 ps, hold +6.8 ps (FF), 0 DRC after detailed routing; slice at global route on provisional cluster views: setup -103.3 ps, hold -17.3 ps | open | `cluster-route-1`, `slice-groute-1` |
+| core_clk after routing, hold at FF | 1,176 ps at SS 0.63 V 100 C, hold at FF | cluster routed to GDS with extracted parasitics: setup +6.1 ps, hold +4.8 ps (FF), 0 detailed-route violations (flow figures, sign-off not yet run); slice at global route on provisional cluster views: setup -103.3 ps, hold -17.3 ps | open | `cluster-final-1`, `slice-groute-1` |
 | idle power | at most 15% of full load | 1.41% on synthesised netlists, 2.88% after the clock tree (estimated parasitics) | open until the final netlist | `make idle-power` |
 | static IR drop | 1% cluster, 2% slice | - | open | - |
 | scan chains | at most 500 flops | cluster 293-294, top 95-339; all 46 shift correctly on the stitched databases | open until the final netlist | `make scan-shift` |
