@@ -35,9 +35,10 @@ set core [at_mean_arrival core_clk]
 
 # Budget the spine interfaces
 # Each of these pins faces a top register in the spine right at the cluster's
-# south edge. The spine keeps 353 ps of the cycle (30%) each way.
+# south edge. The spine keeps 353 ps of the cycle (30%) each way. scan_out is
+# read only in shift, but it leaves beside the others and keeps their budget.
 set spine_inputs [get_ports -filter "direction == input" {rst_n instr_* row_* up_* dn_*}]
-set spine_outputs [get_ports -filter "direction == output" {row_* up_* dn_* or_*}]
+set spine_outputs [get_ports -filter "direction == output" {row_* up_* dn_* or_* scan_out*}]
 set_input_delay {*}$core -max 353 $spine_inputs
 set_input_delay {*}$core -min 0 $spine_inputs
 set_output_delay {*}$core -max 353 $spine_outputs
@@ -54,9 +55,3 @@ set_input_delay {*}$core -max 776 $xnet_inputs
 set_input_delay {*}$core -min 0 $xnet_inputs
 set_output_delay {*}$core -max 776 $xnet_outputs
 set_output_delay {*}$core -min 0 $xnet_outputs
-
-# Time the scan outputs
-# scan_out is read only in shift. A zero budget keeps it timed here without
-# an exception.
-set_output_delay {*}$core -max 0 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]

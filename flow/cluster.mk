@@ -80,9 +80,16 @@ $(CLUSTER_BUILD)/route.odb: CLUSTER_THREADS = 8
 $(CLUSTER_BUILD)/route.odb: $(CLUSTER_BUILD)/grt.odb $(CLUSTER_FLOW)/route.tcl
 	$(CLUSTER_OPENROAD) -log $(CLUSTER_BUILD)/route.log $(CLUSTER_FLOW)/route.tcl
 
+# Threshold-voltage repair with extracted parasitics
+# The swaps are listed for the final stage, which makes them on the routed
+# database.
+$(CLUSTER_BUILD)/swaps.txt: $(CLUSTER_BUILD)/route.odb $(CLUSTER_FLOW)/postroute.tcl \
+  $(CLUSTER_ROOT)/constraints/cluster_func.sdc $(CLUSTER_FLOW)/setup.tcl
+	$(CLUSTER_OPENROAD) -log $(CLUSTER_BUILD)/postroute.log $(CLUSTER_FLOW)/postroute.tcl
+
 # Fill, netlist, parasitics and chain record
-$(CLUSTER_BUILD)/final.odb: $(CLUSTER_BUILD)/route.odb $(CLUSTER_FLOW)/final.tcl $(CLUSTER_FLOW)/chains.tcl \
-  $(CLUSTER_ROOT)/constraints/cluster_func.sdc
+$(CLUSTER_BUILD)/final.odb: $(CLUSTER_BUILD)/route.odb $(CLUSTER_BUILD)/swaps.txt $(CLUSTER_FLOW)/final.tcl \
+  $(CLUSTER_FLOW)/chains.tcl $(CLUSTER_ROOT)/constraints/cluster_func.sdc
 	$(CLUSTER_OPENROAD) -log $(CLUSTER_BUILD)/final.log $(CLUSTER_FLOW)/final.tcl
 
 $(addprefix $(CLUSTER_BUILD)/,final.def final.v final.spef scan_chains.txt): $(CLUSTER_BUILD)/final.odb
@@ -115,7 +122,7 @@ $(CLUSTER_BUILD)/pea_cluster_%.lib: $(CLUSTER_BUILD)/final.odb $(CLUSTER_FLOW)/v
 $(CLUSTER_BUILD)/pea_cluster.lef: $(CLUSTER_BUILD)/pea_cluster_slow.lib
 
 .PHONY: cluster-synth cluster-floorplan cluster-pdn cluster-scan cluster-place cluster-stitch cluster-cts \
-  cluster-repair cluster-grt cluster-route cluster-final cluster-gds cluster-views
+  cluster-repair cluster-grt cluster-route cluster-postroute cluster-final cluster-gds cluster-views
 cluster-synth: $(CLUSTER_BUILD)/synth.odb
 cluster-floorplan: $(CLUSTER_BUILD)/floorplan.odb
 cluster-pdn: $(CLUSTER_BUILD)/pdn.odb
@@ -126,6 +133,7 @@ cluster-cts: $(CLUSTER_BUILD)/cts.odb
 cluster-repair: $(CLUSTER_BUILD)/repair.odb
 cluster-grt: $(CLUSTER_BUILD)/grt.odb
 cluster-route: $(CLUSTER_BUILD)/route.odb
+cluster-postroute: $(CLUSTER_BUILD)/swaps.txt
 cluster-final: $(CLUSTER_BUILD)/final.odb
 cluster-gds: $(CLUSTER_BUILD)/final.gds
 cluster-views: $(CLUSTER_BUILD)/pea_cluster.lef \

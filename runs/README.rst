@@ -7,20 +7,21 @@ and 35 ps of setup uncertainty. Before the clock tree, clocks are ideal and
 hold is not judged (shown as -). Area is standard-cell area without the
 memories.
 
-==================  =======  ==================  =======  ==========  ========  ==========  ========  ===  ==========
-run                 level    stage reached       RTL      WNS (ps)    TNS (ps)  hold (ps)   overflow  DRC  area (um2)
-==================  =======  ==================  =======  ==========  ========  ==========  ========  ===  ==========
-`synth-ce8`_        cluster  synthesis, 8 elem.  33d8a23  -           -         -           -         -    4,147
-`place-ce6-1`_      cluster  placement           33d8a23  -299        -7,771    -           -         -    -
-`place-ce6-2`_      cluster  placement           5c9bca0  -68.6       -510      -           -         -    -
-`place-ce6-3`_      cluster  placement           50968c3  -70.3       -6,502    -           -         -    -
-`place-ce6-4`_      cluster  placement           c7424b5  +15.5       0         -           -         -    3,329
-`slice-place-1`_    slice    placement           50968c3  -158        -50,204   -           -         -    -
-`slice-place-2`_    slice    placement           c7424b5  +1.6        0         -           -         -    1,182
-`cluster-route-1`_  cluster  detailed routing    c7424b5  +1.2 (grt)  0         +6.8 (FF)   0         0    -
-`slice-groute-1`_   slice    global routing      c7424b5  -103.3      -         -17.3 (FF)  0         -    -
-`cluster-final-1`_  cluster  GDS, extracted      c7424b5  +6.1        0         +4.8 (FF)   0         0    -
-==================  =======  ==================  =======  ==========  ========  ==========  ========  ===  ==========
+====================  =======  ==================  =======  ==========  ========  ==========  ========  ===  ==========
+run                   level    stage reached       RTL      WNS (ps)    TNS (ps)  hold (ps)   overflow  DRC  area (um2)
+====================  =======  ==================  =======  ==========  ========  ==========  ========  ===  ==========
+`synth-ce8`_          cluster  synthesis, 8 elem.  33d8a23  -           -         -           -         -    4,147
+`place-ce6-1`_        cluster  placement           33d8a23  -299        -7,771    -           -         -    -
+`place-ce6-2`_        cluster  placement           5c9bca0  -68.6       -510      -           -         -    -
+`place-ce6-3`_        cluster  placement           50968c3  -70.3       -6,502    -           -         -    -
+`place-ce6-4`_        cluster  placement           c7424b5  +15.5       0         -           -         -    3,329
+`slice-place-1`_      slice    placement           50968c3  -158        -50,204   -           -         -    -
+`slice-place-2`_      slice    placement           c7424b5  +1.6        0         -           -         -    1,182
+`cluster-route-1`_    cluster  detailed routing    c7424b5  +1.2 (grt)  0         +6.8 (FF)   0         0    -
+`slice-groute-1`_     slice    global routing      c7424b5  -103.3      -         -17.3 (FF)  0         -    -
+`cluster-final-1`_    cluster  GDS, extracted      c7424b5  +6.1        0         +4.8 (FF)   0         0    -
+`cluster-signoff-1`_  cluster  SIGNOFF PASS        c7424b5  +3.8        0         +6.4 (FF)   0         0    3,772
+====================  =======  ==================  =======  ==========  ========  ==========  ========  ===  ==========
 
 The placement rows come from the flow at 3eacf04 (cluster) and de05653
 (slice), the routing rows from the flow at b07b886, all on RTL c7424b5.
@@ -35,3 +36,4 @@ The placement rows come from the flow at 3eacf04 (cluster) and de05653
 .. _cluster-route-1: 2026-12-21-cluster-route.rst
 .. _slice-groute-1: 2026-12-21-slice-groute.rst
 .. _cluster-final-1: 2026-12-21-cluster-route.rst
+.. _cluster-signoff-1: 2026-12-21-cluster-signoff.rst

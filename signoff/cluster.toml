@@ -79,6 +79,13 @@ name = "rst_n"
 input_ns = [0.0, 0.353]
 driver = "BUFx2_ASAP7_75t_R"
 
+# Scan outputs are read only in shift, and keep the spine's budget
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.353]
+load_ff = 4.0
+
 [[timing.port]]
 name = "clk"
 driver = "BUFx2_ASAP7_75t_R"

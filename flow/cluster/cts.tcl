@@ -15,11 +15,8 @@ set_wire_rc -clock -layer M5
 # The tree builder would put the SRAMs on a macro tree of their own, clocked
 # well ahead of the flops that feed them. They go back on the register tree
 # once it is built.
-set memory_clock {}
 foreach memory [memories] {
-  set pin [$memory findITerm clk]
-  dict set memory_clock $memory [$pin getNet]
-  $pin disconnect
+  [$memory findITerm clk] disconnect
 }
 
 # Build the tree from the clk pin
@@ -72,7 +69,7 @@ set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set added {}
 foreach pass {1 2} {
   set index 0
-  dict for {memory net} $memory_clock {
+  foreach memory [memories] {
     set pin [$memory findITerm clk]
     lassign [$pin getAvgXY] found x y
     set extra [expr {$pass == 1 ? 0 : [dict get $added $memory]}]
@@ -103,7 +100,7 @@ foreach pass {1 2} {
     incr index
   }
   estimate_parasitics -placement
-  dict for {memory net} $memory_clock {
+  foreach memory [memories] {
     set arrival [get_property [get_pins [$memory getName]/clk] arrival_max_rise]
     dict set added $memory [expr {$arrival - [dict get $source $memory]}]
     puts "Pass $pass: [$memory getName] clocked at [format %.1f $arrival] ps"

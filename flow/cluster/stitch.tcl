@@ -79,10 +79,6 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     $serial disconnect
     $serial connect $net
     set net [[$inst findITerm QN] getNet]
-    if {$net eq "NULL"} {
-      set net [odb::dbNet_create $block "[$inst getName]_scan"]
-      [$inst findITerm QN] connect $net
-    }
   }
   $out_buffer($chain) connect $net
 }
@@ -94,5 +90,6 @@ check_placement -verbose
 # Record the chains for the shift simulation
 write_chains $build/scan_chains.txt
 
+# Connect the new buffers' supplies
 global_connect
 write_db $build/stitch.odb

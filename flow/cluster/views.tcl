@@ -18,9 +18,9 @@ regsub -all -line {^set_driving_cell .*$} $constraints {} constraints
 set file [open $build/views_$corner.sdc w]
 puts $file $constraints
 close $file
+read_spef $build/pea_cluster_$corner.spef
 set ::clock_tree_built 1
 source $build/views_$corner.sdc
-read_spef $build/pea_cluster_$corner.spef
 puts "Corner $corner: mean clock arrival at the flops [format %.1f [mean_clock_arrival core_clk]] ps"
 
 # Write the views

@@ -1,0 +1,15 @@
+name,figure,value
+cluster,bench_element_ops_per_cycle,24
+cluster,bench_reload_cycles,3072
+cluster,cell_area_um2,3771.6
+cluster,core_area_um2,11749.6
+cluster,die_area_um2,11989.5
+cluster,excepted_endpoints,0
+cluster,exceptions,3
+cluster,hold_slack_ns,0.006441
+cluster,period_ns,1.176
+cluster,power_mw,34.6001
+cluster,setup_slack_ns,0.003827
+cluster,synth_cells,26877
+cluster,timed_endpoints,13050
+cluster,wire_length_um,218896

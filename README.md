@@ -42,9 +42,9 @@ uncertainty, with ideal clocks.
 | stage-2 grant slack (first ECO) | at least 120 ps | +204 ps at placement | met at placement | `slice-place-2` |
 | cluster utilization, channel | 46% start, at most 12 um | 46.9%, 11.88 um | met | `make check-outline` |
 | SLVT share per level | at most 28% | cluster 0.1%, slice 0% (placed) | met at placement | `make vt-share` |
-| core_clk after routing, hold at FF | 1,176 ps at SS 0.63 V 100 C, hold at FF | cluster routed to GDS with extracted parasitics: setup +6.1 ps, hold +4.8 ps (FF), 0 detailed-route violations (flow figures, sign-off not yet run); slice at global route on provisional cluster views: setup -103.3 ps, hold -17.3 ps | open | `cluster-final-1`, `slice-groute-1` |
+| core_clk after routing, hold at FF | 1,176 ps at SS 0.63 V 100 C, hold at FF | cluster signed off (SIGNOFF PASS): setup +3.8 ps at SS, hold +6.4 ps at FF; slice at global route on provisional cluster views: setup -103.3 ps, hold -17.3 ps | cluster met, slice open | `cluster-signoff-1`, `slice-groute-1` |
 | idle power | at most 15% of full load | 1.41% on synthesised netlists, 2.88% after the clock tree (estimated parasitics) | open until the final netlist | `make idle-power` |
-| static IR drop | 1% cluster, 2% slice | - | open | - |
+| static IR drop | 1% cluster, 2% slice | cluster 0.58% | cluster met, slice open | `cluster-signoff-1` |
 | scan chains | at most 500 flops | cluster 293-294, top 95-339; all 46 shift correctly on the stitched databases | open until the final netlist | `make scan-shift` |
 | flat timing, abutted copies | no negative slack | before routing: -28 ps setup inside the cluster, hold not yet repaired; all 16 cross-slice links pass | open | `make flat-timing` |
 
@@ -57,7 +57,10 @@ mutants of both levels; the four-state reset check; the constraints of both
 modes at both levels, which pass `signoff run --early`; and both levels placed
 at 1,176 ps within the timing target.
 
-Open: clock trees, routing, GDS and the full sign-off runs of both levels, the
+The cluster partition is signed off: `signoff run signoff/cluster.toml`
+gave SIGNOFF PASS on its routed GDS (run `cluster-signoff-1`).
+
+Open: the slice's routing, GDS and full sign-off run, the
 flat-timing, idle-power and scan-shift checks on final netlists, and the
 locked throughput goal that names the 8-element figure. Each failing sign-off
 item stands in [signoff/pending](signoff/pending) with its figure. The design
