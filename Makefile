@@ -9,7 +9,7 @@ SIGNOFF_OUT := $(ROOT)/build/signoff-ci
 
 .PHONY: all ci function early check-floorplan clean
 
-all: cluster-place slice-place
+all: cluster-gds cluster-views slice-gds
 
 include flow/cluster.mk
 include flow/slice.mk

@@ -90,7 +90,9 @@ set_max_delay -ignore_clock_latency 1176 -from [get_ports {core_rst_n axi_rst_n}
 set_false_path -hold -from [get_ports {core_rst_n axi_rst_n}]
 
 # Time the scan outputs
-# scan_out is read only in shift. Here it gets the budget of the OR-tree
-# outputs on the same edge, so that it stays timed without an exception.
-set_output_delay {*}$core -max 590 [get_ports scan_out*]
+# scan_out is read only in shift. Here it gets a budget of 400 ps against
+# core_clk, so that it stays timed without an exception. The cluster chains
+# reach it straight from a cluster's last flop, which leaves too little of
+# the cycle for the OR-tree outputs' 590 ps.
+set_output_delay {*}$core -max 400 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]

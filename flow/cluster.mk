@@ -60,7 +60,9 @@ $(CLUSTER_BUILD)/stitch.odb: $(CLUSTER_BUILD)/place.odb $(CLUSTER_FLOW)/stitch.t
 	$(CLUSTER_OPENROAD) -log $(CLUSTER_BUILD)/stitch.log $(CLUSTER_FLOW)/stitch.tcl
 
 # These stages load the slow and the fast corner together.
-$(addprefix $(CLUSTER_BUILD)/,cts.odb repair.odb grt.odb final.odb): CLUSTER_CORNER = slow fast
+# Each setting below is private, because make would otherwise pass it on to
+# every stage that it builds on the way.
+$(addprefix $(CLUSTER_BUILD)/,cts.odb repair.odb grt.odb final.odb): private CLUSTER_CORNER = slow fast
 
 $(CLUSTER_BUILD)/cts.odb: $(CLUSTER_BUILD)/stitch.odb $(CLUSTER_FLOW)/cts.tcl \
   $(CLUSTER_ROOT)/constraints/cluster_func.sdc
@@ -76,7 +78,7 @@ $(CLUSTER_BUILD)/grt.odb: $(CLUSTER_BUILD)/repair.odb $(CLUSTER_FLOW)/grt.tcl $(
   $(CLUSTER_ROOT)/constraints/cluster_func.sdc
 	$(CLUSTER_OPENROAD) -log $(CLUSTER_BUILD)/grt.log $(CLUSTER_FLOW)/grt.tcl
 
-$(CLUSTER_BUILD)/route.odb: CLUSTER_THREADS = 8
+$(CLUSTER_BUILD)/route.odb: private CLUSTER_THREADS = 8
 $(CLUSTER_BUILD)/route.odb: $(CLUSTER_BUILD)/grt.odb $(CLUSTER_FLOW)/route.tcl
 	$(CLUSTER_OPENROAD) -log $(CLUSTER_BUILD)/route.log $(CLUSTER_FLOW)/route.tcl
 
@@ -114,7 +116,7 @@ $(CLUSTER_BUILD)/final.gds: $(CLUSTER_BUILD)/final.def $(CLUSTER_BUILD)/klayout.
 
 # Abstract and timing views, one corner a session
 # With several corners loaded, every view would get the slow clock-to-output.
-$(CLUSTER_BUILD)/pea_cluster_%.lib: CLUSTER_CORNER = $*
+$(CLUSTER_BUILD)/pea_cluster_%.lib: private CLUSTER_CORNER = $*
 $(CLUSTER_BUILD)/pea_cluster_%.lib: $(CLUSTER_BUILD)/final.odb $(CLUSTER_FLOW)/views.tcl \
   $(CLUSTER_ROOT)/constraints/cluster_func.sdc
 	$(CLUSTER_OPENROAD) -log $(CLUSTER_BUILD)/views_$*.log $(CLUSTER_FLOW)/views.tcl

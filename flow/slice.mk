@@ -25,7 +25,7 @@ SLICE_STAGE = cd $(SLICE_ROOT) && SLICE_BUILD=$(SLICE_BUILD) CLUSTER_LEF=$(CLUST
   CLUSTER_SLOW_LIB=$(CLUSTER_SLOW_LIB) CLUSTER_FAST_LIB=$(CLUSTER_FAST_LIB) QT_QPA_PLATFORM=offscreen \
   openroad -no_init -threads 4 -exit
 
-.PHONY: slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-stitch slice-cts slice-groute slice-route slice-final slice-gds
+.PHONY: slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-stitch slice-cts slice-groute slice-route slice-postroute slice-final slice-gds
 
 slice-synth: $(SLICE_BUILD)/synth.v
 slice-floorplan: $(SLICE_BUILD)/floorplan.odb
@@ -36,6 +36,7 @@ slice-stitch: $(SLICE_BUILD)/stitch.odb
 slice-cts: $(SLICE_BUILD)/cts.odb
 slice-groute: $(SLICE_BUILD)/groute.odb
 slice-route: $(SLICE_BUILD)/route.odb
+slice-postroute: $(SLICE_BUILD)/swaps.txt
 slice-final: $(SLICE_BUILD)/final.odb
 slice-gds: $(SLICE_BUILD)/final.gds
 
@@ -72,10 +73,20 @@ $(SLICE_BUILD)/cts.odb: $(SLICE_BUILD)/stitch.odb $(SLICE_ROOT)/flow/slice/cts.t
 $(SLICE_BUILD)/groute.odb: $(SLICE_BUILD)/cts.odb $(SLICE_ROOT)/flow/slice/groute.tcl
 	$(SLICE_STAGE) -log $(SLICE_BUILD)/groute.log $(SLICE_ROOT)/flow/slice/groute.tcl
 
-$(SLICE_BUILD)/route.odb: $(SLICE_BUILD)/groute.odb $(SLICE_ROOT)/flow/slice/route.tcl
-	$(SLICE_STAGE) -log $(SLICE_BUILD)/route.log $(SLICE_ROOT)/flow/slice/route.tcl
+# Detailed routing may take 8 threads while no other level is routing.
+SLICE_ROUTE_THREADS ?= 4
 
-$(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/route.odb $(SLICE_ROOT)/flow/slice/final.tcl
+$(SLICE_BUILD)/route.odb: $(SLICE_BUILD)/groute.odb $(SLICE_ROOT)/flow/slice/route.tcl
+	$(subst -threads 4,-threads $(SLICE_ROUTE_THREADS),$(SLICE_STAGE)) -log $(SLICE_BUILD)/route.log $(SLICE_ROOT)/flow/slice/route.tcl
+
+# Repair setup after routing by threshold-voltage swaps
+# The swaps are listed for the final stage, which makes them on the routed
+# database.
+$(SLICE_BUILD)/swaps.txt: $(SLICE_BUILD)/route.odb $(SLICE_ROOT)/flow/slice/postroute.tcl \
+  $(SLICE_ROOT)/flow/slice/corners.tcl $(SLICE_ROOT)/constraints/slice_func.sdc
+	$(SLICE_STAGE) -log $(SLICE_BUILD)/postroute.log $(SLICE_ROOT)/flow/slice/postroute.tcl
+
+$(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/route.odb $(SLICE_BUILD)/swaps.txt $(SLICE_ROOT)/flow/slice/final.tcl
 	$(SLICE_STAGE) -log $(SLICE_BUILD)/final.log $(SLICE_ROOT)/flow/slice/final.tcl
 
 # Stream the GDS

@@ -30,6 +30,7 @@ name = "pea_cluster"
 lef = "build/cluster/pea_cluster.lef"
 gds = "build/cluster/final.gds"
 lib = { slow = "build/cluster/pea_cluster_slow.lib", fast = "build/cluster/pea_cluster_fast.lib", typical = "build/cluster/pea_cluster_typical.lib" }
+report = "build/cluster_signoff/report.json"
 
 # Scan is added after synthesis
 [[inserted]]
@@ -42,7 +43,7 @@ reason = "flops are swapped for scan twins and stitched into chains after synthe
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.590]
+output_ns = [0.0, 0.400]
 load_ff = 4.0
 
 [[timing.port]]

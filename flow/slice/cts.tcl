@@ -59,6 +59,25 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L B
   -sink_clustering_enable -dont_use_dummy_load
 puts "cts: tree built in [expr {[clock seconds] - $start}] s"
 
+# Drive each root multiplexer's output from a buffer beside it
+# The multiplexers stand at the clock ports on the west edge, and an AO22x2
+# driving the wire to the tree's root in the middle of the slice took 180
+# ps (slew 176 ps) at the slow corner, which every sink of the tree carried,
+# and 5% OCV on it cost the port paths without a common clock path. The
+# buffer goes in once the tree is built, since the tree builder leaves a
+# net alone that a clock buffer already drives.
+foreach mux {u_clock_control.u_core_clk_mux.u_mux u_clock_control.u_axi_clk_mux.u_mux} {
+  set inst [$block findInst $mux]
+  if {$inst eq "NULL"} { error "no root multiplexer $mux" }
+  set net [[$inst findITerm Y] getNet]
+  set loads [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
+  lassign [center [$inst getBBox]] x y
+  set name [string map {u_clock_control. "" .u_mux _buffer} $mux]
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets [$net getName]] -load_pins $loads \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name ${name}_net
+  puts "cts: $mux drives BUFx12 $name beside it"
+}
+
 # Give each bank a clock buffer of its own beside its pin
 # The buffer hangs on the net that feeds the nearest leaf of the bank's own
 # branch, one level above the leaf, so the bank sees the clock as the
@@ -310,14 +329,17 @@ foreach pass {1 2} {
 }
 
 # Trim each cluster's branch
-# Where a cluster's registers still come before the top's mean, delay
-# buffers below its root gate make up the difference, split evenly between
-# the slow and the fast corner.
+# Delay buffers below each cluster's root gate bring its registers to half
+# a buffer after the top's mean at the slow corner, where setup is judged.
+# The late side serves the X-net inputs, whose diagonal words cross the
+# spine after 706 ps outside, while the cluster's outputs keep about 100
+# ps. Hold repair then covers the fast corner.
 set trimmed 0
 set skews [cluster_skew]
+set bias 12.0
 foreach index {0 1 2 3} pin [get_pins -hierarchical g_cluster*/clk] {
-  set early [expr {-([lindex [dict get $skews slow] $index] + [lindex [dict get $skews fast] $index]) / 2}]
-  set count [expr {int(floor($early / $buffer_delay))}]
+  set early [expr {-[lindex [dict get $skews slow] $index]}]
+  set count [expr {int(round(($early + $bias) / $buffer_delay))}]
   if {$count <= 0} continue
   set driver [driver_of [[sta::sta_to_db_pin $pin] getNet]]
   delay_ahead [get_pins [$driver getName]/A] $count cluster_${index}_clock_delay

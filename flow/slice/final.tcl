@@ -6,9 +6,27 @@ source [file dirname [info script]]/corners.tcl
 set ::clock_tree_built 1
 read_sdc constraints/slice_func.sdc
 
+set block [ord::get_db_block]
+
+# Make the threshold-voltage swaps of the repair after routing
+# The router's incremental mode is opened first, because every swap is
+# reported to it.
+set_routing_layers -signal M2-M7 -clock M4-M7
+global_route -start_incremental
+set file [open $build/swaps.txt]
+foreach {name master} [read $file] {
+  [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+}
+close $file
+
 # Fill every row
-# Fillers carry only the rails, so they go in after routing.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Fillers carry only the rails, so they go in after routing. Each threshold
+# voltage has its own fillers, which the placer matches to the neighbours.
+set fillers {}
+foreach vt {L R SL} {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
 check_placement -verbose
 global_connect
 
@@ -16,7 +34,7 @@ global_connect
 # They are written before extraction, which drops the router's patches.
 write_db $build/final.odb
 write_def $build/final.def
-write_verilog $build/final.v
+write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_L] $build/final.v
 
 # Extract and write the parasitics of each corner
 # ASAP7 has one set of extraction rules, so both corners carry the same RC.

@@ -96,12 +96,15 @@ source $platform/openRoad/make_tracks.tcl
 # mirrored in y and south-east both. An unmirrored axis keeps the pins of both
 # layers of its direction on their tracks. On a mirrored axis that cannot be
 # done, because ASAP7 offsets the tracks of M3 and M5 (M4 and M6) unlike.
-# Across y the mirrored copies keep M4 on its tracks. Across x they keep M3
-# on its tracks, and M5 gets a second track pattern through their M5 pins,
-# as far from the first as the positions allow. The router finds no access
-# to some off-track pins of a mirrored copy (DRT-0073), the first M5 pin in
-# name order among them, so every pin of the copies mirrored in x must lie
-# on a track.
+# Across y the mirrored copies keep M4 on its tracks, and M6 gets a second
+# track pattern through their M6 pins. Across x they keep M3 on its tracks,
+# and M5 gets a second track pattern through their M5 pins. Each copy sits
+# where its second pattern lies as far from the first as the positions
+# allow. The router finds no access to some off-track pins of a mirrored
+# copy (DRT-0073), and with M6 off its tracks the first detailed routing
+# pass left 4,058 violations along the edges of the copies mirrored in y,
+# against a few dozen at the others, so every pin of a mirrored copy must
+# lie on a track.
 proc track_pattern {layer axis} {
   set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
   lassign [expr {$axis eq "x" ? [$grid getGridPatternX 0] : [$grid getGridPatternY 0]}] origin count step
@@ -123,10 +126,23 @@ proc on_track {position size mirrored lower upper axis} {
 
 # Place a copy mirrored in x at or west of a position, with M3 on its
 # tracks, and lay the M5 pattern that its M5 pins need
-proc mirrored_in_x {position size} {
+# The pattern runs only as often as the cluster's M5 pins repeat, so the
+# router seldom meets its tracks away from the pins.
+proc mirrored_in_x {master position size} {
   lassign [track_pattern M3 x] offset pitch
   lassign [track_pattern M5 x] upper_offset upper_pitch
   lassign [track_pattern M5 y] y_offset y_pitch
+  set centers {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[[$shape getTechLayer] getName] eq "M5"} { lappend centers [expr {([$shape xMin] + [$shape xMax]) / 2}] }
+      }
+    }
+  }
+  set repeat 0
+  foreach center $centers { set repeat [gcd $repeat [expr {abs($center - [lindex $centers 0])}]] }
   set position [ord::microns_to_dbu $position]
   set size [ord::microns_to_dbu $size]
   set residue [expr {(2 * $offset - $size) % $pitch}]
@@ -137,22 +153,60 @@ proc mirrored_in_x {position size} {
     set upper [expr {($x + $size - $upper_offset) % $upper_pitch}]
     set apart [expr {abs($upper - $upper_offset)}]
     set apart [expr {min($apart, $upper_pitch - $apart)}]
-    if {![llength $best] || $apart > [lindex $best 0]} { set best [list $apart $x $upper] }
+    if {![llength $best] || $apart > [lindex $best 0]} { set best [list $apart $x] }
   }
-  lassign $best apart x upper
+  lassign $best apart x
   if {$apart} {
-    make_tracks M5 -x_offset [um $upper] -x_pitch [um $upper_pitch] -y_offset [um $y_offset] -y_pitch [um $y_pitch]
-    puts "floorplan: second M5 track pattern from [um $upper] um for the copies mirrored in x"
+    set mirrored [expr {($x + $size - [lindex $centers 0]) % $repeat}]
+    make_tracks M5 -x_offset [um $mirrored] -x_pitch [um $repeat] -y_offset [um $y_offset] -y_pitch [um $y_pitch]
+    puts "floorplan: second M5 track pattern from [um $mirrored] um every [um $repeat] um for the copies mirrored in x"
   }
   return [um $x]
+}
+
+# Place a copy mirrored in y at or south of a position, with M4 on its
+# tracks, and lay the M6 pattern that its M6 pins need
+proc mirrored_in_y {master position size} {
+  lassign [track_pattern M4 y] offset pitch
+  lassign [track_pattern M6 y] upper_offset upper_pitch
+  lassign [track_pattern M6 x] x_offset x_pitch
+  set centers {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[[$shape getTechLayer] getName] eq "M6"} { lappend centers [expr {([$shape yMin] + [$shape yMax]) / 2}] }
+      }
+    }
+  }
+  set repeat 0
+  foreach center $centers { set repeat [gcd $repeat [expr {abs($center - [lindex $centers 0])}]] }
+  set position [ord::microns_to_dbu $position]
+  set size [ord::microns_to_dbu $size]
+  set residue [expr {(2 * $offset - $size) % $pitch}]
+  set first [expr {($position - $residue) / $pitch * $pitch + $residue}]
+  set best {}
+  for {set k 0} {$k < $upper_pitch / [gcd $pitch $upper_pitch]} {incr k} {
+    set y [expr {$first - $k * $pitch}]
+    set upper [expr {($y + $size - [lindex $centers 0] - $upper_offset) % $upper_pitch}]
+    set apart [expr {min($upper, $upper_pitch - $upper)}]
+    if {![llength $best] || $apart > [lindex $best 0]} { set best [list $apart $y] }
+  }
+  lassign $best apart y
+  if {$apart} {
+    set mirrored [expr {($y + $size - [lindex $centers 0]) % $repeat}]
+    make_tracks M6 -x_offset [um $x_offset] -x_pitch [um $x_pitch] -y_offset [um $mirrored] -y_pitch [um $repeat]
+    puts "floorplan: second M6 track pattern from [um $mirrored] um every [um $repeat] um for the copies mirrored in y"
+  }
+  return [um $y]
 }
 
 proc gcd {a b} { expr {$b == 0 ? $a : [gcd $b [expr {$a % $b}]]} }
 
 set west_x [on_track $west_x $cluster_width 0 M3 M5 x]
-set east_x [mirrored_in_x [expr {$west_x + $cluster_width + $channel_limit}] $cluster_width]
+set east_x [mirrored_in_x $cluster_master [expr {$west_x + $cluster_width + $channel_limit}] $cluster_width]
 set north_y [on_track $north_y $cluster_height 0 M4 M6 y]
-set south_y [on_track $south_y $cluster_height 1 M4 M6 y]
+set south_y [mirrored_in_y $cluster_master $south_y $cluster_height]
 foreach index {0 1 2 3} x [list $west_x $east_x $west_x $east_x] \
     y [list $north_y $north_y $south_y $south_y] orient {R0 MY MX R180} {
   place_macro -macro_name [$cluster($index) getName] -location [list $x $y] -orientation $orient -exact

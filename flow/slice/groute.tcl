@@ -23,10 +23,17 @@ puts "groute: global route took [expr {[clock seconds] - $start}] s"
 check_antennas
 
 # Repair with global route parasitics
-# The router follows the repair incrementally.
+# The router's incremental mode failed in timing repair here (GRT-0228, an
+# edge usage of 65535), so the repair works on the first routes and the
+# nets are routed again after legalization. Case analysis holds the scan
+# inputs in func, and repair skips constant nets, so it is lifted for the
+# slew repair. With the default wire length the repair leaves the
+# instruction nets that run to all four clusters over their slew limit, so
+# wires are split at 120 um.
 estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design
+unset_case_analysis [get_ports {scan_en scan_mode scan_in*}]
+repair_design -slew_margin 15 -max_wire_length 120
+set_case_analysis 0 [get_ports {scan_en scan_mode scan_in*}]
 set start [clock seconds]
 repair_timing -setup -skip_pin_swap -setup_margin 5
 unset_case_analysis [get_ports scan_en]
@@ -34,10 +41,17 @@ repair_timing -hold -hold_margin 5 -max_buffer_percent 30
 set_case_analysis 0 [get_ports scan_en]
 puts "groute: timing repair took [expr {[clock seconds] - $start}] s"
 
-# Legalize what the repair added and route it
+# Repair slew once more after the hold buffers
+unset_case_analysis [get_ports {scan_en scan_mode scan_in*}]
+repair_design -slew_margin 15
+set_case_analysis 0 [get_ports {scan_en scan_mode scan_in*}]
+
+# Legalize what the repair added and route again
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $build/groute_congestion_final.rpt
+set start [clock seconds]
+global_route -congestion_iterations 100 -congestion_report_file $build/groute_congestion_final.rpt -verbose
+puts "groute: second global route took [expr {[clock seconds] - $start}] s"
 
 # Report
 estimate_parasitics -global_routing

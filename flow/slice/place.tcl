@@ -36,6 +36,70 @@ set start [clock seconds]
 global_placement -timing_driven -density 0.55
 puts "place: global placement took [expr {[clock seconds] - $start}] s"
 
+# Pull each port buffer to its pin
+# The timing-driven placer draws some port buffers far into the spine, so
+# the outside driver or load would carry the long wire. Each buffer goes to
+# the row site nearest its pin, and legalization below settles it there.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set pulled 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND} || [$bterm getNet] eq "NULL"} continue
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  foreach iterm [[$bterm getNet] getITerms] {
+    set buffer [$iterm getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} continue
+    set width [[$buffer getMaster] getWidth]
+    set height [[$buffer getMaster] getHeight]
+    set x [expr {max([$core xMin], min([$core xMax] - $width, ([$box xMin] + [$box xMax]) / 2 - $width / 2))}]
+    set y [expr {max([$core yMin], min([$core yMax] - $height, ([$box yMin] + [$box yMax]) / 2 - $height / 2))}]
+    $buffer setLocation $x $y
+    incr pulled
+  }
+}
+puts "place: $pulled port buffers pulled to their pins"
+
+# Give each far load of an input port buffer a repeater
+# The X-net words at the west and east ends of the spine feed one cluster
+# beside the port and the diagonal input of the cluster across the spine,
+# about 117 um away. Unbuffered, that branch took 77 ps with a slew of 231
+# ps at the slow corner after global routing, and the paths into the
+# far cluster missed setup by up to 26 ps. A repeater halfway along the
+# branch drives the far pins.
+set repeaters 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    set buffer [$iterm getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} continue
+    set output [[$buffer findITerm Y] getNet]
+    if {$output eq "NULL"} continue
+    lassign [list [expr {([[$buffer getBBox] xMin] + [[$buffer getBBox] xMax]) / 2}] [expr {([[$buffer getBBox] yMin] + [[$buffer getBBox] yMax]) / 2}]] bx by
+    set far {}
+    set sx 0
+    set sy 0
+    foreach load [$output getITerms] {
+      if {[$load isOutputSignal]} continue
+      set box [$load getBBox]
+      set lx [expr {([$box xMin] + [$box xMax]) / 2}]
+      set ly [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {abs($lx - $bx) + abs($ly - $by) > [ord::microns_to_dbu 60.0]} {
+        lappend far [sta::find_pin [$load getName /]]
+        incr sx $lx
+        incr sy $ly
+      }
+    }
+    if {![llength $far]} continue
+    set x [expr {($bx + $sx / [llength $far]) / 2}]
+    set y [expr {($by + $sy / [llength $far]) / 2}]
+    set name [string map {[ _ ] {}} [$bterm getName]]_repeater
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$output getName]] -load_pins $far \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name ${name}_net
+    incr repeaters
+  }
+}
+puts "place: $repeaters repeaters for far loads of input port buffers"
+
 # Repair slew, capacitance and long wires
 set start [clock seconds]
 estimate_parasitics -placement

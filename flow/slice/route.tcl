@@ -10,5 +10,6 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set start [clock seconds]
 detailed_route -output_drc $build/route_drc.rpt -drc_report_iter_step 10 -verbose 1
 puts "route: detailed route took [expr {[clock seconds] - $start}] s"
+check_antennas -report_file $build/route_antennas.rpt
 
 write_db $build/route.odb

@@ -1,0 +1,64 @@
+# Slice timing repair after routing
+
+set build $::env(SLICE_BUILD)
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_db $build/route.odb
+set block [ord::get_db_block]
+
+# Time the routed slice with extracted parasitics
+# Both corners are loaded, each with its own cluster view. The kit has one
+# set of extraction rules, so both read the same SPEF.
+source [file dirname [info script]]/corners.tcl
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/postroute.spef
+read_spef $build/postroute.spef
+set ::clock_tree_built 1
+source constraints/slice_func.sdc
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Note every cell's master
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+# Repair setup by threshold voltage alone
+# A cell and its LVT, RVT and SLVT twins share footprint and pins, so a swap
+# leaves the routing as it is. The router's incremental mode is opened first,
+# because the resizer tells it of every swap and crashes without it.
+set_routing_layers -signal M2-M7 -clock M4-M7
+global_route -start_incremental
+repair_timing -setup -sequence vt_swap -setup_margin 5
+
+# Swap the drivers of nets that break the slew limit to SLVT
+utl::teeStringBegin
+report_check_types -max_slew -violators
+set slews [utl::teeStringEnd]
+foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)$} $slews] {
+  set driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+  regsub {_ASAP7_75t_\w+$} [[$inst getMaster] getName] _ASAP7_75t_SL twin
+  puts "Swapping [$inst getName] to $twin for the slew at $pin"
+  $inst swapMaster [[ord::get_db] findMaster $twin]
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -corner slow -group_path_count 10 -fields {slew cap fanout} -digits 1 > $build/postroute_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -fields {slew cap fanout} -digits 1 > $build/postroute_hold.rpt
+
+# Write the swaps for the final stage
+# Extraction has dropped the router's patches from this session's database,
+# so the final stage makes the same swaps on the routed database.
+set file [open $build/swaps.txt w]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ne [dict get $before [$inst getName]]} {
+    puts $file [list [$inst getName] $master]
+  }
+}
+close $file
