@@ -319,6 +319,18 @@ slice port stay on ungated clocks. Yosys adds leaf gates for register enables,
 and every register with both a reset and an enable has the reset in its gate's
 enable.
 
+The slice's clock tree is balanced against each cluster's insertion delay,
+which its timing view gives (211.6 ps at SS, 141.5 ps at FF, from the clock
+pin to the mean of its registers). Each multiplexer drives a BUFx12 beside
+it, and the top's registers get delay buffers at their tree's root so that
+their mean arrival meets the clusters'. Delay buffers below each cluster's
+root gate then bring that cluster's registers to half a buffer (12 ps) after
+the top's mean at SS. The late side is chosen because the diagonal X-net
+words at the spine's west and east ends cross the spine after 706 ps outside
+the slice, while every cluster output keeps about 100 ps of slack. Those
+words also get a repeater halfway along the 117 um branch to the far
+cluster.
+
 Each reset is synchronized in its own domain and resets registers
 synchronously, because ASAP7's scan flip-flops have no asynchronous reset. The
 interface guide states what each reset alone does and the first cycle after

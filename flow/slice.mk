@@ -25,7 +25,7 @@ SLICE_STAGE = cd $(SLICE_ROOT) && SLICE_BUILD=$(SLICE_BUILD) CLUSTER_LEF=$(CLUST
   CLUSTER_SLOW_LIB=$(CLUSTER_SLOW_LIB) CLUSTER_FAST_LIB=$(CLUSTER_FAST_LIB) QT_QPA_PLATFORM=offscreen \
   openroad -no_init -threads 4 -exit
 
-.PHONY: slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-stitch slice-cts slice-groute slice-route slice-postroute slice-final slice-gds
+.PHONY: slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-stitch slice-cts slice-groute slice-route slice-holdfix slice-postroute slice-final slice-gds
 
 slice-synth: $(SLICE_BUILD)/synth.v
 slice-floorplan: $(SLICE_BUILD)/floorplan.odb
@@ -36,6 +36,7 @@ slice-stitch: $(SLICE_BUILD)/stitch.odb
 slice-cts: $(SLICE_BUILD)/cts.odb
 slice-groute: $(SLICE_BUILD)/groute.odb
 slice-route: $(SLICE_BUILD)/route.odb
+slice-holdfix: $(SLICE_BUILD)/holdfix.odb
 slice-postroute: $(SLICE_BUILD)/swaps.txt
 slice-final: $(SLICE_BUILD)/final.odb
 slice-gds: $(SLICE_BUILD)/final.gds
@@ -79,14 +80,24 @@ SLICE_ROUTE_THREADS ?= 4
 $(SLICE_BUILD)/route.odb: $(SLICE_BUILD)/groute.odb $(SLICE_ROOT)/flow/slice/route.tcl
 	$(subst -threads 4,-threads $(SLICE_ROUTE_THREADS),$(SLICE_STAGE)) -log $(SLICE_BUILD)/route.log $(SLICE_ROOT)/flow/slice/route.tcl
 
+# Repair hold after routing
+# The endpoints come from a check with extracted parasitics, and the delay
+# buffers go in, and are routed, in a session of their own.
+$(SLICE_BUILD)/hold_endpoints.txt: $(SLICE_BUILD)/route.odb $(SLICE_ROOT)/flow/slice/holdlist.tcl \
+  $(SLICE_ROOT)/flow/slice/corners.tcl $(SLICE_ROOT)/constraints/slice_func.sdc
+	$(SLICE_STAGE) -log $(SLICE_BUILD)/holdlist.log $(SLICE_ROOT)/flow/slice/holdlist.tcl
+
+$(SLICE_BUILD)/holdfix.odb: $(SLICE_BUILD)/hold_endpoints.txt $(SLICE_ROOT)/flow/slice/holdfix.tcl
+	$(subst -threads 4,-threads $(SLICE_ROUTE_THREADS),$(SLICE_STAGE)) -log $(SLICE_BUILD)/holdfix.log $(SLICE_ROOT)/flow/slice/holdfix.tcl
+
 # Repair setup after routing by threshold-voltage swaps
 # The swaps are listed for the final stage, which makes them on the routed
 # database.
-$(SLICE_BUILD)/swaps.txt: $(SLICE_BUILD)/route.odb $(SLICE_ROOT)/flow/slice/postroute.tcl \
+$(SLICE_BUILD)/swaps.txt: $(SLICE_BUILD)/holdfix.odb $(SLICE_ROOT)/flow/slice/postroute.tcl \
   $(SLICE_ROOT)/flow/slice/corners.tcl $(SLICE_ROOT)/constraints/slice_func.sdc
 	$(SLICE_STAGE) -log $(SLICE_BUILD)/postroute.log $(SLICE_ROOT)/flow/slice/postroute.tcl
 
-$(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/route.odb $(SLICE_BUILD)/swaps.txt $(SLICE_ROOT)/flow/slice/final.tcl
+$(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/holdfix.odb $(SLICE_BUILD)/swaps.txt $(SLICE_ROOT)/flow/slice/final.tcl
 	$(SLICE_STAGE) -log $(SLICE_BUILD)/final.log $(SLICE_ROOT)/flow/slice/final.tcl
 
 # Stream the GDS
@@ -110,3 +121,8 @@ $(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/final.odb $(SLICE_BUILD)/klayout.lyt $(
 	  -rd in_def=final.def -rd in_files="$(SLICE_GDS_INPUTS)" -rd seal_file="" \
 	  -rd out_file=final.gds -rd tech_file=klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > gds.log 2>&1 || (tail -20 gds.log; false)
+
+# Full sign-off run of the slice
+.PHONY: slice-signoff
+slice-signoff: $(SLICE_BUILD)/final.odb $(SLICE_BUILD)/final.gds
+	cd $(SLICE_ROOT) && signoff run signoff/slice.toml --out build/slice_signoff

@@ -90,6 +90,28 @@ what = "unread_input"
 names = ["s_axi_wdata[31]", "s_axi_wdata[30]", "s_axi_wdata[29]", "s_axi_wdata[28]", "s_axi_wdata[27]", "s_axi_wdata[26]", "s_axi_wdata[25]", "s_axi_wdata[24]", "s_axi_wdata[23]", "s_axi_wdata[22]", "s_axi_wdata[21]", "s_axi_wdata[20]", "s_axi_wdata[19]", "s_axi_wdata[18]", "s_axi_wdata[17]", "s_axi_wdata[15]", "s_axi_wdata[14]", "s_axi_wdata[13]", "s_axi_wdata[12]", "s_axi_wdata[11]", "s_axi_wdata[10]", "s_axi_wdata[9]", "s_axi_wstrb[3]"]
 reason = "no writable register field lies in these bits"
 
+[[allow]]
+what = "constant_output"
+names = ["s_axi_rdata[30]", "s_axi_rdata[26]"]
+reason = "every register reads 0 in bits 30 and 26: ID holds 0 there, and no other register has a field above bit 24"
+
+# Reset synchronizers
+# Each reset is released through a two-stage synchronizer of its own, whose
+# output resets the registers synchronously.
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_clock_control.u_core_rst_sync.sync_q"]
+modes = ["func"]
+reason = "asynchronous core reset, released through its two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["axi_rst_n"]
+to = ["u_clock_control.u_axi_rst_sync.sync_q"]
+modes = ["func"]
+reason = "asynchronous AXI reset, released through its two-stage synchronizer"
+
 # Scan lockup latches
 [[allow]]
 what = "latch"

@@ -1,7 +1,7 @@
 # Slice fill, parasitics and views
 
 set build $::env(SLICE_BUILD)
-read_db $build/route.odb
+read_db $build/holdfix.odb
 source [file dirname [info script]]/corners.tcl
 set ::clock_tree_built 1
 read_sdc constraints/slice_func.sdc
@@ -37,11 +37,12 @@ write_def $build/final.def
 write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_L] $build/final.v
 
 # Extract and write the parasitics of each corner
-# ASAP7 has one set of extraction rules, so both corners carry the same RC.
+# ASAP7 has one set of extraction rules, so both corners carry the same RC
+# and the fast corner's file is a copy.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-foreach corner {slow fast} {
-  write_spef -corner $corner $build/final_$corner.spef
-}
+write_spef $build/final_slow.spef
+file copy -force $build/final_slow.spef $build/final_fast.spef
+read_spef $build/final_slow.spef
 
 # Report with the extracted parasitics
 report_design_area

@@ -15,7 +15,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name slice -voltage_domains CORE -pins M7
 add_pdn_stripe -grid slice -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid slice -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid slice -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# The first M5 straps stand 2 um inside the west edge and 3.9 um inside the
+# east edge, clear of the edge pins but within the ring beside the clusters,
+# whose rails they feed.
+add_pdn_stripe -grid slice -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid slice -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid slice -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
 add_pdn_connect -grid slice -layers {M1 M2}
@@ -38,8 +41,70 @@ define_pdn_grid -name bank -voltage_domains CORE -macro -cells fakeram_256x128 \
   -orient {R0 MX MY R180} -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid bank -layers {M4 M5}
 
-# Build and check
+# Build
 pdngen
+set block [ord::get_db_block]
+
+# Cut the M6 straps back from the west and east edges
+# Their ends ran beside the edge pins, where the first routing of the slice
+# met them along with the M5 straps that stood at the edges.
+set die [$block getDieArea]
+set clear [ord::microns_to_dbu 1.0]
+set trimmed 0
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        if {$x - [$die xMin] >= $clear && [$die xMax] - $x >= $clear} continue
+        set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+        if {[[$via getBottomLayer] getName] in {M5 M6}} { error "strap via at the edge: [$box xMin] [$box yMin]" }
+        continue
+      }
+      set layer [$box getTechLayer]
+      if {[$layer getName] ne "M6"} continue
+      set x0 [expr {max([$box xMin], [$die xMin] + $clear)}]
+      set x1 [expr {min([$box xMax], [$die xMax] - $clear)}]
+      if {$x0 == [$box xMin] && $x1 == [$box xMax]} continue
+      set y0 [$box yMin]
+      set y1 [$box yMax]
+      set type [$box getWireShapeType]
+      set direction [$box getDirection]
+      odb::dbSBox_destroy $box
+      if {$x1 > $x0} { odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 $type $direction }
+      incr trimmed
+    }
+  }
+}
+puts "pdn: $trimmed M6 strap ends cut back from the west and east edges"
+
+# Keep the supply pins on M7 alone
+# pdngen made pins of every strap and rail end at the die edge too, beside
+# the port pins. The slice's supply pins are its M7 straps, which the
+# chip's M8 straps cross.
+set dropped 0
+foreach name {VDD VSS} {
+  foreach bterm [[$block findNet $name] getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      set kept {}
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] eq "M7"} {
+          lappend kept [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        } else {
+          incr dropped
+        }
+      }
+      set status [$bpin getPlacementStatus]
+      odb::dbBPin_destroy $bpin
+      set bpin [odb::dbBPin_create $bterm]
+      foreach shape $kept { odb::dbBox_create $bpin {*}$shape }
+      $bpin setPlacementStatus $status
+    }
+  }
+}
+puts "pdn: $dropped supply pin shapes off M7 dropped"
+
+# Check
 check_power_grid -net VDD
 check_power_grid -net VSS
 write_db $build/pdn.odb

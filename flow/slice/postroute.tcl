@@ -2,7 +2,7 @@
 
 set build $::env(SLICE_BUILD)
 set platform $::env(FLOW_HOME)/platforms/asap7
-read_db $build/route.odb
+read_db $build/holdfix.odb
 set block [ord::get_db_block]
 
 # Time the routed slice with extracted parasitics

@@ -1,0 +1,33 @@
+# Slice hold check after routing
+
+set build $::env(SLICE_BUILD)
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_db $build/route.odb
+
+# Time the routed slice at the fast corner with extracted parasitics
+source [file dirname [info script]]/corners.tcl
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/holdlist.spef
+read_spef $build/holdlist.spef
+set ::clock_tree_built 1
+source constraints/slice_func.sdc
+report_worst_slack -min
+
+# List the endpoints that need delay
+# Each line names an endpoint, its hold slack at the fast corner and its
+# setup slack at the slow corner, in ps. Hold is listed up to a margin of 5
+# ps.
+set misses {}
+foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 1000 -endpoint_path_count 1 -slack_max 5e-12] {
+  lappend misses [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+}
+set file [open $build/hold_endpoints.txt w]
+set listed 0
+foreach miss $misses {
+  lassign $miss name hold
+  set setup [get_property [lindex [find_timing_paths -path_delay max -corner slow -to [sta::find_pin $name]] 0] slack]
+  puts $file [format "%s %.1f %.1f" $name $hold $setup]
+  incr listed
+}
+close $file
+puts "holdlist: $listed endpoints within 5 ps of a hold miss"
