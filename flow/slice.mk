@@ -74,8 +74,9 @@ $(SLICE_BUILD)/cts.odb: $(SLICE_BUILD)/stitch.odb $(SLICE_ROOT)/flow/slice/cts.t
 $(SLICE_BUILD)/groute.odb: $(SLICE_BUILD)/cts.odb $(SLICE_ROOT)/flow/slice/groute.tcl
 	$(SLICE_STAGE) -log $(SLICE_BUILD)/groute.log $(SLICE_ROOT)/flow/slice/groute.tcl
 
-# Detailed routing may take 8 threads while no other level is routing.
-SLICE_ROUTE_THREADS ?= 4
+# Detailed routing and the hold stage run on 8 threads, as the recorded
+# runs did, so that they repeat exactly.
+SLICE_ROUTE_THREADS ?= 8
 
 $(SLICE_BUILD)/route.odb: $(SLICE_BUILD)/groute.odb $(SLICE_ROOT)/flow/slice/route.tcl
 	$(subst -threads 4,-threads $(SLICE_ROUTE_THREADS),$(SLICE_STAGE)) -log $(SLICE_BUILD)/route.log $(SLICE_ROOT)/flow/slice/route.tcl

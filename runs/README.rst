@@ -21,10 +21,20 @@ run                   level    stage reached       RTL      WNS (ps)    TNS (ps)
 `slice-groute-1`_     slice    global routing      c7424b5  -103.3      -         -17.3 (FF)  0         -    -
 `cluster-final-1`_    cluster  GDS, extracted      c7424b5  +6.1        0         +4.8 (FF)   0         0    -
 `cluster-signoff-1`_  cluster  SIGNOFF PASS        c7424b5  +3.8        0         +6.4 (FF)   0         0    3,772
+`slice-groute-2`_     slice    global routing      c7424b5  -25.9       -276      +2.8 (FF)   0         -    -
+`slice-groute-3`_     slice    detailed, stopped   c7424b5  +3.8 (grt)  0         +1.1 (FF)   0         107  -
+`slice-route-1`_      slice    detailed routing    c7424b5  +5.2 (grt)  0         -15.4 (FF)  0         0    -
+`cluster-make-1`_     cluster  SIGNOFF FAIL        c7424b5  +5.1        0         +4.2 (FF)   0         0    3,730
+`slice-signoff-1`_    slice    sign-off, failed    c7424b5  +2.2        0         -12.4 (FF)  0         0    -
 ====================  =======  ==================  =======  ==========  ========  ==========  ========  ===  ==========
 
 The placement rows come from the flow at 3eacf04 (cluster) and de05653
-(slice), the routing rows from the flow at b07b886, all on RTL c7424b5.
+(slice), the first routing rows from the flow at b07b886, all on RTL c7424b5.
+slice-groute-2 ran the flow of 5e87068 with the second M5 track pattern,
+slice-groute-3 the flow of cf27729, slice-route-1 and slice-signoff-1 the
+flow of 851bb17, and cluster-make-1 the cluster flow of cf27729. In slice-route-1 the
+hold figure is after detailed routing with extracted parasitics, before the
+hold repair stage.
 
 .. _synth-ce8: 2026-12-21-element-count.rst
 .. _place-ce6-1: 2026-12-21-cluster-placement.rst
@@ -37,3 +47,8 @@ The placement rows come from the flow at 3eacf04 (cluster) and de05653
 .. _slice-groute-1: 2026-12-21-slice-groute.rst
 .. _cluster-final-1: 2026-12-21-cluster-route.rst
 .. _cluster-signoff-1: 2026-12-21-cluster-signoff.rst
+.. _slice-groute-2: 2026-12-21-slice-route.rst
+.. _slice-groute-3: 2026-12-21-slice-route.rst
+.. _slice-route-1: 2026-12-21-slice-route.rst
+.. _cluster-make-1: 2026-12-21-slice-route.rst
+.. _slice-signoff-1: 2026-12-21-slice-route.rst
