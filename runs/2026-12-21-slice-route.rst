@@ -147,21 +147,39 @@ the cluster's GDS (123 MB). Its lines::
           fail drop/VSS: 2.2117 % (at most 2), 15.5 mV at g_cluster[2].u_cluster
     FAIL  structure    fail constant_output: s_axi_rdata[26], s_axi_rdata[30]
     FAIL  crossings    fail unlisted/func: axi_rst_n, core_rst_n to their synchronizers
-    PASS  lvs, routing, grid, placement, macros, electrical, parasitics, corners, sdc,
-          constrained, exceptions, power, equiv, rtl, gatesim, bench, coverage, design, size
+    ERROR record       runs/signoff.csv has no row for slice
+    PASS  drc, lvs, levels, routing, grid, placement, macros, electrical, parasitics,
+          corners, sdc, constrained, exceptions, power, equiv, rtl, gatesim, bench,
+          coverage, mutants, design, size
+    SIGNOFF FAIL slice (not signed off): 23 passed; failed: structure, crossings, ir, slack, clocks, record; open: goals
 
 Setup is met at every corner: +2.2 ps (SS), +105.8 ps (TT), +159.2 ps
 (FF) in func. The structure and crossings failures were gaps in the
 configuration: the two read-data bits are 0 in every register, and the
 resets have their synchronizers. With both listed, ``--only
 structure,crossings`` passes on the same layout. The hold, port-skew and IR
-items stand in signoff/pending with their causes. The DRC deck on the slice's GDS
-runs in 156 windows; about a third had finished when the run was stopped,
-so DRC has no verdict for the slice yet, nor do the levels, goals and
-record checks that come after it.
+items stand in signoff/pending with their causes. DRC passed on the merged GDS
+in its 156 windows, and levels found the cluster's own run passing on the
+same GDS and RTL. The run took 48 minutes. Its figures: die 73,383 um2,
+top-level cell area 1,693.8 um2, 196,240 um of wire, 150.1 mW on the
+workload with each cluster at its own 34.6 mW.
 
 The run's partial verdict and figures are not in runs/signoff.csv, because
 it is not a whole run on the current configuration.
+
+Own checks on the routed databases
+----------------------------------
+
+On the databases of cluster-signoff-1 and slice-route-1 (before the hold
+stage): SLVT share 1.7% (cluster) and 0.0% (slice), outline, channel
+(11.90 um) and pin order pass, and all 46 scan chains return their pattern
+(longest 339 flops). Idle power is 2.83% of full load for standard cells
+(1.41 of 49.78 mW), run with the cluster's final SPEF and the slice's SPEF
+from slice-signoff-1, because the slice's final stage had stopped before
+writing its own; 863 drivers had no parasitics::
+
+    idle-power: idle / full load = 1.4112 / 49.7831 mW = 2.83%, limit 15%
+    idle-power: RESULT: PASS (idle 2.83% of full load on the final netlists)
 
 Not done
 --------
@@ -170,5 +188,9 @@ Not done
 - Shift-mode hold: the list of the hold stage covers func paths at FF.
 - The staging branch's port skew, which needs delay at its root in the tree.
 - The IR drop, which needs denser or wider M7 straps over the clusters.
-- DRC of the slice's GDS, and a whole sign-off run to its verdict.
-- Flat timing and idle power on the final netlists.
+- A whole sign-off run on the current configuration, with --record.
+- Flat timing on the final netlists.
+- Shared code: ``duplicates`` finds the slice's mirrored-copy procedures for
+  x and y alike, and the post-route VT repair and swap replay repeated
+  between the cluster's and the slice's stages. They were left as run, so
+  that the scripts stay those that built the layouts.

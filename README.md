@@ -26,7 +26,7 @@ Figures come from the runs named in the last column; the runs table in
 [runs/README.rst](runs/README.rst) gives the flow commit of each. The RTL of
 every figure is c7424b5. Timing is at the slow corner (SS) in the func mode
 with 5% OCV and 35 ps of setup uncertainty unless it says otherwise. CI last
-passed on a clean clone at cf27729.
+passed on a clean clone at 851bb17.
 
 | target | specification | measured | state | run |
 |---|---|---|---|---|
@@ -43,7 +43,7 @@ passed on a clean clone at cf27729.
 | stage-2 grant slack (first ECO) | at least 120 ps | +204 ps at placement | met at placement | `slice-place-2` |
 | cluster utilization, channel | 46% start, at most 12 um | 50.6% routed (46.9% placed), 11.90 um; pin order against the abutted copy holds | met on the routed databases of cluster-signoff-1 and slice-route-1 | `make check-outline` |
 | SLVT share per level | at most 28% | cluster 1.7% (30,130 cells), slice 0.0% (12,461 cells), routed | met on the routed databases of cluster-signoff-1 and slice-route-1 | `make vt-share` |
-| idle power | at most 15% of full load | 1.41% on synthesised netlists, 2.88% after the clock tree (estimated parasitics) | open until the final netlists | `make idle-power` |
+| idle power | at most 15% of full load | 2.83% on the routed netlists of both levels (1.41 of 49.78 mW of standard cells), with the cluster's SPEF and the slice's from slice-signoff-1; 863 drivers had no parasitics | met | `make idle-power` |
 | static IR drop | 1% cluster, 2% slice | cluster 0.58%; slice 2.17% (VDD), 2.21% (VSS) with each cluster at its own 34.6 mW | cluster met, slice open | `cluster-signoff-1`, `slice-signoff-1` |
 | scan chains | at most 500 flops | cluster 293-294, top 95-339; all 46 chains shift correctly on the routed netlists | met on the netlists of cluster-signoff-1 and slice-route-1 (before the hold stage) | `make scan-shift` |
 | flat timing, abutted copies | no negative slack | before routing: -28 ps setup inside the cluster, hold not yet repaired; all 16 cross-slice links pass | open | `make flat-timing` |
@@ -69,27 +69,26 @@ its reference model, coverage and mutants of both levels; the four-state
 reset check; the constraints of both modes at both levels; the cluster
 partition, signed off on its routed GDS (`signoff run signoff/cluster.toml`
 gave SIGNOFF PASS, run `cluster-signoff-1`); and the slice routed to GDS with
-no routing violation on the cluster's views (run `slice-route-1`), with LVS
-clean.
+no routing violation on the cluster's views (run `slice-route-1`), with DRC
+and LVS clean.
 
 The slice's first full `signoff run` (run `slice-signoff-1`, with the
-configuration of cf27729, on its layout before the hold stage) passes LVS, routing, grid, placement, electrical,
-equivalence, gate-level simulation and the constraint checks, and meets
-setup at every corner. It fails on hold (func at TT and FF, and shift), on
-the port skew of one staging register, and on IR drop (2.2% against 2%).
-The hold stage that follows routing is in the flow but has not finished a
-run.
+configuration of cf27729, on its layout before the hold stage) passes DRC,
+LVS, levels, routing, grid, placement, electrical, equivalence, gate-level
+simulation, power (150.1 mW) and the constraint checks, and meets setup at
+every corner. It fails on hold (func at TT and FF, and shift), on the port
+skew of one staging register, and on IR drop (2.2% against 2%). The hold stage
+that follows routing is in the flow but has not finished a run.
 
 Open:
 
 - The slice's sign-off items listed in [signoff/pending](signoff/pending),
   each with its figure and cause, and the locked throughput goal that names
   the 8-element figure.
-- DRC of the slice's GDS: the deck's run was stopped before its verdict, so
-  DRC, and the levels, goals and record checks after it, have no result for
-  the slice.
-- The project's own flat-timing and idle-power checks on the final
-  netlists; they have run only on databases before routing.
+- The slice's row in runs/signoff.csv, which a whole run on the current
+  configuration writes with `--record`.
+- The project's own flat-timing check on the final netlists; it has run only
+  on databases before routing.
 - A clean `make` of the cluster does not rebuild the signed-off database. The
   signed-off cluster was built stage by stage, and the make file then passed
   its routing and final settings (8 threads, two corners) on to the stages it
