@@ -81,6 +81,15 @@ feeds it from its M8 straps, at the crossings with the slice's M7 straps. The
 static drop inside the slice, from those feed points to the cluster pins, is
 held to 2% of the supply, and the drop inside each cluster to 1%.
 
+The slice's M7 straps run south to north, 0.544 um wide: a VSS strap every
+10.8 um from 2.7 um and a VDD strap every 10.8 um from 8.1 um (centers,
+counted from the west edge), and a VSS and VDD pair along the center line of
+each cluster column, VSS at 48.716 and 150.686 um and VDD at 49.42 and
+151.39 um. The drop figures assume chip M8 straps running west to east, one
+VDD strap every 43.2 um from 10.8 um and one VSS strap every 43.2 um from
+32.4 um (counted from the south edge), each feeding every slice strap of its
+net that it crosses.
+
 Scan
 ----
 

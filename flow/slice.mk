@@ -88,6 +88,11 @@ $(SLICE_BUILD)/hold_endpoints.txt: $(SLICE_BUILD)/route.odb $(SLICE_ROOT)/flow/s
   $(SLICE_ROOT)/flow/slice/corners.tcl $(SLICE_ROOT)/constraints/slice_func.sdc
 	$(SLICE_STAGE) -log $(SLICE_BUILD)/holdlist.log $(SLICE_ROOT)/flow/slice/holdlist.tcl
 
+# The delay buffers go in only with SLICE_HOLD_ECO=1; otherwise the stage
+# passes the routed database on (see holdfix.tcl).
+SLICE_HOLD_ECO ?= 0
+export SLICE_HOLD_ECO
+
 $(SLICE_BUILD)/holdfix.odb: $(SLICE_BUILD)/hold_endpoints.txt $(SLICE_ROOT)/flow/slice/holdfix.tcl
 	$(subst -threads 4,-threads $(SLICE_ROUTE_THREADS),$(SLICE_STAGE)) -log $(SLICE_BUILD)/holdfix.log $(SLICE_ROOT)/flow/slice/holdfix.tcl
 

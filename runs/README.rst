@@ -26,6 +26,9 @@ run                   level    stage reached       RTL      WNS (ps)    TNS (ps)
 `slice-route-1`_      slice    detailed routing    c7424b5  +5.2 (grt)  0         -15.4 (FF)  0         0    -
 `cluster-make-1`_     cluster  SIGNOFF FAIL        c7424b5  +5.1        0         +4.2 (FF)   0         0    3,730
 `slice-signoff-1`_    slice    sign-off, failed    c7424b5  +2.2        0         -12.4 (FF)  0         0    -
+`slice-route-2`_      slice    GDS                 c7424b5  +1.4 (grt)  0         +14.8 (FF)  0         0    -
+`slice-signoff-2`_    slice    sign-off, failed    c7424b5  -1.4        -1.4      -6.1 (FF)   0         0    -
+`cluster-make-2`_     cluster  timing sign-off     c7424b5  +5.2        0         -2.7 (FF)   0         0    -
 ====================  =======  ==================  =======  ==========  ========  ==========  ========  ===  ==========
 
 The placement rows come from the flow at 3eacf04 (cluster) and de05653
@@ -34,7 +37,10 @@ slice-groute-2 ran the flow of 5e87068 with the second M5 track pattern,
 slice-groute-3 the flow of cf27729, slice-route-1 and slice-signoff-1 the
 flow of 851bb17, and cluster-make-1 the cluster flow of cf27729. In slice-route-1 the
 hold figure is after detailed routing with extracted parasitics, before the
-hold repair stage.
+hold repair stage. slice-route-2, slice-signoff-2 and cluster-make-2 ran the
+flow committed with their record; cluster-make-2 was judged by ``signoff run
+--only slack,clocks`` alone. The flat timing of slice-signoff-2 (run
+flat-timing-2) is in the same record.
 
 .. _synth-ce8: 2026-12-21-element-count.rst
 .. _place-ce6-1: 2026-12-21-cluster-placement.rst
@@ -52,3 +58,6 @@ hold repair stage.
 .. _slice-route-1: 2026-12-21-slice-route.rst
 .. _cluster-make-1: 2026-12-21-slice-route.rst
 .. _slice-signoff-1: 2026-12-21-slice-route.rst
+.. _slice-route-2: 2026-12-21-slice-signoff-2.rst
+.. _slice-signoff-2: 2026-12-21-slice-signoff-2.rst
+.. _cluster-make-2: 2026-12-21-slice-signoff-2.rst

@@ -24,6 +24,55 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable -repair_clock_nets
 
+# Bring far leaf buffers to their registers
+# The tree builder leaves the leaf buffers of some gated branches beside their
+# clock gate, up to 46 um from the registers that they drive. Routed on the
+# lower metals, such a leaf gave 63.9 ps of clock slew at TT where 60 ps is
+# allowed, though the estimate on M5 read 41 ps at SS. A leaf buffer with a
+# register or gate more than 25 um away moves to the middle of its sinks'
+# bounding box; the net into it is driven by a buffer or a gate that drives
+# nothing else, so the longer input wire only costs a little latency, which
+# the timing repair after the tree sees.
+set units [$block getDbUnitsPerMicron]
+set moved 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {![string match BUF* [[[$iterm getInst] getMaster] getName]] &&
+              ![string match CKINV* [[[$iterm getInst] getMaster] getName]]} {
+      lappend sinks $iterm
+    }
+  }
+  if {$driver eq "" || [llength $sinks] == 0} continue
+  set buffer [$driver getInst]
+  if {![string match clkbuf_* [$buffer getName]]} continue
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set far 0
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lassign [$sink getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > 25 * $units} {
+      set far 1
+    }
+  }
+  if {!$far} continue
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set x [expr {([lindex $xs 0] + [lindex $xs end]) / 2}]
+  set y [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]
+  $buffer setLocation $x $y
+  puts "Moved [$buffer getName] to ([expr {$x / double($units)}], [expr {$y / double($units)}]) um, beside its [llength $sinks] sinks"
+  incr moved
+}
+puts "Leaf buffers moved to their sinks: $moved"
+
 # Time the tree at the slow corner
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

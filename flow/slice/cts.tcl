@@ -351,6 +351,50 @@ if {$trimmed} {
 }
 puts "cts: $trimmed delay buffers added below the cluster root gates"
 
+# Bring early port registers to the mean
+# Sign-off holds every register on a port path within 5% of the period
+# (58.8 ps) of the mean register arrival, at every corner. The tree builder
+# hung one staging register (bank_wd[6]) near the root of its branch, 58 ps
+# before the mean here and 72.2 ps before it after routing (slice-signoff-1).
+# A port register more than 30 ps before the mean at the slow corner gets a
+# string of delay buffers ahead of its clock pin, one for each buffer delay
+# that it is early.
+proc port_registers {} {
+  set found {}
+  foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {![$pin is_top_level_port]} { lappend found [get_full_name [get_cells -of_objects $pin]] }
+  }
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path startpoint]
+    if {![$pin is_top_level_port]} { lappend found [get_full_name [get_cells -of_objects $pin]] }
+  }
+  set registers {}
+  foreach name [lsort -unique $found] {
+    set master [get_property [get_cells $name] ref_name]
+    if {![string match DFF* $master] && ![string match SDF* $master]} continue
+    lappend registers [get_pins $name/CLK]
+  }
+  return $registers
+}
+set delayed 0
+foreach clock {core_clk axi_clk} {
+  set mean [mean_arrival $clock slow]
+  foreach pin [port_registers] {
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $times $clock]} continue
+    set early [expr {$mean - [sta::time_sta_ui [dict get $times $clock slow]]}]
+    if {$early <= 30.0} continue
+    set count [expr {int(round($early / $buffer_delay))}]
+    set name [string map {. _ [ _ ] _ $ _ / _} [get_full_name $pin]]
+    delay_ahead $pin $count port_clock_delay_$name
+    puts "cts: [get_full_name $pin] of $clock [format %.1f $early] ps before the mean, $count delay buffers"
+    incr delayed $count
+  }
+}
+if {$delayed} { estimate_parasitics -placement }
+puts "cts: $delayed delay buffers ahead of early port registers"
+
 # Repair the tree's nets and legalize
 estimate_parasitics -placement
 repair_clock_nets

@@ -36,9 +36,23 @@ repair_design -slew_margin 15 -max_wire_length 120
 set_case_analysis 0 [get_ports {scan_en scan_mode scan_in*}]
 set start [clock seconds]
 repair_timing -setup -skip_pin_swap -setup_margin 5
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 5 -max_buffer_percent 30
-set_case_analysis 0 [get_ports scan_en]
+
+# Repair hold with room for extraction and for the shift mode
+# After routing, extracted parasitics read up to 16 ps less hold at the fast
+# corner than this estimate (slice-route-1: staging bank write data and AXI
+# read data), so hold is repaired to 20 ps. The shift mode times each
+# scan_in from the mean register arrival with nothing outside (minimum 0)
+# into the first flop of a top chain, and the AXI chain's first flop is
+# clocked about 95 ps after the mean (-68.6 ps at SS in slice-signoff-1).
+# The scan inputs are freed here and get that minimum against core_clk,
+# which stands in for scan_clk on the same tree.
+unset_case_analysis [get_ports {scan_en scan_in*}]
+source /opt/signoff/sdc.tcl
+set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_in*]
+repair_timing -hold -hold_margin 20 -max_buffer_percent 30
+report_checks -path_delay min -corner slow -from [get_ports scan_in*] -digits 1 -format end
+report_checks -path_delay min -corner fast -from [get_ports scan_in*] -digits 1 -format end
+set_case_analysis 0 [get_ports {scan_en scan_in*}]
 puts "groute: timing repair took [expr {[clock seconds] - $start}] s"
 
 # Repair slew once more after the hold buffers

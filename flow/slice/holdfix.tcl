@@ -13,11 +13,20 @@ set block [ord::get_db_block]
 # about 10 ps at the fast corner, and an endpoint gets one for every 10 ps
 # that it lacks up to a margin of 5 ps. Each buffer stands beside the
 # endpoint's pin.
-set_routing_layers -signal M2-M7 -clock M4-M7
-global_route -start_incremental
 set file [open $build/hold_endpoints.txt]
 set lines [split [string trim [read $file]] \n]
 close $file
+# The stage is off unless SLICE_HOLD_ECO is 1. In slice-route-2 its
+# incremental detailed route reran the whole slice in every pass (about 17
+# minutes each at 8 threads) and went from 557 to 502 violations in two
+# passes, so it was stopped and the routed database went on as it was.
+if {![llength $lines] || $::env(SLICE_HOLD_ECO) ne "1"} {
+  puts "holdfix: [llength $lines] endpoints listed, the stage is [expr {$::env(SLICE_HOLD_ECO) eq "1" ? "on" : "off"}]; the routed database is kept"
+  write_db $build/holdfix.odb
+  exit
+}
+set_routing_layers -signal M2-M7 -clock M4-M7
+global_route -start_incremental
 set added 0
 set nets {}
 foreach line $lines {

@@ -21,6 +21,29 @@ add_pdn_stripe -grid slice -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followp
 add_pdn_stripe -grid slice -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid slice -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid slice -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
+
+# Feed each cluster column along its center line
+# A cluster's memories, two thirds of its power, stand back to back on its
+# center line, and sign-off's drop analysis draws a cluster's current at its
+# M6 pins along that line. The straps above fall 2.2 um (VDD) and 3.2 um
+# (VSS) beside it, and that run of the cluster's 0.288 um M6 pins carried
+# most of the 2.2% drop of the first sign-off. A VSS and a VDD strap now
+# run either side of each column's center line, 0.16 um apart, and the
+# chip's M8 straps cross and feed them as they do the others.
+set block [ord::get_db_block]
+set centers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "pea_cluster"} continue
+  set box [$inst getBBox]
+  lappend centers [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+set centers [lsort -integer -unique $centers]
+if {[llength $centers] != 2} { error "expected two cluster columns, found centers at $centers" }
+set column_pitch [ord::dbu_to_microns [expr {[lindex $centers 1] - [lindex $centers 0]}]]
+set first_center [ord::dbu_to_microns [lindex $centers 0]]
+add_pdn_stripe -grid slice -layer M7 -width 0.544 -spacing 0.16 -pitch $column_pitch \
+  -offset [expr {$first_center - 0.352}]
+puts "pdn: center-line straps at [ord::dbu_to_microns [lindex $centers 0]] and [ord::dbu_to_microns [lindex $centers 1]] um"
 add_pdn_connect -grid slice -layers {M1 M2}
 add_pdn_connect -grid slice -layers {M2 M5}
 add_pdn_connect -grid slice -layers {M5 M6}

@@ -33,6 +33,26 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
 repair_timing -setup -sequence vt_swap -setup_margin 5
 
+# Keep each cell's size
+# The resizer still sized three cells up in this mode (slice-route-2), and a
+# larger cell neither keeps the routed pins nor, at the die edge, its site:
+# two port buffers then overlapped the edge taps. A resized cell goes back
+# to its own size, in the threshold voltage that the repair chose.
+proc vt_base {master} { regsub {_ASAP7_75t_\w+$} $master {} base; return $base }
+proc vt_flavor {master} { regsub {^.*_ASAP7_75t_} $master {} flavor; return $flavor }
+set restored 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set old [dict get $before [$inst getName]]
+  if {$master eq $old || [vt_base $master] eq [vt_base $old]} continue
+  set twin [[ord::get_db] findMaster [vt_base $old]_ASAP7_75t_[vt_flavor $master]]
+  if {$twin eq "NULL"} { set twin [[ord::get_db] findMaster $old] }
+  puts "Keeping the size of [$inst getName]: [$twin getName] in place of $master"
+  $inst swapMaster $twin
+  incr restored
+}
+puts "postroute: $restored resized cells kept at their size"
+
 # Swap the drivers of nets that break the slew limit to SLVT
 utl::teeStringBegin
 report_check_types -max_slew -violators

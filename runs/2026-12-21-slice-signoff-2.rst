@@ -1,0 +1,173 @@
+Slice second pass: IR drop, port skew, hold before routing
+==========================================================
+
+The slice was taken from its power grid to GDS once more on the views of the
+signed-off cluster (cluster-signoff-1), RTL c7424b5, with the fixes that the
+reports of slice-signoff-1 called for. The layout is the flow's own output:
+``make slice-gds`` rebuilt postroute, final and GDS from the routed database
+with the committed stages, and its netlist and DEF are byte-identical to those
+that sign-off judged.
+
+=================  ===========================================================
+run                what it is
+=================  ===========================================================
+slice-route-2      power grid to GDS, flow of this record
+slice-signoff-2    ``signoff run signoff/slice.toml`` in full on that layout
+flat-timing-2      ``scripts/flat_timing/run.py --stage final`` on the
+                   sign-off layouts of slice-signoff-2 and cluster-signoff-1
+cluster-make-2     the cluster from its clock tree to its views with the
+                   leaf-buffer move, and ``signoff run --only slack,clocks``
+=================  ===========================================================
+
+.. image:: pictures/slice_route_2.png
+
+The picture is the routed slice of slice-route-2 without its supply grid,
+with the clusters drawn as their abstracts.
+
+What changed and why
+--------------------
+
+IR drop. Sign-off's drop analysis draws a cluster's current at its M6 pins
+along the cluster's center line, where the memories stand back to back. The
+top's M7 straps every 10.8 um fell 2.2 um (VDD) and 3.2 um (VSS) beside that
+line, and the cluster's 0.288 um M6 pins carried the current that distance.
+An own estimate in OpenROAD with only the clusters' power (34.6 mW each) and
+the chip's feed points read 22.4 mV on VDD with the old grid, 21.9 mV with M7
+straps twice as wide (which the M7 width table does not allow anyway), and
+13.0 mV with a VSS and VDD pair along each cluster column's center line; VSS
+went from 15.5 to 8.4 mV. The pair is in the flow (flow/slice/pdn.tcl), the
+chip's M8 straps feed it as they feed every other strap, and
+``[power] sources`` in signoff/slice.toml lists those crossings.
+
+Port skew. The tree builder hung u_staging.u_row_scheduler.bank_wd[6] near
+the root of the staging branch, 58 ps before the mean register arrival at
+CTS and 72.2 ps after routing. Every port register more than 30 ps before the
+mean at SS now gets delay buffers ahead of its clock pin (two here)::
+
+    cts: u_staging.u_row_scheduler.bank_wd[6]$_DFFE_PP_/CLK of core_clk 56.6 ps before the mean, 2 delay buffers
+
+Hold in shift. The shift mode times each scan_in from the mean register
+arrival with nothing outside, into the first flop of a top chain, and the AXI
+chain's first flop sits about 95 ps after the mean. The func SDC holds
+scan_in by case analysis, so no session of the flow had timed those paths.
+Global routing's hold repair now frees the scan inputs and gives them that
+minimum against core_clk::
+
+    u_axi_slave.s_axi_bresp[1]$_SDFFE_PP0P_/SI   96.8 (MET)   slow
+    u_axi_slave.s_axi_bresp[1]$_SDFFE_PP0P_/SI   29.8 (MET)   fast
+
+Hold in func. Extraction after routing read up to 16 ps less hold than the
+global-route estimate in slice-route-1, so hold is repaired to a 20 ps margin
+at global routing. The resizer reached +14.4 ps (``RSZ-0064 Unable to repair
+all hold checks within margin``).
+
+Post-route resizes. ``repair_timing -sequence vt_swap`` after routing still
+sized three cells up (``RSZ-0051 Resized 12 instances: 3 up, 0 up match, 0
+down, 9 VT``). Two were the east X-net port buffers at the die edge, which
+then overlapped the edge taps (``DPL-0005 Overlap check failed``) and would
+not have kept their routed pins. The post-route stage now takes any resize
+back to the cell's own size, in the threshold voltage that the repair chose.
+
+The hold stage after routing. With 20 endpoints listed (worst -9.7 ps at FF)
+it put 30 delay buffers in, but its incremental detailed route reran the whole
+slice in every pass, about 17 minutes each at 8 threads, from 557 to 502
+violations in two passes. It was stopped; the stage is now off unless
+``SLICE_HOLD_ECO=1``, and passes the routed database on.
+
+Figures
+-------
+
+=====================================  =======================================
+figure                                 value
+=====================================  =======================================
+global route (slice-route-2)           setup +1.4 ps (SS), hold +14.8 ps (FF),
+                                       no overflow, 52,870 um2 at 72%
+detailed route                         5,853 violations after the first pass,
+                                       908 after the second, 0 at the end;
+                                       0 antenna violations; 61 minutes at 8
+                                       threads
+post-route, both corners loaded        setup -10.2 ps, then -3.0 ps after the
+                                       threshold-voltage swaps
+hold list after routing                20 endpoints within 5 ps, worst -9.7 ps
+                                       (FF), all into the AXI slave
+sign-off setup                         -1.4 ps at SS on one endpoint
+                                       (xnet_e_in[43] to g_cluster[3]
+                                       xnet_sw_in[11])
+sign-off hold, func                    -6.1 ps at FF, 10 endpoints
+sign-off hold, shift                   -1.8 ps at FF, 2 endpoints
+                                       (scan_in[43], scan_in[42])
+static IR drop                         1.19% VDD, 1.20% VSS (limit 2%),
+                                       from 2.17% and 2.21%
+port register skew                     within the limit at every corner
+=====================================  =======================================
+
+The whole run ended::
+
+    figures: ... die_area_um2=73383 core_area_um2=73275 cell_area_um2=1842.2 wire_length_um=1.9867e+05
+             power_mw=150.28 period_ns=1.176 setup_slack_ns=-0.001422 hold_slack_ns=-0.006087 ...
+    SIGNOFF FAIL slice (not signed off): 25 passed; failed: ir, slack, clocks; open: goals, record;
+             not applicable: frozen, antenna, rebuilt, faults
+
+DRC, LVS, levels, routing, grid, placement, macros, electrical, parasitics,
+corners, sdc, constrained, exceptions, power, equiv, rtl, gatesim, bench,
+coverage, mutants, structure, crossings, design, size and lock passed. ir and
+clocks failed only on their pending rows, under which nothing failed any
+more (``nothing fails under the pending row ...: remove the row``): the drop
+and the port skew now pass. slack failed on the setup item, which had no
+row. The pending list now drops those two rows, lists the setup item, and
+gives the hold items their new figures. runs/signoff.csv gets its slice row
+from a repeat of the whole run with ``--record`` on the committed
+configuration.
+
+The top has 14,492 standard cells (taps and fill left out) with 1,842.2 um2
+of cell area, against 12,461 and 1,693.8 um2 in slice-signoff-1. The growth
+is in hold buffers: the final database has 4,321 cells named hold*, against
+2,295 before, all other name groups within a few cells; they come from the
+repair at global routing, with its 20 ps margin and the freed scan inputs
+(the resizer's own line reports only ``Inserted 35 hold buffers``).
+
+Flat timing
+-----------
+
+flat-timing-2 read both levels' sign-off netlists and SPEF::
+
+    func slow setup    WNS -81.7 ps   TNS -36583.9 ps
+    func fast hold     WNS  -6.1 ps   TNS    -35.0 ps
+    shift fast hold    WNS  -2.7 ps   TNS     -3.5 ps
+    FAIL flat-timing: 3 timings fail (sign-off layouts with extracted parasitics)
+
+Every link between abutted copies passes (64 checks). The hold misses are the
+sign-off ones. The setup misses all end inside the clusters, on X-net inputs
+into memory write data, operand, send and X-net registers (200 endpoints
+listed), and the worst path shows why the hierarchical sign-off reads
+-1.4 ps where the flat one reads -81.7 ps::
+
+    g_cluster[1].u_cluster/.../u_regfile/words[0]/CLK     581.6   reference register (flat mean)
+    xnet_e_in[43] (in)                                   1289.6   706 ps after it
+    g_cluster[3].u_cluster/input2590/Y (BUFx2)           1477.7   127.4 ps, 8.9 fF inside the cluster
+    g_cluster[3].../ex_operand_d[11]/D                   1702.8
+    cluster_3_clock2848/Y                                1482.2   cluster 3's pin, 51 ps before cluster 1's
+    g_cluster[3].../ex_operand_d[11]/CLK                 1675.1   82 ps before the reference
+    slack (VIOLATED)                                      -81.7
+
+Three causes add up. The flat mean counts the clusters' registers, which the
+trim puts after the top's own mean (581.6 ps against about 550 ps). After
+routing, the clusters' clock pins spread by about 51 ps at SS, where the tree
+was balanced on estimated wires; the hierarchical sign-off holds a macro's
+pin only to 500 ps. And the cluster's Liberty view has scalar setup values
+from a session without OCV on its inside, while the flat run derates the
+cluster's own cells by 5%. None of these is repaired in this pass.
+
+The cluster's clean build
+-------------------------
+
+cluster-make-1 missed one clock-pin slew at TT (63.9 ps against 60 ps at
+element[5].u_element/dec_rd[0]). The tree builder had left the leaf buffer of
+that gated branch beside its clock gate, 46 um from its registers, and its
+estimate on M5 read 41 ps at SS. The clock-tree stage now moves every leaf
+buffer whose registers lie more than 25 um away to the middle of their
+bounding box (10 buffers). In cluster-make-2 the worst clock-pin slew at TT
+is 35.1 ps and clocks pass, setup is +5.2 ps at SS, but hold at FF misses by
+2.7 ps at 5 endpoints (xnet_se_in[12] into element[5]'s memory write data),
+the setup- and hold-critical path of the block. That build is not adopted;
+the slice stands on cluster-signoff-1.

@@ -8,7 +8,7 @@ instruction pipeline, the OR-tree root, router stage 2, two 256x128 staging
 banks and an AXI4-Lite slave. The sequencer broadcasts one 64-bit instruction
 per cycle and every element executes it under its own activity mask.
 
-![routed slice](runs/pictures/slice_route.png)
+![routed slice](runs/pictures/slice_route_2.png)
 
 ## Documents
 
@@ -38,15 +38,15 @@ passed on a clean clone at 851bb17.
 | mutants | 85% of 30, 70% of 20 in control | slice 27/30, 20/20; cluster passes | met | `signoff --only` in CI |
 | four-state reset check | no control output unknown after reset | 0 unknown samples in 607 edges | met | `make reset-xcheck` |
 | core_clk at the cluster | 1,176 ps at SS, hold at FF | SIGNOFF PASS: setup +3.8 ps (SS), hold +6.4 ps (FF) | met | `cluster-signoff-1` |
-| core_clk at the slice | 1,176 ps at SS, hold at FF | sign-off before the hold stage: setup +2.2 ps (SS), +105.8 ps (TT), +159.2 ps (FF); hold misses 38 endpoints at FF by up to 12.4 ps and 1 at TT by 1.2 ps in func, and scan_in[40] into the AXI chain by 68.6 ps (SS) in shift | setup met, hold open | `slice-signoff-1` |
-| detailed routing, slice | no violation | 0 violations, 0 antenna violations (M2 to M7) | met in the flow | `slice-route-1` |
+| core_clk at the slice | 1,176 ps at SS, hold at FF | setup -1.4 ps at SS on one X-net input (xnet_e_in[43]); hold misses 10 endpoints at FF by up to 6.1 ps in func (core_clk to axi_clk into the AXI slave) and 2 at FF by up to 1.8 ps in shift (scan_in[43], scan_in[42]); TT and SS hold met | open | `slice-signoff-2` |
+| detailed routing, slice | no violation | 0 violations, 0 antenna violations (M2 to M7); DRC and LVS pass in sign-off | met | `slice-route-2`, `slice-signoff-2` |
 | stage-2 grant slack (first ECO) | at least 120 ps | +204 ps at placement | met at placement | `slice-place-2` |
-| cluster utilization, channel | 46% start, at most 12 um | 50.6% routed (46.9% placed), 11.90 um; pin order against the abutted copy holds | met on the routed databases of cluster-signoff-1 and slice-route-1 | `make check-outline` |
-| SLVT share per level | at most 28% | cluster 1.7% (30,130 cells), slice 0.0% (12,461 cells), routed | met on the routed databases of cluster-signoff-1 and slice-route-1 | `make vt-share` |
-| idle power | at most 15% of full load | 2.83% on the routed netlists of both levels (1.41 of 49.78 mW of standard cells), with the cluster's SPEF and the slice's from slice-signoff-1; 863 drivers had no parasitics | met | `make idle-power` |
-| static IR drop | 1% cluster, 2% slice | cluster 0.58%; slice 2.17% (VDD), 2.21% (VSS) with each cluster at its own 34.6 mW | cluster met, slice open | `cluster-signoff-1`, `slice-signoff-1` |
-| scan chains | at most 500 flops | cluster 293-294, top 95-339; all 46 chains shift correctly on the routed netlists | met on the netlists of cluster-signoff-1 and slice-route-1 (before the hold stage) | `make scan-shift` |
-| flat timing, abutted copies | no negative slack | before routing: -28 ps setup inside the cluster, hold not yet repaired; all 16 cross-slice links pass | open | `make flat-timing` |
+| cluster utilization, channel | 46% start, at most 12 um | 50.6% routed (46.9% placed), 11.90 um; pin order against the abutted copy holds | met on the routed databases of cluster-signoff-1 and slice-route-2 | `make check-outline` |
+| SLVT share per level | at most 28% | cluster 1.7% (30,130 cells), slice 0.0% (14,492 cells), routed | met on the routed databases of cluster-signoff-1 and slice-route-2 | `make vt-share` |
+| idle power | at most 15% of full load | 2.84% on the routed netlists of both levels (1.42 of 49.91 mW of standard cells), with the cluster's SPEF and the slice's from slice-route-2; 863 drivers had no parasitics in the idle window | met | `make idle-power` |
+| static IR drop | 1% cluster, 2% slice | cluster 0.58%; slice 1.19% (VDD), 1.20% (VSS) with each cluster at its own 34.6 mW | met | `cluster-signoff-1`, `slice-signoff-2` |
+| scan chains | at most 500 flops | cluster 293-294, top 95-339; all 46 chains shift correctly on the routed netlists | met on the netlists of cluster-signoff-1 and slice-route-2 | `make scan-shift` |
+| flat timing, abutted copies | no negative slack | on the sign-off netlists and SPEF: setup -81.7 ps at SS on X-net inputs into the clusters (200 endpoints listed), hold -6.1 ps (func, FF) and -2.7 ps (shift, FF); all 16 cross-slice links pass in both modes | open | `flat-timing-2` (`make flat-timing`) |
 
 ## RTL freeze
 
@@ -68,38 +68,37 @@ RTL of both levels at full size (6 elements per cluster); the testbench with
 its reference model, coverage and mutants of both levels; the four-state
 reset check; the constraints of both modes at both levels; the cluster
 partition, signed off on its routed GDS (`signoff run signoff/cluster.toml`
-gave SIGNOFF PASS, run `cluster-signoff-1`); and the slice routed to GDS with
-no routing violation on the cluster's views (run `slice-route-1`), with DRC
-and LVS clean.
-
-The slice's first full `signoff run` (run `slice-signoff-1`, with the
-configuration of cf27729, on its layout before the hold stage) passes DRC,
-LVS, levels, routing, grid, placement, electrical, equivalence, gate-level
-simulation, power (150.1 mW) and the constraint checks, and meets setup at
-every corner. It fails on hold (func at TT and FF, and shift), on the port
-skew of one staging register, and on IR drop (2.2% against 2%). The hold stage
-that follows routing is in the flow but has not finished a run.
+gave SIGNOFF PASS, run `cluster-signoff-1`); and the slice routed to GDS on
+the cluster's views by `make slice-gds` (run `slice-route-2`), with DRC, LVS,
+IR drop (1.2%), port skew, clock slew and every check but slack passing in
+its full `signoff run` (run `slice-signoff-2`).
 
 Open:
 
-- The slice's sign-off items listed in [signoff/pending](signoff/pending),
-  each with its figure and cause, and the locked throughput goal that names
-  the 8-element figure.
-- The slice's row in runs/signoff.csv, which a whole run on the current
-  configuration writes with `--record`.
-- The project's own flat-timing check on the final netlists; it has run only
-  on databases before routing.
-- A clean `make` of the cluster does not rebuild the signed-off database. The
-  signed-off cluster was built stage by stage, and the make file then passed
-  its routing and final settings (8 threads, two corners) on to the stages it
-  rebuilt on the way; it now keeps them to their own stages. The signed-off
-  cluster's timing views were also written before the last change to the
-  cluster SDC (the scan_out budget). One clean `make` of the cluster from the
-  committed flow closes timing in the flow (setup +6.0 ps at SS, hold +3.9 ps
-  at FF, 29,555 cells, 0 routing violations), and `signoff run` on it passes
-  every check but one clock-pin slew at TT: 63.9 ps against 60 ps at one
-  register (`element[5].u_element/dec_rd[0]`). That build is not yet signed
-  off, and the slice still stands on the earlier cluster.
+- The slice's slack items listed in [signoff/pending](signoff/pending), each
+  with its figure and cause: setup -1.4 ps at SS on one X-net input, hold
+  -6.1 ps at FF on 10 core_clk to axi_clk paths into the AXI slave, and
+  -1.8 ps at FF on two scan inputs in shift. The locked throughput goal that
+  names the 8-element figure is listed there too.
+- The hold stage after routing (delay buffers and incremental routing) is
+  off: its incremental detailed route reran the whole slice in every pass
+  and did not converge (557 and 502 violations after its first two passes).
+  `SLICE_HOLD_ECO=1` turns it on.
+- The project's flat-timing check fails on the sign-off netlists and SPEF
+  (run `flat-timing-2`): setup -81.7 ps at SS on X-net inputs into the
+  clusters. The hierarchical sign-off reads the same paths at -1.4 ps: the
+  flat mean register arrival counts the clusters' registers (about 30 ps
+  later), the clusters' clock pins spread by about 51 ps after routing, and
+  the cluster's Liberty view carries scalar setup values without the OCV of
+  its inside. Every link between abutted copies passes.
+- A clean `make` of the cluster does not rebuild the signed-off database
+  (the signed-off cluster was built stage by stage before the make file kept
+  each stage's settings private). The committed cluster flow now moves far
+  leaf clock buffers to their registers, which cured the clock-pin slew of
+  the first clean build (63.9 ps to 35.1 ps at TT, run `cluster-make-2`), but
+  that build misses hold at FF by 2.7 ps at 5 endpoints on its setup- and
+  hold-critical X-net path into the memories. It is not signed off, and the
+  slice still stands on cluster-signoff-1.
 
 The design is not signed off.
 
@@ -131,8 +130,8 @@ Each stage writes its database to `build/cluster` or `build/slice` and
 starts from the one before it. Detailed routing and the slice's hold stage
 take 8 threads,
 every other stage 4. The slice's stages after routing are: the hold list
-from an extracted session, the delay buffers and their routing, the VT
-repair, fill and the GDS. The project's own checks are
+from an extracted session, the delay buffers and their routing (off unless
+`SLICE_HOLD_ECO=1`), the VT repair, fill and the GDS. The project's own checks are
 `make reset-xcheck flat-timing vt-share check-outline scan-shift idle-power`.
 
 Make `build/` a link to a folder outside the checkout (for example under
