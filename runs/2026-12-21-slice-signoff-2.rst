@@ -12,7 +12,8 @@ that sign-off judged.
 run                what it is
 =================  ===========================================================
 slice-route-2      power grid to GDS, flow of this record
-slice-signoff-2    ``signoff run signoff/slice.toml`` in full on that layout
+slice-signoff-2    ``signoff run signoff/slice.toml`` in full on that layout,
+                   then again with ``--record`` on the committed configuration
 flat-timing-2      ``scripts/flat_timing/run.py --stage final`` on the
                    sign-off layouts of slice-signoff-2 and cluster-signoff-1
 cluster-make-2     the cluster from its clock tree to its views with the
@@ -115,9 +116,18 @@ clocks failed only on their pending rows, under which nothing failed any
 more (``nothing fails under the pending row ...: remove the row``): the drop
 and the port skew now pass. slack failed on the setup item, which had no
 row. The pending list now drops those two rows, lists the setup item, and
-gives the hold items their new figures. runs/signoff.csv gets its slice row
-from a repeat of the whole run with ``--record`` on the committed
-configuration.
+gives the hold items their new figures. The repeat of the whole run with ``--record``, on a clean clone of 6c27b84
+(the configuration of this record) and the same layout, wrote the slice's
+row in runs/signoff.csv and ended::
+
+    OPEN  slack        (setup/func/SS, hold/func/FF, hold/shift/FF, each on its pending row)
+    OPEN  goals        1 of 2 items passed
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN slice (not signed off): 27 passed; open: slack, goals;
+             not applicable: frozen, antenna, rebuilt, faults, record
+
+Every check that fails is on the pending list, and every other check
+passes: DRC, LVS, IR, clocks, routing and the rest.
 
 The top has 14,492 standard cells (taps and fill left out) with 1,842.2 um2
 of cell area, against 12,461 and 1,693.8 um2 in slice-signoff-1. The growth

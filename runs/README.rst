@@ -27,7 +27,7 @@ run                   level    stage reached       RTL      WNS (ps)    TNS (ps)
 `cluster-make-1`_     cluster  SIGNOFF FAIL        c7424b5  +5.1        0         +4.2 (FF)   0         0    3,730
 `slice-signoff-1`_    slice    sign-off, failed    c7424b5  +2.2        0         -12.4 (FF)  0         0    -
 `slice-route-2`_      slice    GDS                 c7424b5  +1.4 (grt)  0         +14.8 (FF)  0         0    -
-`slice-signoff-2`_    slice    sign-off, failed    c7424b5  -1.4        -1.4      -6.1 (FF)   0         0    -
+`slice-signoff-2`_    slice    SIGNOFF OPEN        c7424b5  -1.4        -1.4      -6.1 (FF)   0         0    1,842
 `cluster-make-2`_     cluster  timing sign-off     c7424b5  +5.2        0         -2.7 (FF)   0         0    -
 ====================  =======  ==================  =======  ==========  ========  ==========  ========  ===  ==========
 

@@ -24,9 +24,10 @@ per cycle and every element executes it under its own activity mask.
 
 Figures come from the runs named in the last column; the runs table in
 [runs/README.rst](runs/README.rst) gives the flow commit of each. The RTL of
-every figure is c7424b5. Timing is at the slow corner (SS) in the func mode
-with 5% OCV and 35 ps of setup uncertainty unless it says otherwise. CI last
-passed on a clean clone at 851bb17.
+every figure is c7424b5, and the flow and configuration of the slice's
+figures are those of 6c27b84. Timing is at the slow corner (SS) in the func
+mode with 5% OCV and 35 ps of setup uncertainty unless it says otherwise. CI
+last passed on a clean clone at 6c27b84.
 
 | target | specification | measured | state | run |
 |---|---|---|---|---|
@@ -71,7 +72,9 @@ partition, signed off on its routed GDS (`signoff run signoff/cluster.toml`
 gave SIGNOFF PASS, run `cluster-signoff-1`); and the slice routed to GDS on
 the cluster's views by `make slice-gds` (run `slice-route-2`), with DRC, LVS,
 IR drop (1.2%), port skew, clock slew and every check but slack passing in
-its full `signoff run` (run `slice-signoff-2`).
+its full `signoff run` (run `slice-signoff-2`: SIGNOFF OPEN, 27 checks
+passed, every failing item on the pending list; the slice's row is in
+runs/signoff.csv).
 
 Open:
 
