@@ -165,8 +165,11 @@ trim puts after the top's own mean (581.6 ps against about 550 ps). After
 routing, the clusters' clock pins spread by about 51 ps at SS, where the tree
 was balanced on estimated wires; the hierarchical sign-off holds a macro's
 pin only to 500 ps. And the cluster's Liberty view has scalar setup values
-from a session without OCV on its inside, while the flat run derates the
-cluster's own cells by 5%. None of these is repaired in this pass.
+without OCV on its inside, while the flat run derates the cluster's own cells
+by 5%: ``write_timing_model`` on the signed-off cluster at SS wrote the same
+values for xnet_sw_in[7] (setup 58.25 ps rise, 76.33 ps fall) with the SDC's
+5% derates and with every derate set to 1.0. None of these is repaired in
+this pass.
 
 The cluster's clean build
 -------------------------
