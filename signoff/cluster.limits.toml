@@ -28,3 +28,8 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# Outline at 46% starting utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+max = 12300

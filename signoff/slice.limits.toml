@@ -85,12 +85,17 @@ output_ns = [0.0, 0.470]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
-# Sustained workload: one operation per element per cycle
+# Sustained workload at six elements per cluster: one operation per element per cycle
 [[goal]]
 figure = "bench_element_ops_per_cycle"
-min = 32.0
+min = 24.0
 
-# Full reload of 32 KB: first to last accepted staging input beat, plus one
+# Full reload of 24 KB at six elements per cluster: first to last accepted staging input beat, plus one
 [[goal]]
 figure = "bench_reload_cycles"
-max = 4096
+max = 3072
+
+# Outline from four clusters at 46% starting utilization, two 12 um channels, the spine and the edge ring
+[[goal]]
+figure = "die_area_um2"
+max = 74500
