@@ -128,7 +128,7 @@ foreach bterm [$block getBTerms] {
   }
   set expected south
   if {[regexp {^xnet_([nsew]+)_} $name -> edge]} {
-    set expected [dict get {n north s south w west e east nw north ne north sw south se south} $edge]
+    set expected [dict get {n north s south w west e east nw west ne east sw west se east} $edge]
   }
   if {[side $bterm] ne $expected} {
     puts "      $name is on the [side $bterm] edge"

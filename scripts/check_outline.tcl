@@ -150,12 +150,21 @@ dict for {edge ring} $rings {
   judge [expr {$ring >= $low && $ring <= $high}] [format "%s ring %.3f um within %.1f to %.1f um" $edge $ring $low $high]
 }
 
-# Check the slice outline
-# The requirements ask for a tall rectangle of about 2:1, taken here as
-# 1.6 to 2.4.
-set aspect [expr {$height / $width}]
-judge [expr {$aspect >= 1.6 && $aspect <= 2.4}] [format "slice %.3f x %.3f um, aspect %.2f:1 within 1.6 to 2.4" \
-  $width $height $aspect]
+# Check both outlines
+# The partition and the slice are tall rectangles of about 2:1, taken here
+# as 1.8 to 2.2.
+set aspect_band {1.8 2.2}
+if {[info exists ::env(ASPECT_BAND)]} {
+  set aspect_band $::env(ASPECT_BAND)
+}
+lassign $aspect_band low high
+set cluster_die [$cluster_block getDieArea]
+foreach level {cluster slice} outline [list [list [um [$cluster_die dx]] [um [$cluster_die dy]]] [list $width $height]] {
+  lassign $outline level_width level_height
+  set aspect [expr {$level_height / $level_width}]
+  judge [expr {$aspect >= $low && $aspect <= $high}] [format "%s %.3f x %.3f um, aspect %.2f:1 within %.1f to %.1f" \
+    $level $level_width $level_height $aspect $low $high]
+}
 
 # Collect the pin shapes of the slice
 # A shape touches an edge when it reaches the die boundary. Shapes within

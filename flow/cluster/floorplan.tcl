@@ -6,14 +6,16 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Size the core
-# An element row is 163 placement rows (44.01 um), an upright SRAM of 42 um
-# with about 1 um above and below it. The width holds the first synthesis of
-# six elements at 46% utilisation: 3,146 um2 of cells, 209 um2 more once every
-# flop is a scan flop, about 70 um2 of taps and 2,064 um2 of SRAM.
+# The partition is about 2:1. An element row is 182 placement rows
+# (49.14 um), an upright SRAM of 42 um centred with 3.5 um of rows above and
+# below it, and the width takes the first synthesis of six elements at 46%
+# utilisation: 3,146 um2 of cells, 209 um2 more once every flop is a scan
+# flop, about 70 um2 of taps and 2,064 um2 of SRAM in a 79.92 um core.
 set row_height 0.27
-set element_row [expr {163 * $row_height}]
+set rows_per_element_row 182
+set element_row [expr {$rows_per_element_row * $row_height}]
 set element_rows [expr {[llength [memories]] / 2}]
-set core_width 88.992
+set core_width 79.92
 set core_height [expr {$element_rows * $element_row}]
 set margin 0.54
 initialize_floorplan -site asap7sc7p5t \
@@ -42,13 +44,15 @@ set pin_offset [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 # The two SRAMs of an element row stand back to back on the centre line. The
 # pins of fakeram7_256x32 are on its west edge, so the west SRAM stays R0 and
 # the east one is mirrored (MY), and each faces its own element's logic.
+set memory_height [expr {[[[lindex [memories] 0] getMaster] getHeight] / double($dbu)}]
+set memory_offset [expr {floor(($element_row - $memory_height) / 2 / $row_height) * $row_height}]
 foreach memory [memories] {
   if {![regexp {element\\?\[(\d+)\\?\]} [$memory getName] -> index]} {
     error "[$memory getName] belongs to no element"
   }
   set row [expr {$index / 2}]
   set width [expr {[[$memory getMaster] getWidth] / double($dbu)}]
-  set y [expr {$top - ($row + 1) * $element_row + 4 * $row_height}]
+  set y [expr {$top - ($row + 1) * $element_row + $memory_offset}]
   if {$index % 2 == 0} {
     $memory setOrient R0
     set x [expr {$center - $width}]
@@ -169,19 +173,22 @@ for {set row 0} {$row < $element_rows} {incr row} {
   place_word xnet_e_out xnet_e_in [expr {16 * $row}] east $middle
 }
 
-# Place corner pins at the ends of the north and south edges
-set west_end [expr {$left + 4}]
-set east_end [expr {$right - 4}]
-place_word xnet_nw_out xnet_nw_in 0 north $west_end
-place_word xnet_ne_out xnet_ne_in 0 north $east_end
-set southwest [place_word xnet_sw_out xnet_sw_in 0 south $west_end]
-set southeast [place_word xnet_se_out xnet_se_in 0 south $east_end]
+# Place corner pins at the ends of the west and east edges
+# The south edge of a 2:1 partition is too short for the corner words and the
+# 230 unit pins together, so each corner word sits at its corner on the side
+# edge, where the row words leave the ends free.
+set south_end [expr {$bottom + 4}]
+set north_end [expr {$top - 4}]
+place_word xnet_nw_out xnet_nw_in 0 west $north_end
+place_word xnet_sw_out xnet_sw_in 0 west $south_end
+place_word xnet_ne_out xnet_ne_in 0 east $north_end
+place_word xnet_se_out xnet_se_in 0 east $south_end
 
 # Place the other pins on the south edge, grouped by unit
 # Groups run from the slice's outer edge toward its centre: test, instruction
 # and clock west of the SRAMs, then row bus, OR level and router east of them,
-# each run between a corner word and a column word. Everything is on M3, clear
-# of the M5 straps.
+# each run between the core's corner and a column word. Everything is on M3,
+# clear of the M5 straps.
 set unit_pitch 0.144
 set unit_gap 0.5
 
@@ -202,12 +209,14 @@ proc place_units {groups start limit} {
   if {$position - $unit_gap > $limit} {
     error "south pins [join $groups] run to $position, past $limit"
   }
+  puts [format "floorplan: south pins %s from %.3f to %.3f um, limit %.3f um" [join $groups] $start \
+    [expr {$position - $unit_gap}] $limit]
 }
 
 place_units {{scan_en scan_in* scan_out*} {rst_n instr_valid instr_row_op* instr_row_addr* instr_data*} clk} \
-  [expr {[lindex $southwest 1] + $unit_gap}] [lindex $column0(south) 0]
+  [expr {$left + 1.0}] [lindex $column0(south) 0]
 place_units {{row_wr_* row_rd_*} or_* {up_* dn_*}} \
-  [expr {[lindex $column1(south) 1] + $unit_gap}] [lindex $southeast 0]
+  [expr {[lindex $column1(south) 1] + $unit_gap}] [expr {$right - 1.0}]
 
 # Check every pin is placed
 foreach bterm [$block getBTerms] {
@@ -216,4 +225,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+set die [$block getDieArea]
+puts [format "floorplan: die %.3f x %.3f um, aspect %.2f:1" [expr {[$die dx] / double($dbu)}] \
+  [expr {[$die dy] / double($dbu)}] [expr {double([$die dy]) / [$die dx]}]]
 write_db $build/floorplan.odb

@@ -24,7 +24,10 @@ global_route -end_incremental -congestion_report_file $build/congestion_repair_d
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 10
+
+# Hold keeps 20 ps in hand here, because extraction after routing read up to
+# 12.7 ps less hold slack than this estimate on X-net inputs into the SRAMs.
+repair_timing -hold -hold_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/congestion_repair_timing.rpt
