@@ -123,8 +123,19 @@ $(CLUSTER_BUILD)/pea_cluster_%.lib: $(CLUSTER_BUILD)/final.odb $(CLUSTER_FLOW)/v
 
 $(CLUSTER_BUILD)/pea_cluster.lef: $(CLUSTER_BUILD)/pea_cluster_slow.lib
 
+# Planning views from global routing, one corner a session
+# The slice is placed, clocked and routed on these while the cluster is
+# routed. Its stages after routing take the views of the routed block.
+$(CLUSTER_BUILD)/plan/pea_cluster_%.lib: private CLUSTER_CORNER = $*
+$(CLUSTER_BUILD)/plan/pea_cluster_%.lib: $(CLUSTER_BUILD)/grt.odb $(CLUSTER_FLOW)/plan_views.tcl \
+  $(CLUSTER_ROOT)/constraints/cluster_func.sdc
+	$(CLUSTER_OPENROAD) -log $(CLUSTER_BUILD)/plan_views_$*.log $(CLUSTER_FLOW)/plan_views.tcl
+
+$(CLUSTER_BUILD)/plan/pea_cluster.lef: $(CLUSTER_BUILD)/plan/pea_cluster_slow.lib
+
 .PHONY: cluster-synth cluster-floorplan cluster-pdn cluster-scan cluster-place cluster-stitch cluster-cts \
-  cluster-repair cluster-grt cluster-route cluster-postroute cluster-final cluster-gds cluster-views
+  cluster-repair cluster-grt cluster-route cluster-postroute cluster-final cluster-gds cluster-views \
+  cluster-plan-views
 cluster-synth: $(CLUSTER_BUILD)/synth.odb
 cluster-floorplan: $(CLUSTER_BUILD)/floorplan.odb
 cluster-pdn: $(CLUSTER_BUILD)/pdn.odb
@@ -138,6 +149,8 @@ cluster-route: $(CLUSTER_BUILD)/route.odb
 cluster-postroute: $(CLUSTER_BUILD)/swaps.txt
 cluster-final: $(CLUSTER_BUILD)/final.odb
 cluster-gds: $(CLUSTER_BUILD)/final.gds
+cluster-plan-views: $(CLUSTER_BUILD)/plan/pea_cluster.lef \
+  $(addprefix $(CLUSTER_BUILD)/plan/,pea_cluster_slow.lib pea_cluster_fast.lib)
 cluster-views: $(CLUSTER_BUILD)/pea_cluster.lef \
   $(addprefix $(CLUSTER_BUILD)/,pea_cluster_slow.lib pea_cluster_fast.lib pea_cluster_typical.lib)
 

@@ -6,10 +6,18 @@ SLICE_ORFS = $(abspath $(SLICE_BUILD))/orfs
 SLICE_NETLIST = $(SLICE_ORFS)/results/asap7/slice/base/1_2_yosys.v
 
 # Cluster views
+# The stages up to detailed routing take the cluster's planning views, which
+# are written from its global routing, so that the slice is built while the
+# cluster is routed. The stages after routing, the GDS and sign-off take the
+# views of the routed cluster, whose pins and obstructions must equal the
+# planning abstract's.
 CLUSTER_LEF ?= $(SLICE_ROOT)/build/cluster/pea_cluster.lef
 CLUSTER_SLOW_LIB ?= $(SLICE_ROOT)/build/cluster/pea_cluster_slow.lib
 CLUSTER_FAST_LIB ?= $(SLICE_ROOT)/build/cluster/pea_cluster_fast.lib
 CLUSTER_GDS ?= $(SLICE_ROOT)/build/cluster/final.gds
+CLUSTER_PLAN_LEF ?= $(SLICE_ROOT)/build/cluster/plan/pea_cluster.lef
+CLUSTER_PLAN_SLOW_LIB ?= $(SLICE_ROOT)/build/cluster/plan/pea_cluster_slow.lib
+CLUSTER_PLAN_FAST_LIB ?= $(SLICE_ROOT)/build/cluster/plan/pea_cluster_fast.lib
 
 # Run synthesis in ORFS
 # DFFHQx4 has no scan twin. The platform sets DONT_USE_CELLS itself, so the
@@ -24,6 +32,8 @@ SLICE_SYNTH = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 SLICE_STAGE = cd $(SLICE_ROOT) && SLICE_BUILD=$(SLICE_BUILD) CLUSTER_LEF=$(CLUSTER_LEF) \
   CLUSTER_SLOW_LIB=$(CLUSTER_SLOW_LIB) CLUSTER_FAST_LIB=$(CLUSTER_FAST_LIB) QT_QPA_PLATFORM=offscreen \
   openroad -no_init -threads 4 -exit
+SLICE_PLAN_STAGE = $(subst CLUSTER_LEF=$(CLUSTER_LEF) CLUSTER_SLOW_LIB=$(CLUSTER_SLOW_LIB) CLUSTER_FAST_LIB=$(CLUSTER_FAST_LIB),\
+  CLUSTER_LEF=$(CLUSTER_PLAN_LEF) CLUSTER_SLOW_LIB=$(CLUSTER_PLAN_SLOW_LIB) CLUSTER_FAST_LIB=$(CLUSTER_PLAN_FAST_LIB),$(SLICE_STAGE))
 
 .PHONY: slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-stitch slice-cts slice-groute slice-route slice-holdfix slice-postroute slice-final slice-gds
 
@@ -51,41 +61,50 @@ $(SLICE_BUILD)/synth.v: $(SLICE_SYNTH_INPUTS)
 	$(SLICE_SYNTH) $(SLICE_NETLIST)
 	cp $(SLICE_NETLIST) $@
 
-$(SLICE_BUILD)/floorplan.odb: $(SLICE_BUILD)/synth.v $(SLICE_ROOT)/flow/slice/floorplan.tcl $(CLUSTER_LEF)
-	$(SLICE_STAGE) -log $(SLICE_BUILD)/floorplan.log $(SLICE_ROOT)/flow/slice/floorplan.tcl
+$(SLICE_BUILD)/floorplan.odb: $(SLICE_BUILD)/synth.v $(SLICE_ROOT)/flow/slice/floorplan.tcl $(CLUSTER_PLAN_LEF)
+	$(SLICE_PLAN_STAGE) -log $(SLICE_BUILD)/floorplan.log $(SLICE_ROOT)/flow/slice/floorplan.tcl
 
 $(SLICE_BUILD)/pdn.odb: $(SLICE_BUILD)/floorplan.odb $(SLICE_ROOT)/flow/slice/pdn.tcl
-	$(SLICE_STAGE) -log $(SLICE_BUILD)/pdn.log $(SLICE_ROOT)/flow/slice/pdn.tcl
+	$(SLICE_PLAN_STAGE) -log $(SLICE_BUILD)/pdn.log $(SLICE_ROOT)/flow/slice/pdn.tcl
 
 $(SLICE_BUILD)/scan.odb: $(SLICE_BUILD)/pdn.odb $(SLICE_ROOT)/flow/slice/scan.tcl
-	$(SLICE_STAGE) -log $(SLICE_BUILD)/scan.log $(SLICE_ROOT)/flow/slice/scan.tcl
+	$(SLICE_PLAN_STAGE) -log $(SLICE_BUILD)/scan.log $(SLICE_ROOT)/flow/slice/scan.tcl
 
 $(SLICE_BUILD)/place.odb: $(SLICE_BUILD)/scan.odb $(SLICE_ROOT)/flow/slice/place.tcl \
-  $(SLICE_ROOT)/constraints/slice_func.sdc $(CLUSTER_SLOW_LIB)
-	$(SLICE_STAGE) -log $(SLICE_BUILD)/place.log $(SLICE_ROOT)/flow/slice/place.tcl
+  $(SLICE_ROOT)/constraints/slice_func.sdc $(CLUSTER_PLAN_SLOW_LIB)
+	$(SLICE_PLAN_STAGE) -log $(SLICE_BUILD)/place.log $(SLICE_ROOT)/flow/slice/place.tcl
 
 $(SLICE_BUILD)/stitch.odb: $(SLICE_BUILD)/place.odb $(SLICE_ROOT)/flow/slice/stitch.tcl $(SLICE_ROOT)/rtl/pea_pkg.sv
-	$(SLICE_STAGE) -log $(SLICE_BUILD)/stitch.log $(SLICE_ROOT)/flow/slice/stitch.tcl
+	$(SLICE_PLAN_STAGE) -log $(SLICE_BUILD)/stitch.log $(SLICE_ROOT)/flow/slice/stitch.tcl
 
 $(SLICE_BUILD)/cts.odb: $(SLICE_BUILD)/stitch.odb $(SLICE_ROOT)/flow/slice/cts.tcl $(SLICE_ROOT)/flow/slice/corners.tcl \
-  $(SLICE_ROOT)/constraints/slice_func.sdc $(CLUSTER_SLOW_LIB) $(CLUSTER_FAST_LIB)
-	$(SLICE_STAGE) -log $(SLICE_BUILD)/cts.log $(SLICE_ROOT)/flow/slice/cts.tcl
+  $(SLICE_ROOT)/constraints/slice_func.sdc $(CLUSTER_PLAN_SLOW_LIB) $(CLUSTER_PLAN_FAST_LIB)
+	$(SLICE_PLAN_STAGE) -log $(SLICE_BUILD)/cts.log $(SLICE_ROOT)/flow/slice/cts.tcl
 
 $(SLICE_BUILD)/groute.odb: $(SLICE_BUILD)/cts.odb $(SLICE_ROOT)/flow/slice/groute.tcl
-	$(SLICE_STAGE) -log $(SLICE_BUILD)/groute.log $(SLICE_ROOT)/flow/slice/groute.tcl
+	$(SLICE_PLAN_STAGE) -log $(SLICE_BUILD)/groute.log $(SLICE_ROOT)/flow/slice/groute.tcl
 
 # Detailed routing and the hold stage run on 8 threads, as the recorded
 # runs did, so that they repeat exactly.
 SLICE_ROUTE_THREADS ?= 8
 
 $(SLICE_BUILD)/route.odb: $(SLICE_BUILD)/groute.odb $(SLICE_ROOT)/flow/slice/route.tcl
-	$(subst -threads 4,-threads $(SLICE_ROUTE_THREADS),$(SLICE_STAGE)) -log $(SLICE_BUILD)/route.log $(SLICE_ROOT)/flow/slice/route.tcl
+	$(subst -threads 4,-threads $(SLICE_ROUTE_THREADS),$(SLICE_PLAN_STAGE)) -log $(SLICE_BUILD)/route.log $(SLICE_ROOT)/flow/slice/route.tcl
 
 # Repair hold after routing
 # The endpoints come from a check with extracted parasitics, and the delay
 # buffers go in, and are routed, in a session of their own.
+# Check that the routed cluster's abstract equals the planning one
+# The slice was routed against the planning abstract, so its pins and
+# obstructions must not move.
+$(SLICE_BUILD)/abstract_match.txt: $(CLUSTER_PLAN_LEF) $(CLUSTER_LEF)
+	mkdir -p $(SLICE_BUILD)
+	diff <(sed -n '/^MACRO/,$$p' $(CLUSTER_PLAN_LEF)) <(sed -n '/^MACRO/,$$p' $(CLUSTER_LEF)) > $@ \
+	  || (echo "the routed cluster's abstract differs from the planning abstract"; head -20 $@; false)
+
 $(SLICE_BUILD)/hold_endpoints.txt: $(SLICE_BUILD)/route.odb $(SLICE_ROOT)/flow/slice/holdlist.tcl \
-  $(SLICE_ROOT)/flow/slice/corners.tcl $(SLICE_ROOT)/constraints/slice_func.sdc
+  $(SLICE_ROOT)/flow/slice/corners.tcl $(SLICE_ROOT)/constraints/slice_func.sdc \
+  $(SLICE_BUILD)/abstract_match.txt $(CLUSTER_SLOW_LIB) $(CLUSTER_FAST_LIB)
 	$(SLICE_STAGE) -log $(SLICE_BUILD)/holdlist.log $(SLICE_ROOT)/flow/slice/holdlist.tcl
 
 # The delay buffers go in only with SLICE_HOLD_ECO=1; otherwise the stage

@@ -35,7 +35,13 @@ unset_case_analysis [get_ports {scan_en scan_mode scan_in*}]
 repair_design -slew_margin 15 -max_wire_length 120
 set_case_analysis 0 [get_ports {scan_en scan_mode scan_in*}]
 set start [clock seconds]
-repair_timing -setup -skip_pin_swap -setup_margin 5
+
+# Repair setup to 15 ps, so that the port buffers are sized here
+# After routing the sizes stay, because a larger cell keeps neither the
+# routed pins nor, at the die edge, its site. The worst X-net input path
+# read 2.8 ps less slack in sign-off than here (slice-signoff-2), and its
+# crossing of the spine is about 6 ps longer with the 2:1 clusters.
+repair_timing -setup -skip_pin_swap -setup_margin 15
 
 # Repair hold with room for extraction and for the shift mode
 # After routing, extracted parasitics read up to 16 ps less hold at the fast
