@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it,
 working concrete cases through it by reading. A second review of the plan
-added cases S1 to S4. The table keeps each finding with its failing case, its
+added cases S1 to S4, and a review of the 2:1 partition outline added F1 to
+F4. The table keeps each finding with its failing case, its
 severity, the fix and the testbench run (``+test=NAME``), check or flow run
 that covers it.
 
@@ -101,9 +102,49 @@ Second review
      - The slice's IR analysis counted the staging banks but no power for the four clusters.
      - serious
      - Each cluster instance counts with its own measured full-load power from the cluster's own sign-off run.
-     - slice sign-off, ir (not yet run)
+     - slice sign-off, ir (run ``slice-signoff-2``: 1.19% VDD, 1.20% VSS against the 2% share)
    * - S4
      - A host write accepted after the core reset was asserted reached logic in reset and was lost.
      - serious
      - The AXI ready outputs fall before the core logic enters reset.
      - ``core_reset`` (assertion on both axi_clk phases)
+
+Review of the 2:1 partition outline
+-----------------------------------
+
+The cluster was reshaped from 90.07 x 133.11 um (1.48:1) to 81.00 x 148.50 um
+(1.83:1), which makes the slice 182.14 x 397.17 um (2.18:1). Before it was
+built, a reviewer who had no part in the new floorplan worked pins per edge,
+X-net crossing lengths, spine pin slots, the cluster port budgets and the
+instruction path to the far element row through the trial floorplan of the
+synthesized cluster and the slice floorplan derived from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The cluster floorplan check still expected the corner words on the north and south edges. On the new floorplan, whose corner words stand at the ends of the west and east edges, it reported 128 misplaced pins, so the CI run would fail on a correct floorplan.
+     - moderate
+     - The check expects nw and sw on the west edge and ne and se on the east edge. The trial floorplan then gives 0 misplaced pins, and the placed cluster of the old shape, as the bad input, still fails with 128.
+     - ``make check-floorplan``
+   * - F2
+     - The branch from a slice X-net port at the spine's end to the far cluster's ``xnet_sw_in`` grows from 118.9 and 124.9 um to 125.3 and 131.3 um, because the taller element rows move the port word 5.4 um farther from the spine. This was the slice's worst setup path (10.2 ps at SS after routing in the old shape, with an unbuffered last segment of 110 um). About 5.8% more wire adds 5 to 7 ps. The path takes about 122 ps from port to cluster pin, against the 70 ps that the cluster's 776 ps budget leaves for it.
+     - moderate
+     - No floorplan fix, since the growth comes from the 2:1 element rows. The half-way repeater of the slice placement follows the new pins, and the slice's setup repair at global routing keeps 15 ps so that the port buffers are sized before routing. If the routed slack is negative, the four ``xnet_sw_in`` words need a cluster input budget of about 830 ps with its derivation.
+     - slice sign-off, setup at SS; ``make flat-timing``
+   * - F3
+     - The documents gave the old outline: 44 um element rows, a 90.07 x 133.11 um cluster, a 200.3 x 366.4 um slice and a 117 um crossing branch, and the integration notes gave the old block size and centre-line strap positions (48.716 and 150.686 um, now 44.180 and 137.078 um).
+     - moderate
+     - The specification's floorplan table, the integration notes and the README take the figures of the routed runs of the new shape.
+     - none; no check compares the documents with the built outline
+   * - F4
+     - No project check held the die areas (cluster 12,028.5 of 12,300 um2, slice 72,342 of 74,500 um2), and the aspect margins are small: the slice at 2.18:1 breaks 2.2:1 with clusters 1.75 um taller, the cluster at 1.83:1 is near the floor of 1.8.
+     - minor
+     - The die areas are goals of both levels' sign-off configurations (``die_area_um2``), so the project writes no check of its own. ``make check-outline`` holds both aspects to 1.8 to 2.2:1.
+     - sign-off goals of ``cluster`` and ``slice``; ``make check-outline``
