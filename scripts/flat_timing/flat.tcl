@@ -13,10 +13,11 @@ puts "RESULT $mode $corner parasitics missing [missing_parasitics]"
 
 # Read the constraints
 # Clocks are propagated once the tree is built. A placed database has no
-# tree, so its clocks stay ideal. The private memories get the cluster's
-# derate, which the slice constraints leave out.
+# tree, so its clocks stay ideal. The port budgets count from the slice's
+# own mean, as at sign-off. The private memories get the cluster's derate,
+# which the slice constraints leave out.
 set ::clock_tree_built [expr {$::env(FLAT_CLOCKS) eq "propagated"}]
-read_sdc $::env(FLAT_SDC)
+read_level_constraints $::env(FLAT_SDC)
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }

@@ -89,3 +89,74 @@ proc derate_private_memories {} {
   set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x32]
   set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x32]
 }
+
+# Read a mode's constraints against the slice's own mean clock arrival
+# Sign-off counts each level's port budgets from the mean clock arrival at
+# that level's own registers. Timed flat, the clusters' flip-flops are leaf
+# cells of the slice too and would pull the mean towards the clusters, so
+# at_mean_arrival is replaced, right after the constraints source it, by one
+# that leaves out the registers inside the cluster instances and the
+# memories.
+proc read_level_constraints {sdc} {
+  set file [open $sdc]
+  set lines [split [read $file] \n]
+  close $file
+  set helper [lsearch -all -regexp $lines {^\s*source\s+/opt/signoff/sdc.tcl\s*$}]
+  if {[llength $helper] != 1} {
+    error "$sdc sources /opt/signoff/sdc.tcl [llength $helper] times, not once"
+  }
+  uplevel #0 [join [lrange $lines 0 $helper] \n]
+  proc ::at_mean_arrival {clock} { slice_mean_arrival $clock }
+  uplevel #0 [join [lrange $lines [expr {$helper + 1}] end] \n]
+}
+
+proc slice_mean_arrival {clock} {
+  set name [get_name [get_clocks $clock]]
+  if {!$::clock_tree_built} {
+    return [list -clock $name]
+  }
+  set_propagated_clock [all_clocks]
+
+  # Collect the latencies of the slice's own registers
+  set clusters [lmap cell [get_cells -filter "ref_name == pea_cluster" *] { get_full_name $cell }]
+  set memories [lmap cell [get_lib_cells */*] {
+    if {![get_property $cell is_memory]} continue
+    get_name $cell
+  }]
+  set all [::clock_arrival::latencies $memories]
+  if {![dict exists $all $name]} {
+    error "no register is clocked by $name"
+  }
+  set own {}
+  set sum_all 0.0
+  dict for {pin corners} [dict get $all $name] {
+    set time [lindex [dict values $corners] 0]
+    set sum_all [expr {$sum_all + $time}]
+    if {[lsearch -exact $clusters [lindex [split [get_full_name $pin] /] 0]] < 0} {
+      dict set own $pin $time
+    }
+  }
+  if {![dict size $own]} {
+    error "no register of the slice's own is clocked by $name"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $own]] / [dict size $own]}]
+
+  # Take the rising register nearest the mean as the reference
+  set best {}
+  foreach pin [lsort -command {apply {{a b} { string compare [get_full_name $a] [get_full_name $b] }}} [dict keys $own]] {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name]} continue
+    set off [expr {abs([lindex [dict values [dict get $rising $name]] 0] - $mean)}]
+    if {![llength $best] || $off < [lindex $best 0]} {
+      set best [list $off $pin]
+    }
+  }
+  if {![llength $best]} {
+    error "every register of the slice's own sees $name inverted"
+  }
+  set pin [lindex $best 1]
+  puts [format "flat: %s mean %.1f ps over %d slice registers (%.1f ps over all %d), reference %s" $name \
+    [sta::time_sta_ui $mean] [dict size $own] [sta::time_sta_ui [expr {$sum_all / [dict size [dict get $all $name]]}]] \
+    [dict size [dict get $all $name]] [get_full_name $pin]]
+  return [list -clock $name -reference_pin $pin]
+}

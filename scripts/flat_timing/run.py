@@ -72,11 +72,16 @@ def ungated_copy(path, out):
 
 
 def final_inputs(args):
-    """Netlists and SPEF of both levels from the sign-off runs."""
+    """Netlists and SPEF of both levels from the sign-off runs, or as named."""
     found = {"clocks": "propagated", "what": "sign-off layouts with extracted parasitics"}
     for level, folder in (("slice", args.slice_dir), ("cluster", args.cluster_dir)):
-        found[f"{level}_netlist"] = need(os.path.join(folder, "layout", "final.v"), f"{level} netlist")
+        named = getattr(args, f"{level}_netlist")
+        found[f"{level}_netlist"] = need(named or os.path.join(folder, "layout", "final.v"), f"{level} netlist")
         for corner, (_, names) in CORNERS.items():
+            named = getattr(args, f"{level}_spef_{corner}")
+            if named:
+                found[f"{level}_spef_{corner}"] = need(named, f"{level} parasitics at the {corner} corner")
+                continue
             tried = [os.path.join(folder, "parasitics", f"{name}.spef") for name in names]
             present = [path for path in tried if os.path.isfile(path)]
             if not present:
@@ -150,8 +155,8 @@ def pair_netlist(netlist, path):
     # Join the X-net words
     # Copy A's output of each edge and corner meets copy B's opposite input,
     # and copy B's meets copy A's, as if B stood on every side of A at once.
-    # No path runs from an X-net input to an X-net output, so each link is
-    # timed exactly as in a pair of its own.
+    # Each link is timed as in a pair of its own as long as no path runs
+    # from an X-net input to an X-net output, which the sessions count.
     for side, opposite in OPPOSITE.items():
         output = f"xnet_{side}_out"
         partner = f"xnet_{opposite}_in"
@@ -223,7 +228,7 @@ def pair_parasitics(links, jumper, path):
 
 
 def session(kind, mode, corner, inputs, args, out):
-    folder = os.path.join(out, f"abutted_{corner}" if kind == "abutted" else f"{mode}_{corner}")
+    folder = os.path.join(out, f"abutted_{mode}_{corner}" if kind == "abutted" else f"{mode}_{corner}")
     os.makedirs(folder, exist_ok=True)
     environment = dict(os.environ,
                        FLAT_MODE=mode, FLAT_CORNER=corner, FLAT_OUT=folder, FLAT_SDC=MODES[mode],
@@ -256,10 +261,11 @@ def judge(kind, mode, corner, log, links):
         raise CheckError(f"{kind} {mode} {corner}: the session did not finish (see {log})")
     rows = []
     missing = None
+    feedthrough = None
     for line in text.splitlines():
         if not line.startswith("RESULT"):
             continue
-        match = re.fullmatch(r"RESULT (\S+) (\S+) parasitics missing (\d+)", line)
+        match = re.fullmatch(r"RESULT (?:abutted )?(\S+) (\S+) parasitics missing (\d+)", line)
         if match:
             missing = int(match.group(3))
             continue
@@ -267,18 +273,27 @@ def judge(kind, mode, corner, log, links):
             match = re.fullmatch(rf"RESULT {mode} {corner} (setup|hold) wns {NUMBER} tns {NUMBER}", line)
             if not match:
                 raise CheckError(f"unparsed line in {log}: {line}")
-            rows.append((f"{mode} {corner} {match.group(1)}", match.group(2), match.group(3), None))
-        else:
-            match = re.fullmatch(rf"RESULT abutted {corner} link (\S+) (setup|hold) wns {NUMBER} tns {NUMBER} "
-                                 r"endpoints (\d+)", line)
-            if not match:
-                raise CheckError(f"unparsed line in {log}: {line}")
-            rows.append((f"abutted {corner} {match.group(1)} {match.group(2)}", match.group(3), match.group(4),
-                         int(match.group(5))))
+            rows.append((f"{mode} {corner} {match.group(1)}", match.group(2), match.group(3), None, 0))
+            continue
+        match = re.fullmatch(rf"RESULT abutted {mode} {corner} feedthrough paths (\d+)", line)
+        if match:
+            feedthrough = int(match.group(1))
+            continue
+        match = re.fullmatch(rf"RESULT abutted {mode} {corner} link (\S+) (setup|hold) wns {NUMBER} tns {NUMBER} "
+                             r"endpoints (\d+) untimed (\d+)", line)
+        if not match:
+            raise CheckError(f"unparsed line in {log}: {line}")
+        rows.append((f"abutted {mode} {corner} {match.group(1)} {match.group(2)}", match.group(3), match.group(4),
+                     int(match.group(5)), int(match.group(6))))
     if missing is None:
         raise CheckError(f"{kind} {mode} {corner}: no parasitic annotation count (see {log})")
     if missing:
         raise CheckError(f"{kind} {mode} {corner}: {missing} loaded nets have no parasitics (see {log})")
+    if kind == "abutted" and feedthrough is None:
+        raise CheckError(f"abutted {mode} {corner}: no feedthrough count (see {log})")
+    if feedthrough:
+        raise CheckError(f"abutted {mode} {corner}: {feedthrough} paths pass through two links, which the pair "
+                         f"times only in part (see {log})")
     expected = 2 * links if kind == "abutted" else 2
     if len(rows) != expected:
         raise CheckError(f"{kind} {mode} {corner}: {len(rows)} results, expected {expected} (see {log})")
@@ -296,11 +311,16 @@ def main():
                              "with estimated parasitics")
     parser.add_argument("--slice-dir", default="build/slice_signoff", help="sign-off output of the slice")
     parser.add_argument("--cluster-dir", default="build/cluster_signoff", help="sign-off output of the cluster")
+    for level in ("slice", "cluster"):
+        parser.add_argument(f"--{level}-netlist", help=f"{level} netlist in place of the sign-off output's")
+        for corner in CORNERS:
+            parser.add_argument(f"--{level}-spef-{corner}",
+                                help=f"{level} SPEF at the {corner} corner in place of the sign-off output's")
     parser.add_argument("--slice-db", help="slice database for a flow stage (build/slice/STAGE.odb)")
     parser.add_argument("--cluster-db", help="cluster database for a flow stage (build/cluster/STAGE.odb)")
     parser.add_argument("--out", default="build/checks/flat_timing")
     parser.add_argument("--skew", type=float, default=30.0,
-                        help="core_clk skew between abutted copies in ps, added to the uncertainty")
+                        help="clock skew between abutted copies in ps, added to the uncertainty")
     parser.add_argument("--jumper", type=float, default=15.0, help="length of a corner jumper on M7 in um")
     parser.add_argument("--only", choices=["flat", "abutted"], help="run one part alone")
     parser.add_argument("--jobs", type=int, default=4, help="sta sessions at once, at most 4")
@@ -335,7 +355,7 @@ def main():
         if args.only != "abutted":
             sessions += [("flat", mode, corner) for mode in MODES for corner in CORNERS]
         if args.only != "flat":
-            sessions += [("abutted", "func", corner) for corner in CORNERS]
+            sessions += [("abutted", mode, corner) for mode in MODES for corner in CORNERS]
         say(f"running {len(sessions)} sta sessions, {jobs} at a time")
         with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
             futures = {pool.submit(session, kind, mode, corner, inputs, args, out): (kind, mode, corner)
@@ -344,14 +364,17 @@ def main():
 
         # Judge the slack
         failures = []
-        print(f"{'timing':48} {'WNS ps':>10} {'TNS ps':>12} {'ends':>6}")
+        print(f"{'timing':48} {'WNS ps':>10} {'TNS ps':>12} {'ends':>6} {'untimed':>8}")
         for kind, mode, corner in sessions:
-            for what, wns, tns, ends in judge(kind, mode, corner, logs[(kind, mode, corner)], links):
-                print(f"{what:48} {figure(wns):>10} {figure(tns):>12} {'' if ends is None else ends:>6}")
+            for what, wns, tns, ends, untimed in judge(kind, mode, corner, logs[(kind, mode, corner)], links):
+                print(f"{what:48} {figure(wns):>10} {figure(tns):>12} {'' if ends is None else ends:>6} "
+                      f"{'' if ends is None else untimed:>8}")
                 if wns == "INF" or ends == 0:
                     failures.append(f"{what}: nothing timed")
                 elif float(wns) < 0:
                     failures.append(f"{what}: WNS {float(wns):.1f} ps, TNS {float(tns):.1f} ps")
+                if untimed:
+                    failures.append(f"{what}: {untimed} bits of the link carry no timed path")
     except CheckError as error:
         print(f"FAIL flat-timing: {error}")
         return 1
