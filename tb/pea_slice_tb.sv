@@ -10,6 +10,7 @@ module pea_slice_tb;
   localparam int EDGE_W = 16 * SLICE_ROWS;
   localparam int RESET_GRACE = 8;
   localparam int SETTLE_CYCLES = 120;
+  localparam int FIRST_FLIT_LATENCY = 2;
   localparam int Z_ALL = -1;
   localparam int Z_NONE = -2;
 
@@ -320,6 +321,7 @@ module pea_slice_tb;
   bit inject_tail [ROUTER_PORTS];
   bit inject_taken [ROUTER_PORTS];
   int inject_gap [ROUTER_PORTS];
+  int inject_head_cycle [ROUTER_PORTS];
   bit inject_random = 0;
   int out_ready_mode [ROUTER_PORTS];
   bit out_have_head [ROUTER_PORTS];
@@ -615,6 +617,7 @@ module pea_slice_tb;
         inject_taken[p] = 1;
         if (!inject_tail[p]) begin
           inject_tail[p] = 1;
+          inject_head_cycle[p] = cycle;
           inject_gap[p] = inject_random ? random_below(3) : 0;
         end else begin
           model.chip_arrival(inject_queue[p][0].head, inject_queue[p][0].tail, p);
@@ -1653,6 +1656,50 @@ module pea_slice_tb;
     issue(mask_op(MOP_ONE, 0, 0));
   endtask
 
+  // Send one packet into idle cluster k and read RTR_STATUS at edge a + offset, where a accepted its head. The
+  // cluster takes the head at a + FIRST_FLIT_LATENCY and the tail one edge later, so its stage-2 output shows
+  // held up to that edge and free after it.
+  task automatic first_flit_status(int k, int offset);
+    int port;
+    int read_at;
+    int waited;
+    logic [31:0] expected;
+
+    port = (k + offset) % ROUTER_PORTS;
+
+    // Let every root gate shut first
+    idle(40);
+
+    // Push on the axi_clk phase that puts the read on an axi_clk edge
+    while ((axi_clk === 1'b1) != (offset % 2 == 0))
+      next_cycle();
+    inject_head_cycle[port] = -1;
+    inject_queue[port].push_back(chip_packet(slice_elem(k, offset % CLUSTER_ELEMENTS), k));
+    waited = 0;
+    while (inject_head_cycle[port] < 0 && waited < 20) begin
+      next_cycle();
+      waited++;
+    end
+    if (inject_head_cycle[port] < 0) begin
+      fail($sformatf("port %0d: head for cluster %0d not accepted", port, k));
+      return;
+    end
+    read_at = inject_head_cycle[port] + offset;
+    if (read_at - 2 < cycle) begin
+      fail($sformatf("port %0d: head accepted at %0d, too late to read RTR_STATUS at %0d", port, inject_head_cycle[port], read_at));
+      return;
+    end
+    wait_cycles(read_at - 2 - cycle);
+    if (axi_clk !== 1'b1)
+      fail($sformatf("edge %0d is not an axi_clk edge, so RTR_STATUS cannot be read at %0d", cycle, read_at));
+    expected = (offset <= FIRST_FLIT_LATENCY + 1) ? 32'h1 << (8 + k) : 32'h0;
+    reg_expect(REG_RTR_STATUS, expected);
+    if (last_ar_accept != read_at)
+      fail($sformatf("RTR_STATUS read accepted at %0d, wanted %0d", last_ar_accept, read_at));
+    if (verbose)
+      $display("cycle %0d: cluster %0d head at %0d, RTR_STATUS read at %0d", cycle, k, inject_head_cycle[port], read_at);
+  endtask
+
   task automatic test_idle();
     $display("idle: single OR-tree instructions between idle gaps");
     init_ids();
@@ -1748,6 +1795,15 @@ module pea_slice_tb;
     issue(recv_op(2));
     read_cond(COND_RE);
     read_all(4, 5);
+
+    $display("idle: first flit into each idle cluster, timed through RTR_STATUS");
+    for (int k = 0; k < CLUSTERS; k++)
+      for (int offset = FIRST_FLIT_LATENCY + 1; offset <= FIRST_FLIT_LATENCY + 2; offset++)
+        first_flit_status(k, offset);
+    settle();
+    issue(recv_op(1));
+    read_cond(COND_RE);
+    read_all(2, 3);
   endtask
 
   // Background instructions for the reset tests: ALU work, sends to the
@@ -2212,6 +2268,7 @@ module pea_slice_tb;
       inject_tail[p] = 0;
       inject_taken[p] = 0;
       inject_gap[p] = 0;
+      inject_head_cycle[p] = -1;
       out_ready_mode[p] = 0;
       out_have_head[p] = 0;
       out_head[p] = '0;

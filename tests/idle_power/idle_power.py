@@ -184,9 +184,10 @@ def main():
     parser.add_argument("--cycles", type=int, default=2000, help="core cycles in each window (default 2000)")
     parser.add_argument("--bad-input", action="store_true",
                         help="keep instr_valid high with NOP instructions through the idle window; the check must fail")
+    parser.add_argument("--out", default=os.path.join(ROOT, "build", "idle_power"), help="output folder")
     options = parser.parse_args()
 
-    out_dir = os.path.join(ROOT, "build", "idle_power")
+    out_dir = os.path.abspath(options.out)
     os.makedirs(out_dir, exist_ok=True)
     for tool in ("verilator", "yosys", "sta"):
         if shutil.which(tool) is None:
@@ -318,10 +319,20 @@ def main():
         if annotated < MIN_ANNOTATED_PCT:
             fail(f"SAIF annotates {annotated:.1f}% of the {window} window's pins, below {MIN_ANNOTATED_PCT}%")
         if spef["slice"]:
-            match = re.search(r"Found (\d+) unannotated drivers", open(log).read())
-            if not match:
+            text = open(log).read()
+            match = re.search(r"Found (\d+) unannotated drivers", text)
+            sorted_drivers = re.search(r"Unannotated drivers listed: (\d+), with loads: (\d+)", text)
+            if not match or not sorted_drivers:
                 fail(f"no parasitic annotation report for the {window} window, see {relative(log)}")
-            say(f"{window}: {match.group(1)} drivers without parasitics")
+            if int(sorted_drivers.group(1)) != int(match.group(1)):
+                fail(f"{window}: OpenSTA found {match.group(1)} drivers without parasitics but listed "
+                     f"{sorted_drivers.group(1)}, see {relative(log)}")
+            say(f"{window}: {match.group(1)} drivers without parasitics, {sorted_drivers.group(2)} of them with loads")
+            for line in re.findall(r"^  unannotated with loads: (.*)$", text, re.MULTILINE)[:5]:
+                say(f"  {line}")
+            if int(sorted_drivers.group(2)):
+                fail(f"{sorted_drivers.group(2)} drivers with loads have no parasitics in the {window} window "
+                     f"and could change the figure, see {relative(log)}")
         pad = groups.get("Pad", [0.0] * 4)
         cells = groups["Total"][3] - groups["Macro"][3] - pad[3]
         results[window] = cells

@@ -29,6 +29,40 @@ if {$::env(POWER_SLICE_SPEF) ne ""} {
     read_spef -path [get_full_name $cluster] $::env(POWER_CLUSTER_SPEF)
   }
   report_parasitic_annotation
+
+  # Sort the drivers without parasitics by their loads
+  # A driver whose net reaches no input pin and no output port has no
+  # capacitance to switch with or without parasitics, so it cannot change
+  # the figure. The runner fails on any other.
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set unannotated [sta::redirect_string_end]
+  set drivers 0
+  set loaded {}
+  foreach line [split $unannotated "\n"] {
+    if {![regexp {^\s+(\S+)\s*$} $line -> name]} {
+      continue
+    }
+    incr drivers
+    set pin [get_pins -quiet $name]
+    if {[llength $pin]} {
+      set net [get_nets -quiet -of_objects $pin]
+    } else {
+      set net [get_nets -quiet $name]
+    }
+    if {![llength $net]} {
+      continue
+    }
+    set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+    incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+    if {$loads} {
+      lappend loaded "$name ($loads loads)"
+    }
+  }
+  puts "Unannotated drivers listed: $drivers, with loads: [llength $loaded]"
+  foreach driver [lrange $loaded 0 19] {
+    puts "  unannotated with loads: $driver"
+  }
 }
 
 # Annotate and report

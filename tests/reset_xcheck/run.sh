@@ -7,13 +7,15 @@ here=$(cd "$(dirname "${BASH_SOURCE[0]}")" && pwd)
 root=$(cd "$here/../.." && pwd)
 rtl_dir=$root/rtl
 label=default
+out_root=$root/build/reset_xcheck
 defines=()
 step_limit=60
 
 usage() {
-  echo "usage: $0 [--bad-input] [--rtl DIR]"
+  echo "usage: $0 [--bad-input] [--rtl DIR] [--out DIR]"
   echo "  --bad-input  leave instr_valid unknown while idle; the check must report FAIL"
   echo "  --rtl DIR    check the RTL in DIR instead of rtl/"
+  echo "  --out DIR    write the logs under DIR instead of build/reset_xcheck/"
 }
 
 fail() {
@@ -33,6 +35,11 @@ while [ $# -gt 0 ]; do
       rtl_dir=$(cd "$2" 2>/dev/null && pwd) || fail "no RTL directory $2"
       shift
       ;;
+    --out)
+      [ $# -ge 2 ] || { usage; fail "--out needs a directory"; }
+      out_root=$2
+      shift
+      ;;
     -h|--help)
       usage
       exit 0
@@ -48,7 +55,7 @@ done
 if [ "$rtl_dir" != "$root/rtl" ]; then
   label=$label-$(basename "$rtl_dir")
 fi
-out_dir=$root/build/reset_xcheck/$label
+out_dir=$out_root/$label
 mkdir -p "$out_dir" || fail "cannot create $out_dir"
 
 # Check the tools and sources
@@ -61,7 +68,7 @@ sources=("$rtl_dir/pea_pkg.sv")
 for file in "$rtl_dir"/*.sv; do
   [ "$file" = "$rtl_dir/pea_pkg.sv" ] || sources+=("$file")
 done
-sources+=("$here/sram_models.v" "$here/cell_models.v" "$here/pea_reset_xcheck_tb.sv")
+sources+=("$root/tests/models/sram_models.v" "$here/cell_models.v" "$here/pea_reset_xcheck_tb.sv")
 for file in "${sources[@]}" "$rtl_dir/pea_slice.sv"; do
   [ -f "$file" ] || fail "missing $file"
 done

@@ -1,4 +1,4 @@
-// Cell and memory models for gate-level simulation
+// Cell models for gate-level simulation
 
 // Clock gate
 // The enable latch is open while CLK is low, so GCLK passes whole pulses.
@@ -43,73 +43,5 @@ module model_latch #(
   end
 
   assign Q = state;
-
-endmodule
-
-// Memory macros
-// A read returns the word before a write to the same address, and the output
-// holds while ce_in is low.
-module model_memory #(
-  parameter int WIDTH = 32
-) (
-  input  wire             clk,
-  input  wire             ce_in,
-  input  wire             we_in,
-  input  wire [7:0]       addr_in,
-  input  wire [WIDTH-1:0] wd_in,
-  output reg  [WIDTH-1:0] rd_out
-);
-
-  /*verilator tracing_off*/
-  reg [WIDTH-1:0] words [0:255];
-  /*verilator tracing_on*/
-
-  always @(posedge clk) begin
-    if (ce_in) begin
-      rd_out <= words[addr_in];
-      if (we_in)
-        words[addr_in] <= wd_in;
-    end
-  end
-
-endmodule
-
-module fakeram7_256x32 (
-  input  wire        clk,
-  input  wire        ce_in,
-  input  wire        we_in,
-  input  wire [7:0]  addr_in,
-  input  wire [31:0] wd_in,
-  output wire [31:0] rd_out
-);
-
-  model_memory #(.WIDTH(32)) u_memory (
-    .clk(clk),
-    .ce_in(ce_in),
-    .we_in(we_in),
-    .addr_in(addr_in),
-    .wd_in(wd_in),
-    .rd_out(rd_out)
-  );
-
-endmodule
-
-module fakeram_256x128 (
-  input  wire         clk,
-  input  wire         ce_in,
-  input  wire         we_in,
-  input  wire [7:0]   addr_in,
-  input  wire [127:0] wd_in,
-  output wire [127:0] rd_out
-);
-
-  model_memory #(.WIDTH(128)) u_memory (
-    .clk(clk),
-    .ce_in(ce_in),
-    .we_in(we_in),
-    .addr_in(addr_in),
-    .wd_in(wd_in),
-    .rd_out(rd_out)
-  );
 
 endmodule

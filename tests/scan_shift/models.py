@@ -106,9 +106,13 @@ def main():
                 missing.append(cell)
             modeled.add(cell)
 
-    # Write one file for the simulator
-    with open(os.path.join(here, "cell_models.v")) as handle:
-        own = handle.read()
+    # Write one file for the simulator, with the memory models that the reset check uses too
+    own = ""
+    for path in (os.path.join(here, "cell_models.v"), os.path.join(here, "..", "models", "sram_models.v")):
+        if not os.path.isfile(path):
+            fail(f"missing {path}")
+        with open(path) as handle:
+            own += handle.read()
     with open(options.out, "w") as handle:
         handle.write(text)
         handle.write(own)

@@ -145,9 +145,10 @@ def main():
     parser.add_argument("--slice-chains", default=os.path.join(ROOT, "build/slice/scan_chains.txt"))
     parser.add_argument("--bad-input", action="store_true",
                         help="drop scan_en for one cycle late in the shift; every chain must then fail")
+    parser.add_argument("--out", default=os.path.join(ROOT, "build", "scan_shift"), help="output folder")
     options = parser.parse_args()
 
-    out_dir = os.path.join(ROOT, "build", "scan_shift")
+    out_dir = os.path.abspath(options.out)
     os.makedirs(out_dir, exist_ok=True)
     for tool in ("verilator", "yosys"):
         if shutil.which(tool) is None:

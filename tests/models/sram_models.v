@@ -1,6 +1,9 @@
-// Four-state memory macro models
+// Memory macro models for the own simulations
 
-module xcheck_sram #(
+// A write stores wd_in and a read gives the word before the write. An unknown
+// enable or address gives an unknown word, and a write that may have happened
+// at an unknown time or place makes the whole array unknown.
+module sram_model #(
   parameter WIDTH = 32
 ) (
   input  wire             clk,
@@ -11,23 +14,30 @@ module xcheck_sram #(
   output reg  [WIDTH-1:0] rd_out
 );
 
-  reg [WIDTH-1:0] mem [0:255];
+  /*verilator tracing_off*/
+  reg [WIDTH-1:0] words [0:255];
   integer i;
+  /*verilator tracing_on*/
 
   always @(posedge clk) begin
     if (ce_in === 1'b0) begin
+      // Hold rd_out in a two-state simulator, which has no unknown word, instead of
+      // going unknown as in the kit's model
+`ifdef VERILATOR
+      rd_out <= rd_out;
+`else
       rd_out <= {WIDTH{1'bx}};
-    end else if (ce_in === 1'b1 && we_in === 1'b0 && ^addr_in !== 1'bx) begin
-      rd_out <= mem[addr_in];
-    end else if (ce_in === 1'b1 && we_in === 1'b1 && ^addr_in !== 1'bx) begin
-      rd_out <= mem[addr_in];
-      mem[addr_in] <= wd_in;
+`endif
+    end else if (ce_in === 1'b1 && we_in === 1'b0 && !$isunknown(addr_in)) begin
+      rd_out <= words[addr_in];
+    end else if (ce_in === 1'b1 && we_in === 1'b1 && !$isunknown(addr_in)) begin
+      rd_out <= words[addr_in];
+      words[addr_in] <= wd_in;
     end else begin
-      // Clear the whole array when a write may have happened at an unknown time or place
       rd_out <= {WIDTH{1'bx}};
       if (we_in !== 1'b0) begin
         for (i = 0; i < 256; i = i + 1) begin
-          mem[i] <= {WIDTH{1'bx}};
+          words[i] <= {WIDTH{1'bx}};
         end
       end
     end
@@ -44,7 +54,7 @@ module fakeram7_256x32 (
   output wire [31:0] rd_out
 );
 
-  xcheck_sram #(.WIDTH(32)) u_model (
+  sram_model #(.WIDTH(32)) u_memory (
     .clk(clk),
     .ce_in(ce_in),
     .we_in(we_in),
@@ -64,7 +74,7 @@ module fakeram_256x128 (
   output wire [127:0] rd_out
 );
 
-  xcheck_sram #(.WIDTH(128)) u_model (
+  sram_model #(.WIDTH(128)) u_memory (
     .clk(clk),
     .ce_in(ce_in),
     .we_in(we_in),
