@@ -281,6 +281,15 @@ until the tail has passed. A grant takes one cycle: a head flit at the front
 of an input buffer with its output free is moved to that output's register at
 the next edge.
 
+A cluster takes a flit from its stage-2 output register one edge after the
+flit arrives there. A head flit accepted on a chip input port at edge a, for a
+cluster with a free receive path, therefore reaches the cluster at edge a+2
+(FIRST_FLIT_LATENCY = 2), and its tail, accepted at a+1, at a+3. This also
+holds for an idle cluster whose clock is stopped, because the grant toward a
+cluster opens that cluster's root clock gate one cycle ahead. A read of
+RTR_STATUS accepted at edge a+3 shows that cluster's output held, and one
+accepted at a+4 shows it free.
+
 Buffers and blocking
 ^^^^^^^^^^^^^^^^^^^^
 
@@ -428,6 +437,170 @@ Requests that meet
   clears it stays set. The slave has one write and one read in flight at a
   time.
 
+Starvation guard (ECO revision)
+-------------------------------
+
+The slice ships in two revisions. The ECO revision adds a starvation guard to
+the stage-2 allocator and makes RTR_STATUS.STARVED a sticky status bit. Every
+other rule in this guide holds for both revisions. The ID register is the same
+in both, so software can't tell the revisions apart by reading it.
+
+The guard exists because chip input ports win every output ahead of cluster
+inputs. Under steady chip traffic a cluster input could otherwise wait for an
+output without bound.
+
+Requests, grants and refusals
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each of the four cluster inputs of stage 2 (inputs 0 to 3) has a 2-bit
+refusal counter. The chip input ports (inputs 4 to 7) have none. At every
+core_clk edge, an input *requests* an output when its input buffer is not
+empty and its front flit could move at that edge under the wormhole rule:
+
+- a head flit requests the output that its route selects, and only while that
+  output is free, which means not held by a packet between its head and its
+  tail, and with room in its output buffer;
+- a tail flit requests the output that its head took, while that output has
+  room.
+
+The guard adds one condition for head flits. While a guarded cluster input
+(defined below) holds a head flit for an output at the front of its buffer,
+the head flits of every other input that is not guarded are *held back* from
+that output: they do not request it.
+
+Input k is *granted* at the edge at which its front flit leaves the input
+buffer, and is *refused* at an edge at which it requests and is not granted.
+In the RTL of ``pea_router_stage2`` these are the following signals, sampled
+just before the edge.
+
+===========  ========================================================
+term         signal
+===========  ========================================================
+requests     OR over the outputs o of ``alloc_request[o][k]``
+granted      ``in_pop[k]`` (OR over o of ``alloc_grant[o][k]``)
+refused      requests and not granted
+counter      ``refusal_count_q[k]``
+guarded      ``refusal_count_q[k] == 3``
+===========  ========================================================
+
+A head that waits for an output held by another packet, or for a full output,
+or that is held back by the guard, does not request. Those cycles are neither
+refusals nor grants. A tail is the only input that can request its output,
+because the output stays held for its packet, so a tail is never refused. A
+refusal therefore always means that another input won the output that a head
+flit requested at the same edge.
+
+Counter
+^^^^^^^
+
+At every core_clk edge the counter of cluster input k is updated as follows,
+with the first matching row applied.
+
+=========================  =================================
+at the edge                counter after the edge
+=========================  =================================
+core held in reset         0
+input k granted            0
+input k refused            counter + 1, saturating at 3
+input k does not request   unchanged
+=========================  =================================
+
+The count is thus of the refused cycles since the last grant. Cycles in which
+the head waits without requesting (its output held or full, or the head held
+back by the guard) don't end the run.
+Input k is *guarded* at an edge when its counter is 3 just before that edge.
+For example, a head refused at edges e, e+1 and e+2 is guarded from edge e+3
+on, and keeps its counter at 3 until it is granted.
+
+Arbitration with the guard
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each output arbitrates at every edge among the inputs that request it.
+
+1. If one or more guarded cluster inputs request the output, one of them is
+   granted. The head flits of the chip input ports and of the unguarded
+   cluster inputs are held back from the output at that edge, so they are not
+   refused and their counters keep their values.
+2. Otherwise the base rule applies: chip input ports ahead of cluster inputs,
+   round-robin within each group.
+
+The round-robin order is kept per output and per group. Each output holds a
+pointer for the cluster inputs and one for the chip ports, which names the
+input of that group that last won a head flit on the output. Among the
+competing inputs of the group, the lowest-numbered input above the pointer
+wins, and when there is none the lowest-numbered competing input wins. After a
+core reset the pointers name no input, so the lowest-numbered input wins
+first. A tail grant leaves the pointers unchanged.
+
+Two or more guarded inputs that request one output are served in that
+output's cluster round-robin order, among the guarded inputs only. A guarded
+win is a cluster win and moves the cluster pointer. A guarded input that loses
+is refused, keeps its counter at 3 and stays guarded, so at most three other
+guarded grants of that output come before its own.
+
+The guard never breaks a packet. A guarded head requests only a free output,
+so an output held between a head and its tail stays with its packet, and the
+guarded input waits (still guarded) until the tail has passed. A guarded grant
+takes one cycle like any other grant.
+
+Status bit STARVED
+^^^^^^^^^^^^^^^^^^
+
+In the ECO revision RTR_STATUS reads as follows.
+
+========  ==========  ======  =======================================================
+offset    name        access  fields (ECO revision)
+========  ==========  ======  =======================================================
+0x14      RTR_STATUS  RO/W1C  [7:0] stage-2 input buffer p not empty (RO),
+                              [15:8] stage-2 output p holds a flit or is held by
+                              a packet (RO), both as in the base revision,
+                              [16] STARVED (W1C), [31:17] reserved, read 0
+========  ==========  ======  =======================================================
+
+The guard *fires* at every core_clk edge at which a guarded cluster input is
+granted, whether or not another input competed for the output. STARVED is set
+at that edge and stays set until you clear it. To clear it, write 1 to bit 16
+with ``s_axi_wstrb[2]`` high. A write of 0 to bit 16, or a write with
+``s_axi_wstrb[2]`` low, leaves it unchanged. Writes to bits 15:0 are ignored,
+and every write to RTR_STATUS gets OKAY.
+
+The clear reaches STARVED through a strobe of one core_clk cycle. When the
+write takes effect at edge t (the edge at which ``s_axi_bvalid`` rises, an
+axi_clk edge), STARVED is cleared at core_clk edge t+2, the next axi_clk edge.
+A read accepted at edge t or t+2 can therefore still return 1. A read accepted
+at edge t+4 or later returns 0, unless the guard has fired again.
+
+Set wins over clear. If the guard fires at edge t+2, STARVED stays set. A fire
+at edge t or t+1 is cleared by the write, because it came before the clear took
+effect.
+
+The clear works with the router empty. STARVED is held in a register on the
+ungated core clock, so the write clears it even when stage 2 holds no flit and
+the router's gated clock is stopped.
+
+Resets
+^^^^^^
+
+Core reset
+  The four counters and STARVED are 0 on every edge at which the core is held
+  in reset (from at most 8 core_clk edges after ``core_rst_n`` falls until it
+  rises). They leave reset at 0 and the round-robin pointers leave it naming
+  no input. At the first edge after the reset no input is guarded, and a
+  cluster input must be refused at three edges before the guard can act for it.
+
+AXI reset alone
+  The counters and the guard keep running, so arbitration is unchanged by an
+  AXI reset. STARVED is held at 0 while the slave is in reset. A fire while
+  ``axi_rst_n`` is low is not recorded, and a fire after the slave accepts a
+  request again sets STARVED. A fire between the two may or may not be
+  recorded.
+
+Scan
+^^^^
+
+The nine new flip-flops (four counters and STARVED) are on the slice top's
+scan chains 40 to 45, and every chain still has at most 500 flip-flops.
+
 Clocks and resets
 -----------------
 
@@ -442,6 +615,21 @@ scan_clk      10 ns      every register in scan shift, asynchronous
 
 ``core_rst_n`` and ``axi_rst_n`` are active low. They may be asserted at any
 time and are synchronized inside.
+
+Idle slice
+  The slice is idle while it has no instruction and its router and staging
+  are empty. Each cluster, staging, router stage 2 and the AXI registers have
+  a root clock gate, and every one of them is shut within IDLE_GATE_CYCLES =
+  8 core_clk edges of the last of these edges: the one that accepted the last
+  instruction, the one after which RTR_STATUS reads 0 and no chip input port
+  offers a flit, the one after which STATUS.BUSY is 0, and the one at which
+  the last AXI write response is taken. A reset holds every gate open, and
+  the count then starts when the slice leaves reset. The cluster gates set
+  the figure: an instruction accepted at edge t is in flight until the
+  cluster OR register takes it at t+7, and the gate enable is written one
+  cycle ahead, so it falls at t+8. The other gates shut sooner. The gates
+  are inside the slice, so the project's own gate check (tests/gate_idle)
+  verifies this rather than a port.
 
 Core reset alone
   From at most 8 core_clk edges after ``core_rst_n`` falls until it rises,
