@@ -72,15 +72,35 @@ set_output_delay {*}$core -max 530 $staging_outputs
 set_output_delay {*}$core -min 0 $staging_outputs
 
 # Budget the X-net on all four edges
-# Two abutted slices share one cycle across their common edge. With 706 ps
-# outside on each side, each slice keeps 435 ps inside and 271 ps are left
-# for the abutment wire, skew and the OCV of the two clock trees.
-set xnet_inputs [get_ports -filter "direction == input" xnet_*]
-set xnet_outputs [get_ports -filter "direction == output" xnet_*]
-set_input_delay {*}$core -max 706 $xnet_inputs
-set_input_delay {*}$core -min 0 $xnet_inputs
-set_output_delay {*}$core -max 706 $xnet_outputs
-set_output_delay {*}$core -min 0 $xnet_outputs
+# Two abutted slices share one cycle across their common edge, and each link
+# runs from one slice's output to the other's input. The two slices keep 870
+# ps inside together and leave 271 ps for the abutment wire, skew and the OCV
+# of the two clock trees. An output leaves a cluster next to its pin, while
+# an input feeds the cluster beside it and the diagonal of the cluster beyond
+# it, so inputs keep 465 ps inside (676 ps outside) and outputs 405 ps (736
+# ps outside). The row words next to the spine (slice rows 2 and 3) feed
+# diagonals across the spine, about 60 ps more of wire and repeater, so their
+# inputs keep 525 ps (616 ps outside) and their outputs 345 ps (796 ps).
+set spine_inputs {}
+set spine_outputs {}
+for {set bit 32} {$bit < 64} {incr bit} {
+  lappend spine_inputs "xnet_w_in\[$bit\]" "xnet_e_in\[$bit\]"
+  lappend spine_outputs "xnet_w_out\[$bit\]" "xnet_e_out\[$bit\]"
+}
+set other_inputs {}
+foreach port [get_ports -filter "direction == input" xnet_*] {
+  if {[get_full_name $port] ni $spine_inputs} { lappend other_inputs [get_full_name $port] }
+}
+set other_outputs {}
+foreach port [get_ports -filter "direction == output" xnet_*] {
+  if {[get_full_name $port] ni $spine_outputs} { lappend other_outputs [get_full_name $port] }
+}
+set_input_delay {*}$core -max 676 [get_ports $other_inputs]
+set_input_delay {*}$core -max 616 [get_ports $spine_inputs]
+set_input_delay {*}$core -min 0 [get_ports -filter "direction == input" xnet_*]
+set_output_delay {*}$core -max 736 [get_ports $other_outputs]
+set_output_delay {*}$core -max 796 [get_ports $spine_outputs]
+set_output_delay {*}$core -min 0 [get_ports -filter "direction == output" xnet_*]
 
 # Bound the resets
 # core_rst_n and axi_rst_n are asynchronous and each reaches only its own

@@ -1,7 +1,7 @@
 Integrating the Baudette-PEA slice
 ==================================
 
-The slice is a hard block of 200.3 x 366.4 um that the chip places 64 times
+The slice is a hard block of 182.14 x 397.17 um that the chip places 64 times
 by translation (R0) in an array, with the instruction sequencer to the west of
 every row of slices and router stage 3 and chip memory to the east. This guide
 states what the chip must provide. The ports and their timing are in the
@@ -32,8 +32,10 @@ X-net
 -----
 
 Each X-net output meets the abutting slice's input of the opposite edge pin to
-pin. Each slice budgets 706 ps outside its own pins, in and out, so each side
-keeps 435 ps inside. An abutment path has 1,141 - 2 x 435 = 271 ps for the
+pin. Each slice budgets 676 ps outside its X-net inputs and 736 ps outside its
+outputs (616 and 796 ps on the row words next to the spine, slice rows 2 and
+3), so the two ends of every link keep 870 ps inside together. An abutment
+path has 1,141 - 870 = 271 ps for the
 abutment wire, the skew between the two slices' clock trees and their OCV.
 
 A corner element's diagonal neighbour lies in a slice that touches this one
@@ -84,8 +86,8 @@ held to 2% of the supply, and the drop inside each cluster to 1%.
 The slice's M7 straps run south to north, 0.544 um wide: a VSS strap every
 10.8 um from 2.7 um and a VDD strap every 10.8 um from 8.1 um (centers,
 counted from the west edge), and a VSS and VDD pair along the center line of
-each cluster column, VSS at 48.716 and 150.686 um and VDD at 49.42 and
-151.39 um. The drop figures assume chip M8 straps running west to east, one
+each cluster column, VSS at 44.180 and 137.078 um and VDD at 44.884 and
+137.782 um. The drop figures assume chip M8 straps running west to east, one
 VDD strap every 43.2 um from 10.8 um and one VSS strap every 43.2 um from
 32.4 um (counted from the south edge), each feeding every slice strap of its
 net that it crosses.

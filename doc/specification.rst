@@ -174,16 +174,31 @@ ports         outside (in / out, ps)  inside (ps)    note
 ``rtr_``      590 / 590               551            ready and valid from
                                                      registers
 ``stg_``      530 / 530               611
-``xnet_``     706 / 706 in the SDC    435            470 / 470 in the limits
+``xnet_``     676 / 736 in the SDC    465 / 405      470 / 470 in the limits
+X-net rows    616 / 796 in the SDC    525 / 345      slice rows 2 and 3 on the
+next to the                                          west and east edges
+spine
 ============  ======================  =============  ==========================
 
 X-net budgets of two abutted slices must add up. With the specification's 470
 ps outside on each side, each slice could use 671 ps inside, and two abutted
-copies would need 1,342 ps of a 1,141 ps window. The SDC therefore sets the
-X-net input and output delays to 706 ps. That leaves 435 ps inside each slice
-and 1,141 - 2 x 435 = 271 ps for the abutment wire, the skew between the two
-trees and their OCV. The project's flat-timing script times a slice abutted to
-its own copy on each edge and corner.
+copies would need 1,342 ps of a 1,141 ps window. Two abutted slices therefore
+keep 870 ps inside together, which leaves 1,141 - 870 = 271 ps for the
+abutment wire, the skew between the two trees and their OCV.
+
+Every link runs from one slice's output to the other's input, and the two
+ends are unlike. An output leaves a cluster next to its own pin, through one
+port buffer. An input feeds the cluster beside it and the diagonal input of
+the cluster beyond it, and the SDC's input delay counts from a reference
+register whose late arrival carries 5% OCV of the top's whole tree (about 30
+ps at SS) with no credit for the common path. Of the 870 ps, inputs
+therefore keep 465 ps (676 ps outside) and outputs 405 ps (736 ps outside).
+The row words next to the spine (slice rows 2 and 3 on the west and east
+edges) feed diagonals across the 92 um spine, about 60 ps more of wire and
+repeater, so their inputs keep 525 ps (616 ps outside) and the matching
+outputs 345 ps (796 ps outside). Every link still sums to 870 ps. The
+project's flat-timing script times a slice abutted to its own copy on each
+edge and corner and confirms the split.
 
 OR-tree latency
 ^^^^^^^^^^^^^^^
@@ -223,13 +238,23 @@ plain channel and the south edge faces the spine. X-net pins lie on all four
 edges at the row or column that they serve, so mirrored copies face each other
 with straight wires. Every other pin is on the south edge, grouped by unit.
 
-The cluster is sized at 46% utilization (cells, taps and macros over the
-core). Each element row is 44 um tall: an upright 256x32 memory (42 um) and
-the room for its halo and the rails. The two memories of a row stand back to
-back on the cluster's vertical centre line with their pins facing out into
-their own element's logic, so each element's logic lies between its memory and
-the cluster edge, and the X-net between the two columns crosses the memories on
-M5 and M6.
+The cluster is a rectangle of about 2:1, sized at 46% utilization (cells,
+taps and macros over the core). Its three element rows are 49.14 um tall
+each: an upright 256x32 memory (42 um) centred with 3.5 um of rows above and
+below it, where the element logic of one row meets the next. The two memories
+of a row stand back to back on the cluster's vertical centre line with their
+pins facing out into their own element's logic, so each element's logic lies
+between its memory and the cluster edge, and the X-net between the two columns
+crosses the memories on M5 and M6. The width then follows from 46%
+utilization of the first synthesis.
+
+The south edge carries the X-net words of both columns beside the memories
+and the 230 unit pins in two groups: test, instruction and clock toward the
+slice's outer edge, row bus, OR level and router toward the channel. At 81 um
+that edge has no room left for the corner words, so each corner word stands
+at its corner on the west or east edge (north-west and south-west on the west
+edge, north-east and south-east on the east edge), where the row words leave
+the ends free.
 
 Every memory stands upright: only R0, MX, MY and R180 are allowed, because all
 fins and gates of a FinFET process run in one direction. The floorplan scripts
@@ -253,17 +278,27 @@ south input of column c, so abutted copies meet pin to pin.
 ==================  ==================  ==========================================
 item                size                derivation
 ==================  ==================  ==========================================
-cluster             90.07 x 133.11 um   3 rows of 44.01 um and 0.54 um margins;
-                                        width from 46% utilization
-channel             11.97 um            plain, between the two clusters of a row
+element row         49.14 um            182 placement rows: 42 um memory and
+                                        3.5 um of rows above and below
+cluster core        79.92 x 147.42 um   3 element rows; width for 46% of
+                                        3,146 um2 of cells, 209 um2 of scan,
+                                        70 um2 of taps and 2,064 um2 of memory
+cluster             81.00 x 148.50 um   core and 0.54 um margins, 1.83:1,
+                                        12,028.5 um2 (goal at most 12,300)
+channel             11.90 um            plain, between the two clusters of a row
 spine               91.9 um             84 um bank, halos and rows
-ring                4.0 to 4.2 um       X-net port buffers and reordering
-slice               200.3 x 366.4 um    1.83:1
+ring                4.05 um             X-net port buffers and reordering
+slice               182.14 x 397.17 um  2 clusters, channel and ring across,
+                                        2 clusters, spine and ring up; 2.18:1,
+                                        72,342 um2 (goal at most 74,500)
 ==================  ==================  ==========================================
 
-The slice is 1.83:1, near the 2:1 of the requirements. It is shorter than a
-slice of 8-element clusters would be, and the upright banks make the spine
-taller than a rotated pair would.
+Both levels are held to 1.8:1 to 2.2:1 by ``make check-outline``. The slice's
+aspect follows from the cluster's: with the 92 um spine and two 4 um rings, a
+cluster of aspect a and width w gives a slice of (2aw + 100) / (2w + 20), so
+the cluster at 1.83:1 makes the slice 2.18:1. A taller cluster would push the
+slice past 2.2:1, and a wider one would leave too little height per element
+row for the memory and its rows.
 
 Cluster port budgets
 ^^^^^^^^^^^^^^^^^^^^
@@ -292,6 +327,27 @@ port register skew), so the cluster's outside is 706 + 70 = 776 ps. Between two
 clusters a path then uses 2 x 365 ps and leaves 411 ps for the channel or the
 spine crossing.
 
+Cluster timing views
+^^^^^^^^^^^^^^^^^^^^
+
+The slice times each cluster by its timing view, one per corner, written in a
+session of its own. OpenROAD's timing model leaves the derates out and
+characterizes every check for an ideal edge at the pin, so the view is
+corrected in two ways before the slice reads it. The OCV inside the cluster
+behind each input (5% of its data and clock paths, 10% on the memories) is
+measured as the difference of that input's worst slack with and without the
+derates and added to its setup and hold values: up to 34.7 ps at SS and 20.6
+ps at FF on the planning views. Every data input is characterized at a slew of
+40 ps and carries that slew as its limit, which the slice's repair and
+sign-off's electrical check then hold. Without the limit an X-net input check
+at SS grew from 72 ps at no slew to 107 ps at 179 ps, which the top could not
+see.
+
+The slice is placed, clocked and routed on planning views, written the same
+way from the cluster's global routing. Its stages after routing, its GDS and
+its sign-off take the views of the routed cluster, and the flow stops if the
+two abstracts differ in a pin or an obstruction.
+
 Clocks, resets and modes
 ------------------------
 
@@ -319,17 +375,23 @@ slice port stay on ungated clocks. Yosys adds leaf gates for register enables,
 and every register with both a reset and an enable has the reset in its gate's
 enable.
 
+Each level counts its port budgets from its own mean clock arrival, which is
+the average over that level's flip-flops, at one corner, of the clock latency
+midway between its early and late values, with clock gates, memories and, at
+the slice, the clusters' registers left out.
+
 The slice's clock tree is balanced against each cluster's insertion delay,
-which its timing view gives (211.6 ps at SS, 141.5 ps at FF, from the clock
-pin to the mean of its registers). Each multiplexer drives a BUFx12 beside
+which its timing view gives (from the clock pin to the mean of its
+registers). Each multiplexer drives a BUFx12 beside
 it, and the top's registers get delay buffers at their tree's root so that
 their mean arrival meets the clusters'. Delay buffers below each cluster's
 root gate then bring that cluster's registers to half a buffer (12 ps) after
 the top's mean at SS. The late side is chosen because the diagonal X-net
-words at the spine's west and east ends cross the spine after 706 ps outside
-the slice, while every cluster output keeps about 100 ps of slack. Those
-words also get a repeater halfway along the 117 um branch to the far
-cluster.
+words at the spine's west and east ends cross the spine, while every cluster
+output keeps about 100 ps of slack. Those words also get a repeater halfway
+along the 125 to 131 um branch to the far cluster, and hold repair keeps its
+buffers off the net between an X-net input pin and its port buffer, so that
+a hold buffer for the near cluster never delays the far branch.
 
 Each reset is synchronized in its own domain and resets registers
 synchronously, because ASAP7's scan flip-flops have no asynchronous reset. The

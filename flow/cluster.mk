@@ -117,7 +117,7 @@ $(CLUSTER_BUILD)/final.gds: $(CLUSTER_BUILD)/final.def $(CLUSTER_BUILD)/klayout.
 # Abstract and timing views, one corner a session
 # With several corners loaded, every view would get the slow clock-to-output.
 $(CLUSTER_BUILD)/pea_cluster_%.lib: private CLUSTER_CORNER = $*
-$(CLUSTER_BUILD)/pea_cluster_%.lib: $(CLUSTER_BUILD)/final.odb $(CLUSTER_FLOW)/views.tcl \
+$(CLUSTER_BUILD)/pea_cluster_%.lib: $(CLUSTER_BUILD)/final.odb $(CLUSTER_FLOW)/views.tcl $(CLUSTER_FLOW)/view_ocv.tcl \
   $(CLUSTER_ROOT)/constraints/cluster_func.sdc
 	$(CLUSTER_OPENROAD) -log $(CLUSTER_BUILD)/views_$*.log $(CLUSTER_FLOW)/views.tcl
 
@@ -127,7 +127,7 @@ $(CLUSTER_BUILD)/pea_cluster.lef: $(CLUSTER_BUILD)/pea_cluster_slow.lib
 # The slice is placed, clocked and routed on these while the cluster is
 # routed. Its stages after routing take the views of the routed block.
 $(CLUSTER_BUILD)/plan/pea_cluster_%.lib: private CLUSTER_CORNER = $*
-$(CLUSTER_BUILD)/plan/pea_cluster_%.lib: $(CLUSTER_BUILD)/grt.odb $(CLUSTER_FLOW)/plan_views.tcl \
+$(CLUSTER_BUILD)/plan/pea_cluster_%.lib: $(CLUSTER_BUILD)/grt.odb $(CLUSTER_FLOW)/plan_views.tcl $(CLUSTER_FLOW)/view_ocv.tcl \
   $(CLUSTER_ROOT)/constraints/cluster_func.sdc
 	$(CLUSTER_OPENROAD) -log $(CLUSTER_BUILD)/plan_views_$*.log $(CLUSTER_FLOW)/plan_views.tcl
 

@@ -2,6 +2,7 @@
 
 set previous grt
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/view_ocv.tcl
 source $platform/setRC.tcl
 
 # Estimate the wires from a fresh global route
@@ -24,13 +25,19 @@ file mkdir $build/plan
 set file [open $build/plan/views_$corner.sdc w]
 puts $file $constraints
 close $file
+set ocv [measure_inside_ocv]
 set ::clock_tree_built 1
 source $build/plan/views_$corner.sdc
+
+# Characterize the inputs at the slew limit
+set max_slew 40
+set_input_transition $max_slew [get_ports -filter "direction == input" {rst_n instr_* row_* dn_* up_* xnet_*}]
 puts "Corner $corner: mean clock arrival at the flops [format %.1f [mean_clock_arrival core_clk]] ps"
 
 # Write the views
 write_timing_model -library_name pea_cluster_$corner -cell_name pea_cluster \
   $build/plan/pea_cluster_$corner.lib
+correct_view $build/plan/pea_cluster_$corner.lib $ocv $max_slew
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build/plan/pea_cluster.lef
 }

@@ -2,6 +2,7 @@
 
 set previous final
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/view_ocv.tcl
 
 # Extract parasitics for this corner
 define_process_corner -ext_model_index 0 X
@@ -19,13 +20,19 @@ set file [open $build/views_$corner.sdc w]
 puts $file $constraints
 close $file
 read_spef $build/pea_cluster_$corner.spef
+set ocv [measure_inside_ocv]
 set ::clock_tree_built 1
 source $build/views_$corner.sdc
+
+# Characterize the inputs at the slew limit
+set max_slew 40
+set_input_transition $max_slew [get_ports -filter "direction == input" {rst_n instr_* row_* dn_* up_* xnet_*}]
 puts "Corner $corner: mean clock arrival at the flops [format %.1f [mean_clock_arrival core_clk]] ps"
 
 # Write the views
 write_timing_model -library_name pea_cluster_$corner -cell_name pea_cluster \
   $build/pea_cluster_$corner.lib
+correct_view $build/pea_cluster_$corner.lib $ocv $max_slew
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build/pea_cluster.lef
 }

@@ -409,7 +409,17 @@ estimate_parasitics -placement
 repair_design
 set start [clock seconds]
 repair_timing -setup -skip_pin_swap -setup_margin 10
+
+# Keep hold buffers off the X-net input pins
+# An X-net input feeds the cluster beside it, where hold binds at the fast
+# corner, and the diagonal of the cluster across the spine, where setup binds
+# at the slow one. A hold buffer between the pin and its port buffer delayed
+# both branches (setup -42.7 ps after global routing), so the repair must
+# place it on the near branch.
+set xnet_pin_nets [get_nets [lmap port [get_ports -filter "direction == input" xnet_*] {get_full_name $port}]]
+set_dont_touch $xnet_pin_nets
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+unset_dont_touch $xnet_pin_nets
 puts "cts: timing repair took [expr {[clock seconds] - $start}] s"
 set_case_analysis 0 [get_ports scan_en]
 

@@ -55,7 +55,10 @@ repair_timing -setup -skip_pin_swap -setup_margin 15
 unset_case_analysis [get_ports {scan_en scan_in*}]
 source /opt/signoff/sdc.tcl
 set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_in*]
+set xnet_pin_nets [get_nets [lmap port [get_ports -filter "direction == input" xnet_*] {get_full_name $port}]]
+set_dont_touch $xnet_pin_nets
 repair_timing -hold -hold_margin 20 -max_buffer_percent 30
+unset_dont_touch $xnet_pin_nets
 report_checks -path_delay min -corner slow -from [get_ports scan_in*] -digits 1 -format end
 report_checks -path_delay min -corner fast -from [get_ports scan_in*] -digits 1 -format end
 set_case_analysis 0 [get_ports {scan_en scan_in*}]
@@ -65,6 +68,12 @@ puts "groute: timing repair took [expr {[clock seconds] - $start}] s"
 unset_case_analysis [get_ports {scan_en scan_mode scan_in*}]
 repair_design -slew_margin 15
 set_case_analysis 0 [get_ports {scan_en scan_mode scan_in*}]
+
+# Repair setup again without removing buffers
+# The slew repair splits long wires with small buffers, which took the
+# spine-crossing X-net branches from -12 to -26 ps. Buffer removal is left
+# out, because it would take the hold buffers back.
+repair_timing -setup -skip_pin_swap -skip_buffer_removal -setup_margin 15
 
 # Legalize what the repair added and route again
 detailed_placement

@@ -62,7 +62,7 @@ puts "place: $pulled port buffers pulled to their pins"
 # Give each far load of an input port buffer a repeater
 # The X-net words at the west and east ends of the spine feed one cluster
 # beside the port and the diagonal input of the cluster across the spine,
-# about 117 um away. Unbuffered, that branch took 77 ps with a slew of 231
+# 125 to 131 um away. Unbuffered, a branch of 117 um took 77 ps with a slew of 231
 # ps at the slow corner after global routing, and the paths into the
 # far cluster missed setup by up to 26 ps. A repeater halfway along the
 # branch drives the far pins.
