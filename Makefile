@@ -7,12 +7,13 @@ SHELL := /bin/bash
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 SIGNOFF_OUT := $(ROOT)/build/signoff-ci
 
-.PHONY: all ci function early check-floorplan clean
+.PHONY: all ci function early check-floorplan clean signoff checks
 
-all: cluster-gds cluster-views slice-gds
+all: cluster-gds cluster-views slice-gds views
 
 include flow/cluster.mk
 include flow/slice.mk
+include flow/views.mk
 include tests/reset_xcheck/reset_xcheck.mk
 include scripts/checks.mk
 include tests/checks.mk
@@ -44,6 +45,17 @@ check-floorplan: cluster-place
 	$(MAKE) cluster-check
 
 ci: function reset-xcheck cluster-ci early check-floorplan
+
+# Sign-off of every level and the project's own checks
+# Each sign-off run builds what it judges first. A failing check stops
+# nothing else (make -k), and the run fails if any did.
+CHECKS := reset-xcheck flat-timing clock-skew vt-share check-outline scan-shift idle-power gate-idle
+
+checks: $(CHECKS)
+
+$(CHECKS): cluster-signoff slice-signoff
+
+signoff: cluster-signoff slice-signoff checks
 
 clean:
 	rm -rf build/cluster build/slice build/signoff-ci
