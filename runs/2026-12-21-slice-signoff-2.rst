@@ -184,3 +184,153 @@ is 35.1 ps and clocks pass, setup is +5.2 ps at SS, but hold at FF misses by
 2.7 ps at 5 endpoints (xnet_se_in[12] into element[5]'s memory write data),
 the setup- and hold-critical path of the block. That build is not adopted;
 the slice stands on cluster-signoff-1.
+
+Hold after the second pass
+--------------------------
+
+The three hold items of slice-signoff-2 were traced on the databases of
+slice-route-2, without a new sign-off run. The fixes are in the flow as
+scripts of their own (flow/slice/layer_rc_fit.tcl, layer_rc.tcl,
+clock_rc.tcl, estimate.tcl, merge_spef.py, shift_corners.tcl,
+shift_hold.tcl, holdlist_shift.tcl) and in the post-route hold stage. The
+global-route stage does not use them yet.
+
+=================  ===========================================================
+run                what it is
+=================  ===========================================================
+slice-rc-1         estimate against extraction on route.odb of slice-route-2,
+                   with the platform's and with fitted wire figures
+slice-groute-4     the global-route stage with the calibrated hold repair and
+                   the shift session, from cts.odb of slice-route-2, on one
+                   thread; slice-groute-0 is the committed stage on the same
+                   input
+slice-hold-eco-1   the post-route hold stage on a copy of route.odb, 32
+                   delay buffers, stopped after two passes
+slice-hold-eco-2   the same with the clock nets' rules off while routing,
+                   routed clean in three passes
+=================  ===========================================================
+
+Estimate against extraction. The hold repair at global routing works on
+``estimate_parasitics -global_routing`` with the platform's wire figures.
+On route.odb those figures read 19% more capacitance and 21% more
+resistance than extraction over all nets, and 41% and 30% more on the 615
+clock nets, whose wires have double spacing and few neighbours. Hold
+between the trees suffers most: on the worst endpoint the launch through
+the staging clock gate comes 37.3 ps late in the estimate and the AXI
+capture only 11.3 ps::
+
+    u_axi_slave.rows_copy_q[1]   estimate +23.3 ps, extracted -9.7 ps
+                                 launch clock +37.3, data +7.0, capture clock +11.3 ps
+
+layer_rc_fit.tcl fits each layer's resistance and capacitance to extraction
+by least squares over the nets' guide lengths (each estimate gives one layer
+1 fF/um and the others none), once over all nets (layer_rc.tcl) and once
+over the clock nets (clock_rc.tcl). ``estimate_slice_parasitics``
+(estimate.tcl) estimates with both and takes the clock nets' parasitics
+from the second. The figures are the difference of estimated and extracted
+slack (ps) at the worst 50 endpoints at FF, picked by extraction:
+
+==============================  ==============  ==============
+wire figures                    func mean, max  shift mean, max
+==============================  ==============  ==============
+platform (setRC.tcl)            25.0, 40.7      19.0, 31.2
+fitted, all nets                12.1, 20.1      9.0, 18.3
+fitted, clock nets apart        1.5, 10.2       1.7, 10.3
+==============================  ==============  ==============
+
+With the clock nets apart the worst endpoint reads -9.3 ps against -9.7 ps
+extracted. The hold margin at global routing follows as 11 ps, the largest
+difference rounded up. Setup does not improve alike: at the worst 50
+setup endpoints at SS the fitted figures read the X-net buses up to 35.8 ps
+better than extraction (g_cluster[3] xnet_sw_in[11]: +37.9 against +2.1),
+where the platform's read at most 11.4 ps better, because those long
+parallel nets couple more than the average net. The proposed stage keeps
+the platform's figures for slew and setup and repairs hold with a setup
+margin of 36 ps.
+
+Shift. The shift SDC holds scan_en at 1, and OpenSTA then passes no edge
+through the clock gates' conditional CLK to GCLK arcs, so with the
+platform's views every register behind a gate has no clock in shift. With
+those views the routed slice read +14.9 ps in shift where sign-off reads
+-1.8 ps. shift_corners.tcl reads run-time copies of the sequential views
+without the condition, written to the build folder, and then the flow
+reads -4.6 ps on slot_q[56]/SI, sign-off's endpoint. The functional session
+had given scan_in a minimum of 0 against core_clk's mean, where the shift
+mode counts from the mean of both trees behind the gates (the reference
+register is u_axi_slave.awaddr_q[0], 304.7 ps at FF).
+
+shift_hold.tcl is a shift-mode session on the global routes: it puts delay
+buffers ahead of each SI pin within 11 ps, and ahead of a functional
+endpoint only where that endpoint's functional setup slack, which the
+functional session lists, covers the buffers. In slice-groute-4::
+
+    shift_hold: round 1, u_axi_slave.s_axi_bresp[1]$_SDFFE_PP0P_/SI at -44.1 ps, 6 delay buffers
+    shift_hold: round 1, u_router_stage2.g_input[5].u_buffer.slot_q[56]$_DFFE_PP_/SI at -1.1 ps, 2 delay buffers
+    shift_hold: 160 delay buffers, 180 endpoints under the margin left as they were
+
+==============================  ================  ================
+global routing                  slice-groute-0    slice-groute-4
+==============================  ================  ================
+hold buffers added              2,047             388, and 160 in
+                                                  shift
+instances                       23,467            21,968
+setup at SS (platform figures)  +1.4 ps           -2.5 ps
+hold at FF, func                +14.8 ps          +4.8 ps
+                                (platform)        (calibrated)
+hold at FF, shift               not timed         +2.9 ps, scan
+                                                  inputs +18.3 ps
+==============================  ================  ================
+
+The committed stage freed scan_en, so every chain hop was repaired against
+the functional clocks with 28 ps of uncertainty between the trees. That and
+the 20 ps margin account for most of its 2,047 buffers. The setup miss of
+slice-groute-4 is one hold buffer on the stg_out_ready input (hold5613,
+34.5 ps at SS), which the setup margin did not keep out. The calibrated
+func repair stopped at +4.8 ps (``RSZ-0064``) against its 11 ps margin, so
+extraction may read down to about -5 ps there. Neither layout was routed.
+
+Post-route hold stage. detailed_route on a routed database runs its first
+three passes in an incremental mode: every pass visits the whole slice (17
+minutes at 8 threads, 44 at 3), and only nets without wires may be routed
+or ripped up. A violation against a routed net therefore stays until the
+fourth pass. Two sources were found. New buffers stand under other nets'
+wires and beside other cells' pins; the stage now removes the wires of
+every net with a guide on M1 to M3, or a pin, within 1 um of a new buffer
+(939 nets). And the clock nets with a rule (CTS_NDR_80 to 82, 220 nets)
+lose, when read back, the mark that exempts their pin-access wires from
+the double spacing, so the router reports them against the rails. After
+the second pass of slice-hold-eco-1, 423 of the 527 violations were M1 and
+M2 spacing on such nets, 155 of them the same M1 markers as after the
+first pass; slice-hold-eco-1 went 1,598, 527 and was stopped. The stage now
+takes the rules off while the router runs, and puts them back after it.
+slice-hold-eco-2 ran the stage so, at 4 threads, with the same 22 endpoints
+(20 in func and 2 more in shift) and 32 delay buffers::
+
+    holdfix: wires of 939 nets removed, 32 of them changed
+    holdfix: rules of 220 clock nets off while routing
+    [INFO DRT-0199]   Number of violations = 1229.     (no M1 spacing left)
+    [INFO DRT-0199]   Number of violations = 81.
+    [INFO DRT-0199]   Number of violations = 0.
+    holdfix: detailed route took 2042 s
+    [INFO ANT-0002] Found 0 net violations.
+
+==============================  ================  ================
+flow timing at FF, extracted    route.odb         slice-hold-eco-2
+==============================  ================  ================
+hold, func                      -9.7 ps           +0.3 ps
+hold, shift (run-time views)    -4.6 ps           +1.2 ps
+detailed-routing violations     0                 0
+==============================  ================  ================
+
+The flow's own timing reads func hold about 3.6 ps worse than sign-off
+(-9.7 ps against -6.1 ps on the same wires). Neither GDS, DRC and LVS nor
+sign-off ran on slice-hold-eco-2, and its setup was not judged against
+sign-off. holdlist.tcl listed hold to a margin of 5e-12 ps instead of 5 ps,
+so the lists held misses only; it now lists to 5 ps, and runs
+holdlist_shift.tcl, the same list in shift, in a session of its own. The
+two runs above used the old lists.
+
+Not checked: the figures were fitted and judged on the same database, and
+no other layout confirms them. The comparison sessions read the SDC before
+the parasitics, so their port budgets count from a mean clock arrival
+without wires. groute.tcl reads its SDC before any estimate as well.

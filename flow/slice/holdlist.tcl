@@ -18,16 +18,23 @@ report_worst_slack -min
 # setup slack at the slow corner, in ps. Hold is listed up to a margin of 5
 # ps.
 set misses {}
-foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 1000 -endpoint_path_count 1 -slack_max 5e-12] {
+foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 1000 -endpoint_path_count 1 -slack_max 5] {
   lappend misses [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
 }
 set file [open $build/hold_endpoints.txt w]
 set listed 0
 foreach miss $misses {
   lassign $miss name hold
-  set setup [get_property [lindex [find_timing_paths -path_delay max -corner slow -to [sta::find_pin $name]] 0] slack]
-  puts $file [format "%s %.1f %.1f" $name $hold $setup]
+  set setup [lindex [find_timing_paths -path_delay max -corner slow -to [sta::find_pin $name]] 0]
+  if {$setup eq ""} { error "no setup path to $name" }
+  puts $file [format "%s %.1f %.1f" $name $hold [get_property $setup slack]]
   incr listed
 }
 close $file
 puts "holdlist: $listed endpoints within 5 ps of a hold miss"
+
+# List the shift mode's endpoints in a session of its own
+# A session reads one mode's constraints, and the shift mode needs the views
+# of shift_corners.tcl. It writes hold_endpoints_shift.txt.
+exec -ignorestderr openroad -no_init -threads 1 -exit -log $build/holdlist_shift.log \
+  [file dirname [info script]]/holdlist_shift.tcl >@ stdout 2>@ stderr
