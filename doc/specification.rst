@@ -118,6 +118,11 @@ the nearest of 6, 8 and 10 to the planned 110,000. Throughput and reload time
 scale with the element count: 24 element operations per cycle and a full
 reload of 3,072 beats.
 
+The four cluster instruction registers differ only in the remapped direction
+bits, so synthesis would merge the rest into one register driving all four
+clusters (259 ps of slew at placement). The slice's synthesis marks them to be
+kept, so that each cluster has its own register, placed near its pins.
+
 The mirrored clusters see the instruction in their own frame: the top swaps
 east and west for the north-east copy, north and south for the south-west copy
 and both for the south-east copy, and maps slice element numbers to local
