@@ -25,12 +25,76 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
+# Balance each cluster's registers against the top's on extracted wires
+# The tree was trimmed on the cluster's planning views, whose insertion
+# delay at SS came out about 30 ps above the routed cluster's, and on
+# estimated wires. The buffers below each cluster's root gate are swapped
+# between LVT and RVT, which keeps footprint, pins and routing, one at a
+# time until that cluster's registers stand nearest 12 ps after the top's
+# mean at SS.
+proc insertion {file} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set sum 0.0
+  foreach side {min max} {
+    set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.e]+)"\)} $side]
+    if {![regexp $pattern $text -> value]} { error "$file has no $side clock tree path" }
+    set sum [expr {$sum + $value}]
+  }
+  expr {$sum / 2}
+}
+
+proc cluster_offset {pin} {
+  set mean [sta::time_sta_ui [dict get [lindex [::clock_arrival::measure core_clk] 2] slow]]
+  set arrival [sta::time_sta_ui [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] core_clk slow]]
+  expr {$arrival + [insertion $::env(CLUSTER_SLOW_LIB)] - $mean}
+}
+
+proc branch_buffers {pin} {
+  set found {}
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  while 1 {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+    lappend found $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  return $found
+}
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+global_route -start_incremental
+set bias 12.0
+foreach pin [get_pins -hierarchical g_cluster*/clk] {
+  set offset [cluster_offset $pin]
+  set start $offset
+  foreach inst [branch_buffers $pin] {
+    set master [[$inst getMaster] getName]
+    set twin [expr {$offset < $bias ? [string map {_75t_L _75t_R} $master] : [string map {_75t_R _75t_L} $master]}]
+    if {$twin eq $master} continue
+    set cell [get_cells [$inst getName]]
+    replace_cell $cell [lindex [get_lib_cells */$twin] 0]
+    set moved [cluster_offset $pin]
+    if {abs($moved - $bias) >= abs($offset - $bias)} {
+      replace_cell $cell [lindex [get_lib_cells */$master] 0]
+      break
+    }
+    set offset $moved
+  }
+  puts [format "postroute: %s registers %+.1f ps against the top's mean at SS, %+.1f ps before the swaps" \
+    [get_full_name $pin] $offset $start]
+}
+report_worst_slack -max
+report_worst_slack -min
+
 # Repair setup by threshold voltage alone
 # A cell and its LVT, RVT and SLVT twins share footprint and pins, so a swap
 # leaves the routing as it is. The router's incremental mode is opened first,
 # because the resizer tells it of every swap and crashes without it.
-set_routing_layers -signal M2-M7 -clock M4-M7
-global_route -start_incremental
 repair_timing -setup -sequence vt_swap -setup_margin 5
 
 # Keep each cell's size
