@@ -47,15 +47,14 @@ check-floorplan: cluster-place
 ci: function reset-xcheck cluster-ci early check-floorplan
 
 # Sign-off of every level and the project's own checks
-# Each sign-off run builds what it judges first. A failing check stops
-# nothing else (make -k), and the run fails if any did.
+# Each sign-off run builds what it judges first. The checks read the signed-off
+# layouts, so they run after both sign-off runs.
 CHECKS := reset-xcheck flat-timing clock-skew vt-share check-outline scan-shift idle-power gate-idle
 
 checks: $(CHECKS)
 
-$(CHECKS): cluster-signoff slice-signoff
-
-signoff: cluster-signoff slice-signoff checks
+signoff: cluster-signoff slice-signoff
+	$(MAKE) -k checks
 
 clean:
 	rm -rf build/cluster build/slice build/signoff-ci
