@@ -1,18 +1,18 @@
 name,figure,value
 cluster,bench_element_ops_per_cycle,24
 cluster,bench_reload_cycles,3072
-cluster,cell_area_um2,3771.6
-cluster,core_area_um2,11749.6
-cluster,die_area_um2,11989.5
+cluster,cell_area_um2,3886.61
+cluster,core_area_um2,11781.8
+cluster,die_area_um2,12028.5
 cluster,excepted_endpoints,0
 cluster,exceptions,3
-cluster,hold_slack_ns,0.006441
+cluster,hold_slack_ns,0.004775
 cluster,period_ns,1.176
-cluster,power_mw,34.6001
-cluster,setup_slack_ns,0.003827
+cluster,power_mw,34.8205
+cluster,setup_slack_ns,0.011286
 cluster,synth_cells,26877
 cluster,timed_endpoints,13050
-cluster,wire_length_um,218896
+cluster,wire_length_um,226201
 slice,bench_element_ops_per_cycle,24
 slice,bench_reload_cycles,3072
 slice,cell_area_um2,1842.15
