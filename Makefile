@@ -13,6 +13,7 @@ all: cluster-gds cluster-views slice-gds views
 
 include flow/cluster.mk
 include flow/slice.mk
+include flow/eco.mk
 include flow/views.mk
 include tests/reset_xcheck/reset_xcheck.mk
 include scripts/checks.mk

@@ -508,6 +508,7 @@ input k does not request   unchanged
 The count is thus of the refused cycles since the last grant. Cycles in which
 the head waits without requesting (its output held or full, or the head held
 back by the guard) don't end the run.
+
 Input k is *guarded* at an edge when its counter is 3 just before that edge.
 For example, a head refused at edges e, e+1 and e+2 is guarded from edge e+3
 on, and keeps its counter at 3 until it is granted.
