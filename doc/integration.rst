@@ -86,8 +86,9 @@ held to 2% of the supply, and the drop inside each cluster to 1%.
 The slice's M7 straps run south to north, 0.544 um wide: a VSS strap every
 10.8 um from 2.7 um and a VDD strap every 10.8 um from 8.1 um (centers,
 counted from the west edge), and a VSS and VDD pair along the center line of
-each cluster column, VSS at 44.180 and 137.078 um and VDD at 44.884 and
-137.782 um. The drop figures assume chip M8 straps running west to east, one
+the west cluster column, VSS at 44.180 um and VDD at 44.884 um. The east
+column's pair would stand beside the regular strap at 137.7 um and is not
+drawn. The drop figures assume chip M8 straps running west to east, one
 VDD strap every 43.2 um from 10.8 um and one VSS strap every 43.2 um from
 32.4 um (counted from the south edge), each feeding every slice strap of its
 net that it crosses.

@@ -29,6 +29,17 @@ run                   level    stage reached       RTL      WNS (ps)    TNS (ps)
 `slice-route-2`_      slice    GDS                 c7424b5  +1.4 (grt)  0         +14.8 (FF)  0         0    -
 `slice-signoff-2`_    slice    SIGNOFF OPEN        c7424b5  -1.4        -1.4      -6.1 (FF)   0         0    1,842
 `cluster-make-2`_     cluster  timing sign-off     c7424b5  +5.2        0         -2.7 (FF)   0         0    -
+`cluster-place-3`_    cluster  placement, 2:1      c7424b5  +15.2       0         -           -         -    -
+`cluster-route-3`_    cluster  detailed routing    c7424b5  +1.9 (grt)  0         +7.5 (FF)   0         0    -
+`cluster-signoff-3`_  cluster  SIGNOFF PASS        c7424b5  +11.3       0         +4.8 (FF)   0         0    3,887
+`slice-groute-4`_     slice    global routing      c7424b5  -18.0       -562      +1.3 (FF)   0         -    -
+`slice-groute-5`_     slice    global routing      c7424b5  -42.7       -1,055    -2.1 (FF)   0         -    -
+`slice-groute-6`_     slice    global routing      c7424b5  -25.8       -553      -1.5 (FF)   0         -    -
+`slice-groute-7`_     slice    global routing      c7424b5  -6.4        -8.3      -1.5 (FF)   0         -    -
+`slice-route-3`_      slice    detailed routing    c7424b5  -12.0       -22.5     -11.4 (FF)  0         0    -
+`slice-signoff-3`_    slice    SIGNOFF FAIL        c7424b5  -21.4       -52.2     -6.9 (FF)   0         0    1,991
+`flat-timing-3`_      both     flat, earlier       c7424b5  -56.5       -8,848    -6.1 (FF)   -         -    -
+`eco-trial-1`_        slice    ECO, routed         c7424b5  -66.2       -339      -6.1 (FF)   -         0    -
 ====================  =======  ==================  =======  ==========  ========  ==========  ========  ===  ==========
 
 The placement rows come from the flow at 3eacf04 (cluster) and de05653
@@ -41,6 +52,21 @@ hold repair stage. slice-route-2, slice-signoff-2 and cluster-make-2 ran the
 flow committed with their record; cluster-make-2 was judged by ``signoff run
 --only slack,clocks`` alone. The flat timing of slice-signoff-2 (run
 flat-timing-2) is in the same record.
+
+The 2:1 runs use the flow of each row's record: cluster-place-3 to
+cluster-signoff-3 the cluster flow of 9c1b871, built by make from an empty
+build folder; slice-groute-4 the slice flow of 9eb2379 on the first
+planning views; slice-groute-5 and -6 the corrected views and budgets of
+6aa515d (-6 with the hold change of the same commit made to work); and
+slice-groute-7 the flow of 6aa515d, which added the last setup repair;
+slice-route-3 and slice-signoff-3 the slice flow of 54e7d83 (post-route
+clock balance) with the feed points of this record's commit. In
+slice-route-3 the figures are the flow's own timing after the post-route
+stages, both corners in one session. flat-timing-3 timed the layouts of
+slice-signoff-2 and cluster-signoff-1 with the flat-timing script of
+219830b.
+eco-trial-1 ran the ECO flow of d3a054c on a copy of the slice-signoff-2
+layout, whose timing it reports against.
 
 .. _synth-ce8: 2026-12-21-element-count.rst
 .. _place-ce6-1: 2026-12-21-cluster-placement.rst
@@ -61,3 +87,14 @@ flat-timing-2) is in the same record.
 .. _slice-route-2: 2026-12-21-slice-signoff-2.rst
 .. _slice-signoff-2: 2026-12-21-slice-signoff-2.rst
 .. _cluster-make-2: 2026-12-21-slice-signoff-2.rst
+.. _cluster-place-3: 2026-12-22-cluster-2to1.rst
+.. _cluster-route-3: 2026-12-22-cluster-2to1.rst
+.. _cluster-signoff-3: 2026-12-22-cluster-2to1.rst
+.. _slice-groute-4: 2026-12-22-slice-2to1.rst
+.. _slice-groute-5: 2026-12-22-slice-2to1.rst
+.. _slice-groute-6: 2026-12-22-slice-2to1.rst
+.. _slice-groute-7: 2026-12-22-slice-2to1.rst
+.. _eco-trial-1: 2026-12-22-eco-trial.rst
+.. _slice-route-3: 2026-12-22-slice-2to1.rst
+.. _slice-signoff-3: 2026-12-22-slice-2to1.rst
+.. _flat-timing-3: 2026-12-22-slice-2to1.rst
