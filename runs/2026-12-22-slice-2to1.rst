@@ -171,7 +171,9 @@ The drop analysis failed because ``signoff/slice.toml`` named the chip's feed
 points of the old outline, two of which fell outside the new die. The points
 now follow the 2:1 outline: the M7 straps every 10.8 um and the west column's
 center-line pair (the east column's pair would overlap the regular strap at
-137.7 um and is not drawn). A rerun of ``--only ir`` on the new points had not finished when this record was written, so the slice's drop at 2:1 is not yet measured (1.19% and 1.20% in slice-signoff-2).
+137.7 um and is not drawn). ``signoff run --only ir`` on the new points (run slice-ir-3) read VDD 1.17% and VSS 2.28% (16 mV) against the 2% share, both worst at ``g_cluster[3]`` on the east column's center line, where the pair is missing::
+
+    fail drop/VSS: 2.2803 % (at most 2), 16 mV at g_cluster[3].u_cluster (137.43, 79.38)
 
 The project's checks on the 2:1 layouts: ``make check-outline`` passes (both
 aspects, channel 11.90 um, rings 4.02 to 4.25 um, 320 abutted pin pairs);

@@ -47,7 +47,7 @@ clone at 3471fb4 (the flow and checks that CI runs have not changed since).
 | core_clk at the cluster | 1,176 ps at SS, hold at FF | SIGNOFF PASS: setup +11.3 ps (SS), hold +4.8 ps (FF); IR 0.38%; clock-pin slew 24.6 ps (TT) | met | `cluster-signoff-3` |
 | core_clk at the slice | 1,176 ps at SS, hold at FF | setup -21.4 ps at SS on 5 X-net inputs across the spine; hold -6.9 ps at FF on 9 core_clk to axi_clk paths into the AXI slave; shift hold +0.9 ps (met); clock-pin slew 66.4 ps at 3 pins (limit 60) | open | `slice-signoff-3` |
 | detailed routing, slice | no violation | 0 violations, 0 antenna violations (M2 to M7) after 7,168 s at 8 threads | met | `slice-route-3` |
-| static IR drop, slice | 2% (the slice's share) | not measured at 2:1: the feed points of the old outline lay off the die; 1.19% / 1.20% on the old outline | open | `slice-signoff-3`, `slice-signoff-2` |
+| static IR drop, slice | 2% (the slice's share) | VDD 1.17%, VSS 2.28% at cluster 3 on the east column's center line, whose center-line strap pair the 2:1 grid does not draw | open | `slice-ir-3` |
 | flat timing, abutted copies | no negative slack | not yet run on the 2:1 layouts; on the earlier layouts setup -56.5 ps at SS on X-net inputs, hold -6.1 ps (func FF), -2.7 ps (shift FF), every abutted link bit timed | open | `flat-timing-3` (earlier layouts) |
 | cluster and spine register skew | within 30 ps of the top's mean | not yet run on the 2:1 layout; after the post-route balance the clusters stand at +14.0, +13.0, -6.6 and -2.5 ps at SS | open | `slice-route-3`, `make clock-skew` |
 | stage-2 grant slack (first ECO) | at least 120 ps | +117.5 ps on the earlier base with extracted parasitics (slice-signoff-2 layout) | not shown on this base | `eco-trial-1` |
@@ -92,8 +92,9 @@ its run record:
   The fitted wire figures, the shift-mode hold session and the post-route
   hold stage that converges are in the repository but were not run on this
   layout. Three clock pins reach 66.4 ps of slew at TT.
-- The slice's feed points for the drop analysis were those of the old
-  outline; they now follow the 2:1 outline. A rerun of the drop analysis on them had not finished for this commit.
+- The slice's drop on VSS is 2.28% against its 2% share, at the east
+  cluster column's center line, where the 2:1 grid drops the center-line
+  strap pair beside the regular strap at 137.7 um.
 - runs/signoff.csv still holds the slice's figures of the old outline.
 - `make flat-timing` and `make clock-skew` fail on the earlier layouts and
   were not run on the 2:1 layouts. Of the earlier 80 ps gap between flat and
