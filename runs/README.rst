@@ -38,6 +38,7 @@ run                   level    stage reached       RTL      WNS (ps)    TNS (ps)
 `slice-groute-7`_     slice    global routing      c7424b5  -6.4        -8.3      -1.5 (FF)   0         -    -
 `slice-route-3`_      slice    detailed routing    c7424b5  -12.0       -22.5     -11.4 (FF)  0         0    -
 `slice-signoff-3`_    slice    SIGNOFF FAIL        c7424b5  -21.4       -52.2     -6.9 (FF)   0         0    1,991
+`slice-ir-3`_         slice    drop, 2:1 points    c7424b5  -           -         -           -         -    -
 `flat-timing-3`_      both     flat, earlier       c7424b5  -56.5       -8,848    -6.1 (FF)   -         -    -
 `eco-trial-1`_        slice    ECO, routed         c7424b5  -66.2       -339      -6.1 (FF)   -         0    -
 ====================  =======  ==================  =======  ==========  ========  ==========  ========  ===  ==========
@@ -98,3 +99,4 @@ layout, whose timing it reports against.
 .. _slice-route-3: 2026-12-22-slice-2to1.rst
 .. _slice-signoff-3: 2026-12-22-slice-2to1.rst
 .. _flat-timing-3: 2026-12-22-slice-2to1.rst
+.. _slice-ir-3: 2026-12-22-slice-2to1.rst
