@@ -6,18 +6,22 @@ SLICE_ORFS = $(abspath $(SLICE_BUILD))/orfs
 SLICE_NETLIST = $(SLICE_ORFS)/results/asap7/slice/base/1_2_yosys.v
 
 # Cluster views
-# The stages up to detailed routing take the cluster's planning views, which
-# are written from its global routing, so that the slice is built while the
-# cluster is routed. The stages after routing, the GDS and sign-off take the
-# views of the routed cluster, whose pins and obstructions must equal the
-# planning abstract's.
+# Every stage takes the views of the routed cluster. Planning views written
+# from the cluster's global routing (cluster-plan-views) let the slice start
+# while the cluster is routed, but their clock insertion at SS came out 31
+# ps above the routed cluster's, and a slice tree balanced to them missed
+# setup by 21.4 ps across the spine on the final views (slice-signoff-3).
+# They can still be given for an early trial, as CLUSTER_PLAN_LEF,
+# CLUSTER_PLAN_SLOW_LIB and CLUSTER_PLAN_FAST_LIB; the stages after routing,
+# the GDS and sign-off always take the routed cluster's views, whose pins and
+# obstructions must then equal the planning abstract's.
 CLUSTER_LEF ?= $(SLICE_ROOT)/build/cluster/pea_cluster.lef
 CLUSTER_SLOW_LIB ?= $(SLICE_ROOT)/build/cluster/pea_cluster_slow.lib
 CLUSTER_FAST_LIB ?= $(SLICE_ROOT)/build/cluster/pea_cluster_fast.lib
 CLUSTER_GDS ?= $(SLICE_ROOT)/build/cluster/final.gds
-CLUSTER_PLAN_LEF ?= $(SLICE_ROOT)/build/cluster/plan/pea_cluster.lef
-CLUSTER_PLAN_SLOW_LIB ?= $(SLICE_ROOT)/build/cluster/plan/pea_cluster_slow.lib
-CLUSTER_PLAN_FAST_LIB ?= $(SLICE_ROOT)/build/cluster/plan/pea_cluster_fast.lib
+CLUSTER_PLAN_LEF ?= $(CLUSTER_LEF)
+CLUSTER_PLAN_SLOW_LIB ?= $(CLUSTER_SLOW_LIB)
+CLUSTER_PLAN_FAST_LIB ?= $(CLUSTER_FAST_LIB)
 
 # Run synthesis in ORFS
 # DFFHQx4 has no scan twin. The platform sets DONT_USE_CELLS itself, so the
@@ -81,7 +85,9 @@ $(SLICE_BUILD)/cts.odb: $(SLICE_BUILD)/stitch.odb $(SLICE_ROOT)/flow/slice/cts.t
   $(SLICE_ROOT)/constraints/slice_func.sdc $(CLUSTER_PLAN_SLOW_LIB) $(CLUSTER_PLAN_FAST_LIB)
 	$(SLICE_PLAN_STAGE) -log $(SLICE_BUILD)/cts.log $(SLICE_ROOT)/flow/slice/cts.tcl
 
-$(SLICE_BUILD)/groute.odb: $(SLICE_BUILD)/cts.odb $(SLICE_ROOT)/flow/slice/groute.tcl
+$(SLICE_BUILD)/groute.odb: $(SLICE_BUILD)/cts.odb $(SLICE_ROOT)/flow/slice/groute.tcl \
+  $(addprefix $(SLICE_ROOT)/flow/slice/,estimate.tcl layer_rc.tcl clock_rc.tcl merge_spef.py shift_hold.tcl shift_corners.tcl) \
+  $(SLICE_ROOT)/constraints/slice_shift.sdc
 	$(SLICE_PLAN_STAGE) -log $(SLICE_BUILD)/groute.log $(SLICE_ROOT)/flow/slice/groute.tcl
 
 # Detailed routing and the hold stage run on 8 threads, as the recorded
@@ -107,9 +113,9 @@ $(SLICE_BUILD)/hold_endpoints.txt: $(SLICE_BUILD)/route.odb $(SLICE_ROOT)/flow/s
   $(SLICE_BUILD)/abstract_match.txt $(CLUSTER_SLOW_LIB) $(CLUSTER_FAST_LIB)
 	$(SLICE_STAGE) -log $(SLICE_BUILD)/holdlist.log $(SLICE_ROOT)/flow/slice/holdlist.tcl
 
-# The delay buffers go in only with SLICE_HOLD_ECO=1; otherwise the stage
+# The delay buffers go in by default; with SLICE_HOLD_ECO=0 the stage
 # passes the routed database on (see holdfix.tcl).
-SLICE_HOLD_ECO ?= 0
+SLICE_HOLD_ECO ?= 1
 export SLICE_HOLD_ECO
 
 $(SLICE_BUILD)/holdfix.odb: $(SLICE_BUILD)/hold_endpoints.txt $(SLICE_ROOT)/flow/slice/holdfix.tcl

@@ -121,10 +121,11 @@ reason = "lockup latches where a top scan chain passes from one root clock branc
 # Chip feed points
 # The chip's M8 straps cross the slice's M7 straps. VDD and VSS each have an
 # M8 strap every 43.2 um, VDD from 10.8 um and VSS from 32.4 um, and each
-# crossing is a feed point: on the M7 straps every 10.8 um, and on the pair
+# crossing is a feed point: on the M7 straps every 10.8 um, on the pair
 # that runs along the west cluster column's center line (VSS at 44.180 um,
-# VDD at 44.884 um); on the east column that pair falls on the regular
-# straps at 137.7 um and is not drawn.
+# VDD at 44.884 um), and on the east column's center-line VSS strap at
+# 136.996 um, beside the regular VDD strap at 137.7 um that stands on that
+# line (centers of the straps).
 [power]
 sources.VDD = [
   ["M7", 8.1, 10.8], ["M7", 18.9, 10.8], ["M7", 29.7, 10.8], ["M7", 40.5, 10.8], ["M7", 51.3, 10.8], ["M7", 62.1, 10.8], ["M7", 72.9, 10.8], ["M7", 83.7, 10.8], ["M7", 94.5, 10.8], ["M7", 105.3, 10.8], ["M7", 116.1, 10.8], ["M7", 126.9, 10.8], ["M7", 137.7, 10.8], ["M7", 148.5, 10.8], ["M7", 159.3, 10.8], ["M7", 170.1, 10.8], ["M7", 180.9, 10.8], ["M7", 44.884, 10.8],
@@ -138,13 +139,13 @@ sources.VDD = [
   ["M7", 8.1, 356.4], ["M7", 18.9, 356.4], ["M7", 29.7, 356.4], ["M7", 40.5, 356.4], ["M7", 51.3, 356.4], ["M7", 62.1, 356.4], ["M7", 72.9, 356.4], ["M7", 83.7, 356.4], ["M7", 94.5, 356.4], ["M7", 105.3, 356.4], ["M7", 116.1, 356.4], ["M7", 126.9, 356.4], ["M7", 137.7, 356.4], ["M7", 148.5, 356.4], ["M7", 159.3, 356.4], ["M7", 170.1, 356.4], ["M7", 180.9, 356.4], ["M7", 44.884, 356.4],
 ]
 sources.VSS = [
-  ["M7", 2.7, 32.4], ["M7", 13.5, 32.4], ["M7", 24.3, 32.4], ["M7", 35.1, 32.4], ["M7", 45.9, 32.4], ["M7", 56.7, 32.4], ["M7", 67.5, 32.4], ["M7", 78.3, 32.4], ["M7", 89.1, 32.4], ["M7", 99.9, 32.4], ["M7", 110.7, 32.4], ["M7", 121.5, 32.4], ["M7", 132.3, 32.4], ["M7", 143.1, 32.4], ["M7", 153.9, 32.4], ["M7", 164.7, 32.4], ["M7", 175.5, 32.4], ["M7", 44.18, 32.4],
-  ["M7", 2.7, 75.6], ["M7", 13.5, 75.6], ["M7", 24.3, 75.6], ["M7", 35.1, 75.6], ["M7", 45.9, 75.6], ["M7", 56.7, 75.6], ["M7", 67.5, 75.6], ["M7", 78.3, 75.6], ["M7", 89.1, 75.6], ["M7", 99.9, 75.6], ["M7", 110.7, 75.6], ["M7", 121.5, 75.6], ["M7", 132.3, 75.6], ["M7", 143.1, 75.6], ["M7", 153.9, 75.6], ["M7", 164.7, 75.6], ["M7", 175.5, 75.6], ["M7", 44.18, 75.6],
-  ["M7", 2.7, 118.8], ["M7", 13.5, 118.8], ["M7", 24.3, 118.8], ["M7", 35.1, 118.8], ["M7", 45.9, 118.8], ["M7", 56.7, 118.8], ["M7", 67.5, 118.8], ["M7", 78.3, 118.8], ["M7", 89.1, 118.8], ["M7", 99.9, 118.8], ["M7", 110.7, 118.8], ["M7", 121.5, 118.8], ["M7", 132.3, 118.8], ["M7", 143.1, 118.8], ["M7", 153.9, 118.8], ["M7", 164.7, 118.8], ["M7", 175.5, 118.8], ["M7", 44.18, 118.8],
-  ["M7", 2.7, 162.0], ["M7", 13.5, 162.0], ["M7", 24.3, 162.0], ["M7", 35.1, 162.0], ["M7", 45.9, 162.0], ["M7", 56.7, 162.0], ["M7", 67.5, 162.0], ["M7", 78.3, 162.0], ["M7", 89.1, 162.0], ["M7", 99.9, 162.0], ["M7", 110.7, 162.0], ["M7", 121.5, 162.0], ["M7", 132.3, 162.0], ["M7", 143.1, 162.0], ["M7", 153.9, 162.0], ["M7", 164.7, 162.0], ["M7", 175.5, 162.0], ["M7", 44.18, 162.0],
-  ["M7", 2.7, 205.2], ["M7", 13.5, 205.2], ["M7", 24.3, 205.2], ["M7", 35.1, 205.2], ["M7", 45.9, 205.2], ["M7", 56.7, 205.2], ["M7", 67.5, 205.2], ["M7", 78.3, 205.2], ["M7", 89.1, 205.2], ["M7", 99.9, 205.2], ["M7", 110.7, 205.2], ["M7", 121.5, 205.2], ["M7", 132.3, 205.2], ["M7", 143.1, 205.2], ["M7", 153.9, 205.2], ["M7", 164.7, 205.2], ["M7", 175.5, 205.2], ["M7", 44.18, 205.2],
-  ["M7", 2.7, 248.4], ["M7", 13.5, 248.4], ["M7", 24.3, 248.4], ["M7", 35.1, 248.4], ["M7", 45.9, 248.4], ["M7", 56.7, 248.4], ["M7", 67.5, 248.4], ["M7", 78.3, 248.4], ["M7", 89.1, 248.4], ["M7", 99.9, 248.4], ["M7", 110.7, 248.4], ["M7", 121.5, 248.4], ["M7", 132.3, 248.4], ["M7", 143.1, 248.4], ["M7", 153.9, 248.4], ["M7", 164.7, 248.4], ["M7", 175.5, 248.4], ["M7", 44.18, 248.4],
-  ["M7", 2.7, 291.6], ["M7", 13.5, 291.6], ["M7", 24.3, 291.6], ["M7", 35.1, 291.6], ["M7", 45.9, 291.6], ["M7", 56.7, 291.6], ["M7", 67.5, 291.6], ["M7", 78.3, 291.6], ["M7", 89.1, 291.6], ["M7", 99.9, 291.6], ["M7", 110.7, 291.6], ["M7", 121.5, 291.6], ["M7", 132.3, 291.6], ["M7", 143.1, 291.6], ["M7", 153.9, 291.6], ["M7", 164.7, 291.6], ["M7", 175.5, 291.6], ["M7", 44.18, 291.6],
-  ["M7", 2.7, 334.8], ["M7", 13.5, 334.8], ["M7", 24.3, 334.8], ["M7", 35.1, 334.8], ["M7", 45.9, 334.8], ["M7", 56.7, 334.8], ["M7", 67.5, 334.8], ["M7", 78.3, 334.8], ["M7", 89.1, 334.8], ["M7", 99.9, 334.8], ["M7", 110.7, 334.8], ["M7", 121.5, 334.8], ["M7", 132.3, 334.8], ["M7", 143.1, 334.8], ["M7", 153.9, 334.8], ["M7", 164.7, 334.8], ["M7", 175.5, 334.8], ["M7", 44.18, 334.8],
-  ["M7", 2.7, 378.0], ["M7", 13.5, 378.0], ["M7", 24.3, 378.0], ["M7", 35.1, 378.0], ["M7", 45.9, 378.0], ["M7", 56.7, 378.0], ["M7", 67.5, 378.0], ["M7", 78.3, 378.0], ["M7", 89.1, 378.0], ["M7", 99.9, 378.0], ["M7", 110.7, 378.0], ["M7", 121.5, 378.0], ["M7", 132.3, 378.0], ["M7", 143.1, 378.0], ["M7", 153.9, 378.0], ["M7", 164.7, 378.0], ["M7", 175.5, 378.0], ["M7", 44.18, 378.0],
+  ["M7", 2.7, 32.4], ["M7", 13.5, 32.4], ["M7", 24.3, 32.4], ["M7", 35.1, 32.4], ["M7", 45.9, 32.4], ["M7", 56.7, 32.4], ["M7", 67.5, 32.4], ["M7", 78.3, 32.4], ["M7", 89.1, 32.4], ["M7", 99.9, 32.4], ["M7", 110.7, 32.4], ["M7", 121.5, 32.4], ["M7", 132.3, 32.4], ["M7", 143.1, 32.4], ["M7", 153.9, 32.4], ["M7", 164.7, 32.4], ["M7", 175.5, 32.4], ["M7", 44.18, 32.4], ["M7", 136.996, 32.4],
+  ["M7", 2.7, 75.6], ["M7", 13.5, 75.6], ["M7", 24.3, 75.6], ["M7", 35.1, 75.6], ["M7", 45.9, 75.6], ["M7", 56.7, 75.6], ["M7", 67.5, 75.6], ["M7", 78.3, 75.6], ["M7", 89.1, 75.6], ["M7", 99.9, 75.6], ["M7", 110.7, 75.6], ["M7", 121.5, 75.6], ["M7", 132.3, 75.6], ["M7", 143.1, 75.6], ["M7", 153.9, 75.6], ["M7", 164.7, 75.6], ["M7", 175.5, 75.6], ["M7", 44.18, 75.6], ["M7", 136.996, 75.6],
+  ["M7", 2.7, 118.8], ["M7", 13.5, 118.8], ["M7", 24.3, 118.8], ["M7", 35.1, 118.8], ["M7", 45.9, 118.8], ["M7", 56.7, 118.8], ["M7", 67.5, 118.8], ["M7", 78.3, 118.8], ["M7", 89.1, 118.8], ["M7", 99.9, 118.8], ["M7", 110.7, 118.8], ["M7", 121.5, 118.8], ["M7", 132.3, 118.8], ["M7", 143.1, 118.8], ["M7", 153.9, 118.8], ["M7", 164.7, 118.8], ["M7", 175.5, 118.8], ["M7", 44.18, 118.8], ["M7", 136.996, 118.8],
+  ["M7", 2.7, 162.0], ["M7", 13.5, 162.0], ["M7", 24.3, 162.0], ["M7", 35.1, 162.0], ["M7", 45.9, 162.0], ["M7", 56.7, 162.0], ["M7", 67.5, 162.0], ["M7", 78.3, 162.0], ["M7", 89.1, 162.0], ["M7", 99.9, 162.0], ["M7", 110.7, 162.0], ["M7", 121.5, 162.0], ["M7", 132.3, 162.0], ["M7", 143.1, 162.0], ["M7", 153.9, 162.0], ["M7", 164.7, 162.0], ["M7", 175.5, 162.0], ["M7", 44.18, 162.0], ["M7", 136.996, 162.0],
+  ["M7", 2.7, 205.2], ["M7", 13.5, 205.2], ["M7", 24.3, 205.2], ["M7", 35.1, 205.2], ["M7", 45.9, 205.2], ["M7", 56.7, 205.2], ["M7", 67.5, 205.2], ["M7", 78.3, 205.2], ["M7", 89.1, 205.2], ["M7", 99.9, 205.2], ["M7", 110.7, 205.2], ["M7", 121.5, 205.2], ["M7", 132.3, 205.2], ["M7", 143.1, 205.2], ["M7", 153.9, 205.2], ["M7", 164.7, 205.2], ["M7", 175.5, 205.2], ["M7", 44.18, 205.2], ["M7", 136.996, 205.2],
+  ["M7", 2.7, 248.4], ["M7", 13.5, 248.4], ["M7", 24.3, 248.4], ["M7", 35.1, 248.4], ["M7", 45.9, 248.4], ["M7", 56.7, 248.4], ["M7", 67.5, 248.4], ["M7", 78.3, 248.4], ["M7", 89.1, 248.4], ["M7", 99.9, 248.4], ["M7", 110.7, 248.4], ["M7", 121.5, 248.4], ["M7", 132.3, 248.4], ["M7", 143.1, 248.4], ["M7", 153.9, 248.4], ["M7", 164.7, 248.4], ["M7", 175.5, 248.4], ["M7", 44.18, 248.4], ["M7", 136.996, 248.4],
+  ["M7", 2.7, 291.6], ["M7", 13.5, 291.6], ["M7", 24.3, 291.6], ["M7", 35.1, 291.6], ["M7", 45.9, 291.6], ["M7", 56.7, 291.6], ["M7", 67.5, 291.6], ["M7", 78.3, 291.6], ["M7", 89.1, 291.6], ["M7", 99.9, 291.6], ["M7", 110.7, 291.6], ["M7", 121.5, 291.6], ["M7", 132.3, 291.6], ["M7", 143.1, 291.6], ["M7", 153.9, 291.6], ["M7", 164.7, 291.6], ["M7", 175.5, 291.6], ["M7", 44.18, 291.6], ["M7", 136.996, 291.6],
+  ["M7", 2.7, 334.8], ["M7", 13.5, 334.8], ["M7", 24.3, 334.8], ["M7", 35.1, 334.8], ["M7", 45.9, 334.8], ["M7", 56.7, 334.8], ["M7", 67.5, 334.8], ["M7", 78.3, 334.8], ["M7", 89.1, 334.8], ["M7", 99.9, 334.8], ["M7", 110.7, 334.8], ["M7", 121.5, 334.8], ["M7", 132.3, 334.8], ["M7", 143.1, 334.8], ["M7", 153.9, 334.8], ["M7", 164.7, 334.8], ["M7", 175.5, 334.8], ["M7", 44.18, 334.8], ["M7", 136.996, 334.8],
+  ["M7", 2.7, 378.0], ["M7", 13.5, 378.0], ["M7", 24.3, 378.0], ["M7", 35.1, 378.0], ["M7", 45.9, 378.0], ["M7", 56.7, 378.0], ["M7", 67.5, 378.0], ["M7", 78.3, 378.0], ["M7", 89.1, 378.0], ["M7", 99.9, 378.0], ["M7", 110.7, 378.0], ["M7", 121.5, 378.0], ["M7", 132.3, 378.0], ["M7", 143.1, 378.0], ["M7", 153.9, 378.0], ["M7", 164.7, 378.0], ["M7", 175.5, 378.0], ["M7", 44.18, 378.0], ["M7", 136.996, 378.0],
 ]

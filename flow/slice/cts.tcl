@@ -59,6 +59,52 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L B
   -sink_clustering_enable -dont_use_dummy_load
 puts "cts: tree built in [expr {[clock seconds] - $start}] s"
 
+# Give far registers of a leaf a buffer of their own
+# The top's ungated register tree has about a hundred sinks across the
+# spine, and its leaf buffers stand near the middle while the cluster
+# instruction registers sit at the side edges beside the clusters' corner
+# pins, up to 83 um away. Three of their clock pins reached 66.4 ps of slew
+# at TT against the 60 ps limit (slice-signoff-3). Registers more than 40 um
+# from their leaf driver get a BUFx4 at their centroid.
+set far_limit [ord::microns_to_dbu 40.0]
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+  lassign [center [$driver getBBox]] driver_x driver_y
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[[$iterm getInst] getMaster] getName]
+    if {![string match DFF* $master] && ![string match SDF* $master]} continue
+    lassign [center [$iterm getBBox]] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $far_limit} { lappend far $iterm }
+  }
+  if {![llength $far]} continue
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $far {
+    lassign [center [$iterm getBBox]] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set x [ord::dbu_to_microns [expr {$sum_x / [llength $far]}]]
+  set y [ord::dbu_to_microns [expr {$sum_y / [llength $far]}]]
+  set pins {}
+  foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+    if {[sta::sta_to_db_pin $pin] in $far} { lappend pins $pin }
+  }
+  set name far_leaf_[incr split]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$net getName]] -load_pins $pins \
+    -location [list $x $y] -buffer_name $name -net_name ${name}_net
+  [[lindex $far 0] getNet] setSigType CLOCK
+  puts "cts: [llength $far] registers of [$net getName] beyond 40 um get $name at [format %.1f $x] [format %.1f $y]"
+}
+
 # Drive each root multiplexer's output from a buffer beside it
 # The multiplexers stand at the clock ports on the west edge, and an AO22x2
 # driving the wire to the tree's root in the middle of the slice took 180

@@ -3,6 +3,7 @@
 set build $::env(SLICE_BUILD)
 read_db $build/cts.odb
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/estimate.tcl
 set ::clock_tree_built 1
 read_sdc constraints/slice_func.sdc
 
@@ -43,25 +44,26 @@ set start [clock seconds]
 # crossing of the spine is about 6 ps longer with the 2:1 clusters.
 repair_timing -setup -skip_pin_swap -setup_margin 15
 
-# Repair hold with room for extraction and for the shift mode
-# After routing, extracted parasitics read up to 16 ps less hold at the fast
-# corner than this estimate (slice-route-1: staging bank write data and AXI
-# read data), so hold is repaired to 20 ps. The shift mode times each
-# scan_in from the mean register arrival with nothing outside (minimum 0)
-# into the first flop of a top chain, and the AXI chain's first flop is
-# clocked about 95 ps after the mean (-68.6 ps at SS in slice-signoff-1).
-# The scan inputs are freed here and get that minimum against core_clk,
-# which stands in for scan_clk on the same tree.
-unset_case_analysis [get_ports {scan_en scan_in*}]
-source /opt/signoff/sdc.tcl
-set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_in*]
+# Repair hold on the calibrated estimate
+# With the platform's wire figures this estimate read up to 40.7 ps more
+# hold at FF than extraction after routing, most of it on the clock trees
+# (slice-route-2, worst 50 endpoints). With figures fitted to extraction,
+# the clock nets' apart, it reads at most 10.2 ps more, so hold is repaired
+# to 11 ps. The same figures read setup on the X-net buses up to 36 ps
+# better than extraction, since those nets couple more than the average
+# net, so no hold buffer may leave a path with less setup slack than that.
+# No hold buffer goes on an X-net input's pin net, whose budget the
+# cluster's view states at the pin. The scan inputs and the chains are
+# repaired in shift against scan_clk afterwards (shift_hold.tcl).
+estimate_slice_parasitics $build
 set xnet_pin_nets [get_nets [lmap port [get_ports -filter "direction == input" xnet_*] {get_full_name $port}]]
 set_dont_touch $xnet_pin_nets
-repair_timing -hold -hold_margin 20 -max_buffer_percent 30
+repair_timing -hold -hold_margin 11 -setup_margin 36 -max_buffer_percent 30
 unset_dont_touch $xnet_pin_nets
-report_checks -path_delay min -corner slow -from [get_ports scan_in*] -digits 1 -format end
-report_checks -path_delay min -corner fast -from [get_ports scan_in*] -digits 1 -format end
-set_case_analysis 0 [get_ports {scan_en scan_in*}]
+
+# Go back to the platform's figures for slew and setup
+source $platform/setRC.tcl
+estimate_parasitics -global_routing
 puts "groute: timing repair took [expr {[clock seconds] - $start}] s"
 
 # Repair slew once more after the hold buffers
@@ -90,8 +92,26 @@ report_worst_slack -min
 report_tns
 report_clock_skew
 report_checks -path_delay max -corner slow -group_path_count 10 -fields {slew cap fanout} -digits 1 > $build/groute_setup.rpt
-report_checks -path_delay min -corner fast -group_path_count 10 -fields {slew cap fanout} -digits 1 > $build/groute_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# List the setup slack under 200 ps for the shift repair
+set file [open $build/shift_setup.txt w]
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 -slack_max 200] {
+  puts $file [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+}
+close $file
+
+# Report hold on the calibrated estimate
+estimate_slice_parasitics $build
+report_worst_slack -min
+report_checks -path_delay min -corner fast -group_path_count 10 -fields {slew cap fanout} -digits 1 > $build/groute_hold.rpt
 
 global_connect
 write_db $build/groute.odb
+
+# Repair hold in shift in a session of its own
+# A session reads one mode's constraints, and the shift mode needs the views
+# of shift_corners.tcl. shift_hold.tcl reads this database and writes it
+# back with delay buffers ahead of the serial inputs.
+exec -ignorestderr openroad -no_init -threads 4 -exit -log $build/shift_hold.log \
+  [file dirname [info script]]/shift_hold.tcl >@ stdout 2>@ stderr

@@ -25,12 +25,18 @@ add_pdn_stripe -grid slice -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -of
 # Feed each cluster column along its center line
 # A cluster's memories, two thirds of its power, stand back to back on its
 # center line, and sign-off's drop analysis draws a cluster's current at its
-# M6 pins along that line. The straps above fall 2.2 um (VDD) and 3.2 um
-# (VSS) beside it, and that run of the cluster's 0.288 um M6 pins carried
-# most of the 2.2% drop of the first sign-off. A VSS and a VDD strap now
-# run either side of each column's center line, 0.16 um apart, and the
-# chip's M8 straps cross and feed them as they do the others.
+# M6 pins along that line. The regular straps can fall a few microns beside
+# it, and that run of the cluster's 0.288 um M6 pins carried most of the
+# 2.2% drop of the first sign-off. A VSS and a VDD strap therefore run
+# either side of each column's center line, 0.16 um apart, and the chip's
+# M8 straps cross and feed them as they do the others. Where a regular
+# strap already stands on the center line (the east column at 2:1, the VDD
+# strap at 137.7 um), pdngen would drop a pair that overlaps it, and the
+# drop rose to 2.28% there (slice-ir-3); that column gets only the other
+# net's strap, 0.16 um beside the regular one on the center line's side.
 set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_x [ord::dbu_to_microns [$core xMin]]
 set centers {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "pea_cluster"} continue
@@ -39,11 +45,60 @@ foreach inst [$block getInsts] {
 }
 set centers [lsort -integer -unique $centers]
 if {[llength $centers] != 2} { error "expected two cluster columns, found centers at $centers" }
-set column_pitch [ord::dbu_to_microns [expr {[lindex $centers 1] - [lindex $centers 0]}]]
-set first_center [ord::dbu_to_microns [lindex $centers 0]]
-add_pdn_stripe -grid slice -layer M7 -width 0.544 -spacing 0.16 -pitch $column_pitch \
-  -offset [expr {$first_center - 0.352}]
-puts "pdn: center-line straps at [ord::dbu_to_microns [lindex $centers 0]] and [ord::dbu_to_microns [lindex $centers 1]] um"
+set strap 0.544
+set gap 0.16
+set far [expr {2 * [ord::dbu_to_microns [[$block getDieArea] dx]]}]
+# Left edges of the regular M7 straps within a column's reach
+proc regular_straps {center} {
+  set found {}
+  foreach {net first} {VSS 2.7 VDD 8.1} {
+    set k [expr {int(floor(($center - $first) / 10.8))}]
+    foreach i [list [expr {$k - 1}] $k [expr {$k + 1}]] {
+      lappend found [list $net [expr {$first + 10.8 * $i}]]
+    }
+  }
+  return $found
+}
+proc clear_of {left right straps} {
+  foreach strap $straps {
+    lassign $strap net x
+    if {$left < $x + 0.544 + 0.16 && $right > $x - 0.16} { return 0 }
+  }
+  return 1
+}
+foreach center_dbu $centers {
+  set center [ord::dbu_to_microns $center_dbu]
+  set straps [regular_straps [expr {$center - $core_x}]]
+  set vss [expr {$center - $core_x - 0.352}]
+  set vdd [expr {$vss + $strap + $gap}]
+  if {[clear_of $vss [expr {$vdd + $strap}] $straps]} {
+    set added [list VSS $vss VDD $vdd]
+  } else {
+    # The regular strap nearest the center line stands in for one of the pair
+    set nearest ""
+    foreach item $straps {
+      lassign $item net x
+      set distance [expr {abs($x + $strap / 2 - ($center - $core_x))}]
+      if {$nearest eq "" || $distance < [lindex $nearest 2]} { set nearest [list $net $x $distance] }
+    }
+    lassign $nearest net x distance
+    if {$distance > 1.0} { error "no center-line pair fits at $center um and no regular strap is on the line" }
+    set other [expr {$net eq "VDD" ? "VSS" : "VDD"}]
+    if {$center - $core_x < $x + $strap / 2} {
+      set left [expr {$x - $gap - $strap}]
+    } else {
+      set left [expr {$x + $strap + $gap}]
+    }
+    if {![clear_of $left [expr {$left + $strap}] [lsearch -all -inline -not -exact $straps [list $net $x]]]} {
+      error "the center-line $other strap at $left um meets a regular strap"
+    }
+    set added [list $other $left]
+  }
+  foreach {net left} $added {
+    add_pdn_stripe -grid slice -layer M7 -width $strap -pitch $far -offset $left -number_of_straps 1 -nets $net
+    puts "pdn: center-line $net strap of the column at $center um from [format %.3f [expr {$left + $core_x}]] um"
+  }
+}
 add_pdn_connect -grid slice -layers {M1 M2}
 add_pdn_connect -grid slice -layers {M2 M5}
 add_pdn_connect -grid slice -layers {M5 M6}
