@@ -85,13 +85,50 @@ held to 2% of the supply, and the drop inside each cluster to 1%.
 
 The slice's M7 straps run south to north, 0.544 um wide: a VSS strap every
 10.8 um from 2.7 um and a VDD strap every 10.8 um from 8.1 um (centers,
-counted from the west edge), and a VSS and VDD pair along the center line of
-the west cluster column, VSS at 44.180 um and VDD at 44.884 um. The east
-column's pair would stand beside the regular strap at 137.7 um and is not
-drawn. The drop figures assume chip M8 straps running west to east, one
-VDD strap every 43.2 um from 10.8 um and one VSS strap every 43.2 um from
-32.4 um (counted from the south edge), each feeding every slice strap of its
-net that it crosses.
+counted from the west edge). Each cluster column also has a strap pair along
+its center line, where the cluster memories stand back to back. On the west
+column these are VSS at 44.180 um and VDD at 44.884 um. On the east column
+the regular VDD strap at 137.7 um lies on the center line and serves as one
+of the pair, with VSS at 136.996 um beside it. The drop figures assume chip
+M8 straps running west to east, one VDD strap every 43.2 um from 10.8 um and
+one VSS strap every 43.2 um from 32.4 um (counted from the south edge), each
+feeding every slice strap of its net that it crosses.
+
+Pin order and abutment
+----------------------
+
+The X-net pins are on M4 (west and east edges) and M5 (north and south
+edges). The pins of one edge stand at the same offsets as their partners on
+the opposite edge, an output facing the abutting slice's input of the same
+bit, so that slices placed by translation meet pin to pin without routing.
+The word and bit order of every X-net port is given in the interface guide
+(X-net ports). The corner ports take the ends of the edges as listed above.
+
+The spine's pins are on M7, in two columns one track in from the west and
+east edges, across the height of the spine. Clocks, resets, instructions,
+OR-tree, AXI4-Lite and scan are on the west end; the chip router ports and
+the staging links are on the east end. In an abutted row these pins face the
+neighbour's, so the chip reaches them from its M8 tracks, and each pin is
+long enough along the edge to hold a V7 cut wherever an M8 track falls.
+
+Revisions
+---------
+
+The slice ships in two revisions with the same outline, pins, supply grid and
+clock trees. The ECO revision adds the starvation guard of router stage 2
+and the sticky STARVED bit of RTR_STATUS (interface guide, Starvation guard),
+with at most 250 cells added or moved in the spine. Clusters, clock tree and
+the timing budgets at every port are unchanged, so the chip can swap one
+revision for the other without new constraints.
+
+Deliverables
+------------
+
+``make views`` writes, for the cluster and for each revision of the slice,
+the GDS, the LEF abstract, a Liberty timing view at the slow, typical and fast
+corners (each written in a session of its own), the netlist, a SPEF per
+corner and the SDC of the functional and the shift mode, under
+``build/views``.
 
 Scan
 ----
