@@ -90,9 +90,10 @@ $(SLICE_BUILD)/groute.odb: $(SLICE_BUILD)/cts.odb $(SLICE_ROOT)/flow/slice/grout
   $(SLICE_ROOT)/constraints/slice_shift.sdc
 	$(SLICE_PLAN_STAGE) -log $(SLICE_BUILD)/groute.log $(SLICE_ROOT)/flow/slice/groute.tcl
 
-# Detailed routing and the hold stage run on 8 threads, as the recorded
-# runs did, so that they repeat exactly.
-SLICE_ROUTE_THREADS ?= 8
+# Detailed routing and the hold stage run on 12 threads, so that they repeat
+# exactly; the runs recorded from the rebuild on the routed cluster's views
+# used this count, the earlier ones 8.
+SLICE_ROUTE_THREADS ?= 12
 
 $(SLICE_BUILD)/route.odb: $(SLICE_BUILD)/groute.odb $(SLICE_ROOT)/flow/slice/route.tcl
 	$(subst -threads 4,-threads $(SLICE_ROUTE_THREADS),$(SLICE_PLAN_STAGE)) -log $(SLICE_BUILD)/route.log $(SLICE_ROOT)/flow/slice/route.tcl
