@@ -147,13 +147,17 @@ class Guard:
 
             # Decode guarded with each read pointer value straight from the flops
             # The base's route multiplexers sit behind the pointers' buffer trees,
-            # so the guard terms are built from the slot flops instead, and the
-            # held-back mask is ready about when the base route bits are.
-            read_high, read_low = self.read_nets(k)
+            # so the guard terms are built from the slot flops instead. Both
+            # terms take the pointer flop's own output, one gate deep, because
+            # the pointer is the last of the guard's inputs to settle: a chain
+            # of five gates from it (an inverter, OR3, OA22, AND4 and another
+            # inverter ahead of the gating cell) took 0.24 ns once routed and
+            # left the allocator's clock-gate enables 66 ps short at SS.
+            read_low = self.read_low(k)
             self.hold_high[k] = patch.net("hold")
             self.hold_low[k] = patch.net("hold")
-            patch.cell("OR3x1_ASAP7_75t_L", {"A": counters[k][0], "B": counters[k][1], "C": read_low, "Y": self.hold_high[k]})
-            patch.cell("OR3x1_ASAP7_75t_L", {"A": counters[k][0], "B": counters[k][1], "C": read_high, "Y": self.hold_low[k]})
+            patch.cell("OR2x2_ASAP7_75t_L", {"A": self.unguarded[k], "B": read_low, "Y": self.hold_high[k]})
+            patch.cell("NAND2x1_ASAP7_75t_L", {"A": self.guarded[k], "B": read_low, "Y": self.hold_low[k]})
 
     def slot_nets(self, i, o):
         buffer = ROUTER + "g_input[%d].u_buffer." % i
@@ -163,15 +167,10 @@ class Guard:
             nets.append(self.design.pin_net(name, "QN"))
         return nets
 
-    def read_nets(self, i):
+    # The read pointer's inverted output: low while the front entry is slot 1
+    def read_low(self, i):
         name = self.design.registers[ROUTER + "g_input[%d].u_buffer.read_q" % i]
-        read_low = self.design.pin_net(name, "QN")
-        read_high = self.design.nets_of(~self.design.value[read_low] & self.design.mask)[0]
-        if read_high:
-            return read_high[0], read_low
-        net = self.patch.net("read")
-        self.patch.cell("INVx1_ASAP7_75t_R", {"A": read_low, "Y": net})
-        return net, read_low
+        return self.design.pin_net(name, "QN")
 
     # Choose one net that carries the whole route bit, or else both slot outputs
     def route_cut(self, i, o, value):
@@ -217,11 +216,13 @@ class Guard:
                 return False
         return True
 
-    # Low while guarded input k holds a head for output o
-    def clear_term(self, k, o):
+    # High while guarded input k holds a head for output o
+    # hold_high is low while k is guarded and reads slot 1, hold_low while it
+    # is guarded and reads slot 0, and the slot outputs are inverted.
+    def hold_term(self, k, o):
         low, high = self.slot_nets(k, o)
-        term = self.patch.net("clear")
-        self.patch.cell("OA22x2_ASAP7_75t_L", {"A1": self.hold_high[k], "A2": high, "B1": self.hold_low[k], "B2": low, "Y": term})
+        term = self.patch.net("held")
+        self.patch.cell("OAI22x1_ASAP7_75t_L", {"A1": self.hold_high[k], "A2": high, "B1": self.hold_low[k], "B2": low, "Y": term})
         return term
 
     def build(self):
@@ -231,17 +232,20 @@ class Guard:
             plans[i, o] = self.route_cut(i, o, value)
         self.whole = sum(1 for plan in plans.values() if plan[1])
         for o in range(PORTS):
-            terms = [self.clear_term(k, o) for k in range(CLUSTERS)]
-            open_net = self.patch.net("open")
-            self.patch.cell("AND4x2_ASAP7_75t_L", {"A": terms[0], "B": terms[1], "C": terms[2], "D": terms[3], "Y": open_net})
-            blocked = None
+            # Output o is blocked while any guarded input holds a head for it
+            # The gating cells of inverted route bits take the blocked net
+            # itself, and only a true route bit needs the inverter.
+            terms = [self.hold_term(k, o) for k in range(CLUSTERS)]
+            blocked = self.patch.net("blocked")
+            self.patch.cell("OR4x2_ASAP7_75t_L", {"A": terms[0], "B": terms[1], "C": terms[2], "D": terms[3], "Y": blocked})
+            open_net = None
             for i in range(PORTS):
                 if (i, o) not in plans:
                     continue
                 for net, polarity in plans[i, o][0]:
-                    if not polarity and blocked is None:
-                        blocked = self.patch.net("blocked")
-                        self.patch.cell("INVx2_ASAP7_75t_L", {"A": open_net, "Y": blocked})
+                    if polarity and open_net is None:
+                        open_net = self.patch.net("open")
+                        self.patch.cell("INVx2_ASAP7_75t_L", {"A": blocked, "Y": open_net})
                     self.gate(net, polarity, i, open_net, blocked)
 
     # Route bit and allow: heads of other inputs lose the output while it is blocked

@@ -135,17 +135,19 @@ floorplan and scan check of the placed cluster.
     make signoff                      # sign-off of both levels, then the project's checks
 
 Each stage writes its database to `build/cluster` or `build/slice` and
-starts from the one before it. The slice is placed, clocked and routed on
-planning views that the cluster writes from its global routing
-(`make cluster-plan-views`), so it can be built while the cluster is routed;
-its stages after routing, its GDS and its sign-off take the routed cluster's
-views, and make stops if the two abstracts differ. Detailed routing and the
-slice's hold stage take 8 threads, every other stage 4. The slice's stages
-after routing are: the hold list from an extracted session, the delay buffers
-and their routing (off unless `SLICE_HOLD_ECO=1`), the clock balance and VT
-repair, fill and the GDS. The project's own checks are `make reset-xcheck
-flat-timing clock-skew vt-share check-outline scan-shift idle-power
-gate-idle`.
+starts from the one before it. Every slice stage takes the routed cluster's
+views (LEF and Liberty at SS and FF): the planning views that the cluster
+can write from its global routing (`make cluster-plan-views`) read 31 ps more
+clock insertion at SS than the routed block, and a slice clocked on them
+missed setup across the spine. Global routing repairs hold on wire figures
+fitted to extraction and repairs the scan inputs in a shift-mode session.
+Detailed routing and the slice's post-route hold stage take 12 threads, the
+cluster's detailed routing 8, every other stage 4. The slice's stages after
+routing are: the hold list from an extracted session, the delay buffers and
+their routing (on by default; `SLICE_HOLD_ECO=0` leaves them out), the clock
+balance and VT repair, fill and the GDS. The project's own checks are `make
+reset-xcheck flat-timing clock-skew vt-share check-outline scan-shift
+idle-power gate-idle`.
 
 Make `build/` a link to a folder outside the checkout (for example under
 /var/cache) before a long run. A detailed route takes about 12 GB.
