@@ -353,6 +353,40 @@ way from the cluster's global routing. Its stages after routing, its GDS and
 its sign-off take the views of the routed cluster, and the flow stops if the
 two abstracts differ in a pin or an obstruction.
 
+Repair targets and margins
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each repair in the flow works to a target above zero, sized by how far its
+parasitics were seen to read from extraction on an earlier layout. Sign-off
+then judges every check at zero.
+
+========================  ==========  ==========================================
+repair                    target      derivation
+========================  ==========  ==========================================
+cluster setup, placement  15 ps       a working margin, not derived
+cluster setup, tree       20 ps       a working margin, not derived
+cluster setup, global     10 ps       a working margin, not derived
+route
+cluster hold, tree        10 ps       a working margin, not derived
+cluster hold, global      20 ps       the estimate read up to 12.7 ps more hold
+route                                 than extraction (cluster-make-2)
+cluster and slice setup   5 ps        extracted parasitics, threshold-voltage
+after routing                         swaps and a few resizes
+slice slew, global route  15 ps       under each pin's limit
+slice setup, global       15 ps       the worst X-net input read 2.8 ps less
+route                                 in sign-off, and the 2:1 spine crossing
+                                      is about 6 ps longer
+slice hold, global route  11 ps       wire figures fitted to extraction read at
+(func and shift)                      most 10.2 ps more hold than extraction
+setup kept by a hold      36 ps       the fitted figures read X-net setup up to
+buffer at global route                36 ps better than extraction
+slice hold after routing  5 ps        extracted parasitics; a BUFx2 adds about
+                                      10 ps at FF
+setup kept by a hold      30 ps a     about what a BUFx2 and its wire take at
+buffer after routing      buffer      SS; an endpoint with less keeps its hold
+                                      slack and is listed
+========================  ==========  ==========================================
+
 Clocks, resets and modes
 ------------------------
 

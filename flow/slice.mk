@@ -119,18 +119,20 @@ $(SLICE_BUILD)/hold_endpoints.txt: $(SLICE_BUILD)/route.odb $(SLICE_ROOT)/flow/s
 SLICE_HOLD_ECO ?= 1
 export SLICE_HOLD_ECO
 
-$(SLICE_BUILD)/holdfix.odb: $(SLICE_BUILD)/hold_endpoints.txt $(SLICE_ROOT)/flow/slice/holdfix.tcl
+$(SLICE_BUILD)/holdfix.odb: $(SLICE_BUILD)/hold_endpoints.txt $(SLICE_ROOT)/flow/slice/holdfix.tcl \
+  $(SLICE_ROOT)/flow/slice/reroute.tcl
 	$(subst -threads 4,-threads $(SLICE_ROUTE_THREADS),$(SLICE_STAGE)) -log $(SLICE_BUILD)/holdfix.log $(SLICE_ROOT)/flow/slice/holdfix.tcl
 
-# Repair setup after routing by threshold-voltage swaps
+# Repair setup after routing by threshold-voltage swaps and a few resizes
 # The swaps are listed for the final stage, which makes them on the routed
-# database.
+# database and routes the nets around each resized cell again.
 $(SLICE_BUILD)/swaps.txt: $(SLICE_BUILD)/holdfix.odb $(SLICE_ROOT)/flow/slice/postroute.tcl \
   $(SLICE_ROOT)/flow/slice/corners.tcl $(SLICE_ROOT)/constraints/slice_func.sdc
 	$(SLICE_STAGE) -log $(SLICE_BUILD)/postroute.log $(SLICE_ROOT)/flow/slice/postroute.tcl
 
-$(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/holdfix.odb $(SLICE_BUILD)/swaps.txt $(SLICE_ROOT)/flow/slice/final.tcl
-	$(SLICE_STAGE) -log $(SLICE_BUILD)/final.log $(SLICE_ROOT)/flow/slice/final.tcl
+$(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/holdfix.odb $(SLICE_BUILD)/swaps.txt $(SLICE_ROOT)/flow/slice/final.tcl \
+  $(SLICE_ROOT)/flow/slice/reroute.tcl
+	$(subst -threads 4,-threads $(SLICE_ROUTE_THREADS),$(SLICE_STAGE)) -log $(SLICE_BUILD)/final.log $(SLICE_ROOT)/flow/slice/final.tcl
 
 # Stream the GDS
 # KLayout reads the DEF with the platform's layer map and takes each cell's

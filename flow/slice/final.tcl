@@ -13,11 +13,33 @@ set block [ord::get_db_block]
 # reported to it.
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
+# A swap that changes a cell's size moves its pins and may overlap its
+# neighbours, so those cells are legalized alone and the nets around them
+# routed again (flow/slice/reroute.tcl).
+source [file dirname [info script]]/reroute.tcl
+proc size_of {master} { regsub {_ASAP7_75t_\w+$} $master {} base; return $base }
 set file [open $build/swaps.txt]
+set sized {}
+set sized_nets {}
 foreach {name master} [read $file] {
-  [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+  set inst [$block findInst $name]
+  set old [[$inst getMaster] getName]
+  $inst swapMaster [[ord::get_db] findMaster $master]
+  if {[size_of $old] ne [size_of $master]} {
+    lappend sized $inst
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend sized_nets [$net getName] }
+    }
+  }
 }
 close $file
+puts "final: [llength $sized] cells sized after routing"
+if {[llength $sized]} {
+  legalize_only $sized
+  free_wires final $sized $sized_nets
+  reroute final $build
+}
 
 # Fill every row
 # Fillers carry only the rails, so they go in after routing. Each threshold

@@ -38,8 +38,8 @@ set_case_analysis 0 [get_ports {scan_en scan_mode scan_in*}]
 set start [clock seconds]
 
 # Repair setup to 15 ps, so that the port buffers are sized here
-# After routing the sizes stay, because a larger cell keeps neither the
-# routed pins nor, at the die edge, its site. The worst X-net input path
+# After routing a resize costs a legalization and a reroute around the cell
+# (final stage), so sizing is done here where it is free. The worst X-net input path
 # read 2.8 ps less slack in sign-off than here (slice-signoff-2), and its
 # crossing of the spine is about 6 ps longer with the 2:1 clusters.
 repair_timing -setup -skip_pin_swap -setup_margin 15

@@ -37,12 +37,21 @@ if {![dict size $endpoints] || $::env(SLICE_HOLD_ECO) ne "1"} {
 }
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
+# An endpoint keeps 30 ps of setup slack at SS for each buffer, about what a
+# BUFx2 and its wire take there. One that has less is left as it is and
+# listed: sign-off still judges its hold, and a buffer would trade a hold
+# margin for a setup miss.
 set added 0
+set skipped 0
 set nets {}
 dict for {name slacks} $endpoints {
   lassign $slacks hold setup
   set count [expr {int(ceil((5.0 - $hold) / 10.0))}]
-  if {$count > $setup / 30.0} { error "$name has $setup ps of setup slack for $count buffers" }
+  if {$count > $setup / 30.0} {
+    puts "holdfix: $name left as it is: hold $hold ps, setup $setup ps, too little for $count buffers"
+    incr skipped
+    continue
+  }
   set pin [sta::find_pin $name]
   if {$pin eq "NULL"} { error "no pin $name" }
   set iterm [sta::sta_to_db_pin $pin]
@@ -56,95 +65,15 @@ dict for {name slacks} $endpoints {
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $label -net_name ${label}_net
   }
 }
-puts "holdfix: $added delay buffers in front of [dict size $endpoints] endpoints"
+puts "holdfix: $added delay buffers in front of [expr {[dict size $endpoints] - $skipped}] endpoints, $skipped left for lack of setup slack"
 
-# Legalize the new buffers alone
-set fixed {}
+# Legalize the new buffers alone, free the wires around them and route
+source [file dirname [info script]]/reroute.tcl
+set added_insts {}
 foreach inst [$block getInsts] {
-  if {[string match hold_* [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
-  $inst setPlacementStatus LOCKED
-  lappend fixed $inst
+  if {[string match hold_* [$inst getName]]} { lappend added_insts $inst }
 }
-detailed_placement
-foreach inst $fixed { $inst setPlacementStatus PLACED }
-check_placement -verbose
-
-# Free the wires around the new buffers
-# In its first three passes the router reroutes only nets without wires and
-# never moves a routed one, while each pass still visits the whole slice. A
-# new buffer that lands under other nets' wires, or beside other cells' pins,
-# then leaves violations that no early pass can repair (slice-route-2: 557
-# and 502 after the first two passes). So every net with a global-route
-# guide on M1 to M3 within a micron of a new buffer, and every net on a cell
-# within that reach, loses its wires along with the changed nets and is
-# routed again on its guides. The clock nets with a non-default rule keep
-# their wires.
-set reach [ord::microns_to_dbu 1.0]
-set boxes {}
-foreach inst [$block getInsts] {
-  if {![string match hold_* [$inst getName]]} continue
-  set box [$inst getBBox]
-  lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-    [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-}
-proc overlaps {boxes x0 y0 x1 y1} {
-  foreach box $boxes {
-    lassign $box bx0 by0 bx1 by1
-    if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} { return 1 }
-  }
-  return 0
-}
-set freed [lsort -unique $nets]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  if {[[$inst getMaster] isBlock] || ![overlaps $boxes [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getNonDefaultRule] eq "NULL"} {
-      lappend freed [$net getName]
-    }
-  }
-}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net getNonDefaultRule] ne "NULL"} continue
-  foreach guide [$net getGuides] {
-    if {[[$guide getLayer] getName] ni {M1 M2 M3}} continue
-    set box [$guide getBox]
-    if {[overlaps $boxes [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
-      lappend freed [$net getName]
-      break
-    }
-  }
-}
-set freed [lsort -unique $freed]
-set destroyed 0
-foreach name $freed {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
-  }
-}
-puts "holdfix: wires of $destroyed nets removed, [llength [lsort -unique $nets]] of them changed"
-
-# Route the freed nets again
-# Read back from the database, the clock nets' pin-access wires lose the
-# router's mark that exempts them from their rule's double spacing, and the
-# router then reports them against the rails (423 of 527 violations after
-# the second pass on a copy of slice-route-2, on M1 and M2). No early pass
-# moves a routed net, so the rules are taken off the nets while the router
-# runs, and put back after it.
-global_route -end_incremental
-set rules {}
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] eq "NULL"} continue
-  lappend rules $net [$net getNonDefaultRule]
-  $net setNonDefaultRule NULL
-}
-puts "holdfix: rules of [expr {[llength $rules] / 2}] clock nets off while routing"
-set start [clock seconds]
-detailed_route -output_drc $build/holdfix_drc.rpt -drc_report_iter_step 1 -verbose 1
-puts "holdfix: detailed route took [expr {[clock seconds] - $start}] s"
-foreach {net rule} $rules { $net setNonDefaultRule $rule }
-check_antennas -report_file $build/holdfix_antennas.rpt
+legalize_only $added_insts
+free_wires holdfix $added_insts $nets
+reroute holdfix $build
 write_db $build/holdfix.odb

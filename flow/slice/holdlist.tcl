@@ -38,3 +38,23 @@ puts "holdlist: $listed endpoints within 5 ps of a hold miss"
 # of shift_corners.tcl. It writes hold_endpoints_shift.txt.
 exec -ignorestderr openroad -no_init -threads 1 -exit -log $build/holdlist_shift.log \
   [file dirname [info script]]/holdlist_shift.tcl >@ stdout 2>@ stderr
+
+# Give each shift endpoint its setup slack in func
+# The shift session reads setup against scan_clk's 10 ns period, so its
+# setup figure says nothing of the func paths through the same pin. A buffer
+# for a shift hold miss on an X-net input (g_cluster[2] xnet_n_in[31]) took
+# that path from +9.6 to -18.9 ps at SS. Each line keeps the lower of the
+# two setup slacks.
+set file [open $build/hold_endpoints_shift.txt]
+set lines [split [string trim [read $file]] \n]
+close $file
+set file [open $build/hold_endpoints_shift.txt w]
+foreach line $lines {
+  if {$line eq ""} continue
+  lassign $line name hold setup
+  set path [lindex [find_timing_paths -path_delay max -corner slow -to [sta::find_pin $name]] 0]
+  if {$path ne ""} { set setup [expr {min($setup, [get_property $path slack])}] }
+  puts $file [format "%s %.1f %.1f" $name $hold $setup]
+}
+close $file
+puts "holdlist: [llength $lines] shift endpoints given their func setup slack"

@@ -91,42 +91,57 @@ foreach pin [get_pins -hierarchical g_cluster*/clk] {
 report_worst_slack -max
 report_worst_slack -min
 
-# Repair setup by threshold voltage alone
-# A cell and its LVT, RVT and SLVT twins share footprint and pins, so a swap
-# leaves the routing as it is. The router's incremental mode is opened first,
-# because the resizer tells it of every swap and crashes without it.
+# Repair setup by threshold voltage, and size where that is not enough
+# A cell and its LVT and RVT twins share footprint and pins, so a swap leaves
+# the routing as it is; the few cells that the repair sizes up are
+# legalized and routed again by the final stage. The router's incremental
+# mode is opened first, because the resizer tells it of every swap and
+# crashes without it.
 repair_timing -setup -sequence vt_swap -setup_margin 5
 
-# Keep each cell's size
-# The resizer still sized three cells up in this mode (slice-route-2), and a
-# larger cell neither keeps the routed pins nor, at the die edge, its site:
-# two port buffers then overlapped the edge taps. A resized cell goes back
-# to its own size, in the threshold voltage that the repair chose.
+# Keep the repair's sizes
+# The repair sizes a few cells up in this mode, most of them repeaters on
+# the X-net branches that cross the spine. Taking such a resize back
+# (slice-route-3, and the first try of this layout) left the branch's
+# repeater a BUFx2 behind 119 ps of wire slew, and the cluster input at 49.7
+# ps of slew and -25.6 ps of setup. The final stage legalizes every resized
+# cell alone and routes the nets around it again.
 proc vt_base {master} { regsub {_ASAP7_75t_\w+$} $master {} base; return $base }
 proc vt_flavor {master} { regsub {^.*_ASAP7_75t_} $master {} flavor; return $flavor }
-set restored 0
+set resized 0
 foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
   set old [dict get $before [$inst getName]]
-  if {$master eq $old || [vt_base $master] eq [vt_base $old]} continue
-  set twin [[ord::get_db] findMaster [vt_base $old]_ASAP7_75t_[vt_flavor $master]]
-  if {$twin eq "NULL"} { set twin [[ord::get_db] findMaster $old] }
-  puts "Keeping the size of [$inst getName]: [$twin getName] in place of $master"
-  $inst swapMaster $twin
-  incr restored
+  set master [[$inst getMaster] getName]
+  if {[vt_base $master] ne [vt_base $old]} {
+    puts "postroute: [$inst getName] sized from $old to $master"
+    incr resized
+  }
 }
-puts "postroute: $restored resized cells kept at their size"
+puts "postroute: $resized cells sized by the setup repair"
 
-# Swap the drivers of nets that break the slew limit to SLVT
+# Size up the drivers of nets that break the slew limit
+# The slice has no SLVT cells, so a driver takes the next drive strength of
+# its kind in its own threshold voltage. A driver with no larger twin is
+# listed and left, and sign-off judges its slew.
+set next_size {BUFx2 BUFx3 BUFx3 BUFx4f BUFx4f BUFx6f BUFx6f BUFx8 BUFx8 BUFx12f
+  BUFx4 BUFx6f INVx1 INVx2 INVx2 INVx3 INVx3 INVx4 INVx4 INVx5 INVx5 INVx6 INVx6 INVx8 INVx8 INVx11 INVx11 INVx13}
 utl::teeStringBegin
 report_check_types -max_slew -violators
 set slews [utl::teeStringEnd]
 foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)$} $slews] {
   set driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
   set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-  regsub {_ASAP7_75t_\w+$} [[$inst getMaster] getName] _ASAP7_75t_SL twin
-  puts "Swapping [$inst getName] to $twin for the slew at $pin"
-  $inst swapMaster [[ord::get_db] findMaster $twin]
+  set master [[$inst getMaster] getName]
+  set twin NULL
+  if {[dict exists $next_size [vt_base $master]]} {
+    set twin [[ord::get_db] findMaster [dict get $next_size [vt_base $master]]_ASAP7_75t_[vt_flavor $master]]
+  }
+  if {$twin eq "NULL"} {
+    puts "postroute: no larger twin of $master for the slew at $pin"
+    continue
+  }
+  puts "postroute: [$inst getName] sized from $master to [$twin getName] for the slew at $pin"
+  $inst swapMaster $twin
 }
 report_worst_slack -max
 report_worst_slack -min
