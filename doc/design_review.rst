@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it,
-working concrete cases through it by reading. A second review of the plan
+The plan was reviewed before design work by independent reviews that took no
+part in it, working concrete cases through it by reading. A second review of the plan
 added cases S1 to S4, and a review of the 2:1 partition outline added F1 to
 F4. The table keeps each finding with its failing case, its
 severity, the fix and the testbench run (``+test=NAME``), check or flow run
@@ -114,7 +114,7 @@ Review of the 2:1 partition outline
 
 The cluster was reshaped from 90.07 x 133.11 um (1.48:1) to 81.00 x 148.50 um
 (1.83:1), which makes the slice 182.14 x 397.17 um (2.18:1). Before it was
-built, a reviewer who had no part in the new floorplan worked pins per edge,
+built, an independent review that took no part in the new floorplan worked pins per edge,
 X-net crossing lengths, spine pin slots, the cluster port budgets and the
 instruction path to the far element row through the trial floorplan of the
 synthesized cluster and the slice floorplan derived from it.

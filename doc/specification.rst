@@ -370,8 +370,11 @@ route
 cluster hold, tree        10 ps       a working margin, not derived
 cluster hold, global      20 ps       the estimate read up to 12.7 ps more hold
 route                                 than extraction (cluster-make-2)
-cluster and slice setup   5 ps        extracted parasitics, threshold-voltage
-after routing                         swaps and a few resizes
+cluster setup after       5 ps        extracted parasitics, threshold-voltage
+routing                               swaps
+slice setup after         15 ps       sign-off read the worst X-net input 9.4
+routing                               ps worse than the flow's final timing
+                                      (slice-signoff-4)
 slice slew, global route  15 ps       under each pin's limit
 slice setup, global       15 ps       the worst X-net input read 2.8 ps less
 route                                 in sign-off, and the 2:1 spine crossing

@@ -41,6 +41,17 @@ run                   level    stage reached       RTL      WNS (ps)    TNS (ps)
 `slice-ir-3`_         slice    drop, 2:1 points    c7424b5  -           -         -           -         -    -
 `flat-timing-3`_      both     flat, earlier       c7424b5  -56.5       -8,848    -6.1 (FF)   -         -    -
 `eco-trial-1`_        slice    ECO, routed         c7424b5  -66.2       -339      -6.1 (FF)   -         0    -
+`flat-timing-4`_      both     flat, 2:1           c7424b5  -12.0       -         -14.1 (FF)  -         -    -
+`clock-skew-2`_       slice    clock spread, 2:1   c7424b5  -           -         -           -         -    -
+`cluster-make-3`_     cluster  GDS, rebuilt        c7424b5  +1.9 (grt)  0         +7.5 (FF)   0         0    -
+`cluster-signoff-4`_  cluster  SIGNOFF PASS        c7424b5  +10.3       0         +4.5 (FF)   0         0    3,887
+`slice-groute-8`_     slice    global routing      c7424b5  -4.5        -         -2.4 (FF)   0         -    -
+`slice-route-4`_      slice    detailed routing    c7424b5  -25.6       -         -1.4 (FF)   0         0    -
+`slice-signoff-4`_    slice    SIGNOFF FAIL        c7424b5  -1.6        -1.7      +2.3 (FF)   0         0    1,877
+`slice-signoff-5`_    slice    SIGNOFF FAIL        c7424b5  -0.8        -0.8      +2.3 (FF)   0         0    1,877
+`slice-final-6`_      slice    final, not judged   c7424b5  -4.8        -         -           0         0    -
+`flat-timing-5`_      both     flat, rebuilt       c7424b5  +4.1        0         -0.9 (FF)   -         -    -
+`clock-skew-3`_       slice    clock spread        c7424b5  -           -         -           -         -    -
 ====================  =======  ==================  =======  ==========  ========  ==========  ========  ===  ==========
 
 The placement rows come from the flow at 3eacf04 (cluster) and de05653
@@ -68,6 +79,16 @@ slice-signoff-2 and cluster-signoff-1 with the flat-timing script of
 219830b.
 eco-trial-1 ran the ECO flow of d3a054c on a copy of the slice-signoff-2
 layout, whose timing it reports against.
+flat-timing-4 and clock-skew-2 timed the layouts of slice-signoff-3 and
+cluster-signoff-3; their logs were not kept, and the figures are those that
+the pending rows carried. The rebuilt rows come from one ``make`` of both
+levels from an empty build folder on a new machine: cluster-make-3 and
+cluster-signoff-4 with the cluster flow of 9c1b871, slice-groute-8 and
+slice-route-4 with the slice flow of 1465036, slice-signoff-4 with the
+stages after routing of a6707dd, slice-signoff-5 with the post-route repair
+to 15 ps of the commit that records it. In slice-route-4 the figures are
+the extracted timing before the hold stage; in slice-final-6 the flow's own
+extraction. flat-timing-5 and clock-skew-3 timed slice-signoff-5's layout.
 
 .. _synth-ce8: 2026-12-21-element-count.rst
 .. _place-ce6-1: 2026-12-21-cluster-placement.rst
@@ -100,3 +121,14 @@ layout, whose timing it reports against.
 .. _slice-signoff-3: 2026-12-22-slice-2to1.rst
 .. _flat-timing-3: 2026-12-22-slice-2to1.rst
 .. _slice-ir-3: 2026-12-22-slice-2to1.rst
+.. _flat-timing-4: 2026-12-22-rebuild.rst
+.. _clock-skew-2: 2026-12-22-rebuild.rst
+.. _cluster-make-3: 2026-12-22-rebuild.rst
+.. _cluster-signoff-4: 2026-12-22-rebuild.rst
+.. _slice-groute-8: 2026-12-22-rebuild.rst
+.. _slice-route-4: 2026-12-22-rebuild.rst
+.. _slice-signoff-4: 2026-12-22-rebuild.rst
+.. _slice-signoff-5: 2026-12-22-rebuild.rst
+.. _slice-final-6: 2026-12-22-rebuild.rst
+.. _flat-timing-5: 2026-12-22-rebuild.rst
+.. _clock-skew-3: 2026-12-22-rebuild.rst

@@ -15,16 +15,16 @@ cluster,timed_endpoints,13050
 cluster,wire_length_um,226201
 slice,bench_element_ops_per_cycle,24
 slice,bench_reload_cycles,3072
-slice,cell_area_um2,1842.15
-slice,core_area_um2,73274.6
-slice,die_area_um2,73382.8
+slice,cell_area_um2,1877.34
+slice,core_area_um2,72243
+slice,die_area_um2,72341.3
 slice,excepted_endpoints,8
 slice,exceptions,9
-slice,hold_slack_ns,-0.006087
+slice,hold_slack_ns,0.002337
 slice,max_delays_ns,1.176
 slice,period_ns,1.176
-slice,power_mw,150.284
-slice,setup_slack_ns,-0.001422
-slice,synth_cells,7804
-slice,timed_endpoints,11968
-slice,wire_length_um,198674
+slice,power_mw,151.62
+slice,setup_slack_ns,-0.000792
+slice,synth_cells,8220
+slice,timed_endpoints,12792
+slice,wire_length_um,192009

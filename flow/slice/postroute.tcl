@@ -96,8 +96,13 @@ report_worst_slack -min
 # the routing as it is; the few cells that the repair sizes up are
 # legalized and routed again by the final stage. The router's incremental
 # mode is opened first, because the resizer tells it of every swap and
-# crashes without it.
-repair_timing -setup -sequence vt_swap -setup_margin 5
+# crashes without it. Sign-off read the worst X-net input 9.4 ps worse than
+# this stage's timing after the final stage (slice-signoff-4: -1.6 against
+# +7.7 ps, xnet_e_in[50] into g_cluster[1]), so the repair works to 15 ps.
+# Letting it size cells up as well (slice-final-6: 43 cells) made the final
+# stage's reroute around them cost the spine-crossing inputs more than the
+# sizes gained (-4.8 against -3.6 ps in the flow's own extraction).
+repair_timing -setup -sequence vt_swap -setup_margin 15
 
 # Keep the repair's sizes
 # The repair sizes a few cells up in this mode, most of them repeaters on
