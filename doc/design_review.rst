@@ -74,7 +74,7 @@ First review
      - The starvation guard adds gate levels to the one-cycle allocator with no slack kept.
      - moderate
      - The base keeps 120 ps of setup slack on the grant endpoints.
-     - slice placement record (+204 ps); sign-off timing reports
+     - slice placement record (+204 ps); on the rebuilt 2:1 base the ECO script reads 58.9 ps with extracted parasitics (``eco-2``), short of the 120 ps, and listed as open in the README
 
 Second review
 -------------
@@ -102,7 +102,7 @@ Second review
      - The slice's IR analysis counted the staging banks but no power for the four clusters.
      - serious
      - Each cluster instance counts with its own measured full-load power from the cluster's own sign-off run.
-     - slice sign-off, ir (run ``slice-signoff-2``: 1.19% VDD, 1.20% VSS against the 2% share)
+     - slice sign-off, ir (run ``slice-signoff-2``: 1.19% VDD, 1.20% VSS against the 2% share; at 2:1, run ``slice-signoff-5``: 1.17% VDD, 1.32% VSS)
    * - S4
      - A host write accepted after the core reset was asserted reached logic in reset and was lost.
      - serious

@@ -17,6 +17,14 @@ foreach vt {L R SL} {
 }
 filler_placement $fillers
 check_placement -verbose
+
+# Tie every supply pin to its net
+# The database is read anew from LEF and DEF, which carry no global connection
+# rules, so they are stated again as the base's grid stage states them.
+# Without them every cell's VDD and VSS pin was left on no net (eco-2, first
+# sign-off: 1,156,770 supply pins).
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 
 # Write the database, the DEF and the netlist

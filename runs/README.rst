@@ -52,6 +52,8 @@ run                   level    stage reached       RTL      WNS (ps)    TNS (ps)
 `slice-final-6`_      slice    final, not judged   c7424b5  -4.8        -         -           0         0    -
 `flat-timing-5`_      both     flat, rebuilt       c7424b5  +4.1        0         -0.9 (FF)   -         -    -
 `clock-skew-3`_       slice    clock spread        c7424b5  -           -         -           -         -    -
+`eco-2`_              eco      ECO, routed         c7424b5  +8.9        -         +1.5 (FF)   -         -    -
+`eco-signoff-2`_      eco      SIGNOFF FAIL        c7424b5  -1.6        -1.6      +3.0 (FF)   -         158  1,900
 ====================  =======  ==================  =======  ==========  ========  ==========  ========  ===  ==========
 
 The placement rows come from the flow at 3eacf04 (cluster) and de05653
@@ -89,6 +91,9 @@ stages after routing of a6707dd, slice-signoff-5 with the post-route repair
 to 15 ps of the commit that records it. In slice-route-4 the figures are
 the extracted timing before the hold stage; in slice-final-6 the flow's own
 extraction. flat-timing-5 and clock-skew-3 timed slice-signoff-5's layout.
+eco-2 and eco-signoff-2 ran the ECO flow of the commit that records them
+on the slice-signoff-5 base; eco-2's figures are the flow's own extraction,
+and the DRC column of eco-signoff-2 counts the router's rule faults.
 
 .. _synth-ce8: 2026-12-21-element-count.rst
 .. _place-ce6-1: 2026-12-21-cluster-placement.rst
@@ -132,3 +137,5 @@ extraction. flat-timing-5 and clock-skew-3 timed slice-signoff-5's layout.
 .. _slice-final-6: 2026-12-22-rebuild.rst
 .. _flat-timing-5: 2026-12-22-rebuild.rst
 .. _clock-skew-3: 2026-12-22-rebuild.rst
+.. _eco-2: 2026-12-22-eco-2.rst
+.. _eco-signoff-2: 2026-12-22-eco-2.rst

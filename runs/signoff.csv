@@ -28,3 +28,18 @@ slice,setup_slack_ns,-0.000792
 slice,synth_cells,8220
 slice,timed_endpoints,12792
 slice,wire_length_um,192009
+slice_eco,bench_element_ops_per_cycle,24
+slice_eco,bench_reload_cycles,3072
+slice_eco,cell_area_um2,1900.36
+slice_eco,core_area_um2,72243
+slice_eco,die_area_um2,72341.3
+slice_eco,excepted_endpoints,8
+slice_eco,exceptions,9
+slice_eco,hold_slack_ns,0.00296
+slice_eco,max_delays_ns,1.176
+slice_eco,period_ns,1.176
+slice_eco,power_mw,151.635
+slice_eco,setup_slack_ns,-0.001572
+slice_eco,synth_cells,8499
+slice_eco,timed_endpoints,12828
+slice_eco,wire_length_um,195173

@@ -131,28 +131,31 @@ reason = "lockup latches where a top scan chain passes from one root clock branc
 # Chip feed points
 # The chip's M8 straps cross the slice's M7 straps. VDD and VSS each have an
 # M8 strap every 43.2 um, VDD from 10.8 um and VSS from 32.4 um, and each
-# crossing is a feed point: on the M7 straps every 10.8 um, and on the pair
-# that runs along each cluster column's center line (VSS at 48.716 and
-# 150.686 um, VDD at 49.42 and 151.39 um).
+# crossing is a feed point: on the M7 straps every 10.8 um, on the pair
+# that runs along the west cluster column's center line (VSS at 44.180 um,
+# VDD at 44.884 um), and on the east column's center-line VSS strap at
+# 136.996 um, beside the regular VDD strap at 137.7 um that stands on that
+# line (centers of the straps).
 [power]
 sources.VDD = [
-  ["M7", 8.1, 10.8], ["M7", 18.9, 10.8], ["M7", 29.7, 10.8], ["M7", 40.5, 10.8], ["M7", 51.3, 10.8], ["M7", 62.1, 10.8], ["M7", 72.9, 10.8], ["M7", 83.7, 10.8], ["M7", 94.5, 10.8], ["M7", 105.3, 10.8], ["M7", 116.1, 10.8], ["M7", 126.9, 10.8], ["M7", 137.7, 10.8], ["M7", 148.5, 10.8], ["M7", 159.3, 10.8], ["M7", 170.1, 10.8], ["M7", 180.9, 10.8], ["M7", 191.7, 10.8], ["M7", 49.42, 10.8], ["M7", 151.39, 10.8],
-  ["M7", 8.1, 54.0], ["M7", 18.9, 54.0], ["M7", 29.7, 54.0], ["M7", 40.5, 54.0], ["M7", 51.3, 54.0], ["M7", 62.1, 54.0], ["M7", 72.9, 54.0], ["M7", 83.7, 54.0], ["M7", 94.5, 54.0], ["M7", 105.3, 54.0], ["M7", 116.1, 54.0], ["M7", 126.9, 54.0], ["M7", 137.7, 54.0], ["M7", 148.5, 54.0], ["M7", 159.3, 54.0], ["M7", 170.1, 54.0], ["M7", 180.9, 54.0], ["M7", 191.7, 54.0], ["M7", 49.42, 54.0], ["M7", 151.39, 54.0],
-  ["M7", 8.1, 97.2], ["M7", 18.9, 97.2], ["M7", 29.7, 97.2], ["M7", 40.5, 97.2], ["M7", 51.3, 97.2], ["M7", 62.1, 97.2], ["M7", 72.9, 97.2], ["M7", 83.7, 97.2], ["M7", 94.5, 97.2], ["M7", 105.3, 97.2], ["M7", 116.1, 97.2], ["M7", 126.9, 97.2], ["M7", 137.7, 97.2], ["M7", 148.5, 97.2], ["M7", 159.3, 97.2], ["M7", 170.1, 97.2], ["M7", 180.9, 97.2], ["M7", 191.7, 97.2], ["M7", 49.42, 97.2], ["M7", 151.39, 97.2],
-  ["M7", 8.1, 140.4], ["M7", 18.9, 140.4], ["M7", 29.7, 140.4], ["M7", 40.5, 140.4], ["M7", 51.3, 140.4], ["M7", 62.1, 140.4], ["M7", 72.9, 140.4], ["M7", 83.7, 140.4], ["M7", 94.5, 140.4], ["M7", 105.3, 140.4], ["M7", 116.1, 140.4], ["M7", 126.9, 140.4], ["M7", 137.7, 140.4], ["M7", 148.5, 140.4], ["M7", 159.3, 140.4], ["M7", 170.1, 140.4], ["M7", 180.9, 140.4], ["M7", 191.7, 140.4], ["M7", 49.42, 140.4], ["M7", 151.39, 140.4],
-  ["M7", 8.1, 183.6], ["M7", 18.9, 183.6], ["M7", 29.7, 183.6], ["M7", 40.5, 183.6], ["M7", 51.3, 183.6], ["M7", 62.1, 183.6], ["M7", 72.9, 183.6], ["M7", 83.7, 183.6], ["M7", 94.5, 183.6], ["M7", 105.3, 183.6], ["M7", 116.1, 183.6], ["M7", 126.9, 183.6], ["M7", 137.7, 183.6], ["M7", 148.5, 183.6], ["M7", 159.3, 183.6], ["M7", 170.1, 183.6], ["M7", 180.9, 183.6], ["M7", 191.7, 183.6], ["M7", 49.42, 183.6], ["M7", 151.39, 183.6],
-  ["M7", 8.1, 226.8], ["M7", 18.9, 226.8], ["M7", 29.7, 226.8], ["M7", 40.5, 226.8], ["M7", 51.3, 226.8], ["M7", 62.1, 226.8], ["M7", 72.9, 226.8], ["M7", 83.7, 226.8], ["M7", 94.5, 226.8], ["M7", 105.3, 226.8], ["M7", 116.1, 226.8], ["M7", 126.9, 226.8], ["M7", 137.7, 226.8], ["M7", 148.5, 226.8], ["M7", 159.3, 226.8], ["M7", 170.1, 226.8], ["M7", 180.9, 226.8], ["M7", 191.7, 226.8], ["M7", 49.42, 226.8], ["M7", 151.39, 226.8],
-  ["M7", 8.1, 270.0], ["M7", 18.9, 270.0], ["M7", 29.7, 270.0], ["M7", 40.5, 270.0], ["M7", 51.3, 270.0], ["M7", 62.1, 270.0], ["M7", 72.9, 270.0], ["M7", 83.7, 270.0], ["M7", 94.5, 270.0], ["M7", 105.3, 270.0], ["M7", 116.1, 270.0], ["M7", 126.9, 270.0], ["M7", 137.7, 270.0], ["M7", 148.5, 270.0], ["M7", 159.3, 270.0], ["M7", 170.1, 270.0], ["M7", 180.9, 270.0], ["M7", 191.7, 270.0], ["M7", 49.42, 270.0], ["M7", 151.39, 270.0],
-  ["M7", 8.1, 313.2], ["M7", 18.9, 313.2], ["M7", 29.7, 313.2], ["M7", 40.5, 313.2], ["M7", 51.3, 313.2], ["M7", 62.1, 313.2], ["M7", 72.9, 313.2], ["M7", 83.7, 313.2], ["M7", 94.5, 313.2], ["M7", 105.3, 313.2], ["M7", 116.1, 313.2], ["M7", 126.9, 313.2], ["M7", 137.7, 313.2], ["M7", 148.5, 313.2], ["M7", 159.3, 313.2], ["M7", 170.1, 313.2], ["M7", 180.9, 313.2], ["M7", 191.7, 313.2], ["M7", 49.42, 313.2], ["M7", 151.39, 313.2],
-  ["M7", 8.1, 356.4], ["M7", 18.9, 356.4], ["M7", 29.7, 356.4], ["M7", 40.5, 356.4], ["M7", 51.3, 356.4], ["M7", 62.1, 356.4], ["M7", 72.9, 356.4], ["M7", 83.7, 356.4], ["M7", 94.5, 356.4], ["M7", 105.3, 356.4], ["M7", 116.1, 356.4], ["M7", 126.9, 356.4], ["M7", 137.7, 356.4], ["M7", 148.5, 356.4], ["M7", 159.3, 356.4], ["M7", 170.1, 356.4], ["M7", 180.9, 356.4], ["M7", 191.7, 356.4], ["M7", 49.42, 356.4], ["M7", 151.39, 356.4],
+  ["M7", 8.1, 10.8], ["M7", 18.9, 10.8], ["M7", 29.7, 10.8], ["M7", 40.5, 10.8], ["M7", 51.3, 10.8], ["M7", 62.1, 10.8], ["M7", 72.9, 10.8], ["M7", 83.7, 10.8], ["M7", 94.5, 10.8], ["M7", 105.3, 10.8], ["M7", 116.1, 10.8], ["M7", 126.9, 10.8], ["M7", 137.7, 10.8], ["M7", 148.5, 10.8], ["M7", 159.3, 10.8], ["M7", 170.1, 10.8], ["M7", 180.9, 10.8], ["M7", 44.884, 10.8],
+  ["M7", 8.1, 54.0], ["M7", 18.9, 54.0], ["M7", 29.7, 54.0], ["M7", 40.5, 54.0], ["M7", 51.3, 54.0], ["M7", 62.1, 54.0], ["M7", 72.9, 54.0], ["M7", 83.7, 54.0], ["M7", 94.5, 54.0], ["M7", 105.3, 54.0], ["M7", 116.1, 54.0], ["M7", 126.9, 54.0], ["M7", 137.7, 54.0], ["M7", 148.5, 54.0], ["M7", 159.3, 54.0], ["M7", 170.1, 54.0], ["M7", 180.9, 54.0], ["M7", 44.884, 54.0],
+  ["M7", 8.1, 97.2], ["M7", 18.9, 97.2], ["M7", 29.7, 97.2], ["M7", 40.5, 97.2], ["M7", 51.3, 97.2], ["M7", 62.1, 97.2], ["M7", 72.9, 97.2], ["M7", 83.7, 97.2], ["M7", 94.5, 97.2], ["M7", 105.3, 97.2], ["M7", 116.1, 97.2], ["M7", 126.9, 97.2], ["M7", 137.7, 97.2], ["M7", 148.5, 97.2], ["M7", 159.3, 97.2], ["M7", 170.1, 97.2], ["M7", 180.9, 97.2], ["M7", 44.884, 97.2],
+  ["M7", 8.1, 140.4], ["M7", 18.9, 140.4], ["M7", 29.7, 140.4], ["M7", 40.5, 140.4], ["M7", 51.3, 140.4], ["M7", 62.1, 140.4], ["M7", 72.9, 140.4], ["M7", 83.7, 140.4], ["M7", 94.5, 140.4], ["M7", 105.3, 140.4], ["M7", 116.1, 140.4], ["M7", 126.9, 140.4], ["M7", 137.7, 140.4], ["M7", 148.5, 140.4], ["M7", 159.3, 140.4], ["M7", 170.1, 140.4], ["M7", 180.9, 140.4], ["M7", 44.884, 140.4],
+  ["M7", 8.1, 183.6], ["M7", 18.9, 183.6], ["M7", 29.7, 183.6], ["M7", 40.5, 183.6], ["M7", 51.3, 183.6], ["M7", 62.1, 183.6], ["M7", 72.9, 183.6], ["M7", 83.7, 183.6], ["M7", 94.5, 183.6], ["M7", 105.3, 183.6], ["M7", 116.1, 183.6], ["M7", 126.9, 183.6], ["M7", 137.7, 183.6], ["M7", 148.5, 183.6], ["M7", 159.3, 183.6], ["M7", 170.1, 183.6], ["M7", 180.9, 183.6], ["M7", 44.884, 183.6],
+  ["M7", 8.1, 226.8], ["M7", 18.9, 226.8], ["M7", 29.7, 226.8], ["M7", 40.5, 226.8], ["M7", 51.3, 226.8], ["M7", 62.1, 226.8], ["M7", 72.9, 226.8], ["M7", 83.7, 226.8], ["M7", 94.5, 226.8], ["M7", 105.3, 226.8], ["M7", 116.1, 226.8], ["M7", 126.9, 226.8], ["M7", 137.7, 226.8], ["M7", 148.5, 226.8], ["M7", 159.3, 226.8], ["M7", 170.1, 226.8], ["M7", 180.9, 226.8], ["M7", 44.884, 226.8],
+  ["M7", 8.1, 270.0], ["M7", 18.9, 270.0], ["M7", 29.7, 270.0], ["M7", 40.5, 270.0], ["M7", 51.3, 270.0], ["M7", 62.1, 270.0], ["M7", 72.9, 270.0], ["M7", 83.7, 270.0], ["M7", 94.5, 270.0], ["M7", 105.3, 270.0], ["M7", 116.1, 270.0], ["M7", 126.9, 270.0], ["M7", 137.7, 270.0], ["M7", 148.5, 270.0], ["M7", 159.3, 270.0], ["M7", 170.1, 270.0], ["M7", 180.9, 270.0], ["M7", 44.884, 270.0],
+  ["M7", 8.1, 313.2], ["M7", 18.9, 313.2], ["M7", 29.7, 313.2], ["M7", 40.5, 313.2], ["M7", 51.3, 313.2], ["M7", 62.1, 313.2], ["M7", 72.9, 313.2], ["M7", 83.7, 313.2], ["M7", 94.5, 313.2], ["M7", 105.3, 313.2], ["M7", 116.1, 313.2], ["M7", 126.9, 313.2], ["M7", 137.7, 313.2], ["M7", 148.5, 313.2], ["M7", 159.3, 313.2], ["M7", 170.1, 313.2], ["M7", 180.9, 313.2], ["M7", 44.884, 313.2],
+  ["M7", 8.1, 356.4], ["M7", 18.9, 356.4], ["M7", 29.7, 356.4], ["M7", 40.5, 356.4], ["M7", 51.3, 356.4], ["M7", 62.1, 356.4], ["M7", 72.9, 356.4], ["M7", 83.7, 356.4], ["M7", 94.5, 356.4], ["M7", 105.3, 356.4], ["M7", 116.1, 356.4], ["M7", 126.9, 356.4], ["M7", 137.7, 356.4], ["M7", 148.5, 356.4], ["M7", 159.3, 356.4], ["M7", 170.1, 356.4], ["M7", 180.9, 356.4], ["M7", 44.884, 356.4],
 ]
 sources.VSS = [
-  ["M7", 2.7, 32.4], ["M7", 13.5, 32.4], ["M7", 24.3, 32.4], ["M7", 35.1, 32.4], ["M7", 45.9, 32.4], ["M7", 56.7, 32.4], ["M7", 67.5, 32.4], ["M7", 78.3, 32.4], ["M7", 89.1, 32.4], ["M7", 99.9, 32.4], ["M7", 110.7, 32.4], ["M7", 121.5, 32.4], ["M7", 132.3, 32.4], ["M7", 143.1, 32.4], ["M7", 153.9, 32.4], ["M7", 164.7, 32.4], ["M7", 175.5, 32.4], ["M7", 186.3, 32.4], ["M7", 197.1, 32.4], ["M7", 48.716, 32.4], ["M7", 150.686, 32.4],
-  ["M7", 2.7, 75.6], ["M7", 13.5, 75.6], ["M7", 24.3, 75.6], ["M7", 35.1, 75.6], ["M7", 45.9, 75.6], ["M7", 56.7, 75.6], ["M7", 67.5, 75.6], ["M7", 78.3, 75.6], ["M7", 89.1, 75.6], ["M7", 99.9, 75.6], ["M7", 110.7, 75.6], ["M7", 121.5, 75.6], ["M7", 132.3, 75.6], ["M7", 143.1, 75.6], ["M7", 153.9, 75.6], ["M7", 164.7, 75.6], ["M7", 175.5, 75.6], ["M7", 186.3, 75.6], ["M7", 197.1, 75.6], ["M7", 48.716, 75.6], ["M7", 150.686, 75.6],
-  ["M7", 2.7, 118.8], ["M7", 13.5, 118.8], ["M7", 24.3, 118.8], ["M7", 35.1, 118.8], ["M7", 45.9, 118.8], ["M7", 56.7, 118.8], ["M7", 67.5, 118.8], ["M7", 78.3, 118.8], ["M7", 89.1, 118.8], ["M7", 99.9, 118.8], ["M7", 110.7, 118.8], ["M7", 121.5, 118.8], ["M7", 132.3, 118.8], ["M7", 143.1, 118.8], ["M7", 153.9, 118.8], ["M7", 164.7, 118.8], ["M7", 175.5, 118.8], ["M7", 186.3, 118.8], ["M7", 197.1, 118.8], ["M7", 48.716, 118.8], ["M7", 150.686, 118.8],
-  ["M7", 2.7, 162.0], ["M7", 13.5, 162.0], ["M7", 24.3, 162.0], ["M7", 35.1, 162.0], ["M7", 45.9, 162.0], ["M7", 56.7, 162.0], ["M7", 67.5, 162.0], ["M7", 78.3, 162.0], ["M7", 89.1, 162.0], ["M7", 99.9, 162.0], ["M7", 110.7, 162.0], ["M7", 121.5, 162.0], ["M7", 132.3, 162.0], ["M7", 143.1, 162.0], ["M7", 153.9, 162.0], ["M7", 164.7, 162.0], ["M7", 175.5, 162.0], ["M7", 186.3, 162.0], ["M7", 197.1, 162.0], ["M7", 48.716, 162.0], ["M7", 150.686, 162.0],
-  ["M7", 2.7, 205.2], ["M7", 13.5, 205.2], ["M7", 24.3, 205.2], ["M7", 35.1, 205.2], ["M7", 45.9, 205.2], ["M7", 56.7, 205.2], ["M7", 67.5, 205.2], ["M7", 78.3, 205.2], ["M7", 89.1, 205.2], ["M7", 99.9, 205.2], ["M7", 110.7, 205.2], ["M7", 121.5, 205.2], ["M7", 132.3, 205.2], ["M7", 143.1, 205.2], ["M7", 153.9, 205.2], ["M7", 164.7, 205.2], ["M7", 175.5, 205.2], ["M7", 186.3, 205.2], ["M7", 197.1, 205.2], ["M7", 48.716, 205.2], ["M7", 150.686, 205.2],
-  ["M7", 2.7, 248.4], ["M7", 13.5, 248.4], ["M7", 24.3, 248.4], ["M7", 35.1, 248.4], ["M7", 45.9, 248.4], ["M7", 56.7, 248.4], ["M7", 67.5, 248.4], ["M7", 78.3, 248.4], ["M7", 89.1, 248.4], ["M7", 99.9, 248.4], ["M7", 110.7, 248.4], ["M7", 121.5, 248.4], ["M7", 132.3, 248.4], ["M7", 143.1, 248.4], ["M7", 153.9, 248.4], ["M7", 164.7, 248.4], ["M7", 175.5, 248.4], ["M7", 186.3, 248.4], ["M7", 197.1, 248.4], ["M7", 48.716, 248.4], ["M7", 150.686, 248.4],
-  ["M7", 2.7, 291.6], ["M7", 13.5, 291.6], ["M7", 24.3, 291.6], ["M7", 35.1, 291.6], ["M7", 45.9, 291.6], ["M7", 56.7, 291.6], ["M7", 67.5, 291.6], ["M7", 78.3, 291.6], ["M7", 89.1, 291.6], ["M7", 99.9, 291.6], ["M7", 110.7, 291.6], ["M7", 121.5, 291.6], ["M7", 132.3, 291.6], ["M7", 143.1, 291.6], ["M7", 153.9, 291.6], ["M7", 164.7, 291.6], ["M7", 175.5, 291.6], ["M7", 186.3, 291.6], ["M7", 197.1, 291.6], ["M7", 48.716, 291.6], ["M7", 150.686, 291.6],
-  ["M7", 2.7, 334.8], ["M7", 13.5, 334.8], ["M7", 24.3, 334.8], ["M7", 35.1, 334.8], ["M7", 45.9, 334.8], ["M7", 56.7, 334.8], ["M7", 67.5, 334.8], ["M7", 78.3, 334.8], ["M7", 89.1, 334.8], ["M7", 99.9, 334.8], ["M7", 110.7, 334.8], ["M7", 121.5, 334.8], ["M7", 132.3, 334.8], ["M7", 143.1, 334.8], ["M7", 153.9, 334.8], ["M7", 164.7, 334.8], ["M7", 175.5, 334.8], ["M7", 186.3, 334.8], ["M7", 197.1, 334.8], ["M7", 48.716, 334.8], ["M7", 150.686, 334.8],
+  ["M7", 2.7, 32.4], ["M7", 13.5, 32.4], ["M7", 24.3, 32.4], ["M7", 35.1, 32.4], ["M7", 45.9, 32.4], ["M7", 56.7, 32.4], ["M7", 67.5, 32.4], ["M7", 78.3, 32.4], ["M7", 89.1, 32.4], ["M7", 99.9, 32.4], ["M7", 110.7, 32.4], ["M7", 121.5, 32.4], ["M7", 132.3, 32.4], ["M7", 143.1, 32.4], ["M7", 153.9, 32.4], ["M7", 164.7, 32.4], ["M7", 175.5, 32.4], ["M7", 44.18, 32.4], ["M7", 136.996, 32.4],
+  ["M7", 2.7, 75.6], ["M7", 13.5, 75.6], ["M7", 24.3, 75.6], ["M7", 35.1, 75.6], ["M7", 45.9, 75.6], ["M7", 56.7, 75.6], ["M7", 67.5, 75.6], ["M7", 78.3, 75.6], ["M7", 89.1, 75.6], ["M7", 99.9, 75.6], ["M7", 110.7, 75.6], ["M7", 121.5, 75.6], ["M7", 132.3, 75.6], ["M7", 143.1, 75.6], ["M7", 153.9, 75.6], ["M7", 164.7, 75.6], ["M7", 175.5, 75.6], ["M7", 44.18, 75.6], ["M7", 136.996, 75.6],
+  ["M7", 2.7, 118.8], ["M7", 13.5, 118.8], ["M7", 24.3, 118.8], ["M7", 35.1, 118.8], ["M7", 45.9, 118.8], ["M7", 56.7, 118.8], ["M7", 67.5, 118.8], ["M7", 78.3, 118.8], ["M7", 89.1, 118.8], ["M7", 99.9, 118.8], ["M7", 110.7, 118.8], ["M7", 121.5, 118.8], ["M7", 132.3, 118.8], ["M7", 143.1, 118.8], ["M7", 153.9, 118.8], ["M7", 164.7, 118.8], ["M7", 175.5, 118.8], ["M7", 44.18, 118.8], ["M7", 136.996, 118.8],
+  ["M7", 2.7, 162.0], ["M7", 13.5, 162.0], ["M7", 24.3, 162.0], ["M7", 35.1, 162.0], ["M7", 45.9, 162.0], ["M7", 56.7, 162.0], ["M7", 67.5, 162.0], ["M7", 78.3, 162.0], ["M7", 89.1, 162.0], ["M7", 99.9, 162.0], ["M7", 110.7, 162.0], ["M7", 121.5, 162.0], ["M7", 132.3, 162.0], ["M7", 143.1, 162.0], ["M7", 153.9, 162.0], ["M7", 164.7, 162.0], ["M7", 175.5, 162.0], ["M7", 44.18, 162.0], ["M7", 136.996, 162.0],
+  ["M7", 2.7, 205.2], ["M7", 13.5, 205.2], ["M7", 24.3, 205.2], ["M7", 35.1, 205.2], ["M7", 45.9, 205.2], ["M7", 56.7, 205.2], ["M7", 67.5, 205.2], ["M7", 78.3, 205.2], ["M7", 89.1, 205.2], ["M7", 99.9, 205.2], ["M7", 110.7, 205.2], ["M7", 121.5, 205.2], ["M7", 132.3, 205.2], ["M7", 143.1, 205.2], ["M7", 153.9, 205.2], ["M7", 164.7, 205.2], ["M7", 175.5, 205.2], ["M7", 44.18, 205.2], ["M7", 136.996, 205.2],
+  ["M7", 2.7, 248.4], ["M7", 13.5, 248.4], ["M7", 24.3, 248.4], ["M7", 35.1, 248.4], ["M7", 45.9, 248.4], ["M7", 56.7, 248.4], ["M7", 67.5, 248.4], ["M7", 78.3, 248.4], ["M7", 89.1, 248.4], ["M7", 99.9, 248.4], ["M7", 110.7, 248.4], ["M7", 121.5, 248.4], ["M7", 132.3, 248.4], ["M7", 143.1, 248.4], ["M7", 153.9, 248.4], ["M7", 164.7, 248.4], ["M7", 175.5, 248.4], ["M7", 44.18, 248.4], ["M7", 136.996, 248.4],
+  ["M7", 2.7, 291.6], ["M7", 13.5, 291.6], ["M7", 24.3, 291.6], ["M7", 35.1, 291.6], ["M7", 45.9, 291.6], ["M7", 56.7, 291.6], ["M7", 67.5, 291.6], ["M7", 78.3, 291.6], ["M7", 89.1, 291.6], ["M7", 99.9, 291.6], ["M7", 110.7, 291.6], ["M7", 121.5, 291.6], ["M7", 132.3, 291.6], ["M7", 143.1, 291.6], ["M7", 153.9, 291.6], ["M7", 164.7, 291.6], ["M7", 175.5, 291.6], ["M7", 44.18, 291.6], ["M7", 136.996, 291.6],
+  ["M7", 2.7, 334.8], ["M7", 13.5, 334.8], ["M7", 24.3, 334.8], ["M7", 35.1, 334.8], ["M7", 45.9, 334.8], ["M7", 56.7, 334.8], ["M7", 67.5, 334.8], ["M7", 78.3, 334.8], ["M7", 89.1, 334.8], ["M7", 99.9, 334.8], ["M7", 110.7, 334.8], ["M7", 121.5, 334.8], ["M7", 132.3, 334.8], ["M7", 143.1, 334.8], ["M7", 153.9, 334.8], ["M7", 164.7, 334.8], ["M7", 175.5, 334.8], ["M7", 44.18, 334.8], ["M7", 136.996, 334.8],
+  ["M7", 2.7, 378.0], ["M7", 13.5, 378.0], ["M7", 24.3, 378.0], ["M7", 35.1, 378.0], ["M7", 45.9, 378.0], ["M7", 56.7, 378.0], ["M7", 67.5, 378.0], ["M7", 78.3, 378.0], ["M7", 89.1, 378.0], ["M7", 99.9, 378.0], ["M7", 110.7, 378.0], ["M7", 121.5, 378.0], ["M7", 132.3, 378.0], ["M7", 143.1, 378.0], ["M7", 153.9, 378.0], ["M7", 164.7, 378.0], ["M7", 175.5, 378.0], ["M7", 44.18, 378.0], ["M7", 136.996, 378.0],
 ]

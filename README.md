@@ -9,7 +9,7 @@ spine with the instruction pipeline, the OR-tree root, router stage 2, two
 The sequencer broadcasts one 64-bit instruction per cycle and every element
 executes it under its own activity mask.
 
-![routed slice](runs/pictures/slice_route_3.png)
+![routed slice](runs/pictures/slice_route_4.png)
 
 ## Documents
 
@@ -25,13 +25,15 @@ executes it under its own activity mask.
 
 Figures come from the runs named in the last column; the runs table in
 [runs/README.rst](runs/README.rst) gives the commit of each. Every figure rests
-on RTL c7424b5. The cluster's figures come from a database that `make` built
-from an empty build folder with the flow of 9c1b871 (unchanged for the
-cluster since), and the slice's from the flow of 54e7d83 with the feed points of the commit that records slice-signoff-3. Timing is at the
-slow corner (SS) in the func mode with 5% OCV and 35 ps of setup uncertainty
+on RTL c7424b5. Both levels were built by `make` from an empty build folder
+(cluster-make-3 and slice-route-4 onward): the cluster with the flow of
+9c1b871 (unchanged for the cluster since), the slice with the flow of
+27424c9, the commit that records slice-signoff-5. Timing is at the slow
+corner (SS) in the func mode with 5% OCV and 35 ps of setup uncertainty
 unless it says otherwise. Figures at the memory pins rest on the memories'
-typical-only views (10% derate) and are estimates. CI last passed on a clean
-clone at 3471fb4 (the flow and checks that CI runs have not changed since).
+typical-only views (10% derate) and are estimates. CI passed on a clean clone
+of 27424c9. The ECO revision's figures come from the ECO flow of the commit
+that records eco-2.
 
 | target | specification | measured | state | run |
 |---|---|---|---|---|
@@ -40,33 +42,46 @@ clone at 3471fb4 (the flow and checks that CI runs have not changed since).
 | OR-tree latency from the result register | at most 5 cycles | 3 cycles | met | bench assertions |
 | X-net move, stage-2 grant | one cycle each | one cycle | met | bench assertions |
 | testbench, coverage | every run passes, 90% of lines and branches | slice 15 runs, cluster 13, 100% / 100% | met (both levels) | `signoff --only` in CI |
-| mutants | 85% of 30, 70% of 20 in control | slice 28/30, 20/20; cluster 30/30, 18/20 | met | CI; `cluster-signoff-3` |
+| mutants | 85% of 30, 70% of 20 in control | slice 28/30, 20/20; cluster 30/30, 18/20 | met | `cluster-signoff-4`, `slice-signoff-5` |
 | root gates shut when idle | within 8 edges (interface guide) | 8 edges for the cluster gates, 2 to 5 for the others | met | `make gate-idle` |
 | four-state reset check | no control output unknown after reset | 0 unknown samples in 607 edges | met | `make reset-xcheck` |
-| outline, partition and slice | about 2:1 (1.8 to 2.2), die at most 12,300 and 74,500 um2 | cluster 81.00 x 148.50 um (1.83:1, 12,028.5 um2); slice 182.14 x 397.17 um (2.18:1, 72,342 um2) | met | `cluster-signoff-3`, `make check-outline` |
-| core_clk at the cluster | 1,176 ps at SS, hold at FF | SIGNOFF PASS: setup +11.3 ps (SS), hold +4.8 ps (FF); IR 0.38%; clock-pin slew 24.6 ps (TT) | met | `cluster-signoff-3` |
-| core_clk at the slice | 1,176 ps at SS, hold at FF | setup -21.4 ps at SS on 5 X-net inputs across the spine; hold -6.9 ps at FF on 9 core_clk to axi_clk paths into the AXI slave; shift hold +0.9 ps (met); clock-pin slew 66.4 ps at 3 pins (limit 60) | open | `slice-signoff-3` |
-| detailed routing, slice | no violation | 0 violations, 0 antenna violations (M2 to M7) after 7,168 s at 8 threads | met | `slice-route-3` |
-| static IR drop, slice | 2% (the slice's share) | VDD 1.17%, VSS 2.28% at cluster 3 on the east column's center line, whose center-line strap pair the 2:1 grid does not draw | open | `slice-ir-3` |
-| flat timing, abutted copies | no negative slack | not yet run on the 2:1 layouts; on the earlier layouts setup -56.5 ps at SS on X-net inputs, hold -6.1 ps (func FF), -2.7 ps (shift FF), every abutted link bit timed | open | `flat-timing-3` (earlier layouts) |
-| cluster and spine register skew | within 30 ps of the top's mean | not yet run on the 2:1 layout; after the post-route balance the clusters stand at +14.0, +13.0, -6.6 and -2.5 ps at SS | open | `slice-route-3`, `make clock-skew` |
+| outline, partition and slice | about 2:1 (1.8 to 2.2), die at most 12,300 and 74,500 um2 | cluster 81.00 x 148.50 um (1.83:1, 12,028.5 um2); slice 182.14 x 397.17 um (2.18:1, 72,341 um2) | met | `cluster-signoff-4`, `slice-signoff-5`, `make check-outline` |
+| core_clk at the cluster | 1,176 ps at SS, hold at FF | SIGNOFF PASS: setup +10.3 ps (SS), hold +4.5 ps (FF); IR 0.38%; clock-pin slew 24.7 ps (TT) | met | `cluster-signoff-4` |
+| core_clk at the slice | 1,176 ps at SS, hold at FF | setup -0.8 ps at SS at 1 of 5,765 endpoints (an X-net input across the spine into cluster 1); hold +2.3 ps (FF); clock-pin slew 49.7 ps (TT); every other check passes | open | `slice-signoff-5` |
+| detailed routing, slice | no violation | 0 violations, 0 antenna violations after 1,327 s at 12 threads; 0 after each reroute stage | met | `slice-route-4`, `slice-signoff-5` |
+| static IR drop, slice | 2% (the slice's share) | VDD 1.17%, VSS 1.32% at cluster 3 | met | `slice-signoff-5` |
+| flat timing, abutted copies | no negative slack | setup +4.1 ps at SS; hold -0.9 ps at FF (func and shift) at 3 cluster-1 outputs into spine registers; every abutted link passes (func setup +352.6 ps, hold +40.7 ps) | open | `flat-timing-5` |
+| cluster and spine register skew | within 30 ps of the top's mean | clusters +9.5 to +15.9 ps (SS), +12.2 to +17.7 ps (FF): met; spine registers -64.5 to +52.3 ps (SS): open | open | `clock-skew-3` |
 | stage-2 grant slack (first ECO) | at least 120 ps | +117.5 ps on the earlier base with extracted parasitics (slice-signoff-2 layout) | not shown on this base | `eco-trial-1` |
-| cluster utilization, channel | 46% start, at most 12 um | 45.5% placed, 51.5% routed; channel 11.90 um | met | `cluster-signoff-3`, floorplan |
-| SLVT share per level | at most 28% | cluster 1.6%, slice 0.0% on the routed 2:1 databases | met | `make vt-share` |
-| idle power | at most 15% of full load | 2.90% (1.50 of 51.57 mW of standard cells) on the routed 2:1 netlists with their SPEF; 879 drivers without parasitics, none with a load | met | `make idle-power` |
-| scan chains | at most 500 flops | cluster 293-294, top 95 to 381 flops (46 chains) on the routed 2:1 netlists; every chain returns its pattern | met | `make scan-shift` |
+| cluster utilization, channel | 46% start, at most 12 um | 45.5% placed, 51.5% routed; channel 11.90 um | met | `cluster-signoff-4`, `make check-outline` |
+| SLVT share per level | at most 28% | cluster 1.6%, slice 0.0% | met | `make vt-share` on the slice-signoff-5 layout |
+| idle power | at most 15% of full load | 2.75% on the routed netlists with their SPEF | met | `make idle-power` on the slice-signoff-5 layout |
+| scan chains | at most 500 flops | cluster 293-294, top 95 to 381 flops (46 chains); every chain returns its pattern | met | `make scan-shift` on the slice-signoff-5 layout |
 
 ## Revisions
 
 The base revision is the one above. The ECO revision adds the starvation
 guard to the stage-2 allocator and the sticky STARVED bit of RTR_STATUS
 (doc/interface.rst, "Starvation guard (ECO revision)") as a patch in `eco/`
-and a script on the routed base. It was built and routed once as a trial on the earlier base (run
-`eco-trial-1`): 201 cells added and none moved (limit 250), 0 routing
-violations, and its bench passes all 12 runs on the patched RTL. Setup after
-the ECO's routing is not closed (-66.2 ps at SS, grant endpoints +22.4 ps
-against +117.5 ps on the base), it has not been built on the 2:1 base, and
-no sign-off run of `signoff/slice_eco.toml` has been recorded.
+and a script on the routed base. Built on the base of slice-signoff-5 (run
+`eco-2`): 205 cells added and none moved (limit 250, `make eco-count`),
+nine new flops on two ungated core_clk leaves and the top's scan chains,
+the changed nets routed with every other net held. The allocator's 116 grant
+endpoints keep +57.8 ps of setup at SS against +58.9 ps on the base (the
+flow's extraction). Its sign-off (`eco-signoff-2`, SIGNOFF FAIL) passes
+equivalence with the patched RTL, the frozen clusters and clock tree, the
+ECO bench (17 runs), gate-level simulation, mutants, clocks and the grid;
+it misses setup by 1.6 ps on the base's X-net input, and has 158 router
+rule and 115 DRC spacing faults where its new wires meet held wires.
+
+| target | specification | measured | state | run |
+|---|---|---|---|---|
+| cells added or moved | at most 250 | 205 added, 0 moved | met | `eco-2` |
+| grant endpoints keep their slack | no loss | +58.9 ps base, +57.8 ps after | met | `eco-2` |
+| equivalence, bench, gate-level, mutants | pass | pass | met | `eco-signoff-2` |
+| routing and DRC | no violation | 158 router rule, 115 DRC spacing faults in the ECO area | open | `eco-signoff-2` |
+| setup at SS | 0 ps | -1.6 ps on the base's X-net input | open | `eco-signoff-2` |
+| static IR drop | 2% | VDD 1.17%, VSS 1.32% | met | `eco-ir-2` |
 
 ## Closed and open
 
@@ -75,39 +90,44 @@ RTL of both levels at full size (6 elements per cluster), frozen at c7424b5;
 the testbench with its reference model, coverage and mutants of both levels;
 the four-state reset check; the constraints of both modes at both levels; the
 2:1 outline of both levels, reviewed before it was built (F1 to F4 in
-doc/design_review.rst); and the cluster partition, built by `make` from an
+doc/design_review.rst); the cluster partition, built twice by `make` from an
 empty build folder and signed off on its routed GDS (`signoff run
-signoff/cluster.toml`: SIGNOFF PASS, run `cluster-signoff-3`).
+signoff/cluster.toml`: SIGNOFF PASS, runs `cluster-signoff-3` and
+`cluster-signoff-4`); the slice's hold, clock slew, drop, routing, LVS, DRC
+and every other sign-off check but one setup endpoint (`slice-signoff-5`);
+and the project's checks of Vt share, outline, scan shift, idle power, gate
+idling and reset.
 
 Open, each with its figure and cause in [signoff/pending](signoff/pending) or
 its run record:
 
-- The slice at 2:1 is routed clean but not signed off (run `slice-signoff-3`,
-  SIGNOFF FAIL). Setup misses by 21.4 ps at SS on five X-net inputs that
-  cross the spine into the far clusters: the slice was clocked on the
-  cluster's planning views, whose insertion delay came out 31 ps above the
-  routed cluster's, and the post-route balance ran out of buffers to slow on
-  clusters 2 and 3. Hold misses by 6.9 ps at FF on nine core_clk to axi_clk
-  paths: global routing still repairs hold on the platform's wire figures.
-  The fitted wire figures, the shift-mode hold session and the post-route
-  hold stage that converges are in the repository but were not run on this
-  layout. Three clock pins reach 66.4 ps of slew at TT.
-- The slice's drop on VSS is 2.28% against its 2% share, at the east
-  cluster column's center line, where the 2:1 grid drops the center-line
-  strap pair beside the regular strap at 137.7 um.
-- runs/signoff.csv still holds the slice's figures of the old outline.
-- `make flat-timing` and `make clock-skew` fail on the earlier layouts and
-  were not run on the 2:1 layouts. Of the earlier 80 ps gap between flat and
-  hierarchical timing, the mean definition (25 ps) is fixed in the script
-  and the cluster's inside OCV (24 ps) and input slew (34 ps) in its views.
-- The ECO revision is built and routed only as a trial on the earlier base
-  (`eco-trial-1`), with setup open after its routing, and has no recorded
-  sign-off run. Hand-off views of the ECO revision need its routed
-  database.
+- The slice misses setup by 0.8 ps at SS at one X-net input that crosses
+  the spine into cluster 1 (`slice-signoff-5`, SIGNOFF FAIL on that item
+  alone). The branch's repeater stands near the cluster pin behind 22.5 fF
+  of wire, and the final stage's reroute around the cells that the
+  post-route repair sized took the path from +6.2 to -3.6 ps in the flow's
+  own extraction. Three attempts missed (-21.4, -1.6 and -0.8 ps); the fix
+  left is a repeater halfway along each spine-crossing branch before
+  routing.
+- `make flat-timing` fails on hold alone: -0.9 ps at FF at three cluster-1
+  outputs into spine registers (`flat-timing-5`), which the hierarchical
+  sign-off reads with +2.3 ps or more.
+- `make clock-skew` fails on the spine registers on the clusters' pins
+  (-64.5 to +52.3 ps of the top's mean at SS, limit 30 ps); the clusters
+  themselves pass.
+- The base keeps 58.9 ps of setup slack on the allocator's grant endpoints,
+  where the specification's ECO provision asks for 120 ps.
+- The ECO revision is routed and signed off but for its spacing faults
+  against held wires and the base's setup miss (`eco-signoff-2`); its held
+  routing needs a last pass with the held nets made ordinary again.
+- No `make signoff` has run as one command from a clean checkout, and no
+  release has been named: the figures above come from the stage-by-stage
+  `make` of both levels in an empty build folder recorded in
+  runs/2026-12-22-rebuild.rst.
 - The idle-gate check catches two slice mutants that sign-off's bench cannot
   see from the ports; sign-off counts them as survivors (28 of 30).
 
-The design is not signed off, and no release has been named.
+The design is not signed off, and release 1.0 is not named.
 
 ## Tools
 
