@@ -263,16 +263,14 @@ foreach inst $added {
   $inst setPlacementStatus PLACED
 }
 
-# Legalize the new cells alone
-set held {}
+# Legalize the new cells alone (legalize_only of the slice's post-route
+# stages)
+source flow/slice/reroute.tcl
+set fresh_insts {}
 foreach inst [$block getInsts] {
-  if {[dict exists $fresh [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
-  $inst setPlacementStatus LOCKED
-  lappend held $inst
+  if {[dict exists $fresh [$inst getName]]} { lappend fresh_insts $inst }
 }
-detailed_placement
-foreach inst $held { $inst setPlacementStatus PLACED }
-check_placement -verbose
+legalize_only $fresh_insts
 
 # Join each new flop to its leaf and to the scan chain there
 # A flop goes into a top chain just ahead of the nearest flop on an ungated

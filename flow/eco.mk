@@ -87,7 +87,7 @@ ECO_STAGE = cd $(ECO_ROOT) && ECO_BUILD=$(ECO_BUILD) ECO_BASE=$(ECO_BASE) ECO_PL
   CLUSTER_SLOW_LIB=$(CLUSTER_SLOW_LIB) CLUSTER_FAST_LIB=$(CLUSTER_FAST_LIB) QT_QPA_PLATFORM=offscreen \
   openroad -no_init -threads 4 -exit
 
-$(ECO_BUILD)/groute.odb: $(ECO_BUILD)/plan.tcl $(ECO_BASE) $(ECO_ROOT)/eco/eco.tcl $(ECO_ROOT)/flow/slice/corners.tcl \
+$(ECO_BUILD)/groute.odb: $(ECO_BUILD)/plan.tcl $(ECO_BASE) $(ECO_ROOT)/eco/eco.tcl $(ECO_ROOT)/flow/slice/corners.tcl $(ECO_ROOT)/flow/slice/reroute.tcl \
   $(ECO_ROOT)/constraints/slice_func.sdc
 	$(ECO_STAGE) -log $(ECO_BUILD)/eco.log $(ECO_ROOT)/eco/eco.tcl
 

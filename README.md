@@ -52,7 +52,7 @@ that records eco-2.
 | static IR drop, slice | 2% (the slice's share) | VDD 1.17%, VSS 1.32% at cluster 3 | met | `slice-signoff-5` |
 | flat timing, abutted copies | no negative slack | setup +4.1 ps at SS; hold -0.9 ps at FF (func and shift) at 3 cluster-1 outputs into spine registers; every abutted link passes (func setup +352.6 ps, hold +40.7 ps) | open | `flat-timing-5` |
 | cluster and spine register skew | within 30 ps of the top's mean | clusters +9.5 to +15.9 ps (SS), +12.2 to +17.7 ps (FF): met; spine registers -64.5 to +52.3 ps (SS): open | open | `clock-skew-3` |
-| stage-2 grant slack (first ECO) | at least 120 ps | +117.5 ps on the earlier base with extracted parasitics (slice-signoff-2 layout) | not shown on this base | `eco-trial-1` |
+| stage-2 grant slack (first ECO) | at least 120 ps on the base | +58.9 ps on the slice-signoff-5 base (the flow's extraction) | open | `eco-2` |
 | cluster utilization, channel | 46% start, at most 12 um | 45.5% placed, 51.5% routed; channel 11.90 um | met | `cluster-signoff-4`, `make check-outline` |
 | SLVT share per level | at most 28% | cluster 1.6%, slice 0.0% | met | `make vt-share` on the slice-signoff-5 layout |
 | idle power | at most 15% of full load | 2.75% on the routed netlists with their SPEF | met | `make idle-power` on the slice-signoff-5 layout |
