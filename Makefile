@@ -49,12 +49,16 @@ ci: function reset-xcheck cluster-ci early check-floorplan
 
 # Sign-off of every level and the project's own checks
 # Each sign-off run builds what it judges first. The checks read the signed-off
-# layouts, so they run after both sign-off runs.
+# layouts, so they run after the sign-off runs. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv from a release run.
 CHECKS := reset-xcheck flat-timing clock-skew vt-share check-outline scan-shift idle-power gate-idle
 
 checks: $(CHECKS)
 
-signoff: cluster-signoff slice-signoff
+SIGNOFF_ARGS ?=
+export SIGNOFF_ARGS
+
+signoff: cluster-signoff slice-signoff eco-signoff views
 	$(MAKE) -k checks
 
 clean:

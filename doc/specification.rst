@@ -348,6 +348,19 @@ sign-off's electrical check then hold. Without the limit an X-net input check
 at SS grew from 72 ps at no slew to 107 ps at 179 ps, which the top could not
 see.
 
+The timing model gives each output one clock-to-output arc, taken from the
+latest path, which serves setup. The fast and typical views serve hold, so
+their arcs are lowered to the earliest path, measured without derates in the
+same session (up to 12.0 ps at FF). Before this the slice read hold on cluster 1's ``up_flit`` outputs
+15 ps better than flat timing. With it the two still differ by up to 6.4 ps,
+because the view lumps the cluster's clock net at its pin, so the slice's
+buffer reaches the pin later than in the flat netlist. The slice's hold repair
+after routing covers that difference on paths launched at a cluster output (see
+below). One arc cannot serve both checks. Hold at SS reads the latest arc, and
+setup at TT and FF the earliest, each optimistic by that spread on paths from a
+cluster output, where slice-signoff-5 read at least 30.8 ps of hold at SS and
+120.7 and 191.1 ps of setup at TT and FF.
+
 The slice is placed, clocked and routed on planning views, written the same
 way from the cluster's global routing. Its stages after routing, its GDS and
 its sign-off take the views of the routed cluster, and the flow stops if the
@@ -385,6 +398,10 @@ setup kept by a hold      36 ps       the fitted figures read X-net setup up to
 buffer at global route                36 ps better than extraction
 slice hold after routing  5 ps        extracted parasitics; a BUFx2 adds about
                                       10 ps at FF
+slice hold after routing  12 ps       5 ps, and the 6.4 ps by which the view
+from a cluster output                 reads the launch at the cluster's clock
+                                      pin late (flat against hierarchical
+                                      timing on slice-signoff-5)
 setup kept by a hold      30 ps a     about what a BUFx2 and its wire take at
 buffer after routing      buffer      SS; an endpoint with less keeps its hold
                                       slack and is listed

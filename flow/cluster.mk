@@ -171,4 +171,4 @@ cluster-check: $(CLUSTER_BUILD)/place.odb
 # Sign-off of the routed block
 .PHONY: cluster-signoff
 cluster-signoff: $(CLUSTER_BUILD)/final.odb $(CLUSTER_BUILD)/final.gds
-	cd $(CLUSTER_ROOT) && signoff run signoff/cluster.toml --out build/cluster_signoff
+	cd $(CLUSTER_ROOT) && signoff run signoff/cluster.toml --out build/cluster_signoff $(SIGNOFF_ARGS)

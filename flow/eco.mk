@@ -134,4 +134,4 @@ eco-count-test:
 
 # Full sign-off run of the ECO revision
 eco-signoff: $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.gds $(ECO_BUILD)/tb.stamp
-	cd $(ECO_ROOT) && signoff run signoff/slice_eco.toml --out build/slice_eco_signoff
+	cd $(ECO_ROOT) && signoff run signoff/slice_eco.toml --out build/slice_eco_signoff $(SIGNOFF_ARGS)

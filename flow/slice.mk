@@ -159,4 +159,4 @@ $(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/final.odb $(SLICE_BUILD)/klayout.lyt $(
 # Full sign-off run of the slice
 .PHONY: slice-signoff
 slice-signoff: $(SLICE_BUILD)/final.odb $(SLICE_BUILD)/final.gds
-	cd $(SLICE_ROOT) && signoff run signoff/slice.toml --out build/slice_signoff
+	cd $(SLICE_ROOT) && signoff run signoff/slice.toml --out build/slice_signoff $(SIGNOFF_ARGS)

@@ -32,7 +32,7 @@ puts "Corner $corner: mean clock arrival at the flops [format %.1f [mean_clock_a
 # Write the views
 write_timing_model -library_name pea_cluster_$corner -cell_name pea_cluster \
   $build/pea_cluster_$corner.lib
-correct_view $build/pea_cluster_$corner.lib $ocv $max_slew
+correct_view $build/pea_cluster_$corner.lib $ocv $max_slew [expr {$corner ne "slow"}]
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build/pea_cluster.lef
 }

@@ -77,6 +77,12 @@ set_case_analysis 0 [get_ports {scan_en scan_mode scan_in*}]
 # out, because it would take the hold buffers back.
 repair_timing -setup -skip_pin_swap -skip_buffer_removal -setup_margin 15
 
+# Free the X-net branch repeaters, kept from removal since placement
+# (place.tcl), for the repairs after routing
+set repeaters [get_cells -quiet xnet_*_repeater*]
+puts "groute: [llength $repeaters] X-net branch repeaters freed"
+if {[llength $repeaters]} { unset_dont_touch $repeaters }
+
 # Legalize what the repair added and route again
 detailed_placement
 check_placement -verbose

@@ -12,20 +12,22 @@ set block [ord::get_db_block]
 # database, so the endpoints come from the hold checks' lists, one for each
 # mode. An endpoint in both takes the worse hold and setup slack. Each BUFx2
 # adds about 10 ps at the fast corner, and an endpoint gets one for every 10
-# ps that it lacks up to a margin of 5 ps. Each buffer stands beside the
-# endpoint's pin.
+# ps that it lacks up to its target (holdlist.tcl; 5 ps where the shift
+# list gives none). Each buffer stands beside the endpoint's pin.
 set endpoints {}
 foreach list {hold_endpoints.txt hold_endpoints_shift.txt} {
   set file [open $build/$list]
   foreach line [split [string trim [read $file]] \n] {
     if {$line eq ""} continue
-    lassign $line name hold setup
+    lassign $line name hold setup target
+    if {$target eq ""} { set target 5.0 }
     if {[dict exists $endpoints $name]} {
-      lassign [dict get $endpoints $name] other_hold other_setup
+      lassign [dict get $endpoints $name] other_hold other_setup other_target
       set hold [expr {min($hold, $other_hold)}]
       set setup [expr {min($setup, $other_setup)}]
+      set target [expr {max($target, $other_target)}]
     }
-    dict set endpoints $name [list $hold $setup]
+    dict set endpoints $name [list $hold $setup $target]
   }
   close $file
 }
@@ -45,8 +47,8 @@ set added 0
 set skipped 0
 set nets {}
 dict for {name slacks} $endpoints {
-  lassign $slacks hold setup
-  set count [expr {int(ceil((5.0 - $hold) / 10.0))}]
+  lassign $slacks hold setup target
+  set count [expr {int(ceil(($target - $hold) / 10.0))}]
   if {$count > $setup / 30.0} {
     puts "holdfix: $name left as it is: hold $hold ps, setup $setup ps, too little for $count buffers"
     incr skipped

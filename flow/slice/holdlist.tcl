@@ -14,24 +14,30 @@ source constraints/slice_func.sdc
 report_worst_slack -min
 
 # List the endpoints that need delay
-# Each line names an endpoint, its hold slack at the fast corner and its
-# setup slack at the slow corner, in ps. Hold is listed up to a margin of 5
-# ps.
+# Each line names an endpoint, its hold slack at the fast corner, its setup
+# slack at the slow corner and the hold target, in ps. The target is 5 ps,
+# and 12 ps on paths launched at a cluster output: the view lumps the
+# cluster's clock net at its pin, so the slice's tree reached the pin 6.4 ps
+# later than in flat timing, and the launch was read that much late
+# (flat-timing-5 with the corrected fast view).
 set misses {}
-foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 1000 -endpoint_path_count 1 -slack_max 5] {
-  lappend misses [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 1000 -endpoint_path_count 1 -slack_max 12] {
+  set target [expr {[string match g_cluster*.u_cluster/* [get_full_name [get_property $path startpoint]]] ? 12.0 : 5.0}]
+  if {[get_property $path slack] < $target} {
+    lappend misses [list [get_full_name [get_property $path endpoint]] [get_property $path slack] $target]
+  }
 }
 set file [open $build/hold_endpoints.txt w]
 set listed 0
 foreach miss $misses {
-  lassign $miss name hold
+  lassign $miss name hold target
   set setup [lindex [find_timing_paths -path_delay max -corner slow -to [sta::find_pin $name]] 0]
   if {$setup eq ""} { error "no setup path to $name" }
-  puts $file [format "%s %.1f %.1f" $name $hold [get_property $setup slack]]
+  puts $file [format "%s %.1f %.1f %.1f" $name $hold [get_property $setup slack] $target]
   incr listed
 }
 close $file
-puts "holdlist: $listed endpoints within 5 ps of a hold miss"
+puts "holdlist: $listed endpoints short of their hold target"
 
 # List the shift mode's endpoints in a session of its own
 # A session reads one mode's constraints, and the shift mode needs the views

@@ -59,27 +59,45 @@ foreach bterm [$block getBTerms] {
 }
 puts "place: $pulled port buffers pulled to their pins"
 
-# Give each far load of an input port buffer a repeater
+# Give each far load of an input port's buffers a repeater
 # The X-net words at the west and east ends of the spine feed one cluster
 # beside the port and the diagonal input of the cluster across the spine,
 # 125 to 131 um away. Unbuffered, a branch of 117 um took 77 ps with a slew of 231
 # ps at the slow corner after global routing, and the paths into the
 # far cluster missed setup by up to 26 ps. A repeater halfway along the
 # branch drives the far pins.
+# Timing-driven placement keeps the buffers that it adds, and it puts one
+# beside each X-net port buffer, so the far pins hang on that buffer and
+# not on the port buffer. In slice-signoff-5 no X-net branch had a repeater:
+# one 102 um wire ran from the added buffer to a slew repeater near the far
+# cluster's pin (112 ps for both at SS, the one setup miss). The buffers
+# that follow the port buffer are searched too. The X-net repeaters are kept
+# from removal and resizing until the global-route stage's repairs are done,
+# so they start at the strongest size: a BUFx4 left the far pin above the
+# cluster view's 40 ps slew limit, and the slew repair added a buffer
+# behind it (slice-groute-9).
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
 set repeaters 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
+  set drivers {}
   foreach iterm [[$bterm getNet] getITerms] {
-    set buffer [$iterm getInst]
-    if {![string match BUF* [[$buffer getMaster] getName]]} continue
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} { lappend drivers [$iterm getInst] }
+  }
+  for {set index 0} {$index < [llength $drivers]} {incr index} {
+    set buffer [lindex $drivers $index]
     set output [[$buffer findITerm Y] getNet]
     if {$output eq "NULL"} continue
-    lassign [list [expr {([[$buffer getBBox] xMin] + [[$buffer getBBox] xMax]) / 2}] [expr {([[$buffer getBBox] yMin] + [[$buffer getBBox] yMax]) / 2}]] bx by
+    lassign [center $buffer] bx by
     set far {}
     set sx 0
     set sy 0
     foreach load [$output getITerms] {
       if {[$load isOutputSignal]} continue
+      if {[string match BUF* [[[$load getInst] getMaster] getName]]} { lappend drivers [$load getInst] }
       set box [$load getBBox]
       set lx [expr {([$box xMin] + [$box xMax]) / 2}]
       set ly [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -93,12 +111,20 @@ foreach bterm [$block getBTerms] {
     set x [expr {($bx + $sx / [llength $far]) / 2}]
     set y [expr {($by + $sy / [llength $far]) / 2}]
     set name [string map {[ _ ] {}} [$bterm getName]]_repeater
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$output getName]] -load_pins $far \
+    set cell [expr {[string match xnet_* [$bterm getName]] ? "BUFx12f_ASAP7_75t_L" : "BUFx4_ASAP7_75t_R"}]
+    insert_buffer -buffer_cell $cell -net [get_nets [$output getName]] -load_pins $far \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name ${name}_net
     incr repeaters
   }
 }
 puts "place: $repeaters repeaters for far loads of input port buffers"
+
+# Keep the X-net repeaters
+# insert_buffer appends a number to each name.
+set xnet_repeaters [get_cells -quiet xnet_*_repeater*]
+if {![llength $xnet_repeaters]} { error "no X-net branch repeater" }
+set_dont_touch $xnet_repeaters
+puts "place: [llength $xnet_repeaters] X-net repeaters kept from removal"
 
 # Repair slew, capacitance and long wires
 set start [clock seconds]
