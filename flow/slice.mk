@@ -134,6 +134,9 @@ $(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/holdfix.odb $(SLICE_BUILD)/swaps.txt $(
   $(SLICE_ROOT)/flow/slice/reroute.tcl
 	$(subst -threads 4,-threads $(SLICE_ROUTE_THREADS),$(SLICE_STAGE)) -log $(SLICE_BUILD)/final.log $(SLICE_ROOT)/flow/slice/final.tcl
 
+# The final stage writes the netlist, DEF and parasitics with the database
+$(addprefix $(SLICE_BUILD)/,final.v final.def final_slow.spef final_fast.spef): $(SLICE_BUILD)/final.odb ;
+
 # Stream the GDS
 # KLayout reads the DEF with the platform's layer map and takes each cell's
 # layout from the kit's GDS and the cluster's, so cells stay instances. The
