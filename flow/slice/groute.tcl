@@ -66,6 +66,15 @@ source $platform/setRC.tcl
 estimate_parasitics -global_routing
 puts "groute: timing repair took [expr {[clock seconds] - $start}] s"
 
+# Free the X-net branch repeaters
+# They were kept from removal since placement (place.tcl). The slew repair
+# skips their nets while they are kept, and in slice-signoff-6 nine cluster
+# X-net pins behind them had 41 to 53 ps of slew at SS against the view's
+# 40 ps. The setup repair that follows removes no buffer.
+set repeaters [get_cells -quiet xnet_*_repeater*]
+puts "groute: [llength $repeaters] X-net branch repeaters freed"
+if {[llength $repeaters]} { unset_dont_touch $repeaters }
+
 # Repair slew once more after the hold buffers
 unset_case_analysis [get_ports {scan_en scan_mode scan_in*}]
 repair_design -slew_margin 15
@@ -76,12 +85,6 @@ set_case_analysis 0 [get_ports {scan_en scan_mode scan_in*}]
 # spine-crossing X-net branches from -12 to -26 ps. Buffer removal is left
 # out, because it would take the hold buffers back.
 repair_timing -setup -skip_pin_swap -skip_buffer_removal -setup_margin 15
-
-# Free the X-net branch repeaters, kept from removal since placement
-# (place.tcl), for the repairs after routing
-set repeaters [get_cells -quiet xnet_*_repeater*]
-puts "groute: [llength $repeaters] X-net branch repeaters freed"
-if {[llength $repeaters]} { unset_dont_touch $repeaters }
 
 # Legalize what the repair added and route again
 detailed_placement

@@ -72,7 +72,7 @@ puts "place: $pulled port buffers pulled to their pins"
 # one 102 um wire ran from the added buffer to a slew repeater near the far
 # cluster's pin (112 ps for both at SS, the one setup miss). The buffers
 # that follow the port buffer are searched too. The X-net repeaters are kept
-# from removal and resizing until the global-route stage's repairs are done,
+# from removal and resizing until the global-route stage's last slew repair,
 # so they start at the strongest size: a BUFx4 left the far pin above the
 # cluster view's 40 ps slew limit, and the slew repair added a buffer
 # behind it (slice-groute-9).
