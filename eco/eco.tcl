@@ -354,10 +354,11 @@ foreach name $eco_new_registers {
 }
 report_worst_slack -max
 report_tns
-# Keep the placed database, and its DEF for the held routing
+# Keep the placed database, and its DEF and guides for the held routing
 write_db $build/groute.odb
 file mkdir $build/scratch
 write_def $build/scratch/groute.def
+write_guides $build/scratch/groute.guide
 set file [open $build/eco_figures_groute.txt w]
 puts $file "cells_added [llength $added]"
 puts $file "pins_moved [llength $eco_moves]"

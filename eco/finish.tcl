@@ -10,6 +10,27 @@ set ::clock_tree_built 1
 read_sdc constraints/slice_func.sdc
 source $::env(ECO_PLAN)
 
+# Repair the spacing against the held wires
+# The held routing applied no corner or end-of-line spacing against the held
+# nets, which were special nets there (eco-2: 158 faults). Here every net is
+# ordinary, so the router's later passes repair them; its first three move no
+# routed net. Clock rules are off while it runs, as in flow/slice/reroute.tcl.
+set block [ord::get_db_block]
+set_routing_layers -signal M2-M7 -clock M4-M7
+read_guides $build/scratch/spliced.guide
+set rules {}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL"} continue
+  lappend rules $net [$net getNonDefaultRule]
+  $net setNonDefaultRule NULL
+}
+puts "eco: rules of [expr {[llength $rules] / 2}] clock nets off while routing"
+set start [clock seconds]
+detailed_route -output_drc $build/finish_drc.rpt -drc_report_iter_step 1 -verbose 1
+puts "eco: repair pass took [expr {[clock seconds] - $start}] s"
+foreach {net rule} $rules { $net setNonDefaultRule $rule }
+check_antennas -report_file $build/finish_antennas.rpt
+
 # Fill the rows again
 set fillers {}
 foreach vt {L R SL} {

@@ -20,11 +20,23 @@ def net_entries(text, path):
     return section, entries, order
 
 
+def guide_entries(path):
+    with open(path) as stream:
+        text = stream.read()
+    entries = {}
+    order = []
+    for match in re.finditer(r"^(\S+)\n\(\n(.*?)^\)\n", text, re.S | re.M):
+        entries[match.group(1)] = match.group(0)
+        order.append(match.group(1))
+    return entries, order
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("full")
     parser.add_argument("routed")
     parser.add_argument("out")
+    parser.add_argument("--guides", nargs=3, metavar=("FULL", "ROUTED", "OUT"))
     args = parser.parse_args()
 
     with open(args.full) as stream:
@@ -51,6 +63,24 @@ def main():
     with open(args.out, "w") as stream:
         stream.write(full[:section.start(1)] + body + full[section.end(1):])
     print("splice: wrote %s" % args.out)
+
+    # Take the guides of the same nets
+    # The last repair pass in the full layout routes on them.
+    if args.guides:
+        full_path, routed_path, out_path = args.guides
+        guides, guide_order = guide_entries(full_path)
+        routed_guides, _ = guide_entries(routed_path)
+        taken_guides = 0
+        for name in order:
+            block = rerouted.get(name)
+            if block and "+ ROUTED" in block and name in routed_guides:
+                if name not in guides:
+                    guide_order.append(name)
+                guides[name] = routed_guides[name]
+                taken_guides += 1
+        with open(out_path, "w") as stream:
+            stream.write("".join(guides[name] for name in guide_order))
+        print("splice: guides of %d nets taken, %d nets have guides, wrote %s" % (taken_guides, len(guide_order), out_path))
 
 
 if __name__ == "__main__":

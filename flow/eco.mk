@@ -93,7 +93,7 @@ $(ECO_BUILD)/groute.odb: $(ECO_BUILD)/plan.tcl $(ECO_BASE) $(ECO_ROOT)/eco/eco.t
 
 # Route the changed nets with every other wire held
 # Held nets become special nets in a scratch database, so the router's passes
-# touch only the changed nets, and their wiring is spliced back into the DEF.
+# touch only the changed nets, and their wiring and guides are spliced back.
 ECO_SCRATCH = $(ECO_BUILD)/scratch
 ECO_ROUTE_PASSES ?= 10
 ECO_NEW_CELLS = ^(eco_|u_router_stage2\.refusal_count_q|u_axi_slave\.starved_q)
@@ -107,8 +107,10 @@ $(ECO_SCRATCH)/routed.def: $(ECO_SCRATCH)/held.odb $(ECO_ROOT)/eco/route_held.tc
 	  openroad -no_init -threads 4 -exit -log $(ECO_SCRATCH)/route_held.log $(ECO_ROOT)/eco/route_held.tcl
 
 $(ECO_SCRATCH)/spliced.def: $(ECO_SCRATCH)/routed.def $(ECO_ROOT)/eco/splice_nets.py
-	python3 $(ECO_ROOT)/eco/splice_nets.py $(ECO_SCRATCH)/groute.def $< $@
+	python3 $(ECO_ROOT)/eco/splice_nets.py $(ECO_SCRATCH)/groute.def $< $@ \
+	  --guides $(ECO_SCRATCH)/groute.guide $(ECO_SCRATCH)/routed.guide $(ECO_SCRATCH)/spliced.guide
 
+# Repair the spliced layout with every net ordinary, then fill and extract
 $(ECO_BUILD)/final.odb: $(ECO_SCRATCH)/spliced.def $(ECO_ROOT)/eco/finish.tcl
 	$(ECO_STAGE) -log $(ECO_BUILD)/finish.log $(ECO_ROOT)/eco/finish.tcl
 
