@@ -54,6 +54,14 @@ run                   level    stage reached       RTL      WNS (ps)    TNS (ps)
 `clock-skew-3`_       slice    clock spread        c7424b5  -           -         -           -         -    -
 `eco-2`_              eco      ECO, routed         c7424b5  +8.9        -         +1.5 (FF)   -         -    -
 `eco-signoff-2`_      eco      SIGNOFF FAIL        c7424b5  -1.6        -1.6      +3.0 (FF)   -         158  1,900
+`view-check-1`_       slice    hold, two views     c7424b5  -           -         +14.0 (FF)  -         -    -
+`slice-groute-9`_     slice    global routing      c7424b5  -17.6       -         -2.6 (FF)   0         -    -
+`slice-groute-10`_    slice    global routing      c7424b5  +4.4        0         -2.6 (FF)   0         -    -
+`slice-route-5`_      slice    GDS, flow extr.     c7424b5  +22.9       0         -0.2 (FF)   0         0    -
+`slice-signoff-6`_    slice    SIGNOFF FAIL        c7424b5  +12.9       0         +5.1 (FF)   0         0    1,889
+`flat-timing-6`_      both     flat                c7424b5  +22.7       0         -0.2 (FF)   -         -    -
+`clock-skew-4`_       slice    clock spread        c7424b5  -           -         -           -         -    -
+`eco-3`_              eco      ECO, routed         c7424b5  -1.6        -         +3.0 (FF)   -         0    -
 ====================  =======  ==================  =======  ==========  ========  ==========  ========  ===  ==========
 
 The placement rows come from the flow at 3eacf04 (cluster) and de05653
@@ -139,3 +147,11 @@ and the DRC column of eco-signoff-2 counts the router's rule faults.
 .. _clock-skew-3: 2026-12-22-rebuild.rst
 .. _eco-2: 2026-12-22-eco-2.rst
 .. _eco-signoff-2: 2026-12-22-eco-2.rst
+.. _view-check-1: 2026-12-22-xnet-repeaters.rst
+.. _slice-groute-9: 2026-12-22-xnet-repeaters.rst
+.. _slice-groute-10: 2026-12-22-xnet-repeaters.rst
+.. _slice-route-5: 2026-12-22-xnet-repeaters.rst
+.. _slice-signoff-6: 2026-12-22-xnet-repeaters.rst
+.. _flat-timing-6: 2026-12-22-xnet-repeaters.rst
+.. _clock-skew-4: 2026-12-22-xnet-repeaters.rst
+.. _eco-3: 2026-12-22-xnet-repeaters.rst
