@@ -35,6 +35,30 @@ foreach {name master} [read $file] {
 }
 close $file
 puts "final: [llength $sized] cells sized after routing"
+
+# Split the wires whose driver has no larger size
+# Each listed pin gets a BUFx6f halfway between its driver and the pin.
+set file [open $build/splits.txt]
+set split 0
+foreach {pin driver} [read $file] {
+  set net [get_nets -of_objects [get_pins $pin]]
+  lassign [[$block findInst $driver] getLocation] x0 y0
+  lassign [[sta::sta_to_db_pin [get_pins $pin]] getAvgXY] found x1 y1
+  if {!$found} { error "no location for $pin" }
+  set label slew_split_[incr split]
+  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net $net -load_pins [get_pins $pin] \
+    -location [list [ord::dbu_to_microns [expr {($x0 + $x1) / 2}]] [ord::dbu_to_microns [expr {($y0 + $y1) / 2}]]] \
+    -buffer_name $label -net_name ${label}_net
+  set buffer [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $buffer]]
+  lappend sized $inst
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend sized_nets [$net getName] }
+  }
+}
+close $file
+puts "final: $split wires split for the slew at a cluster pin"
 if {[llength $sized]} {
   legalize_only $sized
   free_wires final $sized $sized_nets

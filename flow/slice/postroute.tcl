@@ -126,13 +126,17 @@ puts "postroute: $resized cells sized by the setup repair"
 
 # Size up the drivers of nets that break the slew limit
 # The slice has no SLVT cells, so a driver takes the next drive strength of
-# its kind in its own threshold voltage. A driver with no larger twin is
-# listed and left, and sign-off judges its slew.
+# its kind in its own threshold voltage. A driver with no larger twin gets a
+# buffer halfway to the pin in the final stage (splits.txt). The X-net
+# repeaters are BUFx12f already, and after routing the wire behind them
+# still gave up to 54 ps at 19 cluster pins, where global routing had read
+# them under 34 ps (release run).
 set next_size {BUFx2 BUFx3 BUFx3 BUFx4f BUFx4f BUFx6f BUFx6f BUFx8 BUFx8 BUFx12f
   BUFx4 BUFx6f INVx1 INVx2 INVx2 INVx3 INVx3 INVx4 INVx4 INVx5 INVx5 INVx6 INVx6 INVx8 INVx8 INVx11 INVx11 INVx13}
 utl::teeStringBegin
 report_check_types -max_slew -violators
 set slews [utl::teeStringEnd]
+set splits [open $build/splits.txt w]
 foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)$} $slews] {
   set driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
   set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
@@ -142,12 +146,14 @@ foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]
     set twin [[ord::get_db] findMaster [dict get $next_size [vt_base $master]]_ASAP7_75t_[vt_flavor $master]]
   }
   if {$twin eq "NULL"} {
-    puts "postroute: no larger twin of $master for the slew at $pin"
+    puts "postroute: no larger twin of $master for the slew at $pin, split halfway"
+    puts $splits [list $pin [$inst getName]]
     continue
   }
   puts "postroute: [$inst getName] sized from $master to [$twin getName] for the slew at $pin"
   $inst swapMaster $twin
 }
+close $splits
 report_worst_slack -max
 report_worst_slack -min
 report_tns
