@@ -58,7 +58,11 @@ checks: $(CHECKS)
 SIGNOFF_ARGS ?=
 export SIGNOFF_ARGS
 
-signoff: cluster-signoff slice-signoff eco-signoff views
+# The slice's and the ECO's sign-off read the cluster's, so they start after
+# it. The cluster's sign-off runs beside the builds.
+signoff:
+	$(MAKE) cluster-signoff slice-gds eco-gds views
+	$(MAKE) slice-signoff eco-signoff
 	$(MAKE) -k checks
 
 clean:
