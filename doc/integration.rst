@@ -130,6 +130,13 @@ corners (each written in a session of its own), the netlist, a SPEF per
 corner and the SDC of the functional and the shift mode, under
 ``build/views``.
 
+Each slice view gives every output one clock-to-output arc, the latest path
+at its corner, which is right for setup. At the fast corner the earliest path
+can be shorter, so a hold check at the chip on a path that starts at a slice
+output reads that spread optimistic. Give such paths a hold margin of your
+own until the slice's fast view is corrected as the cluster's is
+(specification, "Cluster timing views").
+
 Scan
 ----
 

@@ -62,6 +62,15 @@ run                   level    stage reached       RTL      WNS (ps)    TNS (ps)
 `flat-timing-6`_      both     flat                c7424b5  +22.7       0         -0.2 (FF)   -         -    -
 `clock-skew-4`_       slice    clock spread        c7424b5  -           -         -           -         -    -
 `eco-3`_              eco      ECO, routed         c7424b5  -1.6        -         +3.0 (FF)   -         0    -
+`cluster-make-4`_     cluster  GDS, rebuilt        c7424b5  +1.9 (grt)  0         +7.5 (FF)   0         0    -
+`cluster-signoff-5`_  cluster  SIGNOFF PASS        c7424b5  +12.3       0         +5.5 (FF)   0         0    3,887
+`slice-signoff-7`_    slice    SIGNOFF FAIL        c7424b5  +10.7       0         +1.0 (FF)   0         0    1,886
+`slice-final-7`_      slice    GDS, wires split    c7424b5  +4.5        0         +1.0 (FF)   0         0    -
+`slice-signoff-8`_    slice    SIGNOFF PASS        c7424b5  +4.5        0         +1.0 (FF)   0         0    1,888
+`eco-4`_              eco      ECO, routed         c7424b5  +18.0       0         -           -         0    -
+`eco-signoff-4`_      eco      SIGNOFF PASS        c7424b5  +5.3        0         +2.3 (FF)   0         0    1,911
+`flat-timing-7`_      both     flat                c7424b5  +12.2       0         -2.4 (FF)   -         -    -
+`clock-skew-5`_       slice    clock spread        c7424b5  -           -         -           -         -    -
 ====================  =======  ==================  =======  ==========  ========  ==========  ========  ===  ==========
 
 The placement rows come from the flow at 3eacf04 (cluster) and de05653
@@ -155,3 +164,12 @@ and the DRC column of eco-signoff-2 counts the router's rule faults.
 .. _flat-timing-6: 2026-12-22-xnet-repeaters.rst
 .. _clock-skew-4: 2026-12-22-xnet-repeaters.rst
 .. _eco-3: 2026-12-22-xnet-repeaters.rst
+.. _cluster-make-4: 2026-12-22-release.rst
+.. _cluster-signoff-5: 2026-12-22-release.rst
+.. _slice-signoff-7: 2026-12-22-release.rst
+.. _slice-final-7: 2026-12-22-release.rst
+.. _slice-signoff-8: 2026-12-22-release.rst
+.. _eco-4: 2026-12-22-release.rst
+.. _eco-signoff-4: 2026-12-22-release.rst
+.. _flat-timing-7: 2026-12-22-release.rst
+.. _clock-skew-5: 2026-12-22-release.rst

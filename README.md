@@ -9,7 +9,7 @@ spine with the instruction pipeline, the OR-tree root, router stage 2, two
 The sequencer broadcasts one 64-bit instruction per cycle and every element
 executes it under its own activity mask.
 
-![routed slice](runs/pictures/slice_route_4.png)
+![routed slice](runs/pictures/slice_route_8.png)
 
 ## Documents
 
@@ -21,19 +21,26 @@ executes it under its own activity mask.
 | [doc/design_review.rst](doc/design_review.rst) | review findings and the runs that cover them |
 | [runs/](runs/README.rst) | the runs table and a record of each run that decided something |
 
+## Release 1.0
+
+Release 1.0 is commit 2337348, the commit of the release run: one clean clone
+with an empty build folder, built and signed off by `make signoff`
+(runs/2026-12-22-release.rst, which says how the run was restarted as the
+flow was fixed, and why its figures are those of one `make signoff` at that
+commit). `signoff run` gives SIGNOFF PASS on the cluster, the slice and the
+ECO revision. The project's flat-timing and clock-skew checks fail, so the
+design is not signed off as a whole; those two and the allocator's slack
+provision are open (below).
+
 ## Targets and results
 
 Figures come from the runs named in the last column; the runs table in
 [runs/README.rst](runs/README.rst) gives the commit of each. Every figure rests
-on RTL c7424b5. Both levels were built by `make` from an empty build folder
-(cluster-make-3 and slice-route-4 onward): the cluster with the flow of
-9c1b871 (unchanged for the cluster since), the slice with the flow of
-27424c9, the commit that records slice-signoff-5. Timing is at the slow
-corner (SS) in the func mode with 5% OCV and 35 ps of setup uncertainty
-unless it says otherwise. Figures at the memory pins rest on the memories'
-typical-only views (10% derate) and are estimates. CI passed on a clean clone
-of 27424c9. The ECO revision's figures come from the ECO flow of the commit
-that records eco-2.
+on RTL c7424b5 and comes from the release run unless the run column says
+otherwise. Timing is at the slow corner (SS) in the func mode with 5% OCV and
+35 ps of setup uncertainty unless it says otherwise. Figures at the memory
+pins rest on the memories' typical-only views (10% derate) and are estimates.
+CI passed on a clean clone of dc94a95.
 
 | target | specification | measured | state | run |
 |---|---|---|---|---|
@@ -41,47 +48,45 @@ that records eco-2.
 | full reload | at most 3,072 cycles at 6 elements | 3,072 cycles | met | bench `+test=reload` |
 | OR-tree latency from the result register | at most 5 cycles | 3 cycles | met | bench assertions |
 | X-net move, stage-2 grant | one cycle each | one cycle | met | bench assertions |
-| testbench, coverage | every run passes, 90% of lines and branches | slice 15 runs, cluster 13, 100% / 100% | met (both levels) | `signoff --only` in CI |
-| mutants | 85% of 30, 70% of 20 in control | slice 28/30, 20/20; cluster 30/30, 18/20 | met | `cluster-signoff-4`, `slice-signoff-5` |
-| root gates shut when idle | within 8 edges (interface guide) | 8 edges for the cluster gates, 2 to 5 for the others | met | `make gate-idle` |
+| testbench, coverage | every run passes, 90% of lines and branches | slice 15 runs, cluster 13, 100% / 100% | met (both levels) | `cluster-signoff-5`, `slice-signoff-8` |
+| mutants | 85% of 30, 70% of 20 in control | slice 28/30, 20/20; cluster 30/30, 18/20 | met | `cluster-signoff-5`, `slice-signoff-8` |
+| root gates shut when idle | within 8 edges (interface guide) | 8 edges for the cluster gates, 2 to 5 for the others, in all 10 runs | met | `make gate-idle` |
 | four-state reset check | no control output unknown after reset | 0 unknown samples in 607 edges | met | `make reset-xcheck` |
-| outline, partition and slice | about 2:1 (1.8 to 2.2), die at most 12,300 and 74,500 um2 | cluster 81.00 x 148.50 um (1.83:1, 12,028.5 um2); slice 182.14 x 397.17 um (2.18:1, 72,341 um2) | met | `cluster-signoff-4`, `slice-signoff-5`, `make check-outline` |
-| core_clk at the cluster | 1,176 ps at SS, hold at FF | SIGNOFF PASS: setup +10.3 ps (SS), hold +4.5 ps (FF); IR 0.38%; clock-pin slew 24.7 ps (TT) | met | `cluster-signoff-4` |
-| core_clk at the slice | 1,176 ps at SS, hold at FF | setup -0.8 ps at SS at 1 of 5,765 endpoints (an X-net input across the spine into cluster 1); hold +2.3 ps (FF); clock-pin slew 49.7 ps (TT); every other check passes | open | `slice-signoff-5` |
-| detailed routing, slice | no violation | 0 violations, 0 antenna violations after 1,327 s at 12 threads; 0 after each reroute stage | met | `slice-route-4`, `slice-signoff-5` |
-| static IR drop, slice | 2% (the slice's share) | VDD 1.17%, VSS 1.32% at cluster 3 | met | `slice-signoff-5` |
-| flat timing, abutted copies | no negative slack | setup +4.1 ps at SS; hold -0.9 ps at FF (func and shift) at 3 cluster-1 outputs into spine registers; every abutted link passes (func setup +352.6 ps, hold +40.7 ps) | open | `flat-timing-5` |
-| cluster and spine register skew | within 30 ps of the top's mean | clusters +9.5 to +15.9 ps (SS), +12.2 to +17.7 ps (FF): met; spine registers -64.5 to +52.3 ps (SS): open | open | `clock-skew-3` |
-| stage-2 grant slack (first ECO) | at least 120 ps on the base | +58.9 ps on the slice-signoff-5 base (the flow's extraction) | open | `eco-2` |
-| cluster utilization, channel | 46% start, at most 12 um | 45.5% placed, 51.5% routed; channel 11.90 um | met | `cluster-signoff-4`, `make check-outline` |
-| SLVT share per level | at most 28% | cluster 1.6%, slice 0.0% | met | `make vt-share` on the slice-signoff-5 layout |
-| idle power | at most 15% of full load | 2.75% on the routed netlists with their SPEF | met | `make idle-power` on the slice-signoff-5 layout |
-| scan chains | at most 500 flops | cluster 293-294, top 95 to 381 flops (46 chains); every chain returns its pattern | met | `make scan-shift` on the slice-signoff-5 layout |
+| outline, partition and slice | about 2:1 (1.8 to 2.2), die at most 12,300 and 74,500 um2 | cluster 81.00 x 148.50 um (1.83:1, 12,028.5 um2); slice 182.14 x 397.17 um (2.18:1, 72,341 um2) | met | `cluster-signoff-5`, `slice-signoff-8`, `make check-outline` |
+| core_clk at the cluster | 1,176 ps at SS, hold at FF | SIGNOFF PASS: setup +12.3 ps (SS), hold +5.5 ps (FF) | met | `cluster-signoff-5` |
+| core_clk at the slice | 1,176 ps at SS, hold at FF | SIGNOFF PASS: setup +4.5 ps (SS), hold +1.0 ps (FF); clock-pin slew 44.8 ps (TT); every cluster X-net pin within the view's 40 ps slew | met | `slice-signoff-8` |
+| detailed routing, slice | no violation | 0 violations after routing and after each reroute stage; DRC 0 in the judged rules | met | `slice-signoff-8` |
+| static IR drop, slice | 2% (the slice's share) | 1.32% | met | `slice-signoff-8` |
+| flat timing, abutted copies | no negative slack | func setup +12.2 ps (SS), func hold +0.3 ps (FF); shift hold -2.4 ps (FF) at 10 paths from X-net inputs through clusters 2 and 3 into memory write data; every abutted link passes (func setup +338.5 ps, hold +36.6 ps) | open | `flat-timing-7` |
+| cluster and spine register skew | within 30 ps of the top's mean | clusters +8.2 to +15.6 ps (SS), +9.2 to +14.5 ps (FF): met; spine registers -62.7 to +53.5 ps (SS): open | open | `clock-skew-5` |
+| stage-2 grant slack (first ECO) | at least 120 ps on the base | +100.7 ps on the release base (the flow's extraction) | open | `eco-4` |
+| cluster utilization, channel | 46% start, at most 12 um | 45.5% placed, 51.5% routed; channel 11.90 um | met | `cluster-signoff-5`, `make check-outline` |
+| SLVT share per level | at most 28% | cluster 1.6%, slice 0.0% | met | `make vt-share` |
+| idle power | at most 15% of full load | 2.74% on the routed netlists with their SPEF | met | `make idle-power` |
+| scan chains | at most 500 flops | cluster 293-294, top 95 to 381 flops (46 chains); every chain returns its pattern | met | `make scan-shift` |
 
 ## Revisions
 
 The base revision is the one above. The ECO revision adds the starvation
 guard to the stage-2 allocator and the sticky STARVED bit of RTR_STATUS
 (doc/interface.rst, "Starvation guard (ECO revision)") as a patch in `eco/`
-and a script on the routed base. Built on the base of slice-signoff-5 (run
-`eco-2`): 205 cells added and none moved (limit 250, `make eco-count`),
-nine new flops on two ungated core_clk leaves and the top's scan chains,
-the changed nets routed with every other net held. The allocator's 116 grant
-endpoints keep +57.8 ps of setup at SS against +58.9 ps on the base (the
-flow's extraction). Its sign-off (`eco-signoff-2`, SIGNOFF FAIL) passes
-equivalence with the patched RTL, the frozen clusters and clock tree, the
-ECO bench (17 runs), gate-level simulation, mutants, clocks and the grid;
-it misses setup by 1.6 ps on the base's X-net input, and has 158 router
-rule and 115 DRC spacing faults where its new wires meet held wires.
+and a script on the routed base: nine new flops on two ungated core_clk leaves
+and the top's scan chains, the changed nets routed with every other net held
+and then one repair pass of the router with every net ordinary.
+Built by the release run on its base (run `eco-4`): 206 cells added and
+none moved (limit 250, `make eco-count`). The allocator's 116 grant endpoints
+read +100.7 ps of setup at SS on the base and +73.0 ps after the ECO (the
+flow's extraction), so the ECO's gating costs them 27.7 ps. Its sign-off
+(`eco-signoff-4`) gives SIGNOFF PASS.
 
 | target | specification | measured | state | run |
 |---|---|---|---|---|
-| cells added or moved | at most 250 | 205 added, 0 moved | met | `eco-2` |
-| grant endpoints keep their slack | no loss | +58.9 ps base, +57.8 ps after | met | `eco-2` |
-| equivalence, bench, gate-level, mutants | pass | pass | met | `eco-signoff-2` |
-| routing and DRC | no violation | 158 router rule, 115 DRC spacing faults in the ECO area | open | `eco-signoff-2` |
-| setup at SS | 0 ps | -1.6 ps on the base's X-net input | open | `eco-signoff-2` |
-| static IR drop | 2% | VDD 1.17%, VSS 1.32% | met | `eco-ir-2` |
+| cells added or moved | at most 250 | 206 added, 0 moved | met | `eco-4` |
+| grant endpoints keep their slack | no loss | +100.7 ps base, +73.0 ps after | open | `eco-4` |
+| equivalence, frozen, bench, gate-level, mutants | pass | pass (mutants 28/30, 20/20) | met | `eco-signoff-4` |
+| routing and DRC | no violation | 0 router violations, 0 DRC faults in the judged rules | met | `eco-signoff-4` |
+| setup at SS, hold at FF | 0 ps | +5.3 ps, +2.3 ps | met | `eco-signoff-4` |
+| static IR drop | 2% | 1.32% | met | `eco-signoff-4` |
 
 ## Closed and open
 
@@ -90,44 +95,44 @@ RTL of both levels at full size (6 elements per cluster), frozen at c7424b5;
 the testbench with its reference model, coverage and mutants of both levels;
 the four-state reset check; the constraints of both modes at both levels; the
 2:1 outline of both levels, reviewed before it was built (F1 to F4 in
-doc/design_review.rst); the cluster partition, built twice by `make` from an
-empty build folder and signed off on its routed GDS (`signoff run
-signoff/cluster.toml`: SIGNOFF PASS, runs `cluster-signoff-3` and
-`cluster-signoff-4`); the slice's hold, clock slew, drop, routing, LVS, DRC
-and every other sign-off check but one setup endpoint (`slice-signoff-5`);
-and the project's checks of Vt share, outline, scan shift, idle power, gate
-idling and reset.
+doc/design_review.rst); the cluster partition and the slice, both signed off
+on their routed GDS by the release run (`cluster-signoff-5`, `slice-signoff-8`);
+the ECO revision, signed off on its routed GDS (`eco-signoff-4`); the
+hand-off views of every level and both revisions (`make views`, built and not
+committed); and the project's checks of reset, Vt share, outline, scan
+shift, idle power and gate idling.
 
 Open, each with its figure and cause in [signoff/pending](signoff/pending) or
 its run record:
 
-- The slice misses setup by 0.8 ps at SS at one X-net input that crosses
-  the spine into cluster 1 (`slice-signoff-5`, SIGNOFF FAIL on that item
-  alone). The branch's repeater stands near the cluster pin behind 22.5 fF
-  of wire, and the final stage's reroute around the cells that the
-  post-route repair sized took the path from +6.2 to -3.6 ps in the flow's
-  own extraction. Three attempts missed (-21.4, -1.6 and -0.8 ps); the fix
-  left is a repeater halfway along each spine-crossing branch before
-  routing.
-- `make flat-timing` fails on hold alone: -0.9 ps at FF at three cluster-1
-  outputs into spine registers (`flat-timing-5`), which the hierarchical
-  sign-off reads with +2.3 ps or more.
+- `make flat-timing` fails on shift-mode hold alone: -2.4 ps at FF at 10
+  paths from the slice's X-net inputs through clusters 2 and 3 into memory
+  write data (`flat-timing-7`), which the hierarchical sign-off judges against
+  the cluster view's input hold check and passes. Func setup (+12.2 ps) and
+  hold (+0.3 ps) and every abutted link pass.
 - `make clock-skew` fails on the spine registers on the clusters' pins
-  (-64.5 to +52.3 ps of the top's mean at SS, limit 30 ps); the clusters
+  (-62.7 to +53.5 ps of the top's mean at SS, limit 30 ps); the clusters
   themselves pass.
-- The base keeps 58.9 ps of setup slack on the allocator's grant endpoints,
-  where the specification's ECO provision asks for 120 ps.
-- The ECO revision is routed and signed off but for its spacing faults
-  against held wires and the base's setup miss (`eco-signoff-2`); its held
-  routing needs a last pass with the held nets made ordinary again.
-- No `make signoff` has run as one command from a clean checkout, and no
-  release has been named: the figures above come from the stage-by-stage
-  `make` of both levels in an empty build folder recorded in
-  runs/2026-12-22-rebuild.rst.
+- The base keeps 100.7 ps of setup slack on the allocator's grant endpoints,
+  where the specification's ECO provision asks for 120 ps, and the ECO takes
+  them to 73.0 ps.
+- The slice's hand-off Liberty views (`make views`) carry, at every corner,
+  the latest clock-to-output that OpenROAD's timing model writes. The
+  cluster's views used inside the slice are corrected to the earliest path at
+  FF and TT (doc/specification.rst, "Cluster timing views"); the slice's are
+  not yet, so a chip's hold through the slice's outputs at FF reads up to
+  that spread optimistic.
+- The cluster's detailed routing does not repeat exactly: the release run
+  placed every cell where cluster-make-3 did and routed it differently
+  (setup +12.3 against +10.3 ps, both SIGNOFF PASS).
+- The slice's hold at FF passes by 1.0 ps, and the global-route estimate of
+  the X-net branches' slew read them under 34 ps where extraction read up to
+  55 ps; the final stage now splits such wires after routing.
 - The idle-gate check catches two slice mutants that sign-off's bench cannot
   see from the ports; sign-off counts them as survivors (28 of 30).
 
-The design is not signed off, and release 1.0 is not named.
+Every level is signed off by `signoff run`, but the design is not signed off
+until `make flat-timing` and `make clock-skew` pass as well.
 
 ## Tools
 
@@ -152,7 +157,7 @@ floorplan and scan check of the placed cluster.
     make cluster-gds cluster-views    # the cluster to GDS and its views
     make slice-gds                    # the slice to GDS on the cluster's views
     make views                        # GDS, LEF, Liberty, netlist, SPEF and SDC of each level in build/views
-    make signoff                      # sign-off of both levels, then the project's checks
+    make signoff                      # every level and the ECO to GDS, sign-off of cluster, slice and slice_eco, the views, then the project's checks
 
 Each stage writes its database to `build/cluster` or `build/slice` and
 starts from the one before it. Every slice stage takes the routed cluster's
@@ -165,7 +170,9 @@ Detailed routing and the slice's post-route hold stage take 12 threads, the
 cluster's detailed routing 8, every other stage 4. The slice's stages after
 routing are: the hold list from an extracted session, the delay buffers and
 their routing (on by default; `SLICE_HOLD_ECO=0` leaves them out), the clock
-balance and VT repair, fill and the GDS. The project's own checks are `make
+balance and VT repair, a buffer halfway along each wire whose cluster pin
+stays over the slew limit behind a driver of the largest size, fill and the
+GDS. The project's own checks are `make
 reset-xcheck flat-timing clock-skew vt-share check-outline scan-shift
 idle-power gate-idle`.
 
