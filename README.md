@@ -128,6 +128,10 @@ its run record:
 - The slice's hold at FF passes by 1.0 ps, and the global-route estimate of
   the X-net branches' slew read them under 34 ps where extraction read up to
   55 ps; the final stage now splits such wires after routing.
+- The ECO's last routing pass (eco/finish.tcl) repeats the few lines of the
+  slice's reroute that take the clock rules off around the router
+  (flow/slice/reroute.tcl) instead of sharing them; the release was built
+  with both as they are.
 - The idle-gate check catches two slice mutants that sign-off's bench cannot
   see from the ports; sign-off counts them as survivors (28 of 30).
 
