@@ -348,6 +348,25 @@ sign-off's electrical check then hold. Without the limit an X-net input check
 at SS grew from 72 ps at no slew to 107 ps at 179 ps, which the top could not
 see.
 
+The checks are scalars, written for one data slew (40 ps) and an ideal edge at
+the clock pin, and the top cannot index them by the slews it presents. Hold at
+an input is worst for the fastest data edge and the slowest clock edge: with
+the routed slice's slews at FF (7.6 ps of data and 31.9 ps of clock at
+cluster 3's ``xnet_n_in[12]``, slice-signoff-8) the cluster alone needed 7.8 ps
+more hold there than its view said, and flat timing found the view 4.4 ps
+optimistic on that path. Every view therefore states a limit on the clock
+pin's slew, about a fifth above the routed slice's (75, 55 and 40 ps at SS, TT
+and FF, against 63.8, 41.9 and 30.8 ps measured on slice-signoff-8), and each
+input's hold is measured at an ideal data edge with the clock pin at that limit
+and at the view's own slews, and the difference is added to its hold checks:
+8.5 to 16.2 ps at FF, 18.9 to 28.7 ps at SS on the release cluster. The latest
+clock-to-output also grows with the clock pin's slew, so the slow view's arcs
+are raised by the same measure (11.6 to 14.2 ps at SS). Setup at an input and
+the earliest clock-to-output are worst at the view's own slews and are left as
+written. On slice-signoff-8's layout the new fast view read func hold at -8.4
+ps (98 endpoints) and shift hold at -5.7 ps (28), where the old one read +1.0
+ps; setup at SS stayed at +4.5 ps.
+
 The timing model gives each output one clock-to-output arc, taken from the
 latest path, which serves setup. The fast and typical views serve hold, so
 their arcs are lowered to the earliest path, measured without derates in the
@@ -361,10 +380,15 @@ setup at TT and FF the earliest, each optimistic by that spread on paths from a
 cluster output, where slice-signoff-5 read at least 30.8 ps of hold at SS and
 120.7 and 191.1 ps of setup at TT and FF.
 
-The slice is placed, clocked and routed on planning views, written the same
-way from the cluster's global routing. Its stages after routing, its GDS and
-its sign-off take the views of the routed cluster, and the flow stops if the
-two abstracts differ in a pin or an obstruction.
+The slice is built on the views of the routed cluster from placement on. The
+flow can also write planning views the same way from the cluster's global
+routing, so that the slice may start while the cluster is routed, but their
+clock insertion at SS came out 31 ps above the routed cluster's, and a slice
+tree balanced to them missed setup by 21.4 ps across the spine
+(slice-signoff-3). Given for a trial, they serve placement, the tree and
+routing; the stages after routing, the GDS and sign-off always take the routed
+cluster's views, and the flow stops if the two abstracts differ in a pin or an
+obstruction.
 
 Repair targets and margins
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -451,6 +475,21 @@ output keeps about 100 ps of slack. Those words also get a repeater halfway
 along the 125 to 131 um branch to the far cluster, and hold repair keeps its
 buffers off the net between an X-net input pin and its port buffer, so that
 a hold buffer for the near cluster never delays the far branch.
+
+The spine's port budget allows each top register that faces a cluster's spine
+pin 30 ps from the top's mean (Cluster port budgets), and ``make clock-skew``
+holds those registers to it at SS and FF on the signed-off layout. The tree
+builder balances a gated branch against a free one only coarsely: on the first
+release layout those registers stood -62.7 to +53.5 ps from the mean at SS,
+while the registers behind any one clock gate stood within a few ps of one
+another (clock-skew-5). After the tree is built, each such branch is therefore
+moved as a whole, at its clock gate, or at its leaf buffer where it has none or
+where its registers spread more than 20 ps, whenever it reaches past 15 ps of
+the mean at SS with estimated wires. An early branch gets BUFx4 delay buffers
+ahead of the gate's clock pin, beside the gate; a late one takes its clock from
+the branch's own net further up, as many buffers up as it is late. Three such
+passes run, and any register still more than 20 ps early then gets a delay
+string of its own, as the slice's port registers do past 30 ps.
 
 Each reset is synchronized in its own domain and resets registers
 synchronously, because ASAP7's scan flip-flops have no asynchronous reset. The
