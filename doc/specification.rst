@@ -354,18 +354,15 @@ an input is worst for the fastest data edge and the slowest clock edge: with
 the routed slice's slews at FF (7.6 ps of data and 31.9 ps of clock at
 cluster 3's ``xnet_n_in[12]``, slice-signoff-8) the cluster alone needed 7.8 ps
 more hold there than its view said, and flat timing found the view 4.4 ps
-optimistic on that path. Every view therefore states a limit on the clock
-pin's slew, about a fifth above the routed slice's (75, 55 and 40 ps at SS, TT
-and FF, against 63.8, 41.9 and 30.8 ps measured on slice-signoff-8), and each
-input's hold is measured at an ideal data edge with the clock pin at that limit
-and at the view's own slews, and the difference is added to its hold checks:
-8.5 to 16.2 ps at FF, 18.9 to 28.7 ps at SS on the release cluster. The latest
-clock-to-output also grows with the clock pin's slew, so the slow view's arcs
-are raised by the same measure (11.6 to 14.2 ps at SS). Setup at an input and
-the earliest clock-to-output are worst at the view's own slews and are left as
-written. On slice-signoff-8's layout the new fast view read func hold at -8.4
-ps (98 endpoints) and shift hold at -5.7 ps (28), where the old one read +1.0
-ps; setup at SS stayed at +4.5 ps.
+optimistic on that path (flat-timing-7). Views bounded for the worst slews (an
+ideal data edge, and the clock pin at a stated limit of 75, 55 and 40 ps at
+SS, TT and FF) were tried in run views-bound-1: they raised every input's hold
+check by 8.5 to 16.2 ps at FF, and the slice's hold stage after routing then
+left 97 endpoints at up to -18.7 ps, because an X-net input has about 30 ps of
+setup slack at SS for each 10 ps of hold that a BUFx2 buys at FF. The views
+therefore stay as written, and the slice's hold repair after routing works to
+10 ps instead of 5 ps on every path that ends at a cluster's input pin, in both
+modes (see below). Flat timing remains the check of the views.
 
 The timing model gives each output one clock-to-output arc, taken from the
 latest path, which serves setup. The fast and typical views serve hold, so
@@ -426,6 +423,10 @@ slice hold after routing  12 ps       5 ps, and the 6.4 ps by which the view
 from a cluster output                 reads the launch at the cluster's clock
                                       pin late (flat against hierarchical
                                       timing on slice-signoff-5)
+slice hold after routing  10 ps       5 ps, and the 4.4 ps by which the view's
+into a cluster input                  scalar hold check at an X-net input read
+(func and shift)                      optimistic against flat timing
+                                      (flat-timing-7)
 setup kept by a hold      30 ps a     about what a BUFx2 and its wire take at
 buffer after routing      buffer      SS; an endpoint with less keeps its hold
                                       slack and is listed

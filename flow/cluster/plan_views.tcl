@@ -26,25 +26,18 @@ set file [open $build/plan/views_$corner.sdc w]
 puts $file $constraints
 close $file
 set ocv [measure_inside_ocv]
-
-# Bound the slews at the pins
-# Data inputs are characterized at 40 ps, which becomes their limit. The
-# clock pin's limit stands about a fifth above the slews of the routed
-# slice (slice-signoff-8: 63.8 ps at SS, 41.9 at TT, 30.8 at FF).
-set max_slew 40
-set clock_slew [dict get {slow 75 typical 55 fast 40} $corner]
-set bounds [measure_slew_bounds $max_slew $clock_slew]
 set ::clock_tree_built 1
 source $build/plan/views_$corner.sdc
 
 # Characterize the inputs at the slew limit
+set max_slew 40
 set_input_transition $max_slew [get_ports -filter "direction == input" {rst_n instr_* row_* dn_* up_* xnet_*}]
 puts "Corner $corner: mean clock arrival at the flops [format %.1f [mean_clock_arrival core_clk]] ps"
 
 # Write the views
 write_timing_model -library_name pea_cluster_$corner -cell_name pea_cluster \
   $build/plan/pea_cluster_$corner.lib
-correct_view $build/plan/pea_cluster_$corner.lib $ocv $max_slew 0 $bounds $clock_slew
+correct_view $build/plan/pea_cluster_$corner.lib $ocv $max_slew
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build/plan/pea_cluster.lef
 }

@@ -67,77 +67,6 @@ proc measure_inside_ocv {} {
   return $ocv
 }
 
-# Measure the view's error from the slews at its pins
-# write_timing_model characterizes every check and clock-to-output for one
-# data slew at the inputs and an ideal edge at the clock pin, and writes
-# scalar checks that the top cannot index by the slews it presents. Hold at
-# an input is worst for the fastest data edge and the slowest clock edge, and
-# the latest clock-to-output grows with the clock pin's slew. X-net input
-# hold read 7.8 ps better in the view than with the slews of the routed slice
-# at FF (7.6 ps of data, 31.9 ps of clock), which is what flat timing found
-# on the shift-mode paths into the memories. Each input's hold is measured at
-# the view's slews (max_slew, ideal clock) and at the worst ones (ideal data,
-# the clock pin at clock_slew, the limit that the view states), and so is
-# each output's latest arrival; correct_view adds the differences. Setup at
-# an input and the earliest clock-to-output are worst at the view's own
-# slews and need nothing. Runs after measure_inside_ocv, whose clock it uses,
-# without derates.
-proc measure_slew_bounds {max_slew clock_slew} {
-  set inputs [get_ports -filter "direction == input" {rst_n instr_* row_* dn_* up_* xnet_*}]
-  set outputs [get_ports -filter "direction == output" {up_* dn_* xnet_*}]
-  set_timing_derate -early 1.0 -cell_delay
-  set_timing_derate -late 1.0 -cell_delay
-  set_timing_derate -early 1.0 -net_delay
-  set_timing_derate -late 1.0 -net_delay
-  set_timing_derate -early 1.0 -cell_delay [get_lib_cells */fakeram7_256x32]
-  set_timing_derate -late 1.0 -cell_delay [get_lib_cells */fakeram7_256x32]
-  set_input_delay 0 -clock core_clk $inputs
-  set_output_delay 0 -clock core_clk $outputs
-  set measured {}
-  foreach {label data clock} [list view $max_slew 0 worst 0 $clock_slew] {
-    set_input_transition $data $inputs
-    set_input_transition $clock [get_ports clk]
-    foreach port $inputs {
-      foreach edge {rise fall} {
-        set paths [find_timing_paths -${edge}_from $port -path_delay min]
-        if {[llength $paths]} {
-          dict set measured $label hold [get_name $port] $edge [sta::time_sta_ui [[lindex $paths 0] slack]]
-        }
-      }
-    }
-    foreach port $outputs {
-      foreach edge {rise fall} {
-        set paths [find_timing_paths -${edge}_to $port -path_delay max]
-        if {[llength $paths]} {
-          dict set measured $label output [get_name $port] $edge [sta::time_sta_ui [[lindex $paths 0] data_arrival_time]]
-        }
-      }
-    }
-  }
-  unset_input_delay -clock core_clk $inputs
-  unset_output_delay -clock core_clk $outputs
-  set_input_transition 0 [get_ports clk]
-
-  # Keep each difference, never below zero
-  set bounds {}
-  set largest {hold 0.0 output 0.0}
-  foreach kind {hold output} {
-    if {![dict exists $measured view $kind]} { error "no $kind paths measured for the slew bounds" }
-    dict for {port edges} [dict get $measured view $kind] {
-      dict for {edge value} $edges {
-        if {![dict exists $measured worst $kind $port $edge]} { error "$port $edge has no $kind path at the worst slews" }
-        set worst [dict get $measured worst $kind $port $edge]
-        set lost [expr {max(0.0, $kind eq "hold" ? $value - $worst : $worst - $value)}]
-        dict set bounds $kind $port $edge $lost
-        dict set largest $kind [expr {max([dict get $largest $kind], $lost)}]
-      }
-    }
-  }
-  puts [format "Slew bounds: hold at an input up to %.1f ps worse with ideal data and %.1f ps of clock slew,\
-    latest clock-to-output up to %.1f ps later" [dict get $largest hold] $clock_slew [dict get $largest output]]
-  return $bounds
-}
-
 # Add the inside OCV to the view's checks and bound the slew at its inputs
 # The view's setup and hold values hold for an ideal edge at the pin. At SS an
 # X-net input check grew from 72 ps at no slew to 107 ps at 179 ps, so every
@@ -147,10 +76,7 @@ proc measure_slew_bounds {max_slew clock_slew} {
 # holds for setup. The fast and typical views serve hold at the top, so
 # their arcs are lowered to the earliest one. The top read hold from cluster 1's up_flit
 # outputs 15 ps better than flat timing, 9 ps of it from this (flat-timing-5).
-# The slew bounds from measure_slew_bounds go onto every hold check and,
-# where the arcs keep the latest path, onto the clock-to-output tables; the
-# clock pin carries clock_slew as its limit.
-proc correct_view {file_name ocv max_slew earliest bounds clock_slew} {
+proc correct_view {file_name ocv max_slew {earliest 0}} {
   set file [open $file_name]
   set view [read $file]
   close $file
@@ -159,8 +85,6 @@ proc correct_view {file_name ocv max_slew earliest bounds clock_slew} {
   set largest 0.0
   set lowered 0
   set lowest 0.0
-  set delayed 0
-  set bounded 0
   set pieces {}
   set at 0
   foreach {whole name} [regexp -all -inline -indices {\n    pin\("([^"]+)"\) \{} $view] {
@@ -168,23 +92,9 @@ proc correct_view {file_name ocv max_slew earliest bounds clock_slew} {
     set end [string first "\n    \}" $view $start]
     set pin [string range $view {*}$name]
     set block [string range $view $start $end]
-    if {[regexp {direction : input;} $block]} {
-      set limit [expr {$pin eq "clk" ? $clock_slew : $max_slew}]
-      regsub {direction : input;} $block "direction : input;\n      max_transition : $limit;" block
+    if {[regexp {direction : input;} $block] && $pin ne "clk"} {
+      regsub {direction : input;} $block "direction : input;\n      max_transition : $max_slew;" block
       incr limited
-    }
-    if {!$earliest && [regexp {direction : output;} $block] && [dict exists $bounds output $pin]} {
-      foreach {table edge} {cell_rise rise cell_fall fall} {
-        if {![dict exists $bounds output $pin $edge]} { error "no $edge slew bound of $pin" }
-        set later [dict get $bounds output $pin $edge]
-        set value [string first "${table}(" $block]
-        if {$value < 0} continue
-        set open [expr {[string first {values("} $block $value] + 8}]
-        set close [expr {[string first {")} $block $open] - 1}]
-        set values [lmap number [split [string range $block $open $close] ,] {format %.5f [expr {$number + $later}]}]
-        set block [string replace $block $open $close [join $values ,]]
-        incr delayed
-      }
     }
     if {$earliest && [regexp {direction : output;} $block] && [dict exists $::output_arrivals $pin]} {
       foreach {table edge} {cell_rise rise cell_fall fall} {
@@ -213,11 +123,6 @@ proc correct_view {file_name ocv max_slew earliest bounds clock_slew} {
           set open [expr {[string first {values("} $block $value] + 8}]
           set close [expr {[string first {")} $block $open] - 1}]
           set margin [dict get $ocv $pin $edge $check]
-          if {$check eq "hold"} {
-            if {![dict exists $bounds hold $pin $edge]} { error "no $edge hold slew bound of $pin" }
-            set margin [expr {$margin + [dict get $bounds hold $pin $edge]}]
-            incr bounded
-          }
           set largest [expr {max($largest, $margin)}]
           set block [string replace $block $open $close \
             [format %.5f [expr {[string range $block $open $close] + $margin}]]]
@@ -236,11 +141,8 @@ proc correct_view {file_name ocv max_slew earliest bounds clock_slew} {
     slew limit of $max_slew ps on $limited inputs"
   if {$earliest} {
     puts "View $file_name: $lowered clock-to-output tables lowered to the earliest path, at most [format %.1f $lowest] ps"
-  } else {
-    puts "View $file_name: $delayed clock-to-output tables delayed by the clock pin's slew bound"
   }
-  puts "View $file_name: slew bounds added to $bounded hold checks, clock pin limited to $clock_slew ps"
-  if {!$patched || !$limited || !$bounded || ($earliest && !$lowered) || (!$earliest && !$delayed)} {
+  if {!$patched || !$limited || ($earliest && !$lowered)} {
     error "view $file_name was not corrected"
   }
 }

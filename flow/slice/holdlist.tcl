@@ -4,6 +4,13 @@ set build $::env(SLICE_BUILD)
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_db $build/route.odb
 
+# The hold target of a path, in ps
+proc cluster_hold_target {start end} {
+  if {[string match g_cluster*.u_cluster/* [get_full_name $start]]} { return 12.0 }
+  if {[string match g_cluster*.u_cluster/* [get_full_name $end]]} { return 10.0 }
+  return 5.0
+}
+
 # Time the routed slice at the fast corner with extracted parasitics
 source [file dirname [info script]]/corners.tcl
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -16,13 +23,16 @@ report_worst_slack -min
 # List the endpoints that need delay
 # Each line names an endpoint, its hold slack at the fast corner, its setup
 # slack at the slow corner and the hold target, in ps. The target is 5 ps,
-# and 12 ps on paths launched at a cluster output: the view lumps the
-# cluster's clock net at its pin, so the slice's tree reached the pin 6.4 ps
-# later than in flat timing, and the launch was read that much late
-# (flat-timing-5 with the corrected fast view).
+# 12 ps on paths launched at a cluster output, and 10 ps on paths that end
+# at a cluster's input pin. The view lumps the cluster's clock net at its
+# pin, so the slice's tree reached the pin 6.4 ps later than in flat timing,
+# and the launch was read that much late (flat-timing-5 with the corrected
+# fast view). The view's hold checks at the inputs are scalars written for
+# 40 ps of data slew and an ideal clock edge, and flat timing read them up to
+# 4.4 ps optimistic (flat-timing-7, shift mode, cluster 3's xnet_n_in[12]).
 set misses {}
 foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 1000 -endpoint_path_count 1 -slack_max 12] {
-  set target [expr {[string match g_cluster*.u_cluster/* [get_full_name [get_property $path startpoint]]] ? 12.0 : 5.0}]
+  set target [cluster_hold_target [get_property $path startpoint] [get_property $path endpoint]]
   if {[get_property $path slack] < $target} {
     lappend misses [list [get_full_name [get_property $path endpoint]] [get_property $path slack] $target]
   }
@@ -57,10 +67,10 @@ close $file
 set file [open $build/hold_endpoints_shift.txt w]
 foreach line $lines {
   if {$line eq ""} continue
-  lassign $line name hold setup
+  lassign $line name hold setup target
   set path [lindex [find_timing_paths -path_delay max -corner slow -to [sta::find_pin $name]] 0]
   if {$path ne ""} { set setup [expr {min($setup, [get_property $path slack])}] }
-  puts $file [format "%s %.1f %.1f" $name $hold $setup]
+  puts $file [format "%s %.1f %.1f %.1f" $name $hold $setup $target]
 }
 close $file
 puts "holdlist: [llength $lines] shift endpoints given their func setup slack"
