@@ -428,8 +428,9 @@ into a cluster input                  scalar hold check at an X-net input read
 (func and shift)                      optimistic against flat timing
                                       (flat-timing-7)
 setup kept by a hold      30 ps a     about what a BUFx2 and its wire take at
-buffer after routing      buffer      SS; an endpoint with less keeps its hold
-                                      slack and is listed
+buffer after routing      buffer      SS; an endpoint gets as many buffers as
+                                      its setup slack pays for, and one short
+                                      of its target is listed
 ========================  ==========  ==========================================
 
 Clocks, resets and modes

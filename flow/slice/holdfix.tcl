@@ -40,19 +40,27 @@ if {![dict size $endpoints] || $::env(SLICE_HOLD_ECO) ne "1"} {
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
 # An endpoint keeps 30 ps of setup slack at SS for each buffer, about what a
-# BUFx2 and its wire take there. One that has less is left as it is and
-# listed: sign-off still judges its hold, and a buffer would trade a hold
-# margin for a setup miss.
+# BUFx2 and its wire take there. One whose setup slack pays for fewer
+# buffers than its target asks gets as many as it pays for and is listed,
+# and one that pays for none is left as it is: sign-off still judges its
+# hold, and a buffer would trade a hold margin for a setup miss. With all or
+# nothing, five endpoints stayed at -2.6 to -0.1 ps of hold with 41 to 53 ps
+# of setup slack (the run after ae11db3).
 set added 0
 set skipped 0
 set nets {}
 dict for {name slacks} $endpoints {
   lassign $slacks hold setup target
   set count [expr {int(ceil(($target - $hold) / 10.0))}]
-  if {$count > $setup / 30.0} {
+  set paid [expr {max(0, int(floor($setup / 30.0)))}]
+  if {$paid == 0} {
     puts "holdfix: $name left as it is: hold $hold ps, setup $setup ps, too little for $count buffers"
     incr skipped
     continue
+  }
+  if {$paid < $count} {
+    puts "holdfix: $name short of its target: hold $hold ps, setup $setup ps, $paid of $count buffers"
+    set count $paid
   }
   set pin [sta::find_pin $name]
   if {$pin eq "NULL"} { error "no pin $name" }
