@@ -133,25 +133,36 @@ puts "postroute: $resized cells sized by the setup repair"
 # them under 34 ps (release run).
 set next_size {BUFx2 BUFx3 BUFx3 BUFx4f BUFx4f BUFx6f BUFx6f BUFx8 BUFx8 BUFx12f
   BUFx4 BUFx6f INVx1 INVx2 INVx2 INVx3 INVx3 INVx4 INVx4 INVx5 INVx5 INVx6 INVx6 INVx8 INVx8 INVx11 INVx11 INVx13}
-utl::teeStringBegin
-report_check_types -max_slew -violators
-set slews [utl::teeStringEnd]
+# A driver sized once may still break the limit (cluster 2's xnet_sw_in[2]
+# stayed at 44.0 ps behind a BUFx4f in sign-off, the run after 8af03a9), so
+# the sizing repeats until no pin is over or each one left is split.
 set splits [open $build/splits.txt w]
-foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)$} $slews] {
-  set driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
-  set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-  set master [[$inst getMaster] getName]
-  set twin NULL
-  if {[dict exists $next_size [vt_base $master]]} {
-    set twin [[ord::get_db] findMaster [dict get $next_size [vt_base $master]]_ASAP7_75t_[vt_flavor $master]]
+set split_pins {}
+for {set round 1} {$round <= 4} {incr round} {
+  utl::teeStringBegin
+  report_check_types -max_slew -violators
+  set slews [utl::teeStringEnd]
+  set changed 0
+  foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)$} $slews] {
+    if {$pin in $split_pins} continue
+    set driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    set master [[$inst getMaster] getName]
+    set twin NULL
+    if {[dict exists $next_size [vt_base $master]]} {
+      set twin [[ord::get_db] findMaster [dict get $next_size [vt_base $master]]_ASAP7_75t_[vt_flavor $master]]
+    }
+    if {$twin eq "NULL"} {
+      puts "postroute: no larger twin of $master for the slew at $pin, split halfway"
+      puts $splits [list $pin [$inst getName]]
+      lappend split_pins $pin
+      continue
+    }
+    puts "postroute: round $round, [$inst getName] sized from $master to [$twin getName] for the slew at $pin"
+    $inst swapMaster $twin
+    incr changed
   }
-  if {$twin eq "NULL"} {
-    puts "postroute: no larger twin of $master for the slew at $pin, split halfway"
-    puts $splits [list $pin [$inst getName]]
-    continue
-  }
-  puts "postroute: [$inst getName] sized from $master to [$twin getName] for the slew at $pin"
-  $inst swapMaster $twin
+  if {!$changed} break
 }
 close $splits
 report_worst_slack -max
