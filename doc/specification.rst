@@ -478,21 +478,6 @@ along the 125 to 131 um branch to the far cluster, and hold repair keeps its
 buffers off the net between an X-net input pin and its port buffer, so that
 a hold buffer for the near cluster never delays the far branch.
 
-The spine's port budget allows each top register that faces a cluster's spine
-pin 30 ps from the top's mean (Cluster port budgets), and ``make clock-skew``
-holds those registers to it at SS and FF on the signed-off layout. The tree
-builder balances a gated branch against a free one only coarsely: on the first
-release layout those registers stood -62.7 to +53.5 ps from the mean at SS,
-while the registers behind any one clock gate stood within a few ps of one
-another (clock-skew-5). After the tree is built, each such branch is therefore
-moved as a whole, at its clock gate, or at its leaf buffer where it has none or
-where its registers spread more than 20 ps, whenever it reaches past 15 ps of
-the mean at SS with estimated wires. An early branch gets BUFx4 delay buffers
-ahead of the gate's clock pin, beside the gate; a late one takes its clock from
-the branch's own net further up, as many buffers up as it is late. Three such
-passes run, and any register still more than 20 ps early then gets a delay
-string of its own, as the slice's port registers do past 30 ps.
-
 Each reset is synchronized in its own domain and resets registers
 synchronously, because ASAP7's scan flip-flops have no asynchronous reset. The
 interface guide states what each reset alone does and the first cycle after

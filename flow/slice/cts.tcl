@@ -397,184 +397,6 @@ if {$trimmed} {
 }
 puts "cts: $trimmed delay buffers added below the cluster root gates"
 
-# Balance the branches of the spine registers
-# Each spine pin of a cluster meets a top register, which the spine's port
-# budget allows 30 ps from the top's mean (specification, Cluster port
-# budgets). The tree builder balances a gated branch against a free one
-# coarsely: on the release layout the 780 spine registers stood -62.7 to
-# +53.5 ps from the mean at SS, and the registers behind one clock gate
-# within a few ps of one another (clock-skew-5). Each branch is moved as a
-# whole, at its clock gate, or at its leaf buffer where it has no gate, by
-# the middle of its spine registers' spread at the slow corner, when that
-# spread reaches past 15 ps of the mean: an early branch gets delay
-# buffers ahead of the gate's clock pin, a late one takes its clock from
-# the branch's net as far up as it is late. Registers still more than 20 ps
-# early then get a string of their own below.
-proc spine_registers {} {
-  set spine {}
-  foreach pattern {instr_* row_* up_* dn_* or_* rst_n} {
-    lappend spine {*}[get_pins -hierarchical g_cluster*/$pattern]
-  }
-  set inputs [lmap pin $spine { if {[get_property $pin direction] ne "input"} continue; set pin }]
-  set outputs [lmap pin $spine { if {[get_property $pin direction] ne "output"} continue; set pin }]
-  set found {}
-  foreach path [find_timing_paths -to $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 100 \
-      -unique_paths_to_endpoint] {
-    set pin [get_property $path startpoint]
-    if {![$pin is_top_level_port]} { lappend found [get_full_name [get_cells -of_objects $pin]] }
-  }
-  foreach path [find_timing_paths -through $outputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-    set pin [get_property $path endpoint]
-    if {![$pin is_top_level_port]} { lappend found [get_full_name [get_cells -of_objects $pin]] }
-  }
-  set registers {}
-  foreach name [lsort -unique $found] {
-    set master [get_property [get_cells $name] ref_name]
-    if {![string match DFF* $master] && ![string match SDF* $master]} continue
-    lappend registers [get_pins $name/CLK]
-  }
-  return $registers
-}
-
-# Arrivals are read once timing is up to date.
-proc slow_time {pin clock} {
-  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  if {![dict exists $times $clock]} { return "" }
-  sta::time_sta_ui [dict get $times $clock slow]
-}
-
-# The gate of a register's branch: its clock gate, or its leaf buffer
-proc branch_gate {pin} {
-  set leaf [driver_of [[sta::sta_to_db_pin $pin] getNet]]
-  set inst $leaf
-  while {$inst ne "" && [string match BUF* [[$inst getMaster] getName]]} {
-    set inst [driver_of [[$inst findITerm A] getNet]]
-  }
-  if {$inst ne "" && [string match ICG* [[$inst getMaster] getName]]} { return $inst }
-  return $leaf
-}
-
-proc gate_clock_pin {gate} {
-  set iterm [$gate findITerm CLK]
-  if {$iterm eq "NULL"} { set iterm [$gate findITerm A] }
-  return $iterm
-}
-
-# Give a late gate its clock from further up its branch
-# Walks up the buffers that feed the gate's clock net and takes the net
-# whose driver input comes closest to the wanted time, never past a gate.
-proc tap_earlier {gate late} {
-  set iterm [gate_clock_pin $gate]
-  set here [slow_time [sta::find_pin [$iterm getName /]] core_clk]
-  set net [$iterm getNet]
-  set best [list 0.0 $net]
-  if {$here eq ""} { return 0.0 }
-  set driver [driver_of $net]
-  while {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
-    set input [$driver findITerm A]
-    set time [slow_time [sta::find_pin [$input getName /]] core_clk]
-    if {$time eq ""} break
-    set earlier [expr {$here - $time}]
-    if {abs($earlier - $late) < abs([lindex $best 0] - $late)} { set best [list $earlier [$input getNet]] }
-    if {$earlier > $late} break
-    set driver [driver_of [$input getNet]]
-  }
-  lassign $best earlier net
-  if {$net eq [$iterm getNet]} { return 0.0 }
-  $iterm disconnect
-  $iterm connect $net
-  return $earlier
-}
-
-# Put delay buffers ahead of a gate's clock pin, beside the gate
-# A string beside the upstream driver would add the long wire to the gate
-# behind a BUFx4; beside the gate the strong driver keeps the wire.
-proc delay_at {gate count name} {
-  lassign [center [$gate getBBox]] x y
-  set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-  set pin [sta::find_pin [[gate_clock_pin $gate] getName /]]
-  for {set k 0} {$k < $count} {incr k} {
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects $pin] -load_pins $pin \
-      -location $location -buffer_name ${name}_$k -net_name ${name}_${k}_net
-    set pin [get_pins [[driver_of [[sta::sta_to_db_pin $pin] getNet]] getName]/A]
-  }
-}
-
-# A branch whose spine registers spread more than 20 ps is split at its leaves.
-proc balance_spine {limit} {
-  global buffer_delay
-  set mean [mean_arrival core_clk slow]
-  set groups {}
-  set leaves {}
-  foreach pin [spine_registers] {
-    set time [slow_time $pin core_clk]
-    if {$time eq ""} continue
-    set gate [branch_gate $pin]
-    dict lappend groups $gate [expr {$time - $mean}]
-    dict lappend leaves $gate [list [driver_of [[sta::sta_to_db_pin $pin] getNet]] [expr {$time - $mean}]]
-  }
-  dict for {gate offsets} $groups {
-    set sorted [lsort -real $offsets]
-    if {[lindex $sorted end] - [lindex $sorted 0] <= 20.0} continue
-    dict unset groups $gate
-    foreach entry [dict get $leaves $gate] {
-      dict lappend groups {*}$entry
-    }
-  }
-  set moved 0
-  dict for {gate offsets} $groups {
-    set sorted [lsort -real $offsets]
-    set low [lindex $sorted 0]
-    set high [lindex $sorted end]
-    if {max(-$low, $high) <= $limit} continue
-    set shift [expr {-($low + $high) / 2}]
-    set name [string map {. _ [ _ ] _ $ _ / _} [$gate getName]]
-    if {$shift > 0} {
-      set count [expr {int(round($shift / $buffer_delay))}]
-      if {!$count} continue
-      delay_at $gate $count spine_clock_delay_$name
-      set done [expr {$count * $buffer_delay}]
-    } else {
-      set done [expr {-[tap_earlier $gate [expr {-$shift}]]}]
-      if {$done == 0.0} continue
-    }
-    puts [format "cts: %-40s %3d spine registers %+6.1f to %+6.1f ps of the mean, moved %+6.1f ps" \
-      [$gate getName] [llength $offsets] $low $high $done]
-    incr moved
-    estimate_parasitics -placement
-    sta::worst_slack_cmd max
-  }
-  return $moved
-}
-
-proc report_spine {} {
-  set mean [mean_arrival core_clk slow]
-  set offsets {}
-  set groups {}
-  foreach pin [spine_registers] {
-    set time [slow_time $pin core_clk]
-    if {$time eq ""} continue
-    lappend offsets [expr {$time - $mean}]
-    dict lappend groups [[branch_gate $pin] getName] [expr {$time - $mean}]
-  }
-  set sorted [lsort -real $offsets]
-  puts [format "cts: %d spine registers %+6.1f to %+6.1f ps of the mean %.1f ps at the slow corner" \
-    [llength $offsets] [lindex $sorted 0] [lindex $sorted end] $mean]
-  dict for {gate times} $groups {
-    set sorted [lsort -real $times]
-    if {max(-[lindex $sorted 0], [lindex $sorted end]) <= 25.0} continue
-    puts [format "cts:   %-40s %3d spine registers %+6.1f to %+6.1f ps" $gate [llength $times] [lindex $sorted 0] [lindex $sorted end]]
-  }
-}
-
-report_spine
-foreach pass {1 2 3} {
-  set moved [balance_spine 15.0]
-  puts "cts: pass $pass moved $moved spine branches"
-  if {!$moved} break
-}
-report_spine
-
 # Bring early port registers to the mean
 # Sign-off holds every register on a port path within 5% of the period
 # (58.8 ps) of the mean register arrival, at every corner. The tree builder
@@ -602,14 +424,13 @@ proc port_registers {} {
   return $registers
 }
 set delayed 0
-set spine [spine_registers]
 foreach clock {core_clk axi_clk} {
   set mean [mean_arrival $clock slow]
-  foreach pin [lsort -unique [concat [port_registers] $spine]] {
+  foreach pin [port_registers] {
     set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
     if {![dict exists $times $clock]} continue
     set early [expr {$mean - [sta::time_sta_ui [dict get $times $clock slow]]}]
-    if {$early <= ($pin in $spine ? 20.0 : 30.0)} continue
+    if {$early <= 30.0} continue
     set count [expr {int(round($early / $buffer_delay))}]
     set name [string map {. _ [ _ ] _ $ _ / _} [get_full_name $pin]]
     delay_ahead $pin $count port_clock_delay_$name
@@ -618,8 +439,7 @@ foreach clock {core_clk axi_clk} {
   }
 }
 if {$delayed} { estimate_parasitics -placement }
-puts "cts: $delayed delay buffers ahead of early port and spine registers"
-report_spine
+puts "cts: $delayed delay buffers ahead of early port registers"
 
 # Repair the tree's nets and legalize
 estimate_parasitics -placement
