@@ -71,6 +71,17 @@ run                   level    stage reached       RTL      WNS (ps)    TNS (ps)
 `eco-signoff-4`_      eco      SIGNOFF PASS        c7424b5  +5.3        0         +2.3 (FF)   0         0    1,911
 `flat-timing-7`_      both     flat                c7424b5  +12.2       0         -2.4 (FF)   -         -    -
 `clock-skew-5`_       slice    clock spread        c7424b5  -           -         -           -         -    -
+`views-bound-1`_      slice    hold, stopped       c7424b5  +2.0 (grt)  0         -18.7 (FF)  0         -    -
+`tree-balance-1`_     slice    SIGNOFF FAIL        c7424b5  -6.6        -6.9      +2.3 (FF)   0         0    1,895
+`clock-skew-6`_       slice    clock spread        c7424b5  -           -         -           -         -    -
+`slice-signoff-9`_    slice    SIGNOFF FAIL        c7424b5  +2.7        0         +1.9 (FF)   0         0    1,895
+`eco-5`_              eco      SIGNOFF FAIL        c7424b5  -0.6        -0.6      +3.2 (FF)   0         0    1,918
+`cluster-signoff-6`_  cluster  SIGNOFF PASS        c7424b5  +12.3       0         +5.5 (FF)   0         0    3,887
+`slice-signoff-10`_   slice    SIGNOFF PASS        c7424b5  +2.7        0         +1.9 (FF)   0         0    1,895
+`eco-6`_              eco      ECO, routed         c7424b5  +72.2       -         +26.5 (FF)  -         0    -
+`eco-signoff-6`_      eco      SIGNOFF PASS        c7424b5  +0.9        0         +3.3 (FF)   0         0    1,918
+`flat-timing-8`_      both     flat                c7424b5  +10.2       0         -1.4 (FF)   -         -    -
+`clock-skew-7`_       slice    clock spread        c7424b5  -           -         -           -         -    -
 ====================  =======  ==================  =======  ==========  ========  ==========  ========  ===  ==========
 
 The placement rows come from the flow at 3eacf04 (cluster) and de05653
@@ -111,6 +122,14 @@ extraction. flat-timing-5 and clock-skew-3 timed slice-signoff-5's layout.
 eco-2 and eco-signoff-2 ran the ECO flow of the commit that records them
 on the slice-signoff-5 base; eco-2's figures are the flow's own extraction,
 and the DRC column of eco-signoff-2 counts the router's rule faults.
+The rows from views-bound-1 on use the flow of the commit that their record
+names for each: views-bound-1 55bdba5 (its figures are the flow's global
+route and its hold stage's lists, read while it ran; its folder was not
+kept), tree-balance-1 and clock-skew-6 e95604b with the hold stage of
+8af03a9, slice-signoff-9 and eco-5 8af03a9 with release 1.0's tree, and the
+release run (cluster-signoff-6 to clock-skew-7) 15164e7. In eco-5's row the
+timing is its sign-off's; in eco-6's row the grant endpoints' worst setup and
+hold in the flow's extraction.
 
 .. _synth-ce8: 2026-12-21-element-count.rst
 .. _place-ce6-1: 2026-12-21-cluster-placement.rst
@@ -173,3 +192,14 @@ and the DRC column of eco-signoff-2 counts the router's rule faults.
 .. _eco-signoff-4: 2026-12-22-release.rst
 .. _flat-timing-7: 2026-12-22-release.rst
 .. _clock-skew-5: 2026-12-22-release.rst
+.. _views-bound-1: 2026-12-23-hold-and-skew.rst
+.. _tree-balance-1: 2026-12-23-hold-and-skew.rst
+.. _clock-skew-6: 2026-12-23-hold-and-skew.rst
+.. _slice-signoff-9: 2026-12-23-hold-and-skew.rst
+.. _eco-5: 2026-12-23-hold-and-skew.rst
+.. _cluster-signoff-6: 2026-12-23-hold-and-skew.rst
+.. _slice-signoff-10: 2026-12-23-hold-and-skew.rst
+.. _eco-6: 2026-12-23-hold-and-skew.rst
+.. _eco-signoff-6: 2026-12-23-hold-and-skew.rst
+.. _flat-timing-8: 2026-12-23-hold-and-skew.rst
+.. _clock-skew-7: 2026-12-23-hold-and-skew.rst

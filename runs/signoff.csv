@@ -15,31 +15,31 @@ cluster,timed_endpoints,13050
 cluster,wire_length_um,226217
 slice,bench_element_ops_per_cycle,24
 slice,bench_reload_cycles,3072
-slice,cell_area_um2,1888.01
+slice,cell_area_um2,1894.82
 slice,core_area_um2,72243
 slice,die_area_um2,72341.3
 slice,excepted_endpoints,8
 slice,exceptions,9
-slice,hold_slack_ns,0.000972
+slice,hold_slack_ns,0.00194
 slice,max_delays_ns,1.176
 slice,period_ns,1.176
-slice,power_mw,151.675
-slice,setup_slack_ns,0.004541
+slice,power_mw,151.699
+slice,setup_slack_ns,0.002676
 slice,synth_cells,8220
 slice,timed_endpoints,12792
-slice,wire_length_um,192241
+slice,wire_length_um,192283
 slice_eco,bench_element_ops_per_cycle,24
 slice_eco,bench_reload_cycles,3072
-slice_eco,cell_area_um2,1911.13
+slice_eco,cell_area_um2,1917.94
 slice_eco,core_area_um2,72243
 slice_eco,die_area_um2,72341.3
 slice_eco,excepted_endpoints,8
 slice_eco,exceptions,9
-slice_eco,hold_slack_ns,0.002348
+slice_eco,hold_slack_ns,0.003344
 slice_eco,max_delays_ns,1.176
 slice_eco,period_ns,1.176
-slice_eco,power_mw,151.689
-slice_eco,setup_slack_ns,0.005309
+slice_eco,power_mw,151.712
+slice_eco,setup_slack_ns,0.000866
 slice_eco,synth_cells,8499
 slice_eco,timed_endpoints,12828
-slice_eco,wire_length_um,195343
+slice_eco,wire_length_um,195391

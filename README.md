@@ -21,26 +21,28 @@ executes it under its own activity mask.
 | [doc/design_review.rst](doc/design_review.rst) | review findings and the runs that cover them |
 | [runs/](runs/README.rst) | the runs table and a record of each run that decided something |
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 2337348, the commit of the release run: one clean clone
-with an empty build folder, built and signed off by `make signoff`
-(runs/2026-12-22-release.rst, which says how the run was restarted as the
-flow was fixed, and why its figures are those of one `make signoff` at that
-commit). `signoff run` gives SIGNOFF PASS on the cluster, the slice and the
-ECO revision. The project's flat-timing and clock-skew checks fail, so the
-design is not signed off as a whole; those two and the allocator's slack
-provision are open (below).
+Release 1.1 is commit 15164e7, the commit of the release run recorded in
+runs/2026-12-23-hold-and-skew.rst. That run rebuilt by `make` every stage
+whose inputs changed since release 1.0 (2337348): the slice from its hold
+lists on, the ECO, the views and the three sign-offs; the cluster and the
+slice's stages up to routing have the inputs of release 1.0, whose run built
+them by `make signoff` from an empty build folder
+(runs/2026-12-22-release.rst). The record says how the run was laid out and
+restarted. `signoff run` gives SIGNOFF PASS on the cluster, the slice and the ECO revision. The project's flat-timing and clock-skew checks
+still fail, so the design is not signed off as a whole; those two and the
+allocator's slack provision are open (below).
 
 ## Targets and results
 
 Figures come from the runs named in the last column; the runs table in
 [runs/README.rst](runs/README.rst) gives the commit of each. Every figure rests
-on RTL c7424b5 and comes from the release run unless the run column says
-otherwise. Timing is at the slow corner (SS) in the func mode with 5% OCV and
+on RTL c7424b5 and comes from the release run of release 1.1 unless the run
+column says otherwise. Timing is at the slow corner (SS) in the func mode with 5% OCV and
 35 ps of setup uncertainty unless it says otherwise. Figures at the memory
 pins rest on the memories' typical-only views (10% derate) and are estimates.
-CI passed on a clean clone of dc94a95.
+CI passed on a clean clone of f6e9f8c (release 1.0) before this release was recorded.
 
 | target | specification | measured | state | run |
 |---|---|---|---|---|
@@ -48,18 +50,18 @@ CI passed on a clean clone of dc94a95.
 | full reload | at most 3,072 cycles at 6 elements | 3,072 cycles | met | bench `+test=reload` |
 | OR-tree latency from the result register | at most 5 cycles | 3 cycles | met | bench assertions |
 | X-net move, stage-2 grant | one cycle each | one cycle | met | bench assertions |
-| testbench, coverage | every run passes, 90% of lines and branches | slice 15 runs, cluster 13, 100% / 100% | met (both levels) | `cluster-signoff-5`, `slice-signoff-8` |
-| mutants | 85% of 30, 70% of 20 in control | slice 28/30, 20/20; cluster 30/30, 18/20 | met | `cluster-signoff-5`, `slice-signoff-8` |
+| testbench, coverage | every run passes, 90% of lines and branches | slice 15 runs, cluster 13, 100% / 100% | met (both levels) | `cluster-signoff-6`, `slice-signoff-10` |
+| mutants | 85% of 30, 70% of 20 in control | slice 28/30, 20/20; cluster 30/30, 18/20 | met | `cluster-signoff-6`, `slice-signoff-10` |
 | root gates shut when idle | within 8 edges (interface guide) | 8 edges for the cluster gates, 2 to 5 for the others, in all 10 runs | met | `make gate-idle` |
 | four-state reset check | no control output unknown after reset | 0 unknown samples in 607 edges | met | `make reset-xcheck` |
-| outline, partition and slice | about 2:1 (1.8 to 2.2), die at most 12,300 and 74,500 um2 | cluster 81.00 x 148.50 um (1.83:1, 12,028.5 um2); slice 182.14 x 397.17 um (2.18:1, 72,341 um2) | met | `cluster-signoff-5`, `slice-signoff-8`, `make check-outline` |
-| core_clk at the cluster | 1,176 ps at SS, hold at FF | SIGNOFF PASS: setup +12.3 ps (SS), hold +5.5 ps (FF) | met | `cluster-signoff-5` |
-| core_clk at the slice | 1,176 ps at SS, hold at FF | SIGNOFF PASS: setup +4.5 ps (SS), hold +1.0 ps (FF); clock-pin slew 44.8 ps (TT); every cluster X-net pin within the view's 40 ps slew | met | `slice-signoff-8` |
-| detailed routing, slice | no violation | 0 violations after routing and after each reroute stage; DRC 0 in the judged rules | met | `slice-signoff-8` |
-| static IR drop, slice | 2% (the slice's share) | 1.32% | met | `slice-signoff-8` |
-| flat timing, abutted copies | no negative slack | func setup +12.2 ps (SS), func hold +0.3 ps (FF); shift hold -2.4 ps (FF) at 10 paths from X-net inputs through clusters 2 and 3 into memory write data; every abutted link passes (func setup +338.5 ps, hold +36.6 ps) | open | `flat-timing-7` |
-| cluster and spine register skew | within 30 ps of the top's mean | clusters +8.2 to +15.6 ps (SS), +9.2 to +14.5 ps (FF): met; spine registers -62.7 to +53.5 ps (SS): open | open | `clock-skew-5` |
-| stage-2 grant slack (first ECO) | at least 120 ps on the base | +100.7 ps on the release base (the flow's extraction) | open | `eco-4` |
+| outline, partition and slice | about 2:1 (1.8 to 2.2), die at most 12,300 and 74,500 um2 | cluster 81.00 x 148.50 um (1.83:1, 12,028.5 um2); slice 182.14 x 397.17 um (2.18:1, 72,341 um2) | met | `cluster-signoff-6`, `slice-signoff-10`, `make check-outline` |
+| core_clk at the cluster | 1,176 ps at SS, hold at FF | SIGNOFF PASS: setup +12.3 ps (SS), hold +5.5 ps (FF) | met | `cluster-signoff-6` |
+| core_clk at the slice | 1,176 ps at SS, hold at FF | SIGNOFF PASS: setup +2.7 ps (SS), hold +3.6 ps func and +1.9 ps shift (FF); clock-pin slew 44.8 ps (TT); every cluster X-net pin within the view's 40 ps slew | met | `slice-signoff-10` |
+| detailed routing, slice | no violation | 0 violations after routing and after each reroute stage; DRC 0 in the judged rules | met | `slice-signoff-10` |
+| static IR drop, slice | 2% (the slice's share) | 1.32% | met | `slice-signoff-10` |
+| flat timing, abutted copies | no negative slack | func setup +10.2 ps (SS), func hold +0.3 ps (FF); shift hold -1.4 ps (FF) at 3 paths from X-net inputs through clusters 2 and 3 into memory write data (release 1.0: -2.4 ps at 10); every abutted link passes (hold at least +38.0 ps) | open | `flat-timing-8` |
+| cluster and spine register skew | within 30 ps of the top's mean | clusters +8.2 to +15.6 ps (SS), +9.2 to +14.5 ps (FF): met; spine registers -62.7 to +53.5 ps (SS): open (-30.0 to +23.3 ps with the branches balanced, a build that failed sign-off, `clock-skew-6`) | open | `clock-skew-7` |
+| stage-2 grant slack (first ECO) | at least 120 ps on the base | +100.7 ps on the release base (the flow's extraction) | open | `eco-6` |
 | cluster utilization, channel | 46% start, at most 12 um | 45.5% placed, 51.5% routed; channel 11.90 um | met | `cluster-signoff-5`, `make check-outline` |
 | SLVT share per level | at most 28% | cluster 1.6%, slice 0.0% | met | `make vt-share` |
 | idle power | at most 15% of full load | 2.74% on the routed netlists with their SPEF | met | `make idle-power` |
@@ -73,20 +75,20 @@ guard to the stage-2 allocator and the sticky STARVED bit of RTR_STATUS
 and a script on the routed base: nine new flops on two ungated core_clk leaves
 and the top's scan chains, the changed nets routed with every other net held
 and then one repair pass of the router with every net ordinary.
-Built by the release run on its base (run `eco-4`): 206 cells added and
+Built by the release run on its base (run `eco-6`): 206 cells added and
 none moved (limit 250, `make eco-count`). The allocator's 116 grant endpoints
-read +100.7 ps of setup at SS on the base and +73.0 ps after the ECO (the
-flow's extraction), so the ECO's gating costs them 27.7 ps. Its sign-off
-(`eco-signoff-4`) gives SIGNOFF PASS.
+read +100.7 ps of setup at SS on the base and +72.2 ps after the ECO (the
+flow's extraction), so the ECO's gating costs them 28.5 ps. Its sign-off
+(`eco-signoff-6`) gives SIGNOFF PASS.
 
 | target | specification | measured | state | run |
 |---|---|---|---|---|
-| cells added or moved | at most 250 | 206 added, 0 moved | met | `eco-4` |
-| grant endpoints keep their slack | no loss | +100.7 ps base, +73.0 ps after | open | `eco-4` |
-| equivalence, frozen, bench, gate-level, mutants | pass | pass (mutants 28/30, 20/20) | met | `eco-signoff-4` |
-| routing and DRC | no violation | 0 router violations, 0 DRC faults in the judged rules | met | `eco-signoff-4` |
-| setup at SS, hold at FF | 0 ps | +5.3 ps, +2.3 ps | met | `eco-signoff-4` |
-| static IR drop | 2% | 1.32% | met | `eco-signoff-4` |
+| cells added or moved | at most 250 | 206 added, 0 moved | met | `eco-6` |
+| grant endpoints keep their slack | no loss | +100.7 ps base, +72.2 ps after | open | `eco-6` |
+| equivalence, frozen, bench, gate-level, mutants | pass | pass (mutants 28/30, 20/20) | met | `eco-signoff-6` |
+| routing and DRC | no violation | 0 router violations, 0 DRC faults in the judged rules | met | `eco-signoff-6` |
+| setup at SS, hold at FF | 0 ps | +0.9 ps, +3.3 ps | met | `eco-signoff-6` |
+| static IR drop | 2% | 1.32% | met | `eco-signoff-6` |
 
 ## Closed and open
 
@@ -96,42 +98,48 @@ the testbench with its reference model, coverage and mutants of both levels;
 the four-state reset check; the constraints of both modes at both levels; the
 2:1 outline of both levels, reviewed before it was built (F1 to F4 in
 doc/design_review.rst); the cluster partition and the slice, both signed off
-on their routed GDS by the release run (`cluster-signoff-5`, `slice-signoff-8`);
-the ECO revision, signed off on its routed GDS (`eco-signoff-4`); the
-hand-off views of every level and both revisions (`make views`, built and not
-committed); and the project's checks of reset, Vt share, outline, scan
-shift, idle power and gate idling.
+on their routed GDS by the release run (`cluster-signoff-6`,
+`slice-signoff-10`); the ECO revision, signed off on its routed GDS (`eco-signoff-6`); the hand-off views of every level and both
+revisions (`make views`, built and not committed); and the project's checks of
+reset, Vt share, outline, scan shift, idle power and gate idling.
 
 Open, each with its figure and cause in [signoff/pending](signoff/pending) or
 its run record:
 
-- `make flat-timing` fails on shift-mode hold alone: -2.4 ps at FF at 10
+- `make flat-timing` fails on shift-mode hold alone: -1.4 ps at FF at 3
   paths from the slice's X-net inputs through clusters 2 and 3 into memory
-  write data (`flat-timing-7`), which the hierarchical sign-off judges against
-  the cluster view's input hold check and passes. Func setup (+12.2 ps) and
-  hold (+0.3 ps) and every abutted link pass.
+  write data (`flat-timing-8`; release 1.0 read -2.4 ps at 10). The cluster
+  view's scalar hold checks read these inputs up to 4.4 ps optimistic, so the
+  slice's hold stage works to 10 ps into cluster inputs; the two pins behind
+  the misses have 26.6 and 29.8 ps of func setup slack at SS, too little for
+  one hold buffer of 30 ps, and were left short. Views bounded for the worst
+  slews were tried and were too pessimistic to close (`views-bound-1`). Func
+  setup (+10.2 ps) and hold (+0.3 ps) and every abutted link pass.
 - `make clock-skew` fails on the spine registers on the clusters' pins
   (-62.7 to +53.5 ps of the top's mean at SS, limit 30 ps); the clusters
-  themselves pass.
+  themselves pass. Balancing the spine registers' branches after the tree
+  (e95604b) took them to -30.0 to +23.3 ps at SS and -20.9 to +22.2 ps at FF
+  (`clock-skew-6`), but that slice missed setup by 6.6 ps on an X-net crossing
+  and the slew limit at five cluster pins (`tree-balance-1`), so it was taken
+  out again (15164e7).
 - The base keeps 100.7 ps of setup slack on the allocator's grant endpoints,
   where the specification's ECO provision asks for 120 ps, and the ECO takes
-  them to 73.0 ps.
+  them to 72.2 ps.
 - The slice's hand-off Liberty views (`make views`) carry, at every corner,
   the latest clock-to-output that OpenROAD's timing model writes. The
   cluster's views used inside the slice are corrected to the earliest path at
   FF and TT (doc/specification.rst, "Cluster timing views"); the slice's are
   not yet, so a chip's hold through the slice's outputs at FF reads up to
   that spread optimistic.
-- The cluster's detailed routing does not repeat exactly: the release run
+- The cluster's detailed routing does not repeat exactly: the release 1.0 run
   placed every cell where cluster-make-3 did and routed it differently
   (setup +12.3 against +10.3 ps, both SIGNOFF PASS).
-- The slice's hold at FF passes by 1.0 ps, and the global-route estimate of
-  the X-net branches' slew read them under 34 ps where extraction read up to
-  55 ps; the final stage now splits such wires after routing.
+- The slice's hold at FF passes by 1.9 ps (shift) and its setup at SS by
+  2.7 ps; 22 hold endpoints were left by the hold stage for lack of setup
+  slack and are judged by sign-off as they are.
 - The ECO's last routing pass (eco/finish.tcl) repeats the few lines of the
   slice's reroute that take the clock rules off around the router
-  (flow/slice/reroute.tcl) instead of sharing them; the release was built
-  with both as they are.
+  (flow/slice/reroute.tcl) instead of sharing them.
 - The idle-gate check catches two slice mutants that sign-off's bench cannot
   see from the ports; sign-off counts them as survivors (28 of 30).
 
