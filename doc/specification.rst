@@ -431,6 +431,10 @@ setup kept by a hold      30 ps a     about what a BUFx2 and its wire take at
 buffer after routing      buffer      SS; an endpoint gets as many buffers as
                                       its setup slack pays for, and one short
                                       of its target is listed
+setup kept by a low-      24 ps       its Liberty delay at SS with the derate
+threshold hold buffer                 and a short wire; an endpoint still short
+after routing                         of its target gets one where the setup
+                                      slack left pays for it
 ========================  ==========  ==========================================
 
 Clocks, resets and modes
@@ -477,6 +481,25 @@ output keeps about 100 ps of slack. Those words also get a repeater halfway
 along the 125 to 131 um branch to the far cluster, and hold repair keeps its
 buffers off the net between an X-net input pin and its port buffer, so that
 a hold buffer for the near cluster never delays the far branch.
+
+The top registers that face the clusters' spine pins are held within 30 ps
+of the top's mean, as the spine's port budget assumes (Cluster port budgets).
+The tree builder balances a gated branch against a free one coarsely, and on
+release 1.0's tree they stood -62.7 to +53.5 ps from the mean at SS after
+routing (clock-skew-5), the registers behind one clock gate within a few ps of
+one another. The tree stage therefore moves each such branch as a whole, at
+its clock gate, or at its leaf buffer where it has none or where its spine
+registers spread more than 20 ps, whenever they reach more than 10 ps from
+the mean at SS: an early branch gets BUFx4 delay buffers ahead of its gate, a
+late one takes its clock from its own branch's net further up. Each of up to
+six passes judges every branch on one global route with the slice's
+calibrated wire figures, which on tree-balance-1's routed layout read the
+spine registers' offsets within -11.4 to +6.1 ps of extraction, where the
+placement estimate was -13.4 to +15.2 ps off (skew-estimate-1). The branches
+are moved before the chains are reordered, axi_clk is aligned and the
+clusters are trimmed, because each of those follows the mean, and moving the
+mean after the trim cost the X-net inputs into the clusters 5.6 ps of setup in
+tree-balance-1.
 
 Each reset is synchronized in its own domain and resets registers
 synchronously, because ASAP7's scan flip-flops have no asynchronous reset. The

@@ -184,6 +184,255 @@ set ::clock_tree_built 1
 source constraints/slice_func.sdc
 estimate_parasitics -placement
 
+# Balance the branches of the spine registers
+# Each spine pin of a cluster meets a top register, which the spine's port
+# budget allows 30 ps from the top's mean (specification, Cluster port
+# budgets). The tree builder balances a gated branch against a free one
+# coarsely: on release 1.0's layout the 780 spine registers stood -62.7 to
+# +53.5 ps from the mean at SS, the registers behind one clock gate within
+# a few ps of one another (clock-skew-5). Each branch is moved as a whole,
+# at its clock gate, or at its leaf buffer where it has no gate or where its
+# spine registers spread more than 20 ps, by the middle of that spread, when
+# the spread reaches past 10 ps of the mean at SS: an early branch gets
+# delay buffers ahead of the gate's clock pin, a late one takes its clock
+# from its own branch's net as far up as it is late.
+#
+# The arrivals come from a global route and the slice's calibrated estimate
+# (estimate.tcl). On the routed layout of run tree-balance-1 the placement
+# estimate that the tree stage uses otherwise read the spine registers'
+# offsets from the mean -13.4 to +15.2 ps off extraction (standard deviation
+# 7.7 ps), and the global-route estimate -11.4 to +6.1 ps (3.5 ps), run
+# skew-estimate-1. Balancing on the placement estimate to 15 ps left -30.0
+# to +23.3 ps after routing. The branches are moved before the chains are
+# reordered, the clocks aligned and the clusters trimmed, since those follow
+# the mean, which moved by 5.6 ps at SS in tree-balance-1 and cost the X-net
+# inputs into the clusters that much setup when it came after them.
+source [file dirname [info script]]/estimate.tcl
+set buffer_delay 24.0
+
+proc mean_arrival {clock corner} {
+  sta::time_sta_ui [dict get [lindex [::clock_arrival::measure $clock] 2] $corner]
+}
+
+proc spine_registers {} {
+  set spine {}
+  foreach pattern {instr_* row_* up_* dn_* or_* rst_n} {
+    lappend spine {*}[get_pins -hierarchical g_cluster*/$pattern]
+  }
+  set inputs [lmap pin $spine { if {[get_property $pin direction] ne "input"} continue; set pin }]
+  set outputs [lmap pin $spine { if {[get_property $pin direction] ne "output"} continue; set pin }]
+  set found {}
+  foreach path [find_timing_paths -to $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 100 \
+      -unique_paths_to_endpoint] {
+    set pin [get_property $path startpoint]
+    if {![$pin is_top_level_port]} { lappend found [get_full_name [get_cells -of_objects $pin]] }
+  }
+  foreach path [find_timing_paths -through $outputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {![$pin is_top_level_port]} { lappend found [get_full_name [get_cells -of_objects $pin]] }
+  }
+  set registers {}
+  foreach name [lsort -unique $found] {
+    set master [get_property [get_cells $name] ref_name]
+    if {![string match DFF* $master] && ![string match SDF* $master]} continue
+    lappend registers [get_pins $name/CLK]
+  }
+  return $registers
+}
+
+proc slow_time {pin clock} {
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $times $clock]} { return "" }
+  sta::time_sta_ui [dict get $times $clock slow]
+}
+
+# The gate of a register's branch: its clock gate, or its leaf buffer
+proc branch_gate {pin} {
+  set leaf [driver_of [[sta::sta_to_db_pin $pin] getNet]]
+  set inst $leaf
+  while {$inst ne "" && [string match BUF* [[$inst getMaster] getName]]} {
+    set inst [driver_of [[$inst findITerm A] getNet]]
+  }
+  if {$inst ne "" && [string match ICG* [[$inst getMaster] getName]]} { return $inst }
+  return $leaf
+}
+
+proc gate_clock_pin {gate} {
+  set iterm [$gate findITerm CLK]
+  if {$iterm eq "NULL"} { set iterm [$gate findITerm A] }
+  return $iterm
+}
+
+# Find an earlier tap for a late gate
+# Walks up the buffers that feed the gate's clock net and takes the net
+# whose driver's input comes closest to the wanted time, never past a gate.
+# Returns the net and how much earlier it is, or nothing.
+proc earlier_tap {gate late} {
+  set iterm [gate_clock_pin $gate]
+  set here [slow_time [sta::find_pin [$iterm getName /]] core_clk]
+  if {$here eq ""} { return {} }
+  set net [$iterm getNet]
+  set best [list 0.0 $net]
+  set driver [driver_of $net]
+  while {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+    set input [$driver findITerm A]
+    set time [slow_time [sta::find_pin [$input getName /]] core_clk]
+    if {$time eq ""} break
+    set earlier [expr {$here - $time}]
+    if {abs($earlier - $late) < abs([lindex $best 0] - $late)} { set best [list $earlier [$input getNet]] }
+    if {$earlier > $late} break
+    set driver [driver_of [$input getNet]]
+  }
+  if {[lindex $best 1] eq $net} { return {} }
+  return [list [lindex $best 1] [lindex $best 0]]
+}
+
+# Put delay buffers ahead of a gate's clock pin, beside the gate
+# A string beside the upstream driver would add the long wire to the gate
+# behind a BUFx4; beside the gate the strong driver keeps the wire. The
+# buffers are made in the database, since the resizer's insert_buffer stops
+# once a global route has been read (EST-0104).
+proc delay_at {gate count name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  lassign [center [$gate getBBox]] x y
+  set iterm [gate_clock_pin $gate]
+  for {set k 0} {$k < $count} {incr k} {
+    set upstream [$iterm getNet]
+    set buffer [odb::dbInst_create $block $master ${name}_$k]
+    set net [odb::dbNet_create $block ${name}_${k}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $upstream
+    [$buffer findITerm Y] connect $net
+    $iterm disconnect
+    $iterm connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set iterm [$buffer findITerm A]
+  }
+}
+
+# Remove clock buffers that a tap left without loads
+proc remove_idle_clock_buffers {} {
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      set input [[$inst findITerm A] getNet]
+      if {$input eq "NULL" || [$input getSigType] ne "CLOCK"} continue
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [$output getBTermCount])} continue
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL"} { odb::dbNet_destroy $output }
+      incr removed
+      set again 1
+    }
+  }
+  return $removed
+}
+
+# Estimate the wires from a global route
+proc estimate_from_route {} {
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  set_global_routing_layer_adjustment M2-M7 0.25
+  set_global_routing_layer_adjustment M2 0.5
+  global_route -congestion_iterations 30 -allow_congestion
+  estimate_slice_parasitics $::build
+  sta::worst_slack_cmd max
+}
+
+proc spine_offsets {} {
+  set mean [mean_arrival core_clk slow]
+  set offsets {}
+  foreach pin [spine_registers] {
+    set time [slow_time $pin core_clk]
+    if {$time ne ""} { lappend offsets $pin [expr {$time - $mean}] }
+  }
+  return [list $mean $offsets]
+}
+
+proc report_spine {label} {
+  lassign [spine_offsets] mean offsets
+  set sorted [lsort -real [dict values $offsets]]
+  puts [format "cts: %s: %d spine registers %+6.1f to %+6.1f ps of the mean %.1f ps at the slow corner" \
+    $label [llength $sorted] [lindex $sorted 0] [lindex $sorted end] $mean]
+}
+
+# Every move of a pass is judged on one estimate: all are decided before
+# the first is made.
+proc balance_spine {limit} {
+  lassign [spine_offsets] mean offsets
+  set groups {}
+  set leaves {}
+  dict for {pin offset} $offsets {
+    set gate [branch_gate $pin]
+    dict lappend groups $gate $offset
+    dict lappend leaves $gate [list [driver_of [[sta::sta_to_db_pin $pin] getNet]] $offset]
+  }
+  dict for {gate values} $groups {
+    set sorted [lsort -real $values]
+    if {[lindex $sorted end] - [lindex $sorted 0] <= 20.0} continue
+    dict unset groups $gate
+    foreach entry [dict get $leaves $gate] {
+      dict lappend groups {*}$entry
+    }
+  }
+  set moves {}
+  dict for {gate values} $groups {
+    set sorted [lsort -real $values]
+    set low [lindex $sorted 0]
+    set high [lindex $sorted end]
+    if {max(-$low, $high) <= $limit} continue
+    set shift [expr {-($low + $high) / 2}]
+    if {$shift > 0} {
+      set count [expr {int(round($shift / $::buffer_delay))}]
+      if {!$count} continue
+      lappend moves [list $gate [llength $values] $low $high delay $count]
+    } else {
+      set tap [earlier_tap $gate [expr {-$shift}]]
+      if {![llength $tap]} continue
+      lappend moves [list $gate [llength $values] $low $high tap {*}$tap]
+    }
+  }
+  foreach move $moves {
+    lassign $move gate size low high kind what earlier
+    set name [string map {. _ [ _ ] _ $ _ / _} [$gate getName]]
+    if {$kind eq "delay"} {
+      delay_at $gate $what spine_clock_delay_[incr ::spine_delays]_$name
+      set done [expr {$what * $::buffer_delay}]
+    } else {
+      set iterm [gate_clock_pin $gate]
+      $iterm disconnect
+      $iterm connect $what
+      set done [expr {-$earlier}]
+    }
+    puts [format "cts: %-40s %3d spine registers %+6.1f to %+6.1f ps of the mean, moved %+6.1f ps" \
+      [$gate getName] $size $low $high $done]
+  }
+  return [llength $moves]
+}
+
+set spine_delays 0
+estimate_from_route
+report_spine "before balancing"
+foreach pass {1 2 3 4 5 6} {
+  set moved [balance_spine 10.0]
+  set removed [remove_idle_clock_buffers]
+  puts "cts: pass $pass moved $moved spine branches, removed $removed idle delay buffers"
+  if {!$moved} break
+  estimate_from_route
+  report_spine "after pass $pass"
+}
+
+# Go back to the placement estimate and read the constraints again, since
+# the mean register arrival and the register nearest it may have moved
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+source constraints/slice_func.sdc
+estimate_parasitics -placement
+
 # Reorder each chain against the clock
 # Within a branch a chain now runs from the flops that the tree clocks
 # latest to those it clocks earliest, leaf by leaf, so that no shift path
@@ -349,16 +598,11 @@ proc delay_ahead {pins count name} {
   }
 }
 
-proc mean_arrival {clock corner} {
-  sta::time_sta_ui [dict get [lindex [::clock_arrival::measure $clock] 2] $corner]
-}
-
 # Align axi_clk with core_clk
 # The two are related, and the AXI slave's registers face the core's. The
 # tree builder balances each clock on its own, so the difference of their
 # mean register arrivals, averaged over the two corners, is made up by delay
 # buffers after the earlier multiplexer.
-set buffer_delay 24.0
 foreach pass {1 2} {
   set difference 0.0
   foreach corner {slow fast} {

@@ -46,34 +46,47 @@ global_route -start_incremental
 # hold, and a buffer would trade a hold margin for a setup miss. With all or
 # nothing, five endpoints stayed at -2.6 to -0.1 ps of hold with 41 to 53 ps
 # of setup slack (the run after ae11db3).
+#
+# Where the setup slack left over after those buffers still pays for 24 ps,
+# an endpoint short of its target gets one low-threshold BUFx2 more. At 10
+# ps of input slew and 1.44 fF, about a cluster pin and its wire, its
+# Liberty delay is 20.6 to 22.5 ps at SS (24 ps with the 5% derate and the
+# wire) and 12.1 to 12.6 ps at FF, where the regular-threshold one takes
+# 26.3 to 29.3 and 14.4 to 15.0 ps: a little less hold for four fifths of
+# the setup. In the release run of 15164e7 two
+# of the three endpoints behind flat timing's shift-mode misses (cluster 2's
+# xnet_w_in[19] and cluster 3's xnet_n_in[8], 29.8 and 26.6 ps of setup)
+# were left without a buffer for want of 30 ps.
 set added 0
 set skipped 0
 set nets {}
 dict for {name slacks} $endpoints {
   lassign $slacks hold setup target
   set count [expr {int(ceil(($target - $hold) / 10.0))}]
-  set paid [expr {max(0, int(floor($setup / 30.0)))}]
-  if {$paid == 0} {
+  set paid [expr {min($count, max(0, int(floor($setup / 30.0))))}]
+  set cells [lrepeat $paid BUFx2_ASAP7_75t_R]
+  if {$paid < $count && $setup - 30.0 * $paid >= 24.0} { lappend cells BUFx2_ASAP7_75t_L }
+  if {![llength $cells]} {
     puts "holdfix: $name left as it is: hold $hold ps, setup $setup ps, too little for $count buffers"
     incr skipped
     continue
   }
-  if {$paid < $count} {
-    puts "holdfix: $name short of its target: hold $hold ps, setup $setup ps, $paid of $count buffers"
-    set count $paid
+  if {[llength $cells] < $count} {
+    puts "holdfix: $name short of its target: hold $hold ps, setup $setup ps, [llength $cells] of $count buffers"
   }
   set pin [sta::find_pin $name]
   if {$pin eq "NULL"} { error "no pin $name" }
   set iterm [sta::sta_to_db_pin $pin]
   lassign [$iterm getAvgXY] found x y
   if {!$found} { set box [$iterm getBBox]; set x [$box xMin]; set y [$box yMin] }
-  for {set k 0} {$k < $count} {incr k} {
+  foreach cell $cells {
     set net [get_nets -of_objects $pin]
     lappend nets [get_full_name $net]
     set label hold_[incr added]
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net $net -load_pins $pin \
+    insert_buffer -buffer_cell $cell -net $net -load_pins $pin \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $label -net_name ${label}_net
   }
+  if {[lindex $cells end] eq "BUFx2_ASAP7_75t_L"} { puts "holdfix: $name gets a low-threshold BUFx2: hold $hold ps, setup $setup ps" }
 }
 puts "holdfix: $added delay buffers in front of [expr {[dict size $endpoints] - $skipped}] endpoints, $skipped left for lack of setup slack"
 
