@@ -426,6 +426,13 @@ foreach pass {1 2 3 4 5 6} {
   report_spine "after pass $pass"
 }
 
+# Drop the balancing's global routes
+# The global-route stage routes every net again but leaves the guides of
+# nets without loads, which the detailed router then stops on (DRT-0222).
+foreach net [$block getNets] {
+  $net clearGuides
+}
+
 # Go back to the placement estimate and read the constraints again, since
 # the mean register arrival and the register nearest it may have moved
 source $platform/setRC.tcl
