@@ -74,7 +74,7 @@ $(SLICE_BUILD)/pdn.odb: $(SLICE_BUILD)/floorplan.odb $(SLICE_ROOT)/flow/slice/pd
 $(SLICE_BUILD)/scan.odb: $(SLICE_BUILD)/pdn.odb $(SLICE_ROOT)/flow/slice/scan.tcl
 	$(SLICE_PLAN_STAGE) -log $(SLICE_BUILD)/scan.log $(SLICE_ROOT)/flow/slice/scan.tcl
 
-$(SLICE_BUILD)/place.odb: $(SLICE_BUILD)/scan.odb $(SLICE_ROOT)/flow/slice/place.tcl \
+$(SLICE_BUILD)/place.odb: $(SLICE_BUILD)/scan.odb $(SLICE_ROOT)/flow/slice/place.tcl $(SLICE_ROOT)/flow/slice/provision.tcl \
   $(SLICE_ROOT)/constraints/slice_func.sdc $(CLUSTER_PLAN_SLOW_LIB)
 	$(SLICE_PLAN_STAGE) -log $(SLICE_BUILD)/place.log $(SLICE_ROOT)/flow/slice/place.tcl
 
@@ -82,11 +82,12 @@ $(SLICE_BUILD)/stitch.odb: $(SLICE_BUILD)/place.odb $(SLICE_ROOT)/flow/slice/sti
 	$(SLICE_PLAN_STAGE) -log $(SLICE_BUILD)/stitch.log $(SLICE_ROOT)/flow/slice/stitch.tcl
 
 $(SLICE_BUILD)/cts.odb: $(SLICE_BUILD)/stitch.odb $(SLICE_ROOT)/flow/slice/cts.tcl $(SLICE_ROOT)/flow/slice/corners.tcl \
+  $(addprefix $(SLICE_ROOT)/flow/slice/,estimate.tcl layer_rc.tcl clock_rc.tcl merge_spef.py provision.tcl) \
   $(SLICE_ROOT)/constraints/slice_func.sdc $(CLUSTER_PLAN_SLOW_LIB) $(CLUSTER_PLAN_FAST_LIB)
 	$(SLICE_PLAN_STAGE) -log $(SLICE_BUILD)/cts.log $(SLICE_ROOT)/flow/slice/cts.tcl
 
 $(SLICE_BUILD)/groute.odb: $(SLICE_BUILD)/cts.odb $(SLICE_ROOT)/flow/slice/groute.tcl \
-  $(addprefix $(SLICE_ROOT)/flow/slice/,estimate.tcl layer_rc.tcl clock_rc.tcl merge_spef.py shift_hold.tcl shift_corners.tcl) \
+  $(addprefix $(SLICE_ROOT)/flow/slice/,estimate.tcl layer_rc.tcl clock_rc.tcl merge_spef.py shift_hold.tcl shift_corners.tcl provision.tcl) \
   $(SLICE_ROOT)/constraints/slice_shift.sdc
 	$(SLICE_PLAN_STAGE) -log $(SLICE_BUILD)/groute.log $(SLICE_ROOT)/flow/slice/groute.tcl
 
@@ -126,7 +127,7 @@ $(SLICE_BUILD)/holdfix.odb: $(SLICE_BUILD)/hold_endpoints.txt $(SLICE_ROOT)/flow
 # Repair setup after routing by threshold-voltage swaps and a few resizes
 # The swaps are listed for the final stage, which makes them on the routed
 # database and routes the nets around each resized cell again.
-$(SLICE_BUILD)/swaps.txt: $(SLICE_BUILD)/holdfix.odb $(SLICE_ROOT)/flow/slice/postroute.tcl \
+$(SLICE_BUILD)/swaps.txt: $(SLICE_BUILD)/holdfix.odb $(SLICE_ROOT)/flow/slice/postroute.tcl $(SLICE_ROOT)/flow/slice/provision.tcl \
   $(SLICE_ROOT)/flow/slice/corners.tcl $(SLICE_ROOT)/constraints/slice_func.sdc
 	$(SLICE_STAGE) -log $(SLICE_BUILD)/postroute.log $(SLICE_ROOT)/flow/slice/postroute.tcl
 

@@ -438,6 +438,7 @@ foreach net [$block getNets] {
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 source constraints/slice_func.sdc
+source [file dirname [info script]]/provision.tcl
 estimate_parasitics -placement
 
 # Reorder each chain against the clock

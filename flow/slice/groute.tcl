@@ -6,6 +6,7 @@ source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/estimate.tcl
 set ::clock_tree_built 1
 read_sdc constraints/slice_func.sdc
+source [file dirname [info script]]/provision.tcl
 
 # Route signals and clocks on M2 to M7
 # The clusters own M1 to M6 inside their outlines, so the slice crosses them

@@ -14,6 +14,7 @@ foreach vt {L R} {
 read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 read_liberty $::env(CLUSTER_SLOW_LIB)
 read_sdc constraints/slice_func.sdc
+source [file dirname [info script]]/provision.tcl
 source $platform/setRC.tcl
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
 

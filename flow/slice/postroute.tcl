@@ -14,6 +14,7 @@ write_spef $build/postroute.spef
 read_spef $build/postroute.spef
 set ::clock_tree_built 1
 source constraints/slice_func.sdc
+source [file dirname [info script]]/provision.tcl
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -1,0 +1,22 @@
+# Slice ECO provision
+
+# Tighten the grant endpoints for the repairs
+# The first ECO gates the stage-2 grants and costs their endpoints about 30
+# ps (eco-6), so the base keeps 120 ps of setup slack there (specification,
+# ECO provisions). Each repair stage therefore sees 120 ps more setup
+# uncertainty at the clock pins of the registers that a grant loads: the
+# arbiters' masks, the wormhole locks, the outputs that each head took and
+# the stage-2 buffer pointers. Sign-off and the hold lists read the plain
+# constraints.
+set provision_pins {}
+foreach pattern {u_router_stage2.g_arbiter* u_router_stage2.locked_q* u_router_stage2.g_request*
+                 u_router_stage2.g_input*.u_buffer.read_q* u_router_stage2.g_input*.u_buffer.count_q*} {
+  foreach inst [get_cells -quiet $pattern] {
+    if {[string match SDF* [get_property $inst ref_name]]} {
+      lappend provision_pins [get_pins -of_objects $inst -filter "name == CLK"]
+    }
+  }
+}
+if {![llength $provision_pins]} { error "no grant endpoint found for the ECO provision" }
+set_clock_uncertainty -setup [expr {35 + 120}] $provision_pins
+puts "provision: 120 ps of setup kept at [llength $provision_pins] grant endpoints"
