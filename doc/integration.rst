@@ -130,12 +130,13 @@ corners (each written in a session of its own), the netlist, a SPEF per
 corner and the SDC of the functional and the shift mode, under
 ``build/views``.
 
-Each slice view gives every output one clock-to-output arc, the latest path
-at its corner, which is right for setup. At the fast corner the earliest path
-can be shorter, so a hold check at the chip on a path that starts at a slice
-output reads that spread optimistic. Give such paths a hold margin of your
-own until the slice's fast view is corrected as the cluster's is
-(specification, "Cluster timing views").
+Each slice view carries the OCV of the slice's inside paths in its setup and
+hold checks. Its clock-to-output arcs carry no derate, so apply your own cell
+derate to them. The slow view gives every output the latest path, for setup,
+and the typical and fast views the earliest, for hold (specification, "Slice
+timing views"). Those arcs count the slice's 4 fF output load on top of the
+load that you present, so a hold check through a slice output at FF reads up
+to 7.2 ps optimistic. Give such paths that much hold margin of your own.
 
 Scan
 ----

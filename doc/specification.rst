@@ -387,6 +387,29 @@ routing; the stages after routing, the GDS and sign-off always take the routed
 cluster's views, and the flow stops if the two abstracts differ in a pin or an
 obstruction.
 
+Slice timing views
+^^^^^^^^^^^^^^^^^^
+
+The slice's hand-off views are written the same way, one corner a session,
+and carry the same two corrections. The OCV inside the slice (5% of its data
+and clock paths, 10% on the staging banks) is measured behind every input
+against its own clock, axi_clk for the ``s_axi_`` ports and core_clk for the
+others, and added to that input's setup and hold values. The resets get it on
+setup only, because they have no hold check. In run slice-views-1 the largest
+addition was 53.8 ps at SS, 37.9 ps at TT and 29.4 ps at FF, on the setup of
+``s_axi_araddr``, and hold got up to 43.7, 31.3 and 24.3 ps. The X-net inputs
+got about 11 ps at FF, because their paths end at a cluster pin whose view
+already holds the cluster's own share.
+
+The typical and fast views have every clock-to-output arc lowered to the
+earliest path, by up to 20.2 ps at TT and 14.9 ps at FF (``stg_out_valid``).
+The arcs carry no derate, as the cluster's carry none, because the chip
+derates them as cell delays. No output path of the slice passes a staging
+bank, and every one grew by exactly 5% under the derates, which a chip derate
+of 5% on the arc restores in full. Note that the arcs also count the SDC's 4 fF output load
+on top of the load that the chip presents, so at FF a hold check at the chip
+through a slice output reads 5.3 to 7.2 ps optimistic at that load.
+
 Repair targets and margins
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 

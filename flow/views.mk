@@ -24,7 +24,7 @@ views-cluster: cluster-gds cluster-views
 # Write and collect the views of a slice revision
 # $(1) is the revision, $(2) its build folder, $(3) the target of its GDS.
 define slice_views
-$(VIEWS)/$(1)/pea_slice_%.lib: $(3)
+$(VIEWS)/$(1)/pea_slice_%.lib: $(3) $(VIEWS_ROOT)/flow/slice/views.tcl $(VIEWS_ROOT)/flow/cluster/view_ocv.tcl
 	cd $(VIEWS_ROOT) && SLICE_BUILD=$(2) SLICE_VIEWS=$(VIEWS)/$(1) SLICE_VIEW_CORNER=$$* \
 	  CLUSTER_VIEW_LIB=$(VIEWS_ROOT)/build/cluster/pea_cluster_$$*.lib QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -threads 4 -exit -log $(VIEWS)/$(1)/views_$$*.log $(VIEWS_ROOT)/flow/slice/views.tcl
