@@ -115,6 +115,11 @@ $(SLICE_BUILD)/hold_endpoints.txt: $(SLICE_BUILD)/route.odb $(SLICE_ROOT)/flow/s
   $(SLICE_BUILD)/abstract_match.txt $(CLUSTER_SLOW_LIB) $(CLUSTER_FAST_LIB)
 	$(SLICE_STAGE) -log $(SLICE_BUILD)/holdlist.log $(SLICE_ROOT)/flow/slice/holdlist.tcl
 
+# The spine registers' branches are balanced only with SLICE_SPINE_BALANCE=1
+# (see cts.tcl).
+SLICE_SPINE_BALANCE ?= 0
+export SLICE_SPINE_BALANCE
+
 # The delay buffers go in by default; with SLICE_HOLD_ECO=0 the stage
 # passes the routed database on (see holdfix.tcl).
 SLICE_HOLD_ECO ?= 1

@@ -414,16 +414,28 @@ proc balance_spine {limit} {
   return [llength $moves]
 }
 
+# Balance only when asked
+# Delay buffers alone raise the mean more at SS than at FF, and the clusters,
+# trimmed at SS, then stand later at FF. With the balancing the spine
+# registers met the 30 ps skew limit after routing (-17.7 to +14.5 ps at SS),
+# but cluster 3 stood +13.4 ps from the mean at SS and +21.7 ps at FF, and
+# the slice's sign-off missed hold by 1.6 ps and setup by 6.8 ps at the
+# clusters' X-net inputs (the run of 60a5cd9), so SLICE_SPINE_BALANCE is 0
+# unless set.
 set spine_delays 0
-estimate_from_route
-report_spine "before balancing"
-foreach pass {1 2 3 4 5 6} {
-  set moved [balance_spine 10.0]
-  set removed [remove_idle_clock_buffers]
-  puts "cts: pass $pass moved $moved spine branches, removed $removed idle delay buffers"
-  if {!$moved} break
+if {$::env(SLICE_SPINE_BALANCE) eq "1"} {
   estimate_from_route
-  report_spine "after pass $pass"
+  report_spine "before balancing"
+  foreach pass {1 2 3 4 5 6} {
+    set moved [balance_spine 10.0]
+    set removed [remove_idle_clock_buffers]
+    puts "cts: pass $pass moved $moved spine branches, removed $removed idle delay buffers"
+    if {!$moved} break
+    estimate_from_route
+    report_spine "after pass $pass"
+  }
+} else {
+  puts "cts: spine branches left as the tree builder made them (SLICE_SPINE_BALANCE is not 1)"
 }
 
 # Drop the balancing's global routes
