@@ -522,7 +522,11 @@ placement estimate was -13.4 to +15.2 ps off (skew-estimate-1). The branches
 are moved before the chains are reordered, axi_clk is aligned and the
 clusters are trimmed, because each of those follows the mean, and moving the
 mean after the trim cost the X-net inputs into the clusters 5.6 ps of setup in
-tree-balance-1.
+tree-balance-1. The balancing met the skew limit after routing (clock-skew-8),
+but in the same run cluster 3 stood 8.4 ps later against the mean at FF than at
+SS, which took that much from the window between setup and hold of each of its
+X-net inputs, and the slice's sign-off failed there (slice-signoff-11). The
+tree stage therefore balances only with ``SLICE_SPINE_BALANCE=1``.
 
 Each reset is synchronized in its own domain and resets registers
 synchronously, because ASAP7's scan flip-flops have no asynchronous reset. The

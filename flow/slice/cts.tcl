@@ -214,6 +214,17 @@ proc mean_arrival {clock corner} {
   sta::time_sta_ui [dict get [lindex [::clock_arrival::measure $clock] 2] $corner]
 }
 
+# The clock pins of the flip-flops among some cells
+proc flop_clock_pins {names} {
+  set registers {}
+  foreach name [lsort -unique $names] {
+    set master [get_property [get_cells $name] ref_name]
+    if {![string match DFF* $master] && ![string match SDF* $master]} continue
+    lappend registers [get_pins $name/CLK]
+  }
+  return $registers
+}
+
 proc spine_registers {} {
   set spine {}
   foreach pattern {instr_* row_* up_* dn_* or_* rst_n} {
@@ -231,13 +242,7 @@ proc spine_registers {} {
     set pin [get_property $path endpoint]
     if {![$pin is_top_level_port]} { lappend found [get_full_name [get_cells -of_objects $pin]] }
   }
-  set registers {}
-  foreach name [lsort -unique $found] {
-    set master [get_property [get_cells $name] ref_name]
-    if {![string match DFF* $master] && ![string match SDF* $master]} continue
-    lappend registers [get_pins $name/CLK]
-  }
-  return $registers
+  flop_clock_pins $found
 }
 
 proc slow_time {pin clock} {
@@ -415,13 +420,13 @@ proc balance_spine {limit} {
 }
 
 # Balance only when asked
-# Delay buffers alone raise the mean more at SS than at FF, and the clusters,
-# trimmed at SS, then stand later at FF. With the balancing the spine
-# registers met the 30 ps skew limit after routing (-17.7 to +14.5 ps at SS),
-# but cluster 3 stood +13.4 ps from the mean at SS and +21.7 ps at FF, and
-# the slice's sign-off missed hold by 1.6 ps and setup by 6.8 ps at the
-# clusters' X-net inputs (the run of 60a5cd9), so SLICE_SPINE_BALANCE is 0
-# unless set.
+# With the balancing the spine registers met the 30 ps skew limit after
+# routing (-17.7 to +14.5 ps at SS), but cluster 3 stood +13.3 ps from the
+# mean at SS and +21.7 ps at FF, where release 1.1's stood at +15.6 and
+# +12.0 ps, and the slice's sign-off missed hold by 1.6 ps and setup by 6.8
+# ps at the clusters' X-net inputs (the run of 60a5cd9). SLICE_SPINE_BALANCE
+# is 0 unless set, until a run without it shows how much of that is the
+# balancing's.
 set spine_delays 0
 if {$::env(SLICE_SPINE_BALANCE) eq "1"} {
   estimate_from_route
@@ -679,13 +684,7 @@ proc port_registers {} {
     set pin [get_property $path startpoint]
     if {![$pin is_top_level_port]} { lappend found [get_full_name [get_cells -of_objects $pin]] }
   }
-  set registers {}
-  foreach name [lsort -unique $found] {
-    set master [get_property [get_cells $name] ref_name]
-    if {![string match DFF* $master] && ![string match SDF* $master]} continue
-    lappend registers [get_pins $name/CLK]
-  }
-  return $registers
+  flop_clock_pins $found
 }
 set delayed 0
 foreach clock {core_clk axi_clk} {
