@@ -116,9 +116,11 @@ $(SLICE_BUILD)/hold_endpoints.txt: $(SLICE_BUILD)/route.odb $(SLICE_ROOT)/flow/s
 	$(SLICE_STAGE) -log $(SLICE_BUILD)/holdlist.log $(SLICE_ROOT)/flow/slice/holdlist.tcl
 
 # The spine registers' branches are balanced only with SLICE_SPINE_BALANCE=1
-# (see cts.tcl).
+# (see cts.tcl), and the repairs keep the ECO provision at the grant
+# endpoints only with SLICE_ECO_PROVISION=1 (see provision.tcl).
 SLICE_SPINE_BALANCE ?= 0
-export SLICE_SPINE_BALANCE
+SLICE_ECO_PROVISION ?= 0
+export SLICE_SPINE_BALANCE SLICE_ECO_PROVISION
 
 # The delay buffers go in by default; with SLICE_HOLD_ECO=0 the stage
 # passes the routed database on (see holdfix.tcl).

@@ -67,12 +67,29 @@ proc branch_buffers {pin} {
   return $found
 }
 
+# A swap that moves a cluster later costs hold at its inputs, so it is
+# taken back when the worst hold slack at the cluster's data pins falls under
+# 5 ps, or under where it stood. Cluster 3's inputs had no hold to spare in the
+# run of 7213690, and two swaps took their worst hold from -0.8 to -4.8 ps.
+proc cluster_hold {cluster} {
+  set hold 1e9
+  foreach pin [get_pins -of_objects $cluster] {
+    set name [get_property $pin lib_pin_name]
+    if {$name eq "clk" || [string match scan_* $name]} continue
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack < $hold} { set hold $slack }
+  }
+  return $hold
+}
+
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
 set bias 12.0
 foreach pin [get_pins -hierarchical g_cluster*/clk] {
+  set cluster [get_cells -of_objects $pin]
   set offset [cluster_offset $pin]
   set start $offset
+  set hold [cluster_hold $cluster]
   foreach inst [branch_buffers $pin] {
     set master [[$inst getMaster] getName]
     set twin [expr {$offset < $bias ? [string map {_75t_L _75t_R} $master] : [string map {_75t_R _75t_L} $master]}]
@@ -80,14 +97,16 @@ foreach pin [get_pins -hierarchical g_cluster*/clk] {
     set cell [get_cells [$inst getName]]
     replace_cell $cell [lindex [get_lib_cells */$twin] 0]
     set moved [cluster_offset $pin]
-    if {abs($moved - $bias) >= abs($offset - $bias)} {
+    set moved_hold [cluster_hold $cluster]
+    if {abs($moved - $bias) >= abs($offset - $bias) || ($moved_hold < 5.0 && $moved_hold < $hold)} {
       replace_cell $cell [lindex [get_lib_cells */$master] 0]
       break
     }
     set offset $moved
+    set hold $moved_hold
   }
-  puts [format "postroute: %s registers %+.1f ps against the top's mean at SS, %+.1f ps before the swaps" \
-    [get_full_name $pin] $offset $start]
+  puts [format "postroute: %s registers %+.1f ps against the top's mean at SS, %+.1f ps before the swaps, worst hold %.1f ps at its pins" \
+    [get_full_name $pin] $offset $start $hold]
 }
 report_worst_slack -max
 report_worst_slack -min

@@ -8,6 +8,16 @@
 # arbiters' masks, the wormhole locks, the outputs that each head took and
 # the stage-2 buffer pointers. Sign-off and the hold lists read the plain
 # constraints.
+#
+# The tightening is on only with SLICE_ECO_PROVISION=1. In the run of
+# 60a5cd9 it kept 152.6 ps there, but the placement it led to gave cluster 3
+# a clock branch that stood later at FF than at SS, and the slice missed
+# hold at that cluster's X-net inputs with and without the spine balancing
+# (the runs of 60a5cd9 and 7213690), where release 1.1 passed.
+if {$::env(SLICE_ECO_PROVISION) ne "1"} {
+  puts "provision: grant endpoints not tightened (SLICE_ECO_PROVISION is not 1)"
+  return
+}
 set provision_pins {}
 foreach pattern {u_router_stage2.g_arbiter* u_router_stage2.locked_q* u_router_stage2.g_request*
                  u_router_stage2.g_input*.u_buffer.read_q* u_router_stage2.g_input*.u_buffer.count_q*} {
