@@ -63,6 +63,7 @@ set nets {}
 dict for {name slacks} $endpoints {
   lassign $slacks hold setup target
   set count [expr {int(ceil(($target - $hold) / 10.0))}]
+  if {$count <= 0} continue
   set paid [expr {min($count, max(0, int(floor($setup / 30.0))))}]
   set cells [lrepeat $paid BUFx2_ASAP7_75t_R]
   if {$paid < $count && $setup - 30.0 * $paid >= 24.0} { lappend cells BUFx2_ASAP7_75t_L }
