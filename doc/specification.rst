@@ -562,9 +562,11 @@ name with 120 ps of slack on the grant endpoints, reserves the STARVED bit of
 RTR_STATUS (it reads 0) and already turns a write of 1 to it into a
 one-core-cycle strobe, lays an ungated core_clk leaf next to the allocator for
 the new flip-flops, and leaves spare cells in the spine near the allocator and
-the AXI slave and room in a top scan chain. The slice's repair stages see 120 ps more setup
-uncertainty at the registers that a grant loads, so that they keep the
-provision as they keep zero elsewhere. The guard's counter saturates at 3
+the AXI slave and room in a top scan chain. With ``SLICE_ECO_PROVISION=1`` the slice's repair
+stages see 120 ps more setup uncertainty at the registers that a grant loads,
+so that they keep the provision as they keep zero elsewhere. That kept 152.6
+ps on the base (eco-7), but the slices built that way missed sign-off at the
+clusters' X-net inputs, so it is off by default. The guard's counter saturates at 3
 and clears on a grant, the guard never takes an output that a packet holds,
 and set wins over clear on the sticky bit. The ECO revision is signed off as
 its own configuration with the slice limits, a frozen table and at most 250

@@ -82,6 +82,27 @@ run                   level    stage reached       RTL      WNS (ps)    TNS (ps)
 `eco-signoff-6`_      eco      SIGNOFF PASS        c7424b5  +0.9        0         +3.3 (FF)   0         0    1,918
 `flat-timing-8`_      both     flat                c7424b5  +10.2       0         -1.4 (FF)   -         -    -
 `clock-skew-7`_       slice    clock spread        c7424b5  -           -         -           -         -    -
+`skew-estimate-1`_    slice    clock estimates     c7424b5  -           -         -           -         -    -
+`hold-cost-1`_        slice    buffer delays       c7424b5  -           -         -           -         -    -
+`tree-balance-2`_     slice    detailed routing    c7424b5  +1.8 (grt)  0         -4.4 (grt)  0         0    -
+`slice-views-1`_      slice    views               c7424b5  -           -         -           -         -    -
+`cluster-make-5`_     cluster  GDS, from empty     c7424b5  -           -         -           -         -    -
+`cluster-signoff-7`_  cluster  SIGNOFF PASS        c7424b5  +9.1        0         +4.4 (FF)   0         0    3,887
+`slice-signoff-11`_   slice    sign-off, 2 groups  c7424b5  -6.8        -8.8      -1.6 (FF)   0         0    -
+`eco-7`_              eco      ECO, routed         c7424b5  +15.7       -         -9.5 (FF)   -         -    -
+`clock-skew-8`_       slice    clock spread        c7424b5  -           -         -           -         -    -
+`flat-timing-9`_      both     flat                c7424b5  +4.3        0         -4.8 (FF)   -         -    -
+`postroute-trial-1`_  slice    post-route stage    c7424b5  -8.1        -         -5.3 (FF)   -         -    -
+`postroute-trial-2`_  slice    post-route stage    c7424b5  -1.0        -         -2.6 (FF)   -         -    -
+`slice-signoff-12`_   slice    sign-off, 2 groups  c7424b5  +3.4        0         -5.2 (FF)   0         0    -
+`eco-8`_              eco      ECO, stopped        c7424b5  -           -         -           -         -    -
+`postroute-trial-3`_  slice    post-route stage    c7424b5  +2.4        -         -0.8 (FF)   -         -    -
+`cluster-signoff-8`_  cluster  SIGNOFF PASS        c7424b5  +9.1        0         +4.4 (FF)   0         0    3,887
+`slice-signoff-13`_   slice    SIGNOFF FAIL        c7424b5  -2.9        -5.2      +2.0 (FF)   0         0    1,896
+`eco-9`_              eco      ECO, routed         c7424b5  +51.7       -         +29.5 (FF)  -         0    -
+`eco-signoff-9`_      eco      SIGNOFF FAIL        c7424b5  -4.2        -7.9      +4.2 (FF)   0         0    1,919
+`flat-timing-10`_     both     flat                c7424b5  +6.2        0         -1.1 (FF)   -         -    -
+`clock-skew-9`_       slice    clock spread        c7424b5  -           -         -           -         -    -
 ====================  =======  ==================  =======  ==========  ========  ==========  ========  ===  ==========
 
 The placement rows come from the flow at 3eacf04 (cluster) and de05653
@@ -130,6 +151,21 @@ kept), tree-balance-1 and clock-skew-6 e95604b with the hold stage of
 release run (cluster-signoff-6 to clock-skew-7) 15164e7. In eco-5's row the
 timing is its sign-off's; in eco-6's row the grant endpoints' worst setup and
 hold in the flow's extraction.
+
+The rows from skew-estimate-1 on are in the record of the spine balancing.
+skew-estimate-1 and hold-cost-1 read tree-balance-1's and release 1.1's
+layouts; tree-balance-2 ran the tree stage of c554ff0 on release 1.1's
+placement (its figures are the global-route stage's, with platform wire
+figures); slice-views-1 ran the view script of 35f4870 on release 1.1's
+slice. The first release run (cluster-signoff-7 to flat-timing-9) built the
+cluster at f526d83 and the slice from placement at 60a5cd9, its views at
+35f4870; the second (slice-signoff-12, eco-8) the slice from the tree stage
+at 7213690; the third (cluster-signoff-8 to clock-skew-9) the slice from
+placement at b071a8c. slice-signoff-11 and -12 ran ``--only timing,routing``.
+eco-7's and eco-9's rows give the flow's extraction: eco-7's the whole ECO
+revision's worst setup and hold, eco-9's the grant endpoints'. The
+post-route trials ran on slice-signoff-11's (1, 2) and slice-signoff-12's (3)
+hold stages and give the post-route stage's own timing after its repair.
 
 .. _synth-ce8: 2026-12-21-element-count.rst
 .. _place-ce6-1: 2026-12-21-cluster-placement.rst
@@ -203,3 +239,24 @@ hold in the flow's extraction.
 .. _eco-signoff-6: 2026-12-23-hold-and-skew.rst
 .. _flat-timing-8: 2026-12-23-hold-and-skew.rst
 .. _clock-skew-7: 2026-12-23-hold-and-skew.rst
+.. _skew-estimate-1: 2026-12-23-spine-balance.rst
+.. _hold-cost-1: 2026-12-23-spine-balance.rst
+.. _tree-balance-2: 2026-12-23-spine-balance.rst
+.. _slice-views-1: 2026-12-23-spine-balance.rst
+.. _cluster-make-5: 2026-12-23-spine-balance.rst
+.. _cluster-signoff-7: 2026-12-23-spine-balance.rst
+.. _slice-signoff-11: 2026-12-23-spine-balance.rst
+.. _eco-7: 2026-12-23-spine-balance.rst
+.. _clock-skew-8: 2026-12-23-spine-balance.rst
+.. _flat-timing-9: 2026-12-23-spine-balance.rst
+.. _postroute-trial-1: 2026-12-23-spine-balance.rst
+.. _postroute-trial-2: 2026-12-23-spine-balance.rst
+.. _slice-signoff-12: 2026-12-23-spine-balance.rst
+.. _eco-8: 2026-12-23-spine-balance.rst
+.. _postroute-trial-3: 2026-12-23-spine-balance.rst
+.. _cluster-signoff-8: 2026-12-23-spine-balance.rst
+.. _slice-signoff-13: 2026-12-23-spine-balance.rst
+.. _eco-9: 2026-12-23-spine-balance.rst
+.. _eco-signoff-9: 2026-12-23-spine-balance.rst
+.. _flat-timing-10: 2026-12-23-spine-balance.rst
+.. _clock-skew-9: 2026-12-23-spine-balance.rst

@@ -34,6 +34,37 @@ restarted. `signoff run` gives SIGNOFF PASS on the cluster, the slice and the EC
 still fail, so the design is not signed off as a whole; those two and the
 allocator's slack provision are open (below).
 
+## After release 1.1
+
+Three runs of `make signoff` followed release 1.1 (record
+runs/2026-12-23-spine-balance.rst). The first started from an empty build
+folder. The second reused its cluster and the slice up to the placement, the
+third its cluster and the slice up to the scan stitch. None of them reproduced release 1.1's slice sign-off, so release
+1.1 stays the signed-off release, and the head's flow is not signed off.
+
+| run (flow) | slice sign-off | flat timing | spine skew (SS) | grant slack on the base |
+|---|---|---|---|---|
+| first (60a5cd9, balancing and provision on) | setup -6.8 ps, hold -1.6 ps (`slice-signoff-11`) | hold -4.8 ps (`flat-timing-9`) | -17.7 to +14.5 ps, met (`clock-skew-8`) | 152.6 ps, met (`eco-7`) |
+| second (7213690, provision on) | hold -5.2 ps, slew, port skew (`slice-signoff-12`) | not run | not run | 155.0 ps, met (`eco-8`) |
+| third (b071a8c, both off, the head's default) | setup -2.9 ps, hold +2.0 ps (`slice-signoff-13`) | shift hold -1.1 ps at 2 paths (`flat-timing-10`) | -60.5 to +62.5 ps (`clock-skew-9`) | 85.2 ps (`eco-9`) |
+
+Each slice miss sits at the X-net inputs of one cluster, between setup at SS
+and hold at FF. The spine balancing met the skew target for the first time,
+and the provision's tightening met the ECO provision, but in those runs
+cluster 3's clock stood later against the top's mean at FF than at SS (by
+8.4 ps after routing in the first run, 13.1 ps at the tree stage in the
+second), and its inputs lost that much of their window. Both are now
+off by default (`SLICE_SPINE_BALANCE=1` and `SLICE_ECO_PROVISION=1` turn them
+on). The third run, with both off, missed setup by 2.9 ps on one
+spine-crossing X-net word into cluster 0 (2 endpoints), whose two BUFx3 the
+post-route repair left alone because the flow's extraction read that path
+about 15 ps better than sign-off. Its cluster passed (`cluster-signoff-8`,
++9.1 ps and +4.4 ps), as did every other check of the slice and of the ECO
+revision (209 cells added, setup -4.2 ps on the same word). The hand-off
+views of the slice now carry the inside OCV and, at TT and FF, the earliest
+clock-to-output (doc/specification.rst, "Slice timing
+views").
+
 ## Targets and results
 
 Figures come from the runs named in the last column; the runs table in
@@ -98,53 +129,61 @@ the testbench with its reference model, coverage and mutants of both levels;
 the four-state reset check; the constraints of both modes at both levels; the
 2:1 outline of both levels, reviewed before it was built (F1 to F4 in
 doc/design_review.rst); the cluster partition and the slice, both signed off
-on their routed GDS by the release run (`cluster-signoff-6`,
-`slice-signoff-10`); the ECO revision, signed off on its routed GDS (`eco-signoff-6`); the hand-off views of every level and both
-revisions (`make views`, built and not committed); and the project's checks of
-reset, Vt share, outline, scan shift, idle power and gate idling.
+on their routed GDS by release 1.1's run (`cluster-signoff-6`,
+`slice-signoff-10`); the ECO revision, signed off on its routed GDS
+(`eco-signoff-6`); the cluster rebuilt from an empty build folder and signed
+off again (`cluster-signoff-7`, `cluster-signoff-8`); the hand-off views of
+every level and both revisions (`make views`, built and not committed), the
+slice's now with its inside OCV and, at TT and FF, the earliest
+clock-to-output; and the project's checks of reset, Vt share, outline, scan
+shift, idle power and gate idling.
 
 Open, each with its figure and cause in [signoff/pending](signoff/pending) or
 its run record:
 
-- `make flat-timing` fails on shift-mode hold alone: -1.4 ps at FF at 3
-  paths from the slice's X-net inputs through clusters 2 and 3 into memory
-  write data (`flat-timing-8`; release 1.0 read -2.4 ps at 10). The cluster
-  view's scalar hold checks read these inputs up to 4.4 ps optimistic, so the
-  slice's hold stage works to 10 ps into cluster inputs; the two pins behind
-  the misses have 26.6 and 29.8 ps of func setup slack at SS, too little for
-  one hold buffer of 30 ps, and were left short. Views bounded for the worst
-  slews were tried and were too pessimistic to close (`views-bound-1`). Func
-  setup (+10.2 ps) and hold (+0.3 ps) and every abutted link pass.
+- The head's flow does not reproduce release 1.1's slice sign-off: the third
+  run after it missed setup by 2.9 ps on one spine-crossing X-net word into
+  cluster 0, and the ECO revision on that base by 4.2 ps (`slice-signoff-13`,
+  `eco-signoff-9`). The flow's post-route extraction reads that path about
+  15 ps better than sign-off, so its repair left two BUFx3 on it unsized.
+  Release 1.1 stays the signed-off release.
+- `make flat-timing` fails on shift-mode hold alone: -1.1 ps at FF at 2
+  paths through cluster 3's `xnet_w_in[19]` into memory write data
+  (`flat-timing-10`; release 1.1 read -1.4 ps at 3). The cluster view's
+  scalar hold checks read these inputs up to 4.4 ps optimistic, so the
+  slice's hold stage works to 10 ps into cluster inputs, with an LVT BUFx2
+  where setup cannot pay for an RVT one; this pin had 22.4 ps of setup, too
+  little for either. Func setup (+6.2 ps) and hold (+1.9 ps) and every
+  abutted link pass.
 - `make clock-skew` fails on the spine registers on the clusters' pins
-  (-62.7 to +53.5 ps of the top's mean at SS, limit 30 ps); the clusters
-  themselves pass. Balancing the spine registers' branches after the tree
-  (e95604b) took them to -30.0 to +23.3 ps at SS and -20.9 to +22.2 ps at FF
-  (`clock-skew-6`), but that slice missed setup by 6.6 ps on an X-net crossing
-  and the slew limit at five cluster pins (`tree-balance-1`), so it was taken
-  out again (15164e7).
-- The base keeps 100.7 ps of setup slack on the allocator's grant endpoints,
-  where the specification's ECO provision asks for 120 ps, and the ECO takes
-  them to 72.2 ps.
-- The slice's hand-off Liberty views (`make views`) carry, at every corner,
-  the latest clock-to-output that OpenROAD's timing model writes. The
-  cluster's views used inside the slice are corrected to the earliest path at
-  FF and TT (doc/specification.rst, "Cluster timing views"); the slice's are
-  not yet, so a chip's hold through the slice's outputs at FF reads up to
-  that spread optimistic.
+  (-60.5 to +62.5 ps of the top's mean at SS, limit 30 ps); the clusters
+  themselves pass. Balancing their branches on a global-route estimate
+  (`SLICE_SPINE_BALANCE=1`) met the limit after routing (`clock-skew-8`),
+  but that slice failed sign-off at the clusters' X-net inputs
+  (`slice-signoff-11`).
+- The base keeps 85.2 ps of setup slack on the allocator's grant endpoints
+  in the third run (100.7 ps in release 1.1), where the specification's ECO
+  provision asks for 120 ps. The repairs' tightening (`SLICE_ECO_PROVISION=1`)
+  kept 152.6 and 155.0 ps (`eco-7`, `eco-8`), in runs whose slice failed
+  sign-off.
+- The slice's hand-off views count the SDC's 4 fF output load on top of the
+  chip's in every clock-to-output arc, 5.3 to 7.2 ps at FF (integration
+  notes, "Deliverables").
 - The cluster's detailed routing does not repeat exactly: the release 1.0 run
   placed every cell where cluster-make-3 did and routed it differently
-  (setup +12.3 against +10.3 ps, both SIGNOFF PASS).
-- The slice's hold at FF passes by 1.9 ps (shift) and its setup at SS by
-  2.7 ps; 22 hold endpoints were left by the hold stage for lack of setup
-  slack and are judged by sign-off as they are.
+  (setup +12.3 against +10.3 ps, both SIGNOFF PASS), and the cluster built
+  from an empty folder in this record's first run read +9.1 ps.
 - The ECO's last routing pass (eco/finish.tcl) repeats the few lines of the
   slice's reroute that take the clock rules off around the router
-  (flow/slice/reroute.tcl) instead of sharing them.
+  (flow/slice/reroute.tcl) instead of sharing them, and the grant endpoints'
+  list stands in eco/eco.tcl, eco/finish.tcl and flow/slice/provision.tcl.
 - The idle-gate check catches two slice mutants that sign-off's bench cannot
   see from the ports; sign-off counts them as survivors (28 of 30).
 
-Every level is signed off by `signoff run`, but the design is not signed off
-until `make flat-timing` and `make clock-skew` pass as well.
+The cluster is signed off by `signoff run`, and the slice and the ECO
+revision were in release 1.1, but the design is not signed off until the
+slice's sign-off passes again on the head's flow and `make flat-timing` and
+`make clock-skew` pass as well.
 
 ## Tools
 
@@ -184,7 +223,10 @@ routing are: the hold list from an extracted session, the delay buffers and
 their routing (on by default; `SLICE_HOLD_ECO=0` leaves them out), the clock
 balance and VT repair, a buffer halfway along each wire whose cluster pin
 stays over the slew limit behind a driver of the largest size, fill and the
-GDS. The project's own checks are `make
+GDS. `SLICE_SPINE_BALANCE=1` balances the spine registers' branches in the
+tree stage, and `SLICE_ECO_PROVISION=1` has the repairs keep the ECO
+provision at the grant endpoints; both are off by default (After release
+1.1, above). The project's own checks are `make
 reset-xcheck flat-timing clock-skew vt-share check-outline scan-shift
 idle-power gate-idle`.
 
