@@ -175,8 +175,10 @@ its run record:
   from an empty folder in this record's first run read +9.1 ps.
 - The ECO's last routing pass (eco/finish.tcl) repeats the few lines of the
   slice's reroute that take the clock rules off around the router
-  (flow/slice/reroute.tcl) instead of sharing them, and the grant endpoints'
-  list stands in eco/eco.tcl, eco/finish.tcl and flow/slice/provision.tcl.
+  (flow/slice/reroute.tcl) instead of sharing them, the grant endpoints'
+  list stands in eco/eco.tcl, eco/finish.tcl and flow/slice/provision.tcl,
+  and the tree stage finds the spine registers as the clock-skew check does,
+  in code of its own.
 - The idle-gate check catches two slice mutants that sign-off's bench cannot
   see from the ports; sign-off counts them as survivors (28 of 30).
 
