@@ -73,7 +73,8 @@ on RTL c7424b5 and comes from the release run of release 1.1 unless the run
 column says otherwise. Timing is at the slow corner (SS) in the func mode with 5% OCV and
 35 ps of setup uncertainty unless it says otherwise. Figures at the memory
 pins rest on the memories' typical-only views (10% derate) and are estimates.
-CI passed on a clean clone of a6b6532, the commit that records release 1.1.
+CI passed on a clean clone of a6b6532, the commit that records release 1.1, and
+again on bb26022, which records the runs after it.
 
 | target | specification | measured | state | run |
 |---|---|---|---|---|
