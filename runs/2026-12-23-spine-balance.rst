@@ -326,9 +326,12 @@ The routed slice of the third run (slice-signoff-13):
 The miss is one spine-crossing X-net word into cluster 0. Its branch runs
 from the port buffer through a BUFx6f and the halfway repeater (BUFx12f, 57.9
 ps to the next buffer) to two BUFx3 that global routing put in for wire
-length (29.1 and 32.7 ps at SS). The final stage's own extraction read setup
-at +12.1 ps, 15 ps above sign-off, and the post-route repair, on its own
-extraction, sized neither BUFx3.
+length (29.1 and 32.7 ps at SS). The final stage's own timing read the worst
+setup at +12.1 ps, 15 ps above sign-off, and the post-route repair sized
+neither BUFx3. The final stage's SPEF and sign-off's give the four nets of
+that branch the same capacitance, coupling and resistance, so the gap lies in
+how the two sessions time the path, not in the extraction, and that is the
+next thing to find.
 
 eco-9 added 209 cells and moved none. Its base kept 85.2 ps at the grant
 endpoints and 51.7 ps after the ECO, and eco-signoff-9 failed setup by 4.2 ps
@@ -353,5 +356,5 @@ passed (-2.3 to +14.0 ps at SS), the spine registers' failed as in release
 
 Release 1.1 therefore stays the signed-off release. The head's flow leaves
 both the balancing and the provision off, and its next run has to close the
-spine-crossing X-net words against sign-off's extraction, for example by a
-scripted repair of the routed slice on sign-off's parasitics.
+spine-crossing X-net words against sign-off's timing, for example by a
+scripted repair of the routed slice in a session set up as sign-off's.

@@ -57,8 +57,8 @@ second), and its inputs lost that much of their window. Both are now
 off by default (`SLICE_SPINE_BALANCE=1` and `SLICE_ECO_PROVISION=1` turn them
 on). The third run, with both off, missed setup by 2.9 ps on one
 spine-crossing X-net word into cluster 0 (2 endpoints), whose two BUFx3 the
-post-route repair left alone because the flow's extraction read that path
-about 15 ps better than sign-off. Its cluster passed (`cluster-signoff-8`,
+post-route repair left alone because the flow's own timing read the worst
+path about 15 ps better than sign-off, on the same parasitics. Its cluster passed (`cluster-signoff-8`,
 +9.1 ps and +4.4 ps), as did every other check of the slice and of the ECO
 revision (209 cells added, setup -4.2 ps on the same word). The hand-off
 views of the slice now carry the inside OCV and, at TT and FF, the earliest
@@ -145,8 +145,9 @@ its run record:
 - The head's flow does not reproduce release 1.1's slice sign-off: the third
   run after it missed setup by 2.9 ps on one spine-crossing X-net word into
   cluster 0, and the ECO revision on that base by 4.2 ps (`slice-signoff-13`,
-  `eco-signoff-9`). The flow's post-route extraction reads that path about
-  15 ps better than sign-off, so its repair left two BUFx3 on it unsized.
+  `eco-signoff-9`). The flow's own timing reads the worst path about 15 ps
+  better than sign-off on the same parasitics, so its repair left two BUFx3
+  on it unsized.
   Release 1.1 stays the signed-off release.
 - `make flat-timing` fails on shift-mode hold alone: -1.1 ps at FF at 2
   paths through cluster 3's `xnet_w_in[19]` into memory write data
