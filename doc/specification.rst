@@ -410,6 +410,37 @@ of 5% on the arc restores in full. Note that the arcs also count the SDC's 4 fF 
 on top of the load that the chip presents, so at FF a hold check at the chip
 through a slice output reads 5.3 to 7.2 ps optimistic at that load.
 
+Slice timing in the flow
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+Every port budget counts from the register that ``at_mean_arrival`` finds
+nearest the mean clock arrival. It finds that register when the constraints
+are read, on the arrivals that the session has at that moment. The flow
+therefore reads the slice's constraints again after each new estimate or
+extraction and before each repair or report that uses them: in the tree stage
+before the repairs, after each estimate of the global-route stage and of its
+shift-mode hold repair, after extraction in the final stage, and in both ECO
+sessions.
+
+Before this, the final stage read the constraints on the routed database with
+no parasitics. On the layout of slice-signoff-13 (run of b071a8c) that took
+``u_router_stage2.g_input[7].u_buffer.slot_q[18]`` as the reference, 11.5 ps
+earlier at SS than the register taken on the extracted parasitics, and the
+final report read the worst X-net input (``xnet_w_in[50]`` into cluster 0's
+``xnet_sw_in[2]``) at +12.1 ps where sign-off read -2.9 ps. The global-route
+stage read its constraints before its estimate in the same way, so its setup
+repair of the X-net inputs worked against a reference of the same kind. The
+9.4 ps gap behind the margin of the setup repair after routing (below) was
+measured between that final report and sign-off, so part of it may have come
+from this reading too; the margin stays until a run measures it again.
+
+A session with both corners loaded takes one register for both, the one whose
+larger distance from either corner's mean is least, where sign-off's sessions
+take one for each corner. On the same layout the two-corner session's
+register stood 3.5 ps earlier at SS than sign-off's, so the flow read that
+X-net input at +0.6 ps and a session with the slow corner alone read -2.87
+ps, as sign-off did. The repairs' setup margins of 15 ps cover this.
+
 Repair targets and margins
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 

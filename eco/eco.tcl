@@ -46,6 +46,10 @@ proc report_allocator {label} {
 # Time the base with its own parasitics
 read_spef -corner slow $::env(ECO_BASE_SPEF_SLOW)
 read_spef -corner fast $::env(ECO_BASE_SPEF_FAST)
+# The constraints are read again on these parasitics, since at_mean_arrival
+# takes the reference register of the port budgets on the arrivals that the
+# session has when they are read (specification, Slice timing in the flow).
+source constraints/slice_func.sdc
 set before [report_allocator base]
 set before_hold [sta::worst_slack -min -corner fast]
 
@@ -347,6 +351,7 @@ puts "eco: wires of $destroyed nets removed"
 # Route the changed nets globally, and time the allocator on that estimate
 global_route -end_incremental
 estimate_parasitics -global_routing
+source constraints/slice_func.sdc
 set estimate [report_allocator "global route"]
 foreach name $eco_new_registers {
   set pin [get_pins -of_objects [get_cells $name] -filter "name == D"]

@@ -60,6 +60,10 @@ write_spef $build/final_slow.spef
 file copy -force $build/final_slow.spef $build/final_fast.spef
 read_spef -corner slow $build/final_slow.spef
 read_spef -corner fast $build/final_fast.spef
+# Read again on the extracted parasitics: at_mean_arrival takes the port
+# budgets' reference register on the session's arrivals (specification,
+# Slice timing in the flow).
+source constraints/slice_func.sdc
 
 # Time the grant endpoints and the new flops
 set endpoints {}

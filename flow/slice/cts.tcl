@@ -713,8 +713,14 @@ detailed_placement
 # scan_en is freed here so that the shift paths through the serial inputs
 # get hold repair too. Every gate is open in shift and the same tree clocks
 # both modes.
-unset_case_analysis [get_ports scan_en]
+# The constraints are read again on this estimate: at_mean_arrival takes
+# the register nearest the mean as every port budget's reference when the
+# constraints are read, on the arrivals that the session has then
+# (specification, Slice timing in the flow).
 estimate_parasitics -placement
+source constraints/slice_func.sdc
+source [file dirname [info script]]/provision.tcl
+unset_case_analysis [get_ports scan_en]
 repair_design
 set start [clock seconds]
 repair_timing -setup -skip_pin_swap -setup_margin 10

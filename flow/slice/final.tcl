@@ -90,6 +90,15 @@ write_spef $build/final_slow.spef
 file copy -force $build/final_slow.spef $build/final_fast.spef
 read_spef $build/final_slow.spef
 
+# Read the constraints again on the extracted parasitics
+# at_mean_arrival takes the reference register of the port budgets on the
+# arrivals that the session has when the constraints are read. Read on the
+# routed database alone, they took a register 11.5 ps earlier at SS than the
+# one taken on the extracted parasitics, and this report read the worst
+# X-net input at +12.1 ps where sign-off read -2.9 ps (specification, Slice
+# timing in the flow).
+source constraints/slice_func.sdc
+
 # Report with the extracted parasitics
 report_design_area
 report_worst_slack -max

@@ -32,7 +32,13 @@ check_antennas
 # slew repair. With the default wire length the repair leaves the
 # instruction nets that run to all four clusters over their slew limit, so
 # wires are split at 120 um.
+# The constraints are read again after each new estimate, since
+# at_mean_arrival takes the reference register of the port budgets on the
+# arrivals that the session has when they are read (specification, Slice
+# timing in the flow).
 estimate_parasitics -global_routing
+source constraints/slice_func.sdc
+source [file dirname [info script]]/provision.tcl
 unset_case_analysis [get_ports {scan_en scan_mode scan_in*}]
 repair_design -slew_margin 15 -max_wire_length 120
 set_case_analysis 0 [get_ports {scan_en scan_mode scan_in*}]
@@ -57,6 +63,8 @@ repair_timing -setup -skip_pin_swap -setup_margin 15
 # cluster's view states at the pin. The scan inputs and the chains are
 # repaired in shift against scan_clk afterwards (shift_hold.tcl).
 estimate_slice_parasitics $build
+source constraints/slice_func.sdc
+source [file dirname [info script]]/provision.tcl
 set xnet_pin_nets [get_nets [lmap port [get_ports -filter "direction == input" xnet_*] {get_full_name $port}]]
 set_dont_touch $xnet_pin_nets
 repair_timing -hold -hold_margin 11 -setup_margin 36 -max_buffer_percent 30
@@ -65,6 +73,8 @@ unset_dont_touch $xnet_pin_nets
 # Go back to the platform's figures for slew and setup
 source $platform/setRC.tcl
 estimate_parasitics -global_routing
+source constraints/slice_func.sdc
+source [file dirname [info script]]/provision.tcl
 puts "groute: timing repair took [expr {[clock seconds] - $start}] s"
 
 # Free the X-net branch repeaters
@@ -96,6 +106,8 @@ puts "groute: second global route took [expr {[clock seconds] - $start}] s"
 
 # Report
 estimate_parasitics -global_routing
+source constraints/slice_func.sdc
+source [file dirname [info script]]/provision.tcl
 report_design_area
 report_worst_slack -max
 report_worst_slack -min
@@ -113,6 +125,8 @@ close $file
 
 # Report hold on the calibrated estimate
 estimate_slice_parasitics $build
+source constraints/slice_func.sdc
+source [file dirname [info script]]/provision.tcl
 report_worst_slack -min
 report_checks -path_delay min -corner fast -group_path_count 10 -fields {slew cap fanout} -digits 1 > $build/groute_hold.rpt
 

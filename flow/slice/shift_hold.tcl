@@ -30,7 +30,12 @@ proc place_delay_buffers {block} {
 place_delay_buffers $block
 
 # Time shift against scan_clk on the global routes
+# The constraints are read again after each estimate, since at_mean_arrival
+# takes the reference register of the scan ports' budgets on the arrivals
+# that the session has when they are read (specification, Slice timing in
+# the flow).
 estimate_slice_parasitics $build
+source constraints/slice_shift.sdc
 report_worst_slack -min
 report_checks -path_delay min -corner fast -from [get_ports scan_in*] -group_path_count 5 -digits 1 -format end
 
@@ -92,6 +97,7 @@ for {set round 1} {$round <= 3} {incr round} {
   place_delay_buffers $block
   global_route -end_incremental
   estimate_slice_parasitics $build
+  source constraints/slice_shift.sdc
 }
 puts "shift_hold: $added delay buffers, [llength $left] endpoints under the margin left as they were"
 
