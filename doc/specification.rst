@@ -441,6 +441,14 @@ register stood 3.5 ps earlier at SS than sign-off's, so the flow read that
 X-net input at +0.6 ps and a session with the slow corner alone read -2.87
 ps, as sign-off did. The repairs' setup margins of 15 ps cover this.
 
+The cluster's repair and global-route stages still read the cluster's
+constraints before their first estimate. On the repair stage's database of
+cluster-make-5, reading them again after the placement estimate moved the
+reference register and the worst X-net input's setup from -1.5 to +1.1 ps at
+SS; hold at FF did not move. The cluster's post-route, final and view stages
+read them after extraction, and its sign-off passes, so its flow stays as it
+was built; this is listed as open.
+
 Repair targets and margins
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
