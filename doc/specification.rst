@@ -564,8 +564,13 @@ mean after the trim cost the X-net inputs into the clusters 5.6 ps of setup in
 tree-balance-1. The balancing met the skew limit after routing (clock-skew-8),
 but in the same run cluster 3 stood 8.4 ps later against the mean at FF than at
 SS, which took that much from the window between setup and hold of each of its
-X-net inputs, and the slice's sign-off failed there (slice-signoff-11). The
-tree stage therefore balances only with ``SLICE_SPINE_BALANCE=1``.
+X-net inputs, and the slice's sign-off failed there (slice-signoff-11). That
+run's global-route stage still chose the port budgets' reference register
+before its estimate (Slice timing in the flow). With the reference chosen on
+the estimate, the balanced slice met setup (+3.2 ps) and hold (+2.7 ps) in
+sign-off (slice-signoff-15) and the unbalanced one missed setup by 2.7 ps
+(slice-signoff-14), so the tree stage balances unless
+``SLICE_SPINE_BALANCE=0``.
 
 Each reset is synchronized in its own domain and resets registers
 synchronously, because ASAP7's scan flip-flops have no asynchronous reset. The

@@ -115,10 +115,10 @@ $(SLICE_BUILD)/hold_endpoints.txt: $(SLICE_BUILD)/route.odb $(SLICE_ROOT)/flow/s
   $(SLICE_BUILD)/abstract_match.txt $(CLUSTER_SLOW_LIB) $(CLUSTER_FAST_LIB)
 	$(SLICE_STAGE) -log $(SLICE_BUILD)/holdlist.log $(SLICE_ROOT)/flow/slice/holdlist.tcl
 
-# The spine registers' branches are balanced only with SLICE_SPINE_BALANCE=1
+# The spine registers' branches are balanced unless SLICE_SPINE_BALANCE=0
 # (see cts.tcl), and the repairs keep the ECO provision at the grant
 # endpoints only with SLICE_ECO_PROVISION=1 (see provision.tcl).
-SLICE_SPINE_BALANCE ?= 0
+SLICE_SPINE_BALANCE ?= 1
 SLICE_ECO_PROVISION ?= 0
 export SLICE_SPINE_BALANCE SLICE_ECO_PROVISION
 
@@ -138,7 +138,7 @@ $(SLICE_BUILD)/swaps.txt: $(SLICE_BUILD)/holdfix.odb $(SLICE_ROOT)/flow/slice/po
   $(SLICE_ROOT)/flow/slice/corners.tcl $(SLICE_ROOT)/constraints/slice_func.sdc
 	$(SLICE_STAGE) -log $(SLICE_BUILD)/postroute.log $(SLICE_ROOT)/flow/slice/postroute.tcl
 
-$(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/holdfix.odb $(SLICE_BUILD)/swaps.txt $(SLICE_ROOT)/flow/slice/final.tcl \
+$(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/holdfix.odb $(SLICE_BUILD)/swaps.txt $(SLICE_ROOT)/flow/slice/final.tcl $(SLICE_ROOT)/flow/slice/final_check.tcl \
   $(SLICE_ROOT)/flow/slice/reroute.tcl
 	$(subst -threads 4,-threads $(SLICE_ROUTE_THREADS),$(SLICE_STAGE)) -log $(SLICE_BUILD)/final.log $(SLICE_ROOT)/flow/slice/final.tcl
 

@@ -419,14 +419,17 @@ proc balance_spine {limit} {
   return [llength $moves]
 }
 
-# Balance only when asked
+# Balance unless SLICE_SPINE_BALANCE is 0
 # With the balancing the spine registers met the 30 ps skew limit after
 # routing (-17.7 to +14.5 ps at SS), but cluster 3 stood +13.3 ps from the
 # mean at SS and +21.7 ps at FF, where release 1.1's stood at +15.6 and
 # +12.0 ps, and the slice's sign-off missed hold by 1.6 ps and setup by 6.8
-# ps at the clusters' X-net inputs (the run of 60a5cd9). SLICE_SPINE_BALANCE
-# is 0 unless set, until a run without it shows how much of that is the
-# balancing's.
+# ps at the clusters' X-net inputs (the run of 60a5cd9). That run's
+# global-route stage chose the port budgets' reference register before its
+# estimate. With the reference chosen on the estimate (53b5256), the
+# balanced slice's sign-off met setup (+3.2 ps) and hold (+2.7 ps), and
+# without the balancing it missed setup by 2.7 ps (slice-signoff-15 and -14,
+# timing and routing alone), so the balancing is on by default.
 set spine_delays 0
 if {$::env(SLICE_SPINE_BALANCE) eq "1"} {
   estimate_from_route

@@ -38,9 +38,9 @@ puts "final: [llength $sized] cells sized after routing"
 
 # Split the wires whose driver has no larger size
 # Each listed pin gets a BUFx6f halfway between its driver and the pin.
-set file [open $build/splits.txt]
 set split 0
-foreach {pin driver} [read $file] {
+proc split_wire {pin driver} {
+  global block split sized sized_nets
   set net [get_nets -of_objects [get_pins $pin]]
   lassign [[$block findInst $driver] getLocation] x0 y0
   lassign [[sta::sta_to_db_pin [get_pins $pin]] getAvgXY] found x1 y1
@@ -57,6 +57,10 @@ foreach {pin driver} [read $file] {
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend sized_nets [$net getName] }
   }
 }
+set file [open $build/splits.txt]
+foreach {pin driver} [read $file] {
+  split_wire $pin $driver
+}
 close $file
 puts "final: $split wires split for the slew at a cluster pin"
 if {[llength $sized]} {
@@ -64,6 +68,66 @@ if {[llength $sized]} {
   free_wires final $sized $sized_nets
   reroute final $build
 }
+
+# Check the slew on the rerouted slice and repair what the reroute broke
+# The reroute gives the nets around each changed cell new wires, and some of
+# them gained coupling: in the run of 53b5256 six cluster pins that stood
+# at 36 to 39 ps after the post-route stage read 40.2 to 48.7 ps here, over
+# the view's 40 ps (checked in a session of sign-off's kind on this stage's
+# database). A session of its own (final_check.tcl) extracts the slice and
+# lists every pin over its limit less 2 ps. Its driver is swapped to LVT
+# where it is RVT, sized up within its threshold voltage where a larger size
+# exists, and split halfway otherwise; sized and split cells are legalized
+# and the nets around them routed again, and the check repeats, three
+# rounds at most. What the last round leaves is reported, and sign-off
+# judges it.
+set ::env(FINAL_CHECK_DB) $build/final_check.odb
+set ::env(FINAL_CHECK_MARGIN) 2.0
+for {set round 1} {$round <= 4} {incr round} {
+  write_db $build/final_check.odb
+  set ::env(FINAL_CHECK_OUT) $build/final_check_$round.txt
+  exec -ignorestderr openroad -no_init -threads 4 -exit -log $build/final_check_$round.log \
+    [file dirname [info script]]/final_check.tcl >@ stdout 2>@ stderr
+  set file [open $build/final_check_$round.txt]
+  set changes [string trim [read $file]]
+  close $file
+  if {$changes eq ""} {
+    puts "final: check $round finds no pin over its slew limit less 2 ps"
+    break
+  }
+  if {$round == 4} {
+    puts "final: check $round still lists [llength [split $changes \n]] drivers, left for sign-off to judge"
+    break
+  }
+  global_route -start_incremental
+  set sized {}
+  set sized_nets {}
+  foreach line [split $changes \n] {
+    lassign $line pin driver kind master
+    set inst [$block findInst $driver]
+    if {$kind eq "split"} {
+      split_wire $pin $driver
+      continue
+    }
+    puts "final: round $round, $driver from [[$inst getMaster] getName] to $master for the slew at $pin"
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    if {$kind eq "size"} {
+      lappend sized $inst
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend sized_nets [$net getName] }
+      }
+    }
+  }
+  if {[llength $sized]} {
+    legalize_only $sized
+    free_wires final_$round $sized $sized_nets
+    reroute final_$round $build
+  } else {
+    global_route -end_incremental
+  }
+}
+file delete $build/final_check.odb
 
 # Fill every row
 # Fillers carry only the rails, so they go in after routing. Each threshold
