@@ -472,6 +472,11 @@ slice setup after         15 ps       sign-off read the worst X-net input 9.4
 routing                               ps worse than the flow's final timing
                                       (slice-signoff-4)
 slice slew, global route  15 ps       under each pin's limit
+slice slew after the      2 ps        under each pin's limit; the final
+final stage's reroute                 stage's reroute added up to 10.2 ps of
+                                      slew at cluster pins (slice-signoff-14),
+                                      and its check read sign-off's values to
+                                      the tenth of a ps (slice-signoff-15)
 slice setup, global       15 ps       the worst X-net input read 2.8 ps less
 route                                 in sign-off, and the 2:1 spine crossing
                                       is about 6 ps longer

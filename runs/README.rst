@@ -103,6 +103,17 @@ run                   level    stage reached       RTL      WNS (ps)    TNS (ps)
 `eco-signoff-9`_      eco      SIGNOFF FAIL        c7424b5  -4.2        -7.9      +4.2 (FF)   0         0    1,919
 `flat-timing-10`_     both     flat                c7424b5  +6.2        0         -1.1 (FF)   -         -    -
 `clock-skew-9`_       slice    clock spread        c7424b5  -           -         -           -         -    -
+`reference-1`_        slice    timing read again   c7424b5  -2.87       -         -           -         -    -
+`slice-signoff-14`_   slice    timing, routing     c7424b5  -2.7        -2.7      +4.2 (FF)   0         0    -
+`slice-signoff-15`_   slice    timing, routing     c7424b5  +3.2        0         +2.7 (FF)   0         0    -
+`slice-signoff-16`_   slice    timing, routing     c7424b5  +3.2        0         +2.7 (FF)   0         0    -
+`cluster-signoff-9`_  cluster  SIGNOFF PASS        c7424b5  +9.1        0         +4.4 (FF)   0         0    3,887
+`slice-signoff-17`_   slice    SIGNOFF PASS        c7424b5  +3.2        0         +2.7 (FF)   0         0    1,920
+`eco-10`_             eco      ECO, routed         c7424b5  +2.0        0         +2.4 (FF)   -         0    -
+`eco-signoff-10`_     eco      SIGNOFF FAIL        c7424b5  +2.1        0         +2.4 (FF)   0         0    1,943
+`eco-signoff-10a`_    eco      SIGNOFF PASS        c7424b5  +2.1        0         +2.4 (FF)   0         0    1,943
+`flat-timing-11`_     both     flat                c7424b5  +14.3       0         +0.5 (FF)   -         -    -
+`clock-skew-10`_      slice    clock spread        c7424b5  -           -         -           -         -    -
 ====================  =======  ==================  =======  ==========  ========  ==========  ========  ===  ==========
 
 The placement rows come from the flow at 3eacf04 (cluster) and de05653
@@ -161,7 +172,16 @@ slice. The first release run (cluster-signoff-7 to flat-timing-9) built the
 cluster at f526d83 and the slice from placement at 60a5cd9, its views at
 35f4870; the second (slice-signoff-12, eco-8) the slice from the tree stage
 at 7213690; the third (cluster-signoff-8 to clock-skew-9) the slice from
-placement at b071a8c. slice-signoff-11 and -12 ran ``--only timing,routing``.
+placement at b071a8c. slice-signoff-11 and -12 ran ``--only timing,routing``. reference-1 read
+slice-signoff-13's layout (its row gives the slow corner alone, as sign-off).
+slice-signoff-14 and -15 built the slice from the tree stage at 53b5256 on the
+third run's cluster and scan stitch, without and with the spine balancing;
+-16 is -15's slice after the final stage of 8b1f7ac; these three ran
+``--only timing,routing``. The release run after them (cluster-signoff-9 to
+clock-skew-10) ran ``make signoff`` on -16's databases at 8b1f7ac, and
+eco-signoff-10a ran the ECO's sign-off again at d429da4 after its pending row
+was removed. eco-10's row gives the flow's extraction of the whole ECO
+revision.
 eco-7's and eco-9's rows give the flow's extraction: eco-7's the whole ECO
 revision's worst setup and hold, eco-9's the grant endpoints'. The
 post-route trials ran on slice-signoff-11's (1, 2) and slice-signoff-12's (3)
@@ -260,3 +280,14 @@ hold stages and give the post-route stage's own timing after its repair.
 .. _eco-signoff-9: 2026-12-23-spine-balance.rst
 .. _flat-timing-10: 2026-12-23-spine-balance.rst
 .. _clock-skew-9: 2026-12-23-spine-balance.rst
+.. _reference-1: 2026-12-23-reference-register.rst
+.. _slice-signoff-14: 2026-12-23-reference-register.rst
+.. _slice-signoff-15: 2026-12-23-reference-register.rst
+.. _slice-signoff-16: 2026-12-23-reference-register.rst
+.. _cluster-signoff-9: 2026-12-23-reference-register.rst
+.. _slice-signoff-17: 2026-12-23-reference-register.rst
+.. _eco-10: 2026-12-23-reference-register.rst
+.. _eco-signoff-10: 2026-12-23-reference-register.rst
+.. _eco-signoff-10a: 2026-12-23-reference-register.rst
+.. _flat-timing-11: 2026-12-23-reference-register.rst
+.. _clock-skew-10: 2026-12-23-reference-register.rst

@@ -9,7 +9,7 @@ spine with the instruction pipeline, the OR-tree root, router stage 2, two
 The sequencer broadcasts one 64-bit instruction per cycle and every element
 executes it under its own activity mask.
 
-![routed slice](runs/pictures/slice_route_8.png)
+![routed slice](runs/pictures/slice_route_17.png)
 
 ## Documents
 
@@ -20,6 +20,47 @@ executes it under its own activity mask.
 | [doc/integration.rst](doc/integration.rst) | what the chip must provide |
 | [doc/design_review.rst](doc/design_review.rst) | review findings and the runs that cover them |
 | [runs/](runs/README.rst) | the runs table and a record of each run that decided something |
+
+## Release 1.2
+
+Release 1.2 is the commit that records the release run in
+runs/2026-12-23-reference-register.rst. Its flow is that of 8b1f7ac; the
+commits after it change only the pending list and the records. `signoff run`
+gives SIGNOFF PASS on the cluster (`cluster-signoff-9`), the slice
+(`slice-signoff-17`) and the ECO revision (`eco-signoff-10a`), and the
+project's checks pass, flat timing (`flat-timing-11`) and clock skew
+(`clock-skew-10`) included.
+
+How the run was laid out: `make` rebuilt the stages whose inputs had changed,
+in a build folder that held the earlier runs' databases. The cluster is
+cluster-make-5, which `make signoff` built from an empty build folder at
+f526d83; its flow files have not changed since, except the view code shared
+with the slice (35f4870), which wrote the views that the slice used. The
+slice's stages up to the scan stitch come from the third run after release
+1.1 (b071a8c), whose inputs have not changed since. The tree stage through
+the post-route stage were built at 53b5256 with `SLICE_SPINE_BALANCE=1`, now
+the default; those files differ from 8b1f7ac's only in comments. The final
+stage on, the ECO, the views and the sign-offs were built at 8b1f7ac. No
+single `make signoff` from an empty build folder has been run on this flow.
+
+Two changes made the difference (record runs/2026-12-23-reference-register.rst):
+
+- **The port budgets' reference register.** Every port budget counts from the
+  register that `at_mean_arrival` finds nearest the mean clock arrival. That
+  register is found when the constraints are read. The final and global-route
+  stages read them before any parasitics, so the flow's reference at SS stood
+  11.5 ps early: the flow read the worst X-net input at +12.1 ps where
+  sign-off read -2.9 ps, and the global-route repair under-repaired those
+  inputs. Every slice stage and both ECO sessions now read the constraints
+  again after each estimate or extraction (53b5256).
+- **A slew check after the final stage's reroute.** The reroute around the
+  final stage's splits and sizes gave neighbouring X-net branches new wires,
+  with up to 10 ps more slew at cluster pins. A session of sign-off's kind
+  (flow/slice/final_check.tcl) now lists every pin over its limit less 2 ps,
+  and the final stage repairs those pins, three rounds at most (8b1f7ac).
+
+With the reference right, the spine balancing that had failed sign-off in
+the first run after release 1.1 now meets it, so it is on by default again.
 
 ## Release 1.1
 
@@ -37,44 +78,23 @@ allocator's slack provision are open (below).
 ## After release 1.1
 
 Three runs of `make signoff` followed release 1.1 (record
-runs/2026-12-23-spine-balance.rst). The first started from an empty build
-folder. The second reused its cluster and the slice up to the placement, the
-third its cluster and the slice up to the scan stitch. None of them reproduced release 1.1's slice sign-off, so release
-1.1 stays the signed-off release, and the head's flow is not signed off.
-
-| run (flow) | slice sign-off | flat timing | spine skew (SS) | grant slack on the base |
-|---|---|---|---|---|
-| first (60a5cd9, balancing and provision on) | setup -6.8 ps, hold -1.6 ps (`slice-signoff-11`) | hold -4.8 ps (`flat-timing-9`) | -17.7 to +14.5 ps, met (`clock-skew-8`) | 152.6 ps, met (`eco-7`) |
-| second (7213690, provision on) | hold -5.2 ps, slew, port skew (`slice-signoff-12`) | not run | not run | 155.0 ps, met (`eco-8`) |
-| third (b071a8c, both off, the head's default) | setup -2.9 ps, hold +2.0 ps (`slice-signoff-13`) | shift hold -1.1 ps at 2 paths (`flat-timing-10`) | -60.5 to +62.5 ps (`clock-skew-9`) | 85.2 ps (`eco-9`) |
-
-Each slice miss sits at the X-net inputs of one cluster, between setup at SS
-and hold at FF. The spine balancing met the skew target for the first time,
-and the provision's tightening met the ECO provision, but in those runs
-cluster 3's clock stood later against the top's mean at FF than at SS (by
-8.4 ps after routing in the first run, 13.1 ps at the tree stage in the
-second), and its inputs lost that much of their window. Both are now
-off by default (`SLICE_SPINE_BALANCE=1` and `SLICE_ECO_PROVISION=1` turn them
-on). The third run, with both off, missed setup by 2.9 ps on one
-spine-crossing X-net word into cluster 0 (2 endpoints), whose two BUFx3 the
-post-route repair left alone because the flow's own timing read the worst
-path about 15 ps better than sign-off, on the same parasitics. Its cluster passed (`cluster-signoff-8`,
-+9.1 ps and +4.4 ps), as did every other check of the slice and of the ECO
-revision (209 cells added, setup -4.2 ps on the same word). The hand-off
-views of the slice now carry the inside OCV and, at TT and FF, the earliest
-clock-to-output (doc/specification.rst, "Slice timing
-views").
+runs/2026-12-23-spine-balance.rst), with the spine balancing and the ECO
+provision's tightening on and off. None of them passed the slice's sign-off:
+setup -6.8, -2.9 ps or hold -5.2 ps at the clusters' X-net inputs
+(`slice-signoff-11` to `-13`). The flow's own timing had read the worst path
+about 15 ps better than sign-off; Release 1.2 above gives the cause.
 
 ## Targets and results
 
 Figures come from the runs named in the last column; the runs table in
 [runs/README.rst](runs/README.rst) gives the commit of each. Every figure rests
-on RTL c7424b5 and comes from the release run of release 1.1 unless the run
+on RTL c7424b5 and comes from the release run of release 1.2 unless the run
 column says otherwise. Timing is at the slow corner (SS) in the func mode with 5% OCV and
 35 ps of setup uncertainty unless it says otherwise. Figures at the memory
 pins rest on the memories' typical-only views (10% derate) and are estimates.
 CI passed on a clean clone of a6b6532, the commit that records release 1.1, and
-again on bb26022, which records the runs after it.
+again on bb26022, which records the runs after it; for release 1.2 see the
+closing lines of this file.
 
 | target | specification | measured | state | run |
 |---|---|---|---|---|
@@ -82,21 +102,21 @@ again on bb26022, which records the runs after it.
 | full reload | at most 3,072 cycles at 6 elements | 3,072 cycles | met | bench `+test=reload` |
 | OR-tree latency from the result register | at most 5 cycles | 3 cycles | met | bench assertions |
 | X-net move, stage-2 grant | one cycle each | one cycle | met | bench assertions |
-| testbench, coverage | every run passes, 90% of lines and branches | slice 15 runs, cluster 13, 100% / 100% | met (both levels) | `cluster-signoff-6`, `slice-signoff-10` |
-| mutants | 85% of 30, 70% of 20 in control | slice 28/30, 20/20; cluster 30/30, 18/20 | met | `cluster-signoff-6`, `slice-signoff-10` |
+| testbench, coverage | every run passes, 90% of lines and branches | slice 15 runs, cluster 13, 100% / 100% | met (both levels) | `cluster-signoff-9`, `slice-signoff-17` |
+| mutants | 85% of 30, 70% of 20 in control | slice 28/30, 20/20; cluster 30/30, 18/20 | met | `cluster-signoff-9`, `slice-signoff-17` |
 | root gates shut when idle | within 8 edges (interface guide) | 8 edges for the cluster gates, 2 to 5 for the others, in all 10 runs | met | `make gate-idle` |
-| four-state reset check | no control output unknown after reset | 0 unknown samples in 607 edges | met | `make reset-xcheck` |
-| outline, partition and slice | about 2:1 (1.8 to 2.2), die at most 12,300 and 74,500 um2 | cluster 81.00 x 148.50 um (1.83:1, 12,028.5 um2); slice 182.14 x 397.17 um (2.18:1, 72,341 um2) | met | `cluster-signoff-6`, `slice-signoff-10`, `make check-outline` |
-| core_clk at the cluster | 1,176 ps at SS, hold at FF | SIGNOFF PASS: setup +12.3 ps (SS), hold +5.5 ps (FF) | met | `cluster-signoff-6` |
-| core_clk at the slice | 1,176 ps at SS, hold at FF | SIGNOFF PASS: setup +2.7 ps (SS), hold +3.6 ps func and +1.9 ps shift (FF); clock-pin slew 44.8 ps (TT); every cluster X-net pin within the view's 40 ps slew | met | `slice-signoff-10` |
-| detailed routing, slice | no violation | 0 violations after routing and after each reroute stage; DRC 0 in the judged rules | met | `slice-signoff-10` |
-| static IR drop, slice | 2% (the slice's share) | 1.32% | met | `slice-signoff-10` |
-| flat timing, abutted copies | no negative slack | func setup +10.2 ps (SS), func hold +0.3 ps (FF); shift hold -1.4 ps (FF) at 3 paths from X-net inputs through clusters 2 and 3 into memory write data (release 1.0: -2.4 ps at 10); every abutted link passes (hold at least +38.0 ps) | open | `flat-timing-8` |
-| cluster and spine register skew | within 30 ps of the top's mean | clusters +8.2 to +15.6 ps (SS), +9.2 to +14.5 ps (FF): met; spine registers -62.7 to +53.5 ps (SS): open (-30.0 to +23.3 ps with the branches balanced, a build that failed sign-off, `clock-skew-6`) | open | `clock-skew-7` |
-| stage-2 grant slack (first ECO) | at least 120 ps on the base | +100.7 ps on the release base (the flow's extraction) | open | `eco-6` |
+| four-state reset check | no control output unknown after reset | 0 unknown samples in 607 edges | met | `make reset-xcheck` (release 1.1; PASS again in release 1.2's run) |
+| outline, partition and slice | about 2:1 (1.8 to 2.2), die at most 12,300 and 74,500 um2 | cluster 81.00 x 148.50 um (1.83:1, 12,028.5 um2); slice 182.14 x 397.17 um (2.18:1, 72,341 um2) | met | `cluster-signoff-9`, `slice-signoff-17`, `make check-outline` |
+| core_clk at the cluster | 1,176 ps at SS, hold at FF | SIGNOFF PASS: setup +9.1 ps (SS), hold +4.4 ps (FF) | met | `cluster-signoff-9` |
+| core_clk at the slice | 1,176 ps at SS, hold at FF | SIGNOFF PASS: setup +3.2 ps (SS), hold +2.7 ps func and shift (FF); clock-pin slew 53.8 ps (TT); every cluster X-net pin within the view's 40 ps slew | met | `slice-signoff-17` |
+| detailed routing, slice | no violation | 0 violations after routing and after each reroute stage; DRC 0 in the judged rules | met | `slice-signoff-17` |
+| static IR drop, slice | 2% (the slice's share) | 1.32% | met | `slice-signoff-17` |
+| flat timing, abutted copies | no negative slack | func setup +14.3 ps (SS), func hold +2.5 ps (FF), shift hold +0.5 ps (FF); every abutted link passes (hold at least +37.1 ps) | met | `flat-timing-11` |
+| cluster and spine register skew | within 30 ps of the top's mean | clusters +4.5 to +19.5 ps (SS), +10.6 to +16.6 ps (FF); spine registers -21.6 to +16.1 ps (SS), -13.6 to +9.8 ps (FF) | met | `clock-skew-10` |
+| stage-2 grant slack (first ECO) | at least 120 ps on the base | +61.4 ps on the release base (the flow's extraction; release 1.1 +100.7 ps) | open | `eco-10` |
 | cluster utilization, channel | 46% start, at most 12 um | 45.5% placed, 51.5% routed; channel 11.90 um | met | `cluster-signoff-5`, `make check-outline` |
 | SLVT share per level | at most 28% | cluster 1.6%, slice 0.0% | met | `make vt-share` |
-| idle power | at most 15% of full load | 2.74% on the routed netlists with their SPEF | met | `make idle-power` |
+| idle power | at most 15% of full load | 2.72% on the routed netlists with their SPEF | met | `make idle-power` |
 | scan chains | at most 500 flops | cluster 293-294, top 95 to 381 flops (46 chains); every chain returns its pattern | met | `make scan-shift` |
 
 ## Revisions
@@ -107,20 +127,22 @@ guard to the stage-2 allocator and the sticky STARVED bit of RTR_STATUS
 and a script on the routed base: nine new flops on two ungated core_clk leaves
 and the top's scan chains, the changed nets routed with every other net held
 and then one repair pass of the router with every net ordinary.
-Built by the release run on its base (run `eco-6`): 206 cells added and
-none moved (limit 250, `make eco-count`). The allocator's 116 grant endpoints
-read +100.7 ps of setup at SS on the base and +72.2 ps after the ECO (the
-flow's extraction), so the ECO's gating costs them 28.5 ps. Its sign-off
-(`eco-signoff-6`) gives SIGNOFF PASS.
+Built by release 1.2's run on its base (run `eco-10`): 209 cells added, by
+the ECO script's own count (limit 250; `make eco-count` was not run on this
+revision, and sign-off's frozen check passes). The allocator's 116 grant
+endpoints read +61.4 ps of setup at SS on the base and +48.8 ps after the ECO
+(the flow's extraction). Its sign-off (`eco-signoff-10a`) gives SIGNOFF PASS;
+the first run of it (`eco-signoff-10`) failed only on a pending row that no
+longer had anything under it.
 
 | target | specification | measured | state | run |
 |---|---|---|---|---|
-| cells added or moved | at most 250 | 206 added, 0 moved | met | `eco-6` |
-| grant endpoints keep their slack | no loss | +100.7 ps base, +72.2 ps after | open | `eco-6` |
-| equivalence, frozen, bench, gate-level, mutants | pass | pass (mutants 28/30, 20/20) | met | `eco-signoff-6` |
-| routing and DRC | no violation | 0 router violations, 0 DRC faults in the judged rules | met | `eco-signoff-6` |
-| setup at SS, hold at FF | 0 ps | +0.9 ps, +3.3 ps | met | `eco-signoff-6` |
-| static IR drop | 2% | 1.32% | met | `eco-signoff-6` |
+| cells added or moved | at most 250 | 209 added (the ECO script's count) | met | `eco-10` |
+| grant endpoints keep their slack | no loss | +61.4 ps base, +48.8 ps after | open | `eco-10` |
+| equivalence, frozen, bench, gate-level, mutants | pass | pass (mutants 28/30, 20/20) | met | `eco-signoff-10a` |
+| routing and DRC | no violation | 0 router violations, 0 DRC faults in the judged rules | met | `eco-signoff-10a` |
+| setup at SS, hold at FF | 0 ps | +2.1 ps, +2.4 ps | met | `eco-signoff-10a` |
+| static IR drop | 2% | 1.32% | met | `eco-signoff-10a` |
 
 ## Closed and open
 
@@ -129,52 +151,43 @@ RTL of both levels at full size (6 elements per cluster), frozen at c7424b5;
 the testbench with its reference model, coverage and mutants of both levels;
 the four-state reset check; the constraints of both modes at both levels; the
 2:1 outline of both levels, reviewed before it was built (F1 to F4 in
-doc/design_review.rst); the cluster partition and the slice, both signed off
-on their routed GDS by release 1.1's run (`cluster-signoff-6`,
-`slice-signoff-10`); the ECO revision, signed off on its routed GDS
-(`eco-signoff-6`); the cluster rebuilt from an empty build folder and signed
-off again (`cluster-signoff-7`, `cluster-signoff-8`); the hand-off views of
-every level and both revisions (`make views`, built and not committed), the
-slice's now with its inside OCV and, at TT and FF, the earliest
-clock-to-output; and the project's checks of reset, Vt share, outline, scan
-shift, idle power and gate idling.
+doc/design_review.rst); the cluster partition, the slice and the ECO
+revision, each signed off on its routed GDS by release 1.2's run
+(`cluster-signoff-9`, `slice-signoff-17`, `eco-signoff-10a`); flat timing
+across the hierarchy and two abutted slices (`flat-timing-11`); the skew of
+the clusters' and the spine registers' clocks (`clock-skew-10`); the hand-off
+views of every level and both revisions (`make views`, built and not
+committed); and the project's checks of reset, Vt share, outline, scan shift,
+idle power and gate idling.
 
-Open, each with its figure and cause in [signoff/pending](signoff/pending) or
-its run record:
+Open, each with its figure and cause in its run record:
 
-- The head's flow does not reproduce release 1.1's slice sign-off: the third
-  run after it missed setup by 2.9 ps on one spine-crossing X-net word into
-  cluster 0, and the ECO revision on that base by 4.2 ps (`slice-signoff-13`,
-  `eco-signoff-9`). The flow's own timing reads the worst path about 15 ps
-  better than sign-off on the same parasitics, so its repair left two BUFx3
-  on it unsized.
-  Release 1.1 stays the signed-off release.
-- `make flat-timing` fails on shift-mode hold alone: -1.1 ps at FF at 2
-  paths through cluster 3's `xnet_w_in[19]` into memory write data
-  (`flat-timing-10`; release 1.1 read -1.4 ps at 3). The cluster view's
-  scalar hold checks read these inputs up to 4.4 ps optimistic, so the
-  slice's hold stage works to 10 ps into cluster inputs, with an LVT BUFx2
-  where setup cannot pay for an RVT one; this pin had 22.4 ps of setup, too
-  little for either. Func setup (+6.2 ps) and hold (+1.9 ps) and every
-  abutted link pass.
-- `make clock-skew` fails on the spine registers on the clusters' pins
-  (-60.5 to +62.5 ps of the top's mean at SS, limit 30 ps); the clusters
-  themselves pass. Balancing their branches on a global-route estimate
-  (`SLICE_SPINE_BALANCE=1`) met the limit after routing (`clock-skew-8`),
-  but that slice failed sign-off at the clusters' X-net inputs
-  (`slice-signoff-11`).
-- The base keeps 85.2 ps of setup slack on the allocator's grant endpoints
-  in the third run (100.7 ps in release 1.1), where the specification's ECO
+- No single `make signoff` from an empty build folder has been run on
+  release 1.2's flow. The release run rebuilt by `make` the stages whose
+  inputs had changed, on databases that earlier runs built from an empty
+  folder (Release 1.2, above).
+- The base keeps 61.4 ps of setup slack on the allocator's grant endpoints
+  (`eco-10`; 100.7 ps in release 1.1), where the specification's ECO
   provision asks for 120 ps. The repairs' tightening (`SLICE_ECO_PROVISION=1`)
   kept 152.6 and 155.0 ps (`eco-7`, `eco-8`), in runs whose slice failed
-  sign-off.
+  sign-off for other reasons; it has not been tried on release 1.2's flow.
+- The cluster's repair and global-route stages read the constraints before
+  their first estimate, as the slice's stages did before 53b5256. On
+  cluster-make-5's repair database this moved the worst X-net input from
+  -1.5 to +1.1 ps (specification, "Slice timing in the flow"). The cluster
+  passes sign-off, so its flow was left as built.
+- The flow's two-corner sessions take one reference register for both
+  corners where sign-off takes one per corner: 3.5 ps at SS on
+  slice-signoff-13's layout, inside the repairs' 15 ps setup margin.
+- The final stage's log prints no line for a split that its slew check
+  makes; the check's list (`build/slice/final_check_N.txt`) holds it.
 - The slice's hand-off views count the SDC's 4 fF output load on top of the
   chip's in every clock-to-output arc, 5.3 to 7.2 ps at FF (integration
   notes, "Deliverables").
 - The cluster's detailed routing does not repeat exactly: the release 1.0 run
   placed every cell where cluster-make-3 did and routed it differently
   (setup +12.3 against +10.3 ps, both SIGNOFF PASS), and the cluster built
-  from an empty folder in this record's first run read +9.1 ps.
+  from an empty folder (cluster-make-5) read +9.1 ps.
 - The ECO's last routing pass (eco/finish.tcl) repeats the few lines of the
   slice's reroute that take the clock rules off around the router
   (flow/slice/reroute.tcl) instead of sharing them, the grant endpoints'
@@ -184,10 +197,10 @@ its run record:
 - The idle-gate check catches two slice mutants that sign-off's bench cannot
   see from the ports; sign-off counts them as survivors (28 of 30).
 
-The cluster is signed off by `signoff run`, and the slice and the ECO
-revision were in release 1.1, but the design is not signed off until the
-slice's sign-off passes again on the head's flow and `make flat-timing` and
-`make clock-skew` pass as well.
+`signoff run` signs off the cluster, the slice and the ECO revision of
+release 1.2, and the project's checks pass on the same layouts. The ECO
+provision and the rebuild of the whole design from an empty build folder
+stay open.
 
 ## Tools
 
@@ -226,11 +239,12 @@ cluster's detailed routing 8, every other stage 4. The slice's stages after
 routing are: the hold list from an extracted session, the delay buffers and
 their routing (on by default; `SLICE_HOLD_ECO=0` leaves them out), the clock
 balance and VT repair, a buffer halfway along each wire whose cluster pin
-stays over the slew limit behind a driver of the largest size, fill and the
-GDS. `SLICE_SPINE_BALANCE=1` balances the spine registers' branches in the
-tree stage, and `SLICE_ECO_PROVISION=1` has the repairs keep the ECO
-provision at the grant endpoints; both are off by default (After release
-1.1, above). The project's own checks are `make
+stays over the slew limit behind a driver of the largest size, a slew check
+of the rerouted slice that repairs any pin within 2 ps of its limit, up to
+three rounds (flow/slice/final_check.tcl), then fill and the GDS. The tree stage balances the
+spine registers' branches unless `SLICE_SPINE_BALANCE=0`, and
+`SLICE_ECO_PROVISION=1` has the repairs keep the ECO provision at the grant
+endpoints (off by default). The project's own checks are `make
 reset-xcheck flat-timing clock-skew vt-share check-outline scan-shift
 idle-power gate-idle`.
 
