@@ -93,8 +93,8 @@ column says otherwise. Timing is at the slow corner (SS) in the func mode with 5
 35 ps of setup uncertainty unless it says otherwise. Figures at the memory
 pins rest on the memories' typical-only views (10% derate) and are estimates.
 CI passed on a clean clone of a6b6532, the commit that records release 1.1, and
-again on bb26022, which records the runs after it; for release 1.2 see the
-closing lines of this file.
+again on bb26022, which records the runs after it, and on ee15c2a, the
+commit that records release 1.2 (about 6 minutes).
 
 | target | specification | measured | state | run |
 |---|---|---|---|---|
