@@ -28,6 +28,8 @@ eco-signoff-10       its sign-off, failed on a stale pending row alone
 eco-signoff-10a      the same sign-off run again with the row removed
 flat-timing-11       ``make flat-timing`` on the release run's layouts
 clock-skew-10        ``make clock-skew`` on the same layouts
+provision-trial-1    the balanced slice with ``SLICE_ECO_PROVISION=1`` from
+                     the tree stage at c94cd04; stopped in the hold stage
 ===================  ========================================================
 
 Where the 15 ps went
@@ -192,6 +194,15 @@ What was not done
   cluster-make-5 (f526d83), built from an empty folder. The cluster's flow
   files have not changed since, except the view code shared with the slice
   (35f4870), whose views were written at that commit.
+- provision-trial-1 rebuilt the balanced slice from the tree stage at
+  c94cd04 with ``SLICE_ECO_PROVISION=1`` (global route: worst setup +11.7
+  ps, hold -5.3 ps on the platform figures). It stopped in the hold stage's
+  detailed route with DRT-1231: the pin ``SE`` of
+  ``u_router_stage2.g_down[3].u_fifo.tail_q[6]`` had no access point, on a
+  net that the stage had not touched. The closing notes of ``signoff help``
+  name this and its cure: destroy those nets' wires too and route again. The
+  hold stage does not do that yet, so the provision is still untried past
+  routing on this flow.
 - The slices of slice-signoff-14 and -15 ran two timing-and-routing runs
   only. The unbalanced slice's full sign-off was stopped when the balanced one
   passed.

@@ -114,6 +114,7 @@ run                   level    stage reached       RTL      WNS (ps)    TNS (ps)
 `eco-signoff-10a`_    eco      SIGNOFF PASS        c7424b5  +2.1        0         +2.4 (FF)   0         0    1,943
 `flat-timing-11`_     both     flat                c7424b5  +14.3       0         +0.5 (FF)   -         -    -
 `clock-skew-10`_      slice    clock spread        c7424b5  -           -         -           -         -    -
+`provision-trial-1`_  slice    hold stage, stop    c7424b5  +11.7 grt   0         -5.3 (FF)   0         -    -
 ====================  =======  ==================  =======  ==========  ========  ==========  ========  ===  ==========
 
 The placement rows come from the flow at 3eacf04 (cluster) and de05653
@@ -291,3 +292,4 @@ hold stages and give the post-route stage's own timing after its repair.
 .. _eco-signoff-10a: 2026-12-23-reference-register.rst
 .. _flat-timing-11: 2026-12-23-reference-register.rst
 .. _clock-skew-10: 2026-12-23-reference-register.rst
+.. _provision-trial-1: 2026-12-23-reference-register.rst

@@ -170,7 +170,10 @@ Open, each with its figure and cause in its run record:
   (`eco-10`; 100.7 ps in release 1.1), where the specification's ECO
   provision asks for 120 ps. The repairs' tightening (`SLICE_ECO_PROVISION=1`)
   kept 152.6 and 155.0 ps (`eco-7`, `eco-8`), in runs whose slice failed
-  sign-off for other reasons; it has not been tried on release 1.2's flow.
+  sign-off for other reasons. On release 1.2's flow it stopped in the hold
+  stage's detailed route with DRT-1231, a pin without an access point on a
+  net that the stage had not touched (provision-trial-1); the hold stage
+  does not yet free such nets and route again.
 - The cluster's repair and global-route stages read the constraints before
   their first estimate, as the slice's stages did before 53b5256. On
   cluster-make-5's repair database this moved the worst X-net input from
