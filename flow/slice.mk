@@ -127,9 +127,23 @@ export SLICE_SPINE_BALANCE SLICE_ECO_PROVISION
 SLICE_HOLD_ECO ?= 1
 export SLICE_HOLD_ECO
 
+# Run a stage that routes changed nets again
+# When the router stops on a pin without access point (DRT-1231), the stage
+# runs again with that pin's cell's nets freed as well (reroute.tcl), up to
+# three runs in all. Each failed run's log is kept as STAGE.log.RUN.
+define slice_reroute_stage
+	rm -f $(SLICE_BUILD)/access_$(1).txt $(SLICE_BUILD)/$(1).log.*
+	for run in 1 2 3; do \
+	  if $(subst -threads 4,-threads $(SLICE_ROUTE_THREADS),$(SLICE_STAGE)) -log $(SLICE_BUILD)/$(1).log $(SLICE_ROOT)/flow/slice/$(1).tcl; then exit 0; fi; \
+	  cp $(SLICE_BUILD)/$(1).log $(SLICE_BUILD)/$(1).log.$$run; \
+	  $(SLICE_ROOT)/flow/slice/access_pins.sh $(SLICE_BUILD)/$(1).log >> $(SLICE_BUILD)/access_$(1).txt || exit 1; \
+	done; \
+	echo "$(1): the router still found pins without access point after three runs"; exit 1
+endef
+
 $(SLICE_BUILD)/holdfix.odb: $(SLICE_BUILD)/hold_endpoints.txt $(SLICE_ROOT)/flow/slice/holdfix.tcl \
-  $(SLICE_ROOT)/flow/slice/reroute.tcl
-	$(subst -threads 4,-threads $(SLICE_ROUTE_THREADS),$(SLICE_STAGE)) -log $(SLICE_BUILD)/holdfix.log $(SLICE_ROOT)/flow/slice/holdfix.tcl
+  $(SLICE_ROOT)/flow/slice/reroute.tcl $(SLICE_ROOT)/flow/slice/access_pins.sh
+	$(call slice_reroute_stage,holdfix)
 
 # Repair setup after routing by threshold-voltage swaps and a few resizes
 # The swaps are listed for the final stage, which makes them on the routed
@@ -139,8 +153,8 @@ $(SLICE_BUILD)/swaps.txt: $(SLICE_BUILD)/holdfix.odb $(SLICE_ROOT)/flow/slice/po
 	$(SLICE_STAGE) -log $(SLICE_BUILD)/postroute.log $(SLICE_ROOT)/flow/slice/postroute.tcl
 
 $(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/holdfix.odb $(SLICE_BUILD)/swaps.txt $(SLICE_ROOT)/flow/slice/final.tcl $(SLICE_ROOT)/flow/slice/final_check.tcl \
-  $(SLICE_ROOT)/flow/slice/reroute.tcl
-	$(subst -threads 4,-threads $(SLICE_ROUTE_THREADS),$(SLICE_STAGE)) -log $(SLICE_BUILD)/final.log $(SLICE_ROOT)/flow/slice/final.tcl
+  $(SLICE_ROOT)/flow/slice/reroute.tcl $(SLICE_ROOT)/flow/slice/access_pins.sh
+	$(call slice_reroute_stage,final)
 
 # The final stage writes the netlist, DEF and parasitics with the database
 $(addprefix $(SLICE_BUILD)/,final.v final.def final_slow.spef final_fast.spef): $(SLICE_BUILD)/final.odb ;

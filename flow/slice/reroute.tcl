@@ -21,6 +21,43 @@ proc overlaps {boxes x0 y0 x1 y1} {
   return 0
 }
 
+# Free the nets of pins that the router found without access point
+# The router can stop on a pin of a net that the stage did not touch
+# (DRT-1231), when a changed cell beside it takes its access. The stage's
+# rule then runs it again (access_pins.sh), and the pins that the failed run
+# named, listed in the build folder as "stage pin" (access_RULE.txt), lose the wires of every
+# net on their cells too, so that the router reaches them afresh
+# (provision-trial-1; 'signoff help closing' gives the same cure).
+proc access_nets {stage} {
+  set block [ord::get_db_block]
+  set found {}
+  set lines {}
+  foreach list [lsort [glob -nocomplain $::env(SLICE_BUILD)/access_*.txt]] {
+    set file [open $list]
+    lappend lines {*}[split [string trim [read $file]] \n]
+    close $file
+  }
+  foreach line $lines {
+    # The names keep the router's backslashes, so the line is cut as a string.
+    set space [string first " " $line]
+    if {[string range $line 0 [expr {$space - 1}]] ne $stage} continue
+    set name [string trim [string range $line [expr {$space + 1}] end]]
+    set cut [string last / $name]
+    set inst_name [string range $name 0 [expr {$cut - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ ""} $inst_name]] }
+    if {$inst eq "NULL"} { error "$stage: no instance for the listed pin $name" }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getNonDefaultRule] eq "NULL"} {
+        lappend found [$net getName]
+      }
+    }
+    puts "$stage: pin $name had no access point in an earlier run; its cell's nets are freed"
+  }
+  return $found
+}
+
 proc free_wires {stage insts nets} {
   set block [ord::get_db_block]
   set reach [ord::microns_to_dbu 1.0]
@@ -52,6 +89,7 @@ proc free_wires {stage insts nets} {
       }
     }
   }
+  foreach name [access_nets $stage] { lappend freed $name }
   set freed [lsort -unique $freed]
   set destroyed 0
   foreach name $freed {

@@ -244,7 +244,11 @@ their routing (on by default; `SLICE_HOLD_ECO=0` leaves them out), the clock
 balance and VT repair, a buffer halfway along each wire whose cluster pin
 stays over the slew limit behind a driver of the largest size, a slew check
 of the rerouted slice that repairs any pin within 2 ps of its limit, up to
-three rounds (flow/slice/final_check.tcl), then fill and the GDS. The tree stage balances the
+three rounds (flow/slice/final_check.tcl), then fill and the GDS. When the
+router of the hold or the final stage stops on a pin without an access point
+(DRT-1231), make runs the stage again with every net on that pin's cell freed
+as well, up to three runs (flow/slice/access_pins.sh, flow/slice/reroute.tcl);
+without such a stop the stage runs once, as before. The tree stage balances the
 spine registers' branches unless `SLICE_SPINE_BALANCE=0`, and
 `SLICE_ECO_PROVISION=1` has the repairs keep the ECO provision at the grant
 endpoints (off by default). The project's own checks are `make
