@@ -611,11 +611,15 @@ name with 120 ps of slack on the grant endpoints, reserves the STARVED bit of
 RTR_STATUS (it reads 0) and already turns a write of 1 to it into a
 one-core-cycle strobe, lays an ungated core_clk leaf next to the allocator for
 the new flip-flops, and leaves spare cells in the spine near the allocator and
-the AXI slave and room in a top scan chain. With ``SLICE_ECO_PROVISION=1`` the slice's repair
-stages see 120 ps more setup uncertainty at the registers that a grant loads,
-so that they keep the provision as they keep zero elsewhere. That kept 152.6
-ps on the base (eco-7), but the slices built that way missed sign-off at the
-clusters' X-net inputs, so it is off by default. The guard's counter saturates at 3
+the AXI slave and room in a top scan chain. The slice's repair stages see 120
+ps more setup uncertainty at the registers that a grant loads, so that they
+keep the provision as they keep zero elsewhere (``SLICE_ECO_PROVISION``, on
+by default; 0 turns it off). That kept 152.6 ps on the base (eco-7), but the
+slices built that way on earlier flows missed sign-off at the clusters' X-net
+inputs. On the flow of 53b5256 and later, which reads the port budgets'
+reference register after each estimate, the slice built with it passed
+sign-off and kept 167.5 ps (provision-trial-2), where without it 61.4 ps
+were kept (eco-10). The guard's counter saturates at 3
 and clears on a grant, the guard never takes an output that a packet holds,
 and set wins over clear on the sticky bit. The ECO revision is signed off as
 its own configuration with the slice limits, a frozen table and at most 250

@@ -9,11 +9,14 @@
 # the stage-2 buffer pointers. Sign-off and the hold lists read the plain
 # constraints.
 #
-# The tightening is on only with SLICE_ECO_PROVISION=1. In the run of
-# 60a5cd9 it kept 152.6 ps there, but the placement it led to gave cluster 3
-# a clock branch that stood later at FF than at SS, and the slice missed
-# hold at that cluster's X-net inputs with and without the spine balancing
-# (the runs of 60a5cd9 and 7213690), where release 1.1 passed.
+# The tightening is on unless SLICE_ECO_PROVISION=0. In the run of 60a5cd9
+# it kept 152.6 ps there, but the placement it led to gave cluster 3 a clock
+# branch that stood later at FF than at SS, and the slice missed hold at that
+# cluster's X-net inputs with and without the spine balancing (the runs of
+# 60a5cd9 and 7213690). With the reference register read after each estimate
+# (53b5256) and the slew check after the final reroute (8b1f7ac), the slice
+# built with it passed sign-off and kept 167.5 ps on the base
+# (provision-trial-2).
 if {$::env(SLICE_ECO_PROVISION) ne "1"} {
   puts "provision: grant endpoints not tightened (SLICE_ECO_PROVISION is not 1)"
   return

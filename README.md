@@ -250,8 +250,8 @@ router of the hold or the final stage stops on a pin without an access point
 as well, up to three runs (flow/slice/access_pins.sh, flow/slice/reroute.tcl);
 without such a stop the stage runs once, as before. The tree stage balances the
 spine registers' branches unless `SLICE_SPINE_BALANCE=0`, and
-`SLICE_ECO_PROVISION=1` has the repairs keep the ECO provision at the grant
-endpoints (off by default). The project's own checks are `make
+the repairs keep the ECO provision at the grant endpoints unless
+`SLICE_ECO_PROVISION=0`. The project's own checks are `make
 reset-xcheck flat-timing clock-skew vt-share check-outline scan-shift
 idle-power gate-idle`.
 
