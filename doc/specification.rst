@@ -611,15 +611,18 @@ name with 120 ps of slack on the grant endpoints, reserves the STARVED bit of
 RTR_STATUS (it reads 0) and already turns a write of 1 to it into a
 one-core-cycle strobe, lays an ungated core_clk leaf next to the allocator for
 the new flip-flops, and leaves spare cells in the spine near the allocator and
-the AXI slave and room in a top scan chain. The slice's repair stages see 120
-ps more setup uncertainty at the registers that a grant loads, so that they
-keep the provision as they keep zero elsewhere (``SLICE_ECO_PROVISION``, on
-by default; 0 turns it off). That kept 152.6 ps on the base (eco-7), but the
-slices built that way on earlier flows missed sign-off at the clusters' X-net
-inputs. On the flow of 53b5256 and later, which reads the port budgets'
-reference register after each estimate, the slice built with it passed
-sign-off and kept 167.5 ps (provision-trial-2), where without it 61.4 ps
-were kept (eco-10). The guard's counter saturates at 3
+the AXI slave and room in a top scan chain. With ``SLICE_ECO_PROVISION=1`` the
+slice's repair stages see 120 ps more setup uncertainty at the registers that
+a grant loads, so that they keep the provision as they keep zero elsewhere.
+That kept 152.6 ps on the base (eco-7), but the slices built that way on
+earlier flows missed sign-off at the clusters' X-net inputs. On the flow of
+8b1f7ac and later it kept 167.5 ps on the release 1.2 cluster, whose slice
+passed sign-off (provision-trial-2), and 138.6 ps in the build from an empty
+folder at d711d6f, whose slice missed setup by 3.9 ps and the port
+registers' clock spread by 4.1 ps (slice-signoff-19). Without it the same
+build kept 70.7 ps and missed setup by 0.24 ps alone (eco-11,
+slice-signoff-18). It is therefore off by default, and the provision is
+open. The guard's counter saturates at 3
 and clears on a grant, the guard never takes an output that a packet holds,
 and set wins over clear on the sticky bit. The ECO revision is signed off as
 its own configuration with the slice limits, a frozen table and at most 250

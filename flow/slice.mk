@@ -117,9 +117,9 @@ $(SLICE_BUILD)/hold_endpoints.txt: $(SLICE_BUILD)/route.odb $(SLICE_ROOT)/flow/s
 
 # The spine registers' branches are balanced unless SLICE_SPINE_BALANCE=0
 # (see cts.tcl), and the repairs keep the ECO provision at the grant
-# endpoints unless SLICE_ECO_PROVISION=0 (see provision.tcl).
+# endpoints only with SLICE_ECO_PROVISION=1 (see provision.tcl).
 SLICE_SPINE_BALANCE ?= 1
-SLICE_ECO_PROVISION ?= 1
+SLICE_ECO_PROVISION ?= 0
 export SLICE_SPINE_BALANCE SLICE_ECO_PROVISION
 
 # The delay buffers go in by default; with SLICE_HOLD_ECO=0 the stage

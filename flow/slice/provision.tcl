@@ -9,14 +9,17 @@
 # the stage-2 buffer pointers. Sign-off and the hold lists read the plain
 # constraints.
 #
-# The tightening is on unless SLICE_ECO_PROVISION=0. In the run of 60a5cd9
-# it kept 152.6 ps there, but the placement it led to gave cluster 3 a clock
-# branch that stood later at FF than at SS, and the slice missed hold at that
-# cluster's X-net inputs with and without the spine balancing (the runs of
-# 60a5cd9 and 7213690). With the reference register read after each estimate
-# (53b5256) and the slew check after the final reroute (8b1f7ac), the slice
-# built with it passed sign-off and kept 167.5 ps on the base
-# (provision-trial-2).
+# The tightening is on only with SLICE_ECO_PROVISION=1. In the run of
+# 60a5cd9 it kept 152.6 ps there, but the placement it led to gave cluster 3
+# a clock branch that stood later at FF than at SS, and the slice missed
+# hold at that cluster's X-net inputs with and without the spine balancing
+# (the runs of 60a5cd9 and 7213690). On the flow of 8b1f7ac and later it
+# kept 167.5 and 138.6 ps on the base (provision-trial-2 on cluster-make-5,
+# and the build from an empty folder at d711d6f). The first slice passed
+# sign-off; the second missed setup by 3.9 ps at an X-net input and the port
+# registers' clock spread by 4.1 ps (slice-signoff-19), where the same build
+# without it missed setup by 0.24 ps alone (slice-signoff-18). So it stays
+# off by default.
 if {$::env(SLICE_ECO_PROVISION) ne "1"} {
   puts "provision: grant endpoints not tightened (SLICE_ECO_PROVISION is not 1)"
   return
