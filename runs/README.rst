@@ -7,115 +7,128 @@ and 35 ps of setup uncertainty. Before the clock tree, clocks are ideal and
 hold is not judged (shown as -). Area is standard-cell area without the
 memories.
 
-====================  =======  ==================  =======  ==========  ========  ==========  ========  ===  ==========
-run                   level    stage reached       RTL      WNS (ps)    TNS (ps)  hold (ps)   overflow  DRC  area (um2)
-====================  =======  ==================  =======  ==========  ========  ==========  ========  ===  ==========
-`synth-ce8`_          cluster  synthesis, 8 elem.  33d8a23  -           -         -           -         -    4,147
-`place-ce6-1`_        cluster  placement           33d8a23  -299        -7,771    -           -         -    -
-`place-ce6-2`_        cluster  placement           5c9bca0  -68.6       -510      -           -         -    -
-`place-ce6-3`_        cluster  placement           50968c3  -70.3       -6,502    -           -         -    -
-`place-ce6-4`_        cluster  placement           c7424b5  +15.5       0         -           -         -    3,329
-`slice-place-1`_      slice    placement           50968c3  -158        -50,204   -           -         -    -
-`slice-place-2`_      slice    placement           c7424b5  +1.6        0         -           -         -    1,182
-`cluster-route-1`_    cluster  detailed routing    c7424b5  +1.2 (grt)  0         +6.8 (FF)   0         0    -
-`slice-groute-1`_     slice    global routing      c7424b5  -103.3      -         -17.3 (FF)  0         -    -
-`cluster-final-1`_    cluster  GDS, extracted      c7424b5  +6.1        0         +4.8 (FF)   0         0    -
-`cluster-signoff-1`_  cluster  SIGNOFF PASS        c7424b5  +3.8        0         +6.4 (FF)   0         0    3,772
-`slice-groute-2`_     slice    global routing      c7424b5  -25.9       -276      +2.8 (FF)   0         -    -
-`slice-groute-3`_     slice    detailed, stopped   c7424b5  +3.8 (grt)  0         +1.1 (FF)   0         107  -
-`slice-route-1`_      slice    detailed routing    c7424b5  +5.2 (grt)  0         -15.4 (FF)  0         0    -
-`cluster-make-1`_     cluster  SIGNOFF FAIL        c7424b5  +5.1        0         +4.2 (FF)   0         0    3,730
-`slice-signoff-1`_    slice    sign-off, failed    c7424b5  +2.2        0         -12.4 (FF)  0         0    -
-`slice-route-2`_      slice    GDS                 c7424b5  +1.4 (grt)  0         +14.8 (FF)  0         0    -
-`slice-signoff-2`_    slice    SIGNOFF OPEN        c7424b5  -1.4        -1.4      -6.1 (FF)   0         0    1,842
-`cluster-make-2`_     cluster  timing sign-off     c7424b5  +5.2        0         -2.7 (FF)   0         0    -
-`cluster-place-3`_    cluster  placement, 2:1      c7424b5  +15.2       0         -           -         -    -
-`cluster-route-3`_    cluster  detailed routing    c7424b5  +1.9 (grt)  0         +7.5 (FF)   0         0    -
-`cluster-signoff-3`_  cluster  SIGNOFF PASS        c7424b5  +11.3       0         +4.8 (FF)   0         0    3,887
-`slice-groute-4`_     slice    global routing      c7424b5  -18.0       -562      +1.3 (FF)   0         -    -
-`slice-groute-5`_     slice    global routing      c7424b5  -42.7       -1,055    -2.1 (FF)   0         -    -
-`slice-groute-6`_     slice    global routing      c7424b5  -25.8       -553      -1.5 (FF)   0         -    -
-`slice-groute-7`_     slice    global routing      c7424b5  -6.4        -8.3      -1.5 (FF)   0         -    -
-`slice-route-3`_      slice    detailed routing    c7424b5  -12.0       -22.5     -11.4 (FF)  0         0    -
-`slice-signoff-3`_    slice    SIGNOFF FAIL        c7424b5  -21.4       -52.2     -6.9 (FF)   0         0    1,991
-`slice-ir-3`_         slice    drop, 2:1 points    c7424b5  -           -         -           -         -    -
-`flat-timing-3`_      both     flat, earlier       c7424b5  -56.5       -8,848    -6.1 (FF)   -         -    -
-`eco-trial-1`_        slice    ECO, routed         c7424b5  -66.2       -339      -6.1 (FF)   -         0    -
-`flat-timing-4`_      both     flat, 2:1           c7424b5  -12.0       -         -14.1 (FF)  -         -    -
-`clock-skew-2`_       slice    clock spread, 2:1   c7424b5  -           -         -           -         -    -
-`cluster-make-3`_     cluster  GDS, rebuilt        c7424b5  +1.9 (grt)  0         +7.5 (FF)   0         0    -
-`cluster-signoff-4`_  cluster  SIGNOFF PASS        c7424b5  +10.3       0         +4.5 (FF)   0         0    3,887
-`slice-groute-8`_     slice    global routing      c7424b5  -4.5        -         -2.4 (FF)   0         -    -
-`slice-route-4`_      slice    detailed routing    c7424b5  -25.6       -         -1.4 (FF)   0         0    -
-`slice-signoff-4`_    slice    SIGNOFF FAIL        c7424b5  -1.6        -1.7      +2.3 (FF)   0         0    1,877
-`slice-signoff-5`_    slice    SIGNOFF FAIL        c7424b5  -0.8        -0.8      +2.3 (FF)   0         0    1,877
-`slice-final-6`_      slice    final, not judged   c7424b5  -4.8        -         -           0         0    -
-`flat-timing-5`_      both     flat, rebuilt       c7424b5  +4.1        0         -0.9 (FF)   -         -    -
-`clock-skew-3`_       slice    clock spread        c7424b5  -           -         -           -         -    -
-`eco-2`_              eco      ECO, routed         c7424b5  +8.9        -         +1.5 (FF)   -         -    -
-`eco-signoff-2`_      eco      SIGNOFF FAIL        c7424b5  -1.6        -1.6      +3.0 (FF)   -         158  1,900
-`view-check-1`_       slice    hold, two views     c7424b5  -           -         +14.0 (FF)  -         -    -
-`slice-groute-9`_     slice    global routing      c7424b5  -17.6       -         -2.6 (FF)   0         -    -
-`slice-groute-10`_    slice    global routing      c7424b5  +4.4        0         -2.6 (FF)   0         -    -
-`slice-route-5`_      slice    GDS, flow extr.     c7424b5  +22.9       0         -0.2 (FF)   0         0    -
-`slice-signoff-6`_    slice    SIGNOFF FAIL        c7424b5  +12.9       0         +5.1 (FF)   0         0    1,889
-`flat-timing-6`_      both     flat                c7424b5  +22.7       0         -0.2 (FF)   -         -    -
-`clock-skew-4`_       slice    clock spread        c7424b5  -           -         -           -         -    -
-`eco-3`_              eco      ECO, routed         c7424b5  -1.6        -         +3.0 (FF)   -         0    -
-`cluster-make-4`_     cluster  GDS, rebuilt        c7424b5  +1.9 (grt)  0         +7.5 (FF)   0         0    -
-`cluster-signoff-5`_  cluster  SIGNOFF PASS        c7424b5  +12.3       0         +5.5 (FF)   0         0    3,887
-`slice-signoff-7`_    slice    SIGNOFF FAIL        c7424b5  +10.7       0         +1.0 (FF)   0         0    1,886
-`slice-final-7`_      slice    GDS, wires split    c7424b5  +4.5        0         +1.0 (FF)   0         0    -
-`slice-signoff-8`_    slice    SIGNOFF PASS        c7424b5  +4.5        0         +1.0 (FF)   0         0    1,888
-`eco-4`_              eco      ECO, routed         c7424b5  +18.0       0         -           -         0    -
-`eco-signoff-4`_      eco      SIGNOFF PASS        c7424b5  +5.3        0         +2.3 (FF)   0         0    1,911
-`flat-timing-7`_      both     flat                c7424b5  +12.2       0         -2.4 (FF)   -         -    -
-`clock-skew-5`_       slice    clock spread        c7424b5  -           -         -           -         -    -
-`views-bound-1`_      slice    hold, stopped       c7424b5  +2.0 (grt)  0         -18.7 (FF)  0         -    -
-`tree-balance-1`_     slice    SIGNOFF FAIL        c7424b5  -6.6        -6.9      +2.3 (FF)   0         0    1,895
-`clock-skew-6`_       slice    clock spread        c7424b5  -           -         -           -         -    -
-`slice-signoff-9`_    slice    SIGNOFF FAIL        c7424b5  +2.7        0         +1.9 (FF)   0         0    1,895
-`eco-5`_              eco      SIGNOFF FAIL        c7424b5  -0.6        -0.6      +3.2 (FF)   0         0    1,918
-`cluster-signoff-6`_  cluster  SIGNOFF PASS        c7424b5  +12.3       0         +5.5 (FF)   0         0    3,887
-`slice-signoff-10`_   slice    SIGNOFF PASS        c7424b5  +2.7        0         +1.9 (FF)   0         0    1,895
-`eco-6`_              eco      ECO, routed         c7424b5  +72.2       -         +26.5 (FF)  -         0    -
-`eco-signoff-6`_      eco      SIGNOFF PASS        c7424b5  +0.9        0         +3.3 (FF)   0         0    1,918
-`flat-timing-8`_      both     flat                c7424b5  +10.2       0         -1.4 (FF)   -         -    -
-`clock-skew-7`_       slice    clock spread        c7424b5  -           -         -           -         -    -
-`skew-estimate-1`_    slice    clock estimates     c7424b5  -           -         -           -         -    -
-`hold-cost-1`_        slice    buffer delays       c7424b5  -           -         -           -         -    -
-`tree-balance-2`_     slice    detailed routing    c7424b5  +1.8 (grt)  0         -4.4 (grt)  0         0    -
-`slice-views-1`_      slice    views               c7424b5  -           -         -           -         -    -
-`cluster-make-5`_     cluster  GDS, from empty     c7424b5  -           -         -           -         -    -
-`cluster-signoff-7`_  cluster  SIGNOFF PASS        c7424b5  +9.1        0         +4.4 (FF)   0         0    3,887
-`slice-signoff-11`_   slice    sign-off, 2 groups  c7424b5  -6.8        -8.8      -1.6 (FF)   0         0    -
-`eco-7`_              eco      ECO, routed         c7424b5  +15.7       -         -9.5 (FF)   -         -    -
-`clock-skew-8`_       slice    clock spread        c7424b5  -           -         -           -         -    -
-`flat-timing-9`_      both     flat                c7424b5  +4.3        0         -4.8 (FF)   -         -    -
-`postroute-trial-1`_  slice    post-route stage    c7424b5  -8.1        -         -5.3 (FF)   -         -    -
-`postroute-trial-2`_  slice    post-route stage    c7424b5  -1.0        -         -2.6 (FF)   -         -    -
-`slice-signoff-12`_   slice    sign-off, 2 groups  c7424b5  +3.4        0         -5.2 (FF)   0         0    -
-`eco-8`_              eco      ECO, stopped        c7424b5  -           -         -           -         -    -
-`postroute-trial-3`_  slice    post-route stage    c7424b5  +2.4        -         -0.8 (FF)   -         -    -
-`cluster-signoff-8`_  cluster  SIGNOFF PASS        c7424b5  +9.1        0         +4.4 (FF)   0         0    3,887
-`slice-signoff-13`_   slice    SIGNOFF FAIL        c7424b5  -2.9        -5.2      +2.0 (FF)   0         0    1,896
-`eco-9`_              eco      ECO, routed         c7424b5  +51.7       -         +29.5 (FF)  -         0    -
-`eco-signoff-9`_      eco      SIGNOFF FAIL        c7424b5  -4.2        -7.9      +4.2 (FF)   0         0    1,919
-`flat-timing-10`_     both     flat                c7424b5  +6.2        0         -1.1 (FF)   -         -    -
-`clock-skew-9`_       slice    clock spread        c7424b5  -           -         -           -         -    -
-`reference-1`_        slice    timing read again   c7424b5  -2.87       -         -           -         -    -
-`slice-signoff-14`_   slice    timing, routing     c7424b5  -2.7        -2.7      +4.2 (FF)   0         0    -
-`slice-signoff-15`_   slice    timing, routing     c7424b5  +3.2        0         +2.7 (FF)   0         0    -
-`slice-signoff-16`_   slice    timing, routing     c7424b5  +3.2        0         +2.7 (FF)   0         0    -
-`cluster-signoff-9`_  cluster  SIGNOFF PASS        c7424b5  +9.1        0         +4.4 (FF)   0         0    3,887
-`slice-signoff-17`_   slice    SIGNOFF PASS        c7424b5  +3.2        0         +2.7 (FF)   0         0    1,920
-`eco-10`_             eco      ECO, routed         c7424b5  +2.0        0         +2.4 (FF)   -         0    -
-`eco-signoff-10`_     eco      SIGNOFF FAIL        c7424b5  +2.1        0         +2.4 (FF)   0         0    1,943
-`eco-signoff-10a`_    eco      SIGNOFF PASS        c7424b5  +2.1        0         +2.4 (FF)   0         0    1,943
-`flat-timing-11`_     both     flat                c7424b5  +14.3       0         +0.5 (FF)   -         -    -
-`clock-skew-10`_      slice    clock spread        c7424b5  -           -         -           -         -    -
-`provision-trial-1`_  slice    hold stage, stop    c7424b5  +11.7 grt   0         -5.3 (FF)   0         -    -
-====================  =======  ==================  =======  ==========  ========  ==========  ========  ===  ==========
+=====================  =======  ==================  =======  ==========  ========  ==========  ========  ===  ==========
+run                    level    stage reached       RTL      WNS (ps)    TNS (ps)  hold (ps)   overflow  DRC  area (um2)
+=====================  =======  ==================  =======  ==========  ========  ==========  ========  ===  ==========
+`synth-ce8`_           cluster  synthesis, 8 elem.  33d8a23  -           -         -           -         -    4,147
+`place-ce6-1`_         cluster  placement           33d8a23  -299        -7,771    -           -         -    -
+`place-ce6-2`_         cluster  placement           5c9bca0  -68.6       -510      -           -         -    -
+`place-ce6-3`_         cluster  placement           50968c3  -70.3       -6,502    -           -         -    -
+`place-ce6-4`_         cluster  placement           c7424b5  +15.5       0         -           -         -    3,329
+`slice-place-1`_       slice    placement           50968c3  -158        -50,204   -           -         -    -
+`slice-place-2`_       slice    placement           c7424b5  +1.6        0         -           -         -    1,182
+`cluster-route-1`_     cluster  detailed routing    c7424b5  +1.2 (grt)  0         +6.8 (FF)   0         0    -
+`slice-groute-1`_      slice    global routing      c7424b5  -103.3      -         -17.3 (FF)  0         -    -
+`cluster-final-1`_     cluster  GDS, extracted      c7424b5  +6.1        0         +4.8 (FF)   0         0    -
+`cluster-signoff-1`_   cluster  SIGNOFF PASS        c7424b5  +3.8        0         +6.4 (FF)   0         0    3,772
+`slice-groute-2`_      slice    global routing      c7424b5  -25.9       -276      +2.8 (FF)   0         -    -
+`slice-groute-3`_      slice    detailed, stopped   c7424b5  +3.8 (grt)  0         +1.1 (FF)   0         107  -
+`slice-route-1`_       slice    detailed routing    c7424b5  +5.2 (grt)  0         -15.4 (FF)  0         0    -
+`cluster-make-1`_      cluster  SIGNOFF FAIL        c7424b5  +5.1        0         +4.2 (FF)   0         0    3,730
+`slice-signoff-1`_     slice    sign-off, failed    c7424b5  +2.2        0         -12.4 (FF)  0         0    -
+`slice-route-2`_       slice    GDS                 c7424b5  +1.4 (grt)  0         +14.8 (FF)  0         0    -
+`slice-signoff-2`_     slice    SIGNOFF OPEN        c7424b5  -1.4        -1.4      -6.1 (FF)   0         0    1,842
+`cluster-make-2`_      cluster  timing sign-off     c7424b5  +5.2        0         -2.7 (FF)   0         0    -
+`cluster-place-3`_     cluster  placement, 2:1      c7424b5  +15.2       0         -           -         -    -
+`cluster-route-3`_     cluster  detailed routing    c7424b5  +1.9 (grt)  0         +7.5 (FF)   0         0    -
+`cluster-signoff-3`_   cluster  SIGNOFF PASS        c7424b5  +11.3       0         +4.8 (FF)   0         0    3,887
+`slice-groute-4`_      slice    global routing      c7424b5  -18.0       -562      +1.3 (FF)   0         -    -
+`slice-groute-5`_      slice    global routing      c7424b5  -42.7       -1,055    -2.1 (FF)   0         -    -
+`slice-groute-6`_      slice    global routing      c7424b5  -25.8       -553      -1.5 (FF)   0         -    -
+`slice-groute-7`_      slice    global routing      c7424b5  -6.4        -8.3      -1.5 (FF)   0         -    -
+`slice-route-3`_       slice    detailed routing    c7424b5  -12.0       -22.5     -11.4 (FF)  0         0    -
+`slice-signoff-3`_     slice    SIGNOFF FAIL        c7424b5  -21.4       -52.2     -6.9 (FF)   0         0    1,991
+`slice-ir-3`_          slice    drop, 2:1 points    c7424b5  -           -         -           -         -    -
+`flat-timing-3`_       both     flat, earlier       c7424b5  -56.5       -8,848    -6.1 (FF)   -         -    -
+`eco-trial-1`_         slice    ECO, routed         c7424b5  -66.2       -339      -6.1 (FF)   -         0    -
+`flat-timing-4`_       both     flat, 2:1           c7424b5  -12.0       -         -14.1 (FF)  -         -    -
+`clock-skew-2`_        slice    clock spread, 2:1   c7424b5  -           -         -           -         -    -
+`cluster-make-3`_      cluster  GDS, rebuilt        c7424b5  +1.9 (grt)  0         +7.5 (FF)   0         0    -
+`cluster-signoff-4`_   cluster  SIGNOFF PASS        c7424b5  +10.3       0         +4.5 (FF)   0         0    3,887
+`slice-groute-8`_      slice    global routing      c7424b5  -4.5        -         -2.4 (FF)   0         -    -
+`slice-route-4`_       slice    detailed routing    c7424b5  -25.6       -         -1.4 (FF)   0         0    -
+`slice-signoff-4`_     slice    SIGNOFF FAIL        c7424b5  -1.6        -1.7      +2.3 (FF)   0         0    1,877
+`slice-signoff-5`_     slice    SIGNOFF FAIL        c7424b5  -0.8        -0.8      +2.3 (FF)   0         0    1,877
+`slice-final-6`_       slice    final, not judged   c7424b5  -4.8        -         -           0         0    -
+`flat-timing-5`_       both     flat, rebuilt       c7424b5  +4.1        0         -0.9 (FF)   -         -    -
+`clock-skew-3`_        slice    clock spread        c7424b5  -           -         -           -         -    -
+`eco-2`_               eco      ECO, routed         c7424b5  +8.9        -         +1.5 (FF)   -         -    -
+`eco-signoff-2`_       eco      SIGNOFF FAIL        c7424b5  -1.6        -1.6      +3.0 (FF)   -         158  1,900
+`view-check-1`_        slice    hold, two views     c7424b5  -           -         +14.0 (FF)  -         -    -
+`slice-groute-9`_      slice    global routing      c7424b5  -17.6       -         -2.6 (FF)   0         -    -
+`slice-groute-10`_     slice    global routing      c7424b5  +4.4        0         -2.6 (FF)   0         -    -
+`slice-route-5`_       slice    GDS, flow extr.     c7424b5  +22.9       0         -0.2 (FF)   0         0    -
+`slice-signoff-6`_     slice    SIGNOFF FAIL        c7424b5  +12.9       0         +5.1 (FF)   0         0    1,889
+`flat-timing-6`_       both     flat                c7424b5  +22.7       0         -0.2 (FF)   -         -    -
+`clock-skew-4`_        slice    clock spread        c7424b5  -           -         -           -         -    -
+`eco-3`_               eco      ECO, routed         c7424b5  -1.6        -         +3.0 (FF)   -         0    -
+`cluster-make-4`_      cluster  GDS, rebuilt        c7424b5  +1.9 (grt)  0         +7.5 (FF)   0         0    -
+`cluster-signoff-5`_   cluster  SIGNOFF PASS        c7424b5  +12.3       0         +5.5 (FF)   0         0    3,887
+`slice-signoff-7`_     slice    SIGNOFF FAIL        c7424b5  +10.7       0         +1.0 (FF)   0         0    1,886
+`slice-final-7`_       slice    GDS, wires split    c7424b5  +4.5        0         +1.0 (FF)   0         0    -
+`slice-signoff-8`_     slice    SIGNOFF PASS        c7424b5  +4.5        0         +1.0 (FF)   0         0    1,888
+`eco-4`_               eco      ECO, routed         c7424b5  +18.0       0         -           -         0    -
+`eco-signoff-4`_       eco      SIGNOFF PASS        c7424b5  +5.3        0         +2.3 (FF)   0         0    1,911
+`flat-timing-7`_       both     flat                c7424b5  +12.2       0         -2.4 (FF)   -         -    -
+`clock-skew-5`_        slice    clock spread        c7424b5  -           -         -           -         -    -
+`views-bound-1`_       slice    hold, stopped       c7424b5  +2.0 (grt)  0         -18.7 (FF)  0         -    -
+`tree-balance-1`_      slice    SIGNOFF FAIL        c7424b5  -6.6        -6.9      +2.3 (FF)   0         0    1,895
+`clock-skew-6`_        slice    clock spread        c7424b5  -           -         -           -         -    -
+`slice-signoff-9`_     slice    SIGNOFF FAIL        c7424b5  +2.7        0         +1.9 (FF)   0         0    1,895
+`eco-5`_               eco      SIGNOFF FAIL        c7424b5  -0.6        -0.6      +3.2 (FF)   0         0    1,918
+`cluster-signoff-6`_   cluster  SIGNOFF PASS        c7424b5  +12.3       0         +5.5 (FF)   0         0    3,887
+`slice-signoff-10`_    slice    SIGNOFF PASS        c7424b5  +2.7        0         +1.9 (FF)   0         0    1,895
+`eco-6`_               eco      ECO, routed         c7424b5  +72.2       -         +26.5 (FF)  -         0    -
+`eco-signoff-6`_       eco      SIGNOFF PASS        c7424b5  +0.9        0         +3.3 (FF)   0         0    1,918
+`flat-timing-8`_       both     flat                c7424b5  +10.2       0         -1.4 (FF)   -         -    -
+`clock-skew-7`_        slice    clock spread        c7424b5  -           -         -           -         -    -
+`skew-estimate-1`_     slice    clock estimates     c7424b5  -           -         -           -         -    -
+`hold-cost-1`_         slice    buffer delays       c7424b5  -           -         -           -         -    -
+`tree-balance-2`_      slice    detailed routing    c7424b5  +1.8 (grt)  0         -4.4 (grt)  0         0    -
+`slice-views-1`_       slice    views               c7424b5  -           -         -           -         -    -
+`cluster-make-5`_      cluster  GDS, from empty     c7424b5  -           -         -           -         -    -
+`cluster-signoff-7`_   cluster  SIGNOFF PASS        c7424b5  +9.1        0         +4.4 (FF)   0         0    3,887
+`slice-signoff-11`_    slice    sign-off, 2 groups  c7424b5  -6.8        -8.8      -1.6 (FF)   0         0    -
+`eco-7`_               eco      ECO, routed         c7424b5  +15.7       -         -9.5 (FF)   -         -    -
+`clock-skew-8`_        slice    clock spread        c7424b5  -           -         -           -         -    -
+`flat-timing-9`_       both     flat                c7424b5  +4.3        0         -4.8 (FF)   -         -    -
+`postroute-trial-1`_   slice    post-route stage    c7424b5  -8.1        -         -5.3 (FF)   -         -    -
+`postroute-trial-2`_   slice    post-route stage    c7424b5  -1.0        -         -2.6 (FF)   -         -    -
+`slice-signoff-12`_    slice    sign-off, 2 groups  c7424b5  +3.4        0         -5.2 (FF)   0         0    -
+`eco-8`_               eco      ECO, stopped        c7424b5  -           -         -           -         -    -
+`postroute-trial-3`_   slice    post-route stage    c7424b5  +2.4        -         -0.8 (FF)   -         -    -
+`cluster-signoff-8`_   cluster  SIGNOFF PASS        c7424b5  +9.1        0         +4.4 (FF)   0         0    3,887
+`slice-signoff-13`_    slice    SIGNOFF FAIL        c7424b5  -2.9        -5.2      +2.0 (FF)   0         0    1,896
+`eco-9`_               eco      ECO, routed         c7424b5  +51.7       -         +29.5 (FF)  -         0    -
+`eco-signoff-9`_       eco      SIGNOFF FAIL        c7424b5  -4.2        -7.9      +4.2 (FF)   0         0    1,919
+`flat-timing-10`_      both     flat                c7424b5  +6.2        0         -1.1 (FF)   -         -    -
+`clock-skew-9`_        slice    clock spread        c7424b5  -           -         -           -         -    -
+`reference-1`_         slice    timing read again   c7424b5  -2.87       -         -           -         -    -
+`slice-signoff-14`_    slice    timing, routing     c7424b5  -2.7        -2.7      +4.2 (FF)   0         0    -
+`slice-signoff-15`_    slice    timing, routing     c7424b5  +3.2        0         +2.7 (FF)   0         0    -
+`slice-signoff-16`_    slice    timing, routing     c7424b5  +3.2        0         +2.7 (FF)   0         0    -
+`cluster-signoff-9`_   cluster  SIGNOFF PASS        c7424b5  +9.1        0         +4.4 (FF)   0         0    3,887
+`slice-signoff-17`_    slice    SIGNOFF PASS        c7424b5  +3.2        0         +2.7 (FF)   0         0    1,920
+`eco-10`_              eco      ECO, routed         c7424b5  +2.0        0         +2.4 (FF)   -         0    -
+`eco-signoff-10`_      eco      SIGNOFF FAIL        c7424b5  +2.1        0         +2.4 (FF)   0         0    1,943
+`eco-signoff-10a`_     eco      SIGNOFF PASS        c7424b5  +2.1        0         +2.4 (FF)   0         0    1,943
+`flat-timing-11`_      both     flat                c7424b5  +14.3       0         +0.5 (FF)   -         -    -
+`clock-skew-10`_       slice    clock spread        c7424b5  -           -         -           -         -    -
+`provision-trial-1`_   slice    hold stage, stop    c7424b5  +11.7 grt   0         -5.3 (FF)   0         -    -
+`provision-trial-2`_   slice    SIGNOFF PASS        c7424b5  +7.0        0         +3.0 (FF)   0         0    1,923
+`cluster-signoff-10`_  cluster  SIGNOFF PASS        c7424b5  +12.3       0         +5.5 (FF)   0         0    3,887
+`slice-signoff-18`_    slice    SIGNOFF FAIL        c7424b5  -0.24       -0.24     +5.2 (FF)   0         0    1,913
+`eco-11`_              eco      ECO, routed         c7424b5  +67.8       -         +27.7 (FF)  -         0    -
+`eco-signoff-11`_      eco      SIGNOFF PASS        c7424b5  +1.0        0         +5.2 (FF)   0         0    1,936
+`cluster-signoff-11`_  cluster  SIGNOFF PASS        c7424b5  +12.3       0         +5.5 (FF)   0         0    3,887
+`slice-signoff-19`_    slice    SIGNOFF FAIL        c7424b5  -3.9        -3.9      +6.3 (FF)   0         0    1,903
+`eco-12`_              eco      ECO, routed         c7424b5  +68.3       -         +29.2 (FF)  -         0    -
+`eco-signoff-12`_      eco      SIGNOFF FAIL        c7424b5  -5.6        -5.6      +3.8 (FF)   0         0    1,926
+`flat-timing-12`_      both     flat                c7424b5  +8.7        0         +2.9 (FF)   -         -    -
+`clock-skew-11`_       slice    clock spread        c7424b5  -           -         -           -         -    -
+`flat-timing-13`_      both     flat                c7424b5  +5.2        0         +3.5 (FF)   -         -    -
+`clock-skew-12`_       slice    clock spread        c7424b5  -           -         -           -         -    -
+=====================  =======  ==================  =======  ==========  ========  ==========  ========  ===  ==========
 
 The placement rows come from the flow at 3eacf04 (cluster) and de05653
 (slice), the first routing rows from the flow at b07b886, all on RTL c7424b5.
@@ -183,6 +196,15 @@ clock-skew-10) ran ``make signoff`` on -16's databases at 8b1f7ac, and
 eco-signoff-10a ran the ECO's sign-off again at d429da4 after its pending row
 was removed. eco-10's row gives the flow's extraction of the whole ECO
 revision.
+provision-trial-2 built provision-trial-1's slice from the hold stage on with
+the flow of cde27d6, on release 1.2's cluster; its row is the slice's
+sign-off (the ECO revision passed at +7.4 and +4.2 ps). cluster-signoff-10 to
+eco-signoff-11 are ``make signoff`` from an empty folder at 3dd562d, and
+cluster-signoff-11 to eco-signoff-12 the same at d711d6f, with the
+provision's tightening on; eco-11's and eco-12's rows give the grant
+endpoints' worst setup and hold in the flow's extraction after the ECO.
+flat-timing-12 and clock-skew-11 ran by hand on the first of those builds'
+layouts, flat-timing-13 and clock-skew-12 on the second's.
 eco-7's and eco-9's rows give the flow's extraction: eco-7's the whole ECO
 revision's worst setup and hold, eco-9's the grant endpoints'. The
 post-route trials ran on slice-signoff-11's (1, 2) and slice-signoff-12's (3)
@@ -293,3 +315,16 @@ hold stages and give the post-route stage's own timing after its repair.
 .. _flat-timing-11: 2026-12-23-reference-register.rst
 .. _clock-skew-10: 2026-12-23-reference-register.rst
 .. _provision-trial-1: 2026-12-23-reference-register.rst
+.. _provision-trial-2: 2026-12-23-empty-folder-builds.rst
+.. _cluster-signoff-10: 2026-12-23-empty-folder-builds.rst
+.. _slice-signoff-18: 2026-12-23-empty-folder-builds.rst
+.. _eco-11: 2026-12-23-empty-folder-builds.rst
+.. _eco-signoff-11: 2026-12-23-empty-folder-builds.rst
+.. _cluster-signoff-11: 2026-12-23-empty-folder-builds.rst
+.. _slice-signoff-19: 2026-12-23-empty-folder-builds.rst
+.. _eco-12: 2026-12-23-empty-folder-builds.rst
+.. _eco-signoff-12: 2026-12-23-empty-folder-builds.rst
+.. _flat-timing-12: 2026-12-23-empty-folder-builds.rst
+.. _clock-skew-11: 2026-12-23-empty-folder-builds.rst
+.. _flat-timing-13: 2026-12-23-empty-folder-builds.rst
+.. _clock-skew-12: 2026-12-23-empty-folder-builds.rst

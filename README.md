@@ -62,6 +62,36 @@ Two changes made the difference (record runs/2026-12-23-reference-register.rst):
 With the reference right, the spine balancing that had failed sign-off in
 the first run after release 1.1 now meets it, so it is on by default again.
 
+## After release 1.2: builds from an empty build folder
+
+Two runs of `make signoff` from an empty build folder followed release 1.2
+(record runs/2026-12-23-empty-folder-builds.rst). Neither passed the slice's
+sign-off, so release 1.2 above stays the signed-off release.
+
+- At 3dd562d, the release flow: the cluster passed (`cluster-signoff-10`,
+  +12.3 / +5.5 ps) and the ECO revision passed (`eco-signoff-11`, +1.0 /
+  +5.2 ps), but the slice missed setup by 0.24 ps at one X-net input
+  (`slice-signoff-18`). The grant endpoints kept 70.7 ps (`eco-11`).
+- At d711d6f, with the ECO provision's tightening on: the same cluster,
+  byte for byte in its views; the grant endpoints kept 138.6 ps (`eco-12`),
+  but the slice missed setup by 3.9 ps and the port registers' clock spread
+  by 4.1 ps (`slice-signoff-19`), and the ECO revision by 5.6 ps. The
+  tightening is off by default again.
+- Both misses are an east spine input crossing to cluster 3's south-west
+  pins through a wire that the final stage split for the slew at the cluster
+  pin, with no setup timing after the split.
+- The project's checks, run by hand on each build's sign-off layouts, pass
+  on both: flat timing (`flat-timing-12`: setup +8.7 ps, hold +2.9 ps;
+  `flat-timing-13`: +5.2 and +3.5 ps), clock skew (`clock-skew-11`, `-12`),
+  reset, Vt share, outline, scan shift, gate idle and idle power (2.73%).
+
+On release 1.2's cluster, a trial with the tightening on passed the slice's
+and the ECO's sign-off and kept 167.5 ps on the grant endpoints
+(`provision-trial-2`); flat timing read its shift-mode hold at FF at -0.4 ps.
+It needed a new retry in the hold stage: when the router stops on a pin
+without an access point (DRT-1231), the stage runs again with that pin's
+cell's nets freed (cde27d6).
+
 ## Release 1.1
 
 Release 1.1 is commit 15164e7, the commit of the release run recorded in
@@ -93,8 +123,8 @@ column says otherwise. Timing is at the slow corner (SS) in the func mode with 5
 35 ps of setup uncertainty unless it says otherwise. Figures at the memory
 pins rest on the memories' typical-only views (10% derate) and are estimates.
 CI passed on a clean clone of a6b6532, the commit that records release 1.1, and
-again on bb26022, which records the runs after it, and on ee15c2a, the
-commit that records release 1.2 (about 6 minutes).
+again on bb26022, which records the runs after it, on ee15c2a, the
+commit that records release 1.2, and on 3dd562d (about 6 minutes each).
 
 | target | specification | measured | state | run |
 |---|---|---|---|---|
@@ -113,7 +143,7 @@ commit that records release 1.2 (about 6 minutes).
 | static IR drop, slice | 2% (the slice's share) | 1.32% | met | `slice-signoff-17` |
 | flat timing, abutted copies | no negative slack | func setup +14.3 ps (SS), func hold +2.5 ps (FF), shift hold +0.5 ps (FF); every abutted link passes (hold at least +37.1 ps) | met | `flat-timing-11` |
 | cluster and spine register skew | within 30 ps of the top's mean | clusters +4.5 to +19.5 ps (SS), +10.6 to +16.6 ps (FF); spine registers -21.6 to +16.1 ps (SS), -13.6 to +9.8 ps (FF) | met | `clock-skew-10` |
-| stage-2 grant slack (first ECO) | at least 120 ps on the base | +61.4 ps on the release base (the flow's extraction; release 1.1 +100.7 ps) | open | `eco-10` |
+| stage-2 grant slack (first ECO) | at least 120 ps on the base | +61.4 ps on the release base (the flow's extraction; release 1.1 +100.7 ps); with `SLICE_ECO_PROVISION=1`, off by default, +167.5 ps on a slice that passed sign-off and +138.6 ps on one that did not | open | `eco-10`, `provision-trial-2`, `eco-12` |
 | cluster utilization, channel | 46% start, at most 12 um | 45.5% placed, 51.5% routed; channel 11.90 um | met | `cluster-signoff-5`, `make check-outline` |
 | SLVT share per level | at most 28% | cluster 1.6%, slice 0.0% | met | `make vt-share` |
 | idle power | at most 15% of full load | 2.72% on the routed netlists with their SPEF | met | `make idle-power` |
@@ -162,18 +192,27 @@ idle power and gate idling.
 
 Open, each with its figure and cause in its run record:
 
-- No single `make signoff` from an empty build folder has been run on
+- No single `make signoff` from an empty build folder has passed on
   release 1.2's flow. The release run rebuilt by `make` the stages whose
   inputs had changed, on databases that earlier runs built from an empty
-  folder (Release 1.2, above).
+  folder (Release 1.2, above). The run from an empty folder at 3dd562d
+  missed the slice's setup by 0.24 ps (`slice-signoff-18`), and the one at
+  d711d6f, with the provision's tightening, by 3.9 ps and the port
+  registers' clock spread by 4.1 ps (`slice-signoff-19`): the final stage
+  splits wires for slew at the spine crossings and does not time setup
+  after the splits.
 - The base keeps 61.4 ps of setup slack on the allocator's grant endpoints
   (`eco-10`; 100.7 ps in release 1.1), where the specification's ECO
   provision asks for 120 ps. The repairs' tightening (`SLICE_ECO_PROVISION=1`)
   kept 152.6 and 155.0 ps (`eco-7`, `eco-8`), in runs whose slice failed
-  sign-off for other reasons. On release 1.2's flow it stopped in the hold
-  stage's detailed route with DRT-1231, a pin without an access point on a
-  net that the stage had not touched (provision-trial-1); the hold stage
-  does not yet free such nets and route again.
+  sign-off for other reasons. On release 1.2's flow and cluster it passed
+  the slice's and the ECO's sign-off and kept 167.5 ps (`provision-trial-2`),
+  with flat timing's shift-mode hold at -0.4 ps; from an empty folder it
+  kept 138.6 ps and failed the slice's sign-off (`slice-signoff-19`).
+- The hold stage gives a cluster input short of setup slack fewer buffers
+  than its 10 ps target asks for; provision-trial-2's flat timing missed
+  shift-mode hold by 0.4 ps at such a pin (3.4 ps below the hierarchical
+  figure).
 - The cluster's repair and global-route stages read the constraints before
   their first estimate, as the slice's stages did before 53b5256. On
   cluster-make-5's repair database this moved the worst X-net input from
@@ -187,10 +226,12 @@ Open, each with its figure and cause in its run record:
 - The slice's hand-off views count the SDC's 4 fF output load on top of the
   chip's in every clock-to-output arc, 5.3 to 7.2 ps at FF (integration
   notes, "Deliverables").
-- The cluster's detailed routing does not repeat exactly: the release 1.0 run
-  placed every cell where cluster-make-3 did and routed it differently
-  (setup +12.3 against +10.3 ps, both SIGNOFF PASS), and the cluster built
-  from an empty folder (cluster-make-5) read +9.1 ps.
+- The cluster's detailed routing did not repeat exactly in earlier runs: the
+  release 1.0 run placed every cell where cluster-make-3 did and routed it
+  differently (setup +12.3 against +10.3 ps, both SIGNOFF PASS), and the
+  cluster built from an empty folder (cluster-make-5) read +9.1 ps. The two
+  builds from an empty folder after release 1.2 (cluster-make-6 and -7, run
+  side by side) gave the same views byte for byte, at +12.3 ps.
 - The ECO's last routing pass (eco/finish.tcl) repeats the few lines of the
   slice's reroute that take the clock rules off around the router
   (flow/slice/reroute.tcl) instead of sharing them, the grant endpoints'
@@ -202,8 +243,9 @@ Open, each with its figure and cause in its run record:
 
 `signoff run` signs off the cluster, the slice and the ECO revision of
 release 1.2, and the project's checks pass on the same layouts. The ECO
-provision and the rebuild of the whole design from an empty build folder
-stay open.
+provision and a passing rebuild of the whole design from an empty build
+folder stay open: both such rebuilds so far missed the slice's sign-off
+(`slice-signoff-18` by 0.24 ps, `slice-signoff-19`).
 
 ## Tools
 
@@ -250,8 +292,8 @@ router of the hold or the final stage stops on a pin without an access point
 as well, up to three runs (flow/slice/access_pins.sh, flow/slice/reroute.tcl);
 without such a stop the stage runs once, as before. The tree stage balances the
 spine registers' branches unless `SLICE_SPINE_BALANCE=0`, and
-the repairs keep the ECO provision at the grant endpoints unless
-`SLICE_ECO_PROVISION=0`. The project's own checks are `make
+`SLICE_ECO_PROVISION=1` has the repairs keep the ECO provision at the grant
+endpoints (off by default). The project's own checks are `make
 reset-xcheck flat-timing clock-skew vt-share check-outline scan-shift
 idle-power gate-idle`.
 
