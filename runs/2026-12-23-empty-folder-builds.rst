@@ -34,6 +34,8 @@ flat-timing-12       ``make flat-timing`` on the layouts of 3dd562d's build
 clock-skew-11        ``make clock-skew`` on the same layouts
 flat-timing-13       ``make flat-timing`` on the layouts of d711d6f's build
 clock-skew-12        ``make clock-skew`` on the same layouts
+swap-trial-1         sign-off's timing group on slice-signoff-18's database
+                     with one input buffer swapped to LVT
 ===================  ========================================================
 
 Both builds from an empty folder ran with ``make -j3 signoff
@@ -213,9 +215,15 @@ judges the view, so the misses stand.
 What was not done
 -----------------
 
-- No repair was tried on either slice. A swap of ``input266`` to the
-  low-threshold BUFx2 would cover slice-signoff-18's 0.24 ps, but it was not
-  run, nor judged for its hold.
+- No repair was made on either slice. One trial (swap-trial-1) swapped
+  ``input266``, the input buffer of slice-signoff-18's failing path, from
+  BUFx2_ASAP7_75t_R to BUFx2_ASAP7_75t_L on a copy of that slice's final
+  database and ran sign-off's timing group alone on it (``signoff run
+  --only timing``): setup +2.2 ps at SS and hold +5.2 ps at FF, where the
+  full sign-off had read -0.24 and +5.2 ps. The swap was not written back,
+  no GDS was streamed from it, and the other groups were not run on it; it
+  is no release figure. A scripted stage that makes such swaps after the
+  final stage's splits is open.
 
 .. image:: pictures/slice_route_18.png
    :width: 40%

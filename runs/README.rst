@@ -128,6 +128,7 @@ run                    level    stage reached       RTL      WNS (ps)    TNS (ps
 `clock-skew-11`_       slice    clock spread        c7424b5  -           -         -           -         -    -
 `flat-timing-13`_      both     flat                c7424b5  +5.2        0         +3.5 (FF)   -         -    -
 `clock-skew-12`_       slice    clock spread        c7424b5  -           -         -           -         -    -
+`swap-trial-1`_        slice    timing group only   c7424b5  +2.2        0         +5.2 (FF)   -         -    -
 =====================  =======  ==================  =======  ==========  ========  ==========  ========  ===  ==========
 
 The placement rows come from the flow at 3eacf04 (cluster) and de05653
@@ -205,6 +206,8 @@ provision's tightening on; eco-11's and eco-12's rows give the grant
 endpoints' worst setup and hold in the flow's extraction after the ECO.
 flat-timing-12 and clock-skew-11 ran by hand on the first of those builds'
 layouts, flat-timing-13 and clock-skew-12 on the second's.
+swap-trial-1 is sign-off's timing group alone on a copy of
+slice-signoff-18's database with one input buffer swapped to LVT.
 eco-7's and eco-9's rows give the flow's extraction: eco-7's the whole ECO
 revision's worst setup and hold, eco-9's the grant endpoints'. The
 post-route trials ran on slice-signoff-11's (1, 2) and slice-signoff-12's (3)
@@ -328,3 +331,4 @@ hold stages and give the post-route stage's own timing after its repair.
 .. _clock-skew-11: 2026-12-23-empty-folder-builds.rst
 .. _flat-timing-13: 2026-12-23-empty-folder-builds.rst
 .. _clock-skew-12: 2026-12-23-empty-folder-builds.rst
+.. _swap-trial-1: 2026-12-23-empty-folder-builds.rst

@@ -124,7 +124,7 @@ column says otherwise. Timing is at the slow corner (SS) in the func mode with 5
 pins rest on the memories' typical-only views (10% derate) and are estimates.
 CI passed on a clean clone of a6b6532, the commit that records release 1.1, and
 again on bb26022, which records the runs after it, on ee15c2a, the
-commit that records release 1.2, and on 3dd562d (about 6 minutes each).
+commit that records release 1.2, on 3dd562d and on 527e2c7 (about 6 minutes each).
 
 | target | specification | measured | state | run |
 |---|---|---|---|---|
@@ -200,7 +200,9 @@ Open, each with its figure and cause in its run record:
   d711d6f, with the provision's tightening, by 3.9 ps and the port
   registers' clock spread by 4.1 ps (`slice-signoff-19`): the final stage
   splits wires for slew at the spine crossings and does not time setup
-  after the splits.
+  after the splits. One LVT swap of the failing path's input buffer read
+  +2.2 ps in sign-off's timing group alone (`swap-trial-1`, not a release
+  figure); a scripted stage for such swaps is not written yet.
 - The base keeps 61.4 ps of setup slack on the allocator's grant endpoints
   (`eco-10`; 100.7 ps in release 1.1), where the specification's ECO
   provision asks for 120 ps. The repairs' tightening (`SLICE_ECO_PROVISION=1`)
