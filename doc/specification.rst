@@ -494,6 +494,11 @@ slice hold after routing  10 ps       5 ps, and the 4.4 ps by which the view's
 into a cluster input                  scalar hold check at an X-net input read
 (func and shift)                      optimistic against flat timing
                                       (flat-timing-7)
+slice setup after the     3 ps        the final stage's check reads sign-off's
+final stage's splits                  slow session to the tenth of a ps
+                                      (slice-signoff-15); only LVT swaps on
+                                      the worst path, each kept where its cell
+                                      keeps 12 ps of hold in func and shift
 setup kept by a hold      30 ps a     about what a BUFx2 and its wire take at
 buffer after routing      buffer      SS; an endpoint gets as many buffers as
                                       its setup slack pays for, and one short

@@ -153,6 +153,8 @@ $(SLICE_BUILD)/swaps.txt: $(SLICE_BUILD)/holdfix.odb $(SLICE_ROOT)/flow/slice/po
 	$(SLICE_STAGE) -log $(SLICE_BUILD)/postroute.log $(SLICE_ROOT)/flow/slice/postroute.tcl
 
 $(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/holdfix.odb $(SLICE_BUILD)/swaps.txt $(SLICE_ROOT)/flow/slice/final.tcl $(SLICE_ROOT)/flow/slice/final_check.tcl \
+  $(SLICE_ROOT)/flow/slice/final_guard.tcl $(SLICE_ROOT)/flow/slice/corners.tcl $(SLICE_ROOT)/flow/slice/shift_corners.tcl \
+  $(SLICE_ROOT)/constraints/slice_func.sdc $(SLICE_ROOT)/constraints/slice_shift.sdc \
   $(SLICE_ROOT)/flow/slice/reroute.tcl $(SLICE_ROOT)/flow/slice/access_pins.sh
 	$(call slice_reroute_stage,final)
 

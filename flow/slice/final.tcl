@@ -127,6 +127,73 @@ for {set round 1} {$round <= 4} {incr round} {
     global_route -end_incremental
   }
 }
+
+# Repair setup that the splits and the rerouted wires took
+# A split adds a BUFx6f, about 30 ps at SS, to a wire whose driver had no
+# larger size, and the reroute changes the coupling around every changed
+# cell. In the build of 3dd562d from an empty folder this left one X-net
+# input at -0.24 ps in sign-off (slice-signoff-18), behind a split after a
+# BUFx12f, while the post-route stage had left 15 ps. The check session
+# (final_check.tcl, slow corner alone, as sign-off's slow session) lists
+# every endpoint under 3 ps of setup slack and the RVT cells on its worst
+# path. Two sessions of their own, one in func and one in shift, make the
+# LVT swaps with both corners loaded and take back each one that leaves
+# its cell with less than 12 ps of hold, the largest of the post-route hold
+# targets (specification, Repair targets and margins). The swaps that keep
+# their hold in both modes are made here; they keep each cell's footprint,
+# so nothing is routed again. The check repeats, three rounds of swaps at
+# most, and what the last check leaves is reported for sign-off to judge.
+set ::env(FINAL_CHECK_SETUP_MARGIN) 3.0
+set ::env(FINAL_GUARD_MARGIN) 12.0
+for {set round 1} {$round <= 4} {incr round} {
+  write_db $build/final_check.odb
+  set ::env(FINAL_CHECK_OUT) $build/final_setup_slew_$round.txt
+  set ::env(FINAL_CHECK_SETUP_OUT) $build/final_setup_$round.txt
+  exec -ignorestderr openroad -no_init -threads 4 -exit -log $build/final_setup_$round.log \
+    [file dirname [info script]]/final_check.tcl >@ stdout 2>@ stderr
+  set file [open $build/final_setup_slew_$round.txt]
+  set slew [string trim [read $file]]
+  close $file
+  if {$slew ne ""} {
+    puts "final: setup check $round lists [llength [split $slew \n]] drivers over their slew limit less 2 ps, left for sign-off to judge"
+  }
+  set file [open $build/final_setup_$round.txt]
+  set listed [string trim [read $file]]
+  close $file
+  if {$listed eq ""} {
+    puts "final: setup check $round finds no endpoint under 3 ps"
+    break
+  }
+  if {$round == 4} {
+    puts "final: setup check $round still lists [llength [split $listed \n]] cells, left for sign-off to judge"
+    break
+  }
+  set ::env(FINAL_GUARD_IN) $build/final_setup_$round.txt
+  foreach mode {func shift} corners {corners.tcl shift_corners.tcl} {
+    set ::env(FINAL_GUARD_CORNERS) $corners
+    set ::env(FINAL_GUARD_SDC) constraints/slice_$mode.sdc
+    set ::env(FINAL_GUARD_OUT) $build/final_guard_${mode}_$round.txt
+    exec -ignorestderr openroad -no_init -threads 4 -exit -log $build/final_guard_${mode}_$round.log \
+      [file dirname [info script]]/final_guard.tcl >@ stdout 2>@ stderr
+    set ::env(FINAL_GUARD_IN) $build/final_guard_${mode}_$round.txt
+  }
+  set file [open $build/final_guard_shift_$round.txt]
+  set kept [string trim [read $file]]
+  close $file
+  if {$kept eq ""} {
+    puts "final: setup check $round lists [llength [split $listed \n]] cells and no swap keeps its hold, left for sign-off to judge"
+    break
+  }
+  global_route -start_incremental
+  foreach line [split $kept \n] {
+    lassign $line name master endpoint
+    set inst [$block findInst $name]
+    puts "final: setup round $round, $name from [[$inst getMaster] getName] to $master for $endpoint"
+    $inst swapMaster [[ord::get_db] findMaster $master]
+  }
+  global_route -end_incremental
+}
+unset ::env(FINAL_CHECK_SETUP_OUT)
 file delete $build/final_check.odb
 
 # Fill every row

@@ -78,3 +78,42 @@ foreach item $pins {
 set found [llength $pins]
 close $file
 puts "final_check: $found pins over their limit less $margin ps"
+
+# List the cells on the paths short of setup
+# With FINAL_CHECK_SETUP_OUT set, each setup endpoint whose slack at SS is
+# below FINAL_CHECK_SETUP_MARGIN gets its worst path read, and every
+# combinational RVT cell on the path's data side is listed for its LVT twin,
+# which has the same footprint. final.tcl has the fast corner judge each
+# swap's hold (final_guard.tcl) before it makes it.
+if {[info exists ::env(FINAL_CHECK_SETUP_OUT)]} {
+  set setup_margin $::env(FINAL_CHECK_SETUP_MARGIN)
+  set ends [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $setup_margin -sort_by_slack]
+  # The paths are read out first: a later query that searches again frees
+  # them (a session that asked for hold slack between two paths crashed).
+  set paths {}
+  foreach end $ends {
+    set pins {}
+    foreach point [get_property $end points] { lappend pins [get_property $point pin] }
+    lappend paths [list [get_full_name [get_property $end endpoint]] [get_property $end slack] $pins]
+  }
+  set listed {}
+  set file [open $::env(FINAL_CHECK_SETUP_OUT) w]
+  foreach path $paths {
+    lassign $path endpoint slack pins
+    set swaps 0
+    foreach pin $pins {
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      if {[vt_flavor $master] ne "R" || [regexp {^(DFF|DHL|DLL|SDF|ICG|ASYNC)} $master]} continue
+      set inst [get_full_name $cell]
+      if {$inst in $listed} continue
+      lappend listed $inst
+      incr swaps
+      puts $file [list $inst [string map {_75t_R _75t_L} $master] $endpoint]
+    }
+    puts [format "final_check: setup %.2f ps at %s, %d RVT cells listed on its path" $slack $endpoint $swaps]
+  }
+  close $file
+  puts "final_check: [llength $paths] setup endpoints below $setup_margin ps, [llength $listed] cells listed for LVT"
+}
