@@ -156,6 +156,90 @@ foreach name {VDD VSS} {
 }
 puts "pdn: $trimmed M6 strap ends cut back from the west and east edges"
 
+# Cut the M5 straps back from the north and south edge pins
+# The X-net pins of the north and south edges are on M5, 0.192 um long, and
+# stand in 32-pin groups 6 um wide, so every group has an M5 strap or two
+# among its tracks. Below the south clusters (above the north ones) a strap
+# runs from 56 nm beyond the pins' ends to the cluster's halo. In the build
+# of 34fd209 from an empty folder the router left 21 violations there after
+# 13 iterations (shorts and end-of-line spacing between the straps and the
+# wires that leave pins on or beside a strap's track). Each M5 strap that a
+# pin on its edge comes within 0.1 um of now starts 1.5 um from that edge,
+# so a wire can leave the pin straight and step aside below the strap; the
+# strap's vias in the cut part, and the M3 and M4 pads of their stacks, go
+# with it. The rails there keep the vias of
+# the straps on either side, 5.4 um away at most.
+set band [ord::microns_to_dbu 1.5]
+set near [ord::microns_to_dbu 0.1]
+set edge_pins {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] ne "M5"} continue
+      if {[$box yMin] == [$die yMin]} { lappend edge_pins [list south [$box xMin] [$box xMax]] }
+      if {[$box yMax] == [$die yMax]} { lappend edge_pins [list north [$box xMin] [$box xMax]] }
+    }
+  }
+}
+if {[llength $edge_pins] == 0} { error "no M5 pin found on the north or south edge" }
+proc pin_near {edge x0 x1} {
+  global edge_pins near
+  foreach pin $edge_pins {
+    lassign $pin side left right
+    if {$side eq $edge && $left < $x1 + $near && $right > $x0 - $near} { return 1 }
+  }
+  return 0
+}
+set cut_straps 0
+set cut_vias 0
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    set spans {}
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} continue
+      set x0 [$box xMin]
+      set x1 [$box xMax]
+      set y0 [$box yMin]
+      set y1 [$box yMax]
+      set keep0 $y0
+      set keep1 $y1
+      if {$y0 < [$die yMin] + $band && [pin_near south $x0 $x1]} {
+        set keep0 [expr {[$die yMin] + $band}]
+        lappend spans [list $x0 $x1 $y0 $keep0]
+      }
+      if {$y1 > [$die yMax] - $band && [pin_near north $x0 $x1]} {
+        set keep1 [expr {[$die yMax] - $band}]
+        lappend spans [list $x0 $x1 $keep1 $y1]
+      }
+      if {$keep0 == $y0 && $keep1 == $y1} continue
+      set type [$box getWireShapeType]
+      set direction [$box getDirection]
+      set layer [$box getTechLayer]
+      odb::dbSBox_destroy $box
+      if {$keep1 > $keep0} { odb::dbSBox_create $swire $layer $x0 $keep0 $x1 $keep1 $type $direction }
+      incr cut_straps
+    }
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+        if {[[$via getTopLayer] getName] eq "M2"} continue
+      } elseif {[[$box getTechLayer] getName] ni {M3 M4}} continue
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      foreach span $spans {
+        lassign $span x0 x1 y0 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+          odb::dbSBox_destroy $box
+          incr cut_vias
+          break
+        }
+      }
+    }
+  }
+}
+puts "pdn: $cut_straps M5 straps cut back 1.5 um from the north and south edge pins, $cut_vias vias and pads with them"
+
 # Keep the supply pins on M7 alone
 # pdngen made pins of every strap and rail end at the die edge too, beside
 # the port pins. The slice's supply pins are its M7 straps, which the
