@@ -129,6 +129,10 @@ run                    level    stage reached       RTL      WNS (ps)    TNS (ps
 `flat-timing-13`_      both     flat                c7424b5  +5.2        0         +3.5 (FF)   -         -    -
 `clock-skew-12`_       slice    clock spread        c7424b5  -           -         -           -         -    -
 `swap-trial-1`_        slice    timing group only   c7424b5  +2.2        0         +5.2 (FF)   -         -    -
+`cluster-make-8`_      cluster  GDS, from empty     c7424b5  -           -         -           -         -    -
+`cluster-signoff-12`_  cluster  SIGNOFF PASS        c7424b5  +8.6        0         +5.1 (FF)   0         0    3,887
+`slice-route-6`_       slice    detailed, stopped   c7424b5  -           -         -           -         25   -
+`slice-route-7`_       slice    detailed routing    c7424b5  -           -         -           -         0    -
 =====================  =======  ==================  =======  ==========  ========  ==========  ========  ===  ==========
 
 The placement rows come from the flow at 3eacf04 (cluster) and de05653
@@ -208,6 +212,10 @@ flat-timing-12 and clock-skew-11 ran by hand on the first of those builds'
 layouts, flat-timing-13 and clock-skew-12 on the second's.
 swap-trial-1 is sign-off's timing group alone on a copy of
 slice-signoff-18's database with one input buffer swapped to LVT.
+cluster-make-8 to slice-route-6 are ``make signoff`` from an empty folder at
+34fd209 on a replaced machine, stopped by hand in the slice's detailed
+routing; slice-route-7 is that slice again from its power grid stage on at
+4b21674, on the same cluster, in a copy of that build folder.
 eco-7's and eco-9's rows give the flow's extraction: eco-7's the whole ECO
 revision's worst setup and hold, eco-9's the grant endpoints'. The
 post-route trials ran on slice-signoff-11's (1, 2) and slice-signoff-12's (3)
@@ -332,3 +340,7 @@ hold stages and give the post-route stage's own timing after its repair.
 .. _flat-timing-13: 2026-12-23-empty-folder-builds.rst
 .. _clock-skew-12: 2026-12-23-empty-folder-builds.rst
 .. _swap-trial-1: 2026-12-23-empty-folder-builds.rst
+.. _cluster-make-8: 2026-12-24-edge-straps.rst
+.. _cluster-signoff-12: 2026-12-24-edge-straps.rst
+.. _slice-route-6: 2026-12-24-edge-straps.rst
+.. _slice-route-7: 2026-12-24-edge-straps.rst

@@ -99,10 +99,27 @@ for {set round 1} {$round <= 4} {incr round} {
     puts "final: check $round still lists [llength [split $changes \n]] drivers, left for sign-off to judge"
     break
   }
+  # A threshold-voltage swap keeps the footprint and needs no routing, and
+  # it is made outside the router's incremental mode: a swap made inside it
+  # lost its cell's output wire when that mode closed without a detailed
+  # route (the setup swaps of slice-route-7's final stage, whose four nets
+  # sign-off's parasitics item then found without parasitics).
+  set others {}
+  foreach line [split $changes \n] {
+    lassign $line pin driver kind master
+    if {$kind ne "vt"} {
+      lappend others $line
+      continue
+    }
+    set inst [$block findInst $driver]
+    puts "final: round $round, $driver from [[$inst getMaster] getName] to $master for the slew at $pin"
+    $inst swapMaster [[ord::get_db] findMaster $master]
+  }
+  if {$others eq ""} continue
   global_route -start_incremental
   set sized {}
   set sized_nets {}
-  foreach line [split $changes \n] {
+  foreach line $others {
     lassign $line pin driver kind master
     set inst [$block findInst $driver]
     if {$kind eq "split"} {
@@ -111,21 +128,15 @@ for {set round 1} {$round <= 4} {incr round} {
     }
     puts "final: round $round, $driver from [[$inst getMaster] getName] to $master for the slew at $pin"
     $inst swapMaster [[ord::get_db] findMaster $master]
-    if {$kind eq "size"} {
-      lappend sized $inst
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend sized_nets [$net getName] }
-      }
+    lappend sized $inst
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend sized_nets [$net getName] }
     }
   }
-  if {[llength $sized]} {
-    legalize_only $sized
-    free_wires final_$round $sized $sized_nets
-    reroute final_$round $build
-  } else {
-    global_route -end_incremental
-  }
+  legalize_only $sized
+  free_wires final_$round $sized $sized_nets
+  reroute final_$round $build
 }
 
 # Repair setup that the splits and the rerouted wires took
@@ -140,8 +151,8 @@ for {set round 1} {$round <= 4} {incr round} {
 # LVT swaps with both corners loaded and take back each one that leaves
 # its cell with less than 12 ps of hold, the largest of the post-route hold
 # targets (specification, Repair targets and margins). The swaps that keep
-# their hold in both modes are made here; they keep each cell's footprint,
-# so nothing is routed again. The check repeats, three rounds of swaps at
+# their hold in both modes are made here, outside the router's incremental
+# mode; they keep each cell's footprint, so nothing is routed again. The check repeats, three rounds of swaps at
 # most, and what the last check leaves is reported for sign-off to judge.
 set ::env(FINAL_CHECK_SETUP_MARGIN) 3.0
 set ::env(FINAL_GUARD_MARGIN) 12.0
@@ -184,14 +195,13 @@ for {set round 1} {$round <= 4} {incr round} {
     puts "final: setup check $round lists [llength [split $listed \n]] cells and no swap keeps its hold, left for sign-off to judge"
     break
   }
-  global_route -start_incremental
+  # Outside the router's incremental mode, as the slew rounds' swaps above
   foreach line [split $kept \n] {
     lassign $line name master endpoint
     set inst [$block findInst $name]
     puts "final: setup round $round, $name from [[$inst getMaster] getName] to $master for $endpoint"
     $inst swapMaster [[ord::get_db] findMaster $master]
   }
-  global_route -end_incremental
 }
 unset ::env(FINAL_CHECK_SETUP_OUT)
 file delete $build/final_check.odb

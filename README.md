@@ -92,6 +92,39 @@ It needed a new retry in the hold stage: when the router stops on a pin
 without an access point (DRT-1231), the stage runs again with that pin's
 cell's nets freed (cde27d6).
 
+## After the builds from an empty folder: setup check, edge straps
+
+Record runs/2026-12-24-edge-straps.rst. Two flow changes followed:
+
+- **A setup check after the final stage's splits (34fd209).** The final
+  stage's check session now also lists every endpoint under 3 ps of setup
+  at SS and the RVT cells on its worst path. Sessions in func and shift,
+  each with both corners, make the LVT swaps and take back any that leaves
+  its cell with less than 12 ps of hold. Up to three rounds; nothing is
+  routed again, since the swaps keep the footprint.
+- **The M5 straps at the north and south edge pins (4b21674).** The first
+  `make signoff` from an empty folder at 34fd209 ran on a replaced machine.
+  Its cluster passed sign-off (`cluster-signoff-12`: +8.6 / +5.1 ps, where
+  the same flow files read +12.3 / +5.5 ps on the earlier machine). Its
+  slice's detailed routing stalled at 21 to 25 violations (`slice-route-6`),
+  all on M5 where straps ended 56 nm past the south edge pins on their
+  tracks. Each such strap now starts 1.5 um from its edge, and the slice
+  rebuilt from its power grid stage on the same cluster routed to 0
+  violations (`slice-route-7`; not a build from an empty folder).
+
+In that slice's final stage, the new setup check found one X-net input at
+-0.57 ps after the splits (cluster 3's `xnet_sw_in[2]`, the kind that
+failed `slice-signoff-18` and `-19`), swapped two buffers on its path to
+LVT with 13.1 ps of hold or more kept, and the next check found no endpoint
+under 3 ps. Sign-off's timing groups alone then failed the parasitics item:
+the two swaps, made inside the router's incremental mode with no detailed
+route after them, had lost the wires of their four nets. Since the commit
+after 4b21674 every threshold-voltage swap of the final stage is made with
+that mode closed (a session on the hold stage's database kept the wires
+that way and lost them the other way); the final stage has not run again
+since. No sign-off judged a full slice in this work, so release 1.2 stays
+the signed-off release.
+
 ## Release 1.1
 
 Release 1.1 is commit 15164e7, the commit of the release run recorded in
@@ -124,7 +157,8 @@ column says otherwise. Timing is at the slow corner (SS) in the func mode with 5
 pins rest on the memories' typical-only views (10% derate) and are estimates.
 CI passed on a clean clone of a6b6532, the commit that records release 1.1, and
 again on bb26022, which records the runs after it, on ee15c2a, the
-commit that records release 1.2, on 3dd562d and on 527e2c7 (about 6 minutes each).
+commit that records release 1.2, on 3dd562d, on 527e2c7, on 34fd209 and
+on 4b21674 (about 6 to 8 minutes each).
 
 | target | specification | measured | state | run |
 |---|---|---|---|---|
@@ -193,16 +227,17 @@ idle power and gate idling.
 Open, each with its figure and cause in its run record:
 
 - No single `make signoff` from an empty build folder has passed on
-  release 1.2's flow. The release run rebuilt by `make` the stages whose
-  inputs had changed, on databases that earlier runs built from an empty
-  folder (Release 1.2, above). The run from an empty folder at 3dd562d
-  missed the slice's setup by 0.24 ps (`slice-signoff-18`), and the one at
-  d711d6f, with the provision's tightening, by 3.9 ps and the port
-  registers' clock spread by 4.1 ps (`slice-signoff-19`): the final stage
-  splits wires for slew at the spine crossings and does not time setup
-  after the splits. One LVT swap of the failing path's input buffer read
-  +2.2 ps in sign-off's timing group alone (`swap-trial-1`, not a release
-  figure); a scripted stage for such swaps is not written yet.
+  release 1.2's flow or after it. The release run rebuilt by `make` the
+  stages whose inputs had changed, on databases that earlier runs built from
+  an empty folder (Release 1.2, above). The run from an empty folder at
+  3dd562d missed the slice's setup by 0.24 ps (`slice-signoff-18`), and the
+  one at d711d6f, with the provision's tightening, by 3.9 ps and the port
+  registers' clock spread by 4.1 ps (`slice-signoff-19`), behind the final
+  stage's splits; the final stage has timed and repaired setup after its
+  splits since 34fd209. The run from an empty folder at 34fd209 stalled in
+  the slice's detailed routing on this machine (`slice-route-6`); the cut
+  of 4b21674 routed that slice (`slice-route-7`). A `make signoff` from an
+  empty folder at 4b21674 or later has not been run.
 - The base keeps 61.4 ps of setup slack on the allocator's grant endpoints
   (`eco-10`; 100.7 ps in release 1.1), where the specification's ECO
   provision asks for 120 ps. The repairs' tightening (`SLICE_ECO_PROVISION=1`)
@@ -233,13 +268,20 @@ Open, each with its figure and cause in its run record:
   differently (setup +12.3 against +10.3 ps, both SIGNOFF PASS), and the
   cluster built from an empty folder (cluster-make-5) read +9.1 ps. The two
   builds from an empty folder after release 1.2 (cluster-make-6 and -7, run
-  side by side) gave the same views byte for byte, at +12.3 ps.
+  side by side) gave the same views byte for byte, at +12.3 ps. On the
+  replaced machine the same cluster flow files gave +8.6 ps
+  (`cluster-signoff-12`), so a build repeats on one machine only.
+- The final stage's setup check has run on one slice (`slice-route-7`'s
+  final stage), where its swaps lost four nets' wires; the cure (swaps with
+  the router's incremental mode closed) has not run yet, and no sign-off
+  has judged a slice with the check.
 - The ECO's last routing pass (eco/finish.tcl) repeats the few lines of the
   slice's reroute that take the clock rules off around the router
   (flow/slice/reroute.tcl) instead of sharing them, the grant endpoints'
   list stands in eco/eco.tcl, eco/finish.tcl and flow/slice/provision.tcl,
   and the tree stage finds the spine registers as the clock-skew check does,
-  in code of its own.
+  in code of its own. The final stage's setup loop repeats the slew loop's
+  lines that run a check session and read its list (flow/slice/final.tcl).
 - The idle-gate check catches two slice mutants that sign-off's bench cannot
   see from the ports; sign-off counts them as survivors (28 of 30).
 
@@ -288,7 +330,11 @@ their routing (on by default; `SLICE_HOLD_ECO=0` leaves them out), the clock
 balance and VT repair, a buffer halfway along each wire whose cluster pin
 stays over the slew limit behind a driver of the largest size, a slew check
 of the rerouted slice that repairs any pin within 2 ps of its limit, up to
-three rounds (flow/slice/final_check.tcl), then fill and the GDS. When the
+three rounds (flow/slice/final_check.tcl), a setup check that swaps RVT
+cells on any path under 3 ps to LVT where hold keeps 12 ps in func and
+shift, up to three rounds (flow/slice/final_guard.tcl), then fill and the
+GDS. The power grid stage starts each M5 strap that a north or south edge
+pin comes near 1.5 um from that edge. When the
 router of the hold or the final stage stops on a pin without an access point
 (DRT-1231), make runs the stage again with every net on that pin's cell freed
 as well, up to three runs (flow/slice/access_pins.sh, flow/slice/reroute.tcl);
