@@ -263,14 +263,16 @@ Open, each with its figure and cause in its run record:
 - The slice's hand-off views count the SDC's 4 fF output load on top of the
   chip's in every clock-to-output arc, 5.3 to 7.2 ps at FF (integration
   notes, "Deliverables").
-- The cluster's detailed routing did not repeat exactly in earlier runs: the
-  release 1.0 run placed every cell where cluster-make-3 did and routed it
-  differently (setup +12.3 against +10.3 ps, both SIGNOFF PASS), and the
-  cluster built from an empty folder (cluster-make-5) read +9.1 ps. The two
-  builds from an empty folder after release 1.2 (cluster-make-6 and -7, run
-  side by side) gave the same views byte for byte, at +12.3 ps. On the
-  replaced machine the same cluster flow files gave +8.6 ps
-  (`cluster-signoff-12`), so a build repeats on one machine only.
+- The cluster's detailed routing does not repeat exactly. The release 1.0
+  run placed every cell where cluster-make-3 did and routed it differently
+  (setup +12.3 against +10.3 ps, both SIGNOFF PASS); cluster-make-6 and -7,
+  run side by side on the earlier machine, gave the same views byte for
+  byte at +12.3 ps; on the replaced machine cluster-make-8 read +8.6 ps
+  (`cluster-signoff-12`) and cluster-make-9, from the same flow files on
+  the same machine, +10.2 ps (`cluster-signoff-13`). In the last two, every
+  stage's log up to global routing is the same line for line; they first
+  differ in the router's track assignment (record of the build from an
+  empty folder at 9c56fb4).
 - The final stage's setup check has run on one slice (`slice-route-7`'s
   final stage), where its swaps lost four nets' wires; the cure (swaps with
   the router's incremental mode closed) has not run yet, and no sign-off
