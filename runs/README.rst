@@ -133,6 +133,11 @@ run                    level    stage reached       RTL      WNS (ps)    TNS (ps
 `cluster-signoff-12`_  cluster  SIGNOFF PASS        c7424b5  +8.6        0         +5.1 (FF)   0         0    3,887
 `slice-route-6`_       slice    detailed, stopped   c7424b5  -           -         -           -         25   -
 `slice-route-7`_       slice    detailed routing    c7424b5  -           -         -           -         0    -
+`cluster-make-9`_      cluster  GDS, from empty     c7424b5  -           -         -           -         -    -
+`cluster-signoff-13`_  cluster  SIGNOFF PASS        c7424b5  +10.2       0         +4.3 (FF)   0         0    3,887
+`slice-route-8`_       slice    final stage         c7424b5  -12.9       -         -           -         0    -
+`slice-signoff-20`_    slice    SIGNOFF FAIL        c7424b5  -12.9       -22.0     +4.1 (FF)   0         -    -
+`provision-trial-3`_   slice    SIGNOFF FAIL        c7424b5  +6.2        0         +3.2 (FF)   0         0    1,916
 =====================  =======  ==================  =======  ==========  ========  ==========  ========  ===  ==========
 
 The placement rows come from the flow at 3eacf04 (cluster) and de05653
@@ -216,6 +221,10 @@ cluster-make-8 to slice-route-6 are ``make signoff`` from an empty folder at
 34fd209 on a replaced machine, stopped by hand in the slice's detailed
 routing; slice-route-7 is that slice again from its power grid stage on at
 4b21674, on the same cluster, in a copy of that build folder.
+cluster-make-9 to slice-signoff-20 are ``make signoff`` from an empty folder
+at 9c56fb4; slice-route-8's WNS is the final stage's setup check at SS.
+provision-trial-3 is the slice at 9c56fb4 with the provision's tightening on
+cluster-make-8's databases, built and signed off by hand.
 eco-7's and eco-9's rows give the flow's extraction: eco-7's the whole ECO
 revision's worst setup and hold, eco-9's the grant endpoints'. The
 post-route trials ran on slice-signoff-11's (1, 2) and slice-signoff-12's (3)
@@ -344,3 +353,8 @@ hold stages and give the post-route stage's own timing after its repair.
 .. _cluster-signoff-12: 2026-12-24-edge-straps.rst
 .. _slice-route-6: 2026-12-24-edge-straps.rst
 .. _slice-route-7: 2026-12-24-edge-straps.rst
+.. _cluster-make-9: 2026-12-24-rebuild-9c56fb4.rst
+.. _cluster-signoff-13: 2026-12-24-rebuild-9c56fb4.rst
+.. _slice-route-8: 2026-12-24-rebuild-9c56fb4.rst
+.. _slice-signoff-20: 2026-12-24-rebuild-9c56fb4.rst
+.. _provision-trial-3: 2026-12-24-rebuild-9c56fb4.rst

@@ -125,6 +125,34 @@ that way and lost them the other way); the final stage has not run again
 since. No sign-off judged a full slice in this work, so release 1.2 stays
 the signed-off release.
 
+## The build from an empty folder at 9c56fb4
+
+Record runs/2026-12-24-rebuild-9c56fb4.rst. `make -j3 signoff` from an
+empty build folder at 9c56fb4, on the replaced machine:
+
+- The cluster passed sign-off (`cluster-signoff-13`: setup +10.2 ps, hold
+  +4.3 ps). Its logs equal cluster-make-8's up to global routing; the
+  detailed router's track assignment is the first step that differs.
+- The slice routed to 0 violations in 3,057 s (`slice-route-8`). The stage
+  after the hold stage read setup +7.73 ps. The final stage's splits and
+  sizes for the slew at cluster pins then cost cluster 3's and cluster 0's
+  X-net inputs 15 to 20 ps: its setup check read -12.92 ps at cluster 3's
+  `xnet_sw_in[11]` at SS, and -8.93 and -0.12 ps at two more. One LVT swap
+  mended a fourth (cluster 0's `xnet_sw_in[6]`, to +0.93 ps); no swap on the
+  worst path keeps 12 ps of hold.
+- The slice's sign-off, started by hand on the final stage's layout, read
+  the same: setup -12.9 ps at SS in func, 3 endpoints (`slice-signoff-20`);
+  hold +4.1 ps, parasitics, slew and the clock spread passed. Its DRC, LVS,
+  IR and mutant items, the ECO revision's sign-off and the project's checks
+  had not ended when this was written.
+
+Beside it, the slice with the provision's tightening on cluster-make-8
+(`provision-trial-3`) kept 163.3 ps on the grant endpoints and failed
+sign-off on one cluster pin's slew (40.92 ps, limit 40) and on the port
+registers' clock spread (70.5 ps, limit 58.8: stage-2 input 5's slot
+registers, on one late gated branch). Release 1.2 stays the signed-off
+release.
+
 ## Release 1.1
 
 Release 1.1 is commit 15164e7, the commit of the release run recorded in
@@ -229,15 +257,15 @@ Open, each with its figure and cause in its run record:
 - No single `make signoff` from an empty build folder has passed on
   release 1.2's flow or after it. The release run rebuilt by `make` the
   stages whose inputs had changed, on databases that earlier runs built from
-  an empty folder (Release 1.2, above). The run from an empty folder at
-  3dd562d missed the slice's setup by 0.24 ps (`slice-signoff-18`), and the
-  one at d711d6f, with the provision's tightening, by 3.9 ps and the port
-  registers' clock spread by 4.1 ps (`slice-signoff-19`), behind the final
-  stage's splits; the final stage has timed and repaired setup after its
-  splits since 34fd209. The run from an empty folder at 34fd209 stalled in
-  the slice's detailed routing on this machine (`slice-route-6`); the cut
-  of 4b21674 routed that slice (`slice-route-7`). A `make signoff` from an
-  empty folder at 4b21674 or later has not been run.
+  an empty folder (Release 1.2, above). Every such run since missed the
+  slice's setup at X-net inputs of cluster 3 behind the final stage's splits
+  for the slew at cluster pins: by 0.24 ps at 3dd562d (`slice-signoff-18`),
+  by 3.9 ps at d711d6f with the provision's tightening (`slice-signoff-19`),
+  and by 12.9 ps in the final stage's setup check at 9c56fb4
+  (`slice-route-8`; sign-off read the same, `slice-signoff-20`). The global-route stage repairs these pins
+  to their slew limit less 15% on its estimated wires, and extraction still
+  puts them near or over the limit; why, and a cure before routing, are
+  open (record of the build from an empty folder at 9c56fb4).
 - The base keeps 61.4 ps of setup slack on the allocator's grant endpoints
   (`eco-10`; 100.7 ps in release 1.1), where the specification's ECO
   provision asks for 120 ps. The repairs' tightening (`SLICE_ECO_PROVISION=1`)
@@ -273,10 +301,10 @@ Open, each with its figure and cause in its run record:
   stage's log up to global routing is the same line for line; they first
   differ in the router's track assignment (record of the build from an
   empty folder at 9c56fb4).
-- The final stage's setup check has run on one slice (`slice-route-7`'s
-  final stage), where its swaps lost four nets' wires; the cure (swaps with
-  the router's incremental mode closed) has not run yet, and no sign-off
-  has judged a slice with the check.
+- The final stage's setup check mends only what a threshold-voltage swap
+  can: in slice-route-8 it moved one endpoint from -7.32 to +0.93 ps and
+  could not mend the worst (-12.92 ps), whose one RVT cell would keep
+  11.98 ps of hold in shift against the 12 ps guard.
 - The ECO's last routing pass (eco/finish.tcl) repeats the few lines of the
   slice's reroute that take the clock rules off around the router
   (flow/slice/reroute.tcl) instead of sharing them, the grant endpoints'
@@ -290,8 +318,9 @@ Open, each with its figure and cause in its run record:
 `signoff run` signs off the cluster, the slice and the ECO revision of
 release 1.2, and the project's checks pass on the same layouts. The ECO
 provision and a passing rebuild of the whole design from an empty build
-folder stay open: both such rebuilds so far missed the slice's sign-off
-(`slice-signoff-18` by 0.24 ps, `slice-signoff-19`).
+folder stay open: every such rebuild so far missed the slice's setup
+(`slice-signoff-18` by 0.24 ps, `slice-signoff-19` by 3.9 ps, and
+`slice-route-8`'s final stage by 12.9 ps).
 
 ## Tools
 
