@@ -117,10 +117,13 @@ $(SLICE_BUILD)/hold_endpoints.txt: $(SLICE_BUILD)/route.odb $(SLICE_ROOT)/flow/s
 
 # The spine registers' branches are balanced unless SLICE_SPINE_BALANCE=0
 # (see cts.tcl), and the repairs keep the ECO provision at the grant
-# endpoints only with SLICE_ECO_PROVISION=1 (see provision.tcl).
+# endpoints only with SLICE_ECO_PROVISION=1 (see provision.tcl). Late port
+# register branches are moved earlier with SLICE_PORT_BALANCE=1, which
+# follows SLICE_ECO_PROVISION unless given (see cts.tcl).
 SLICE_SPINE_BALANCE ?= 1
 SLICE_ECO_PROVISION ?= 0
-export SLICE_SPINE_BALANCE SLICE_ECO_PROVISION
+SLICE_PORT_BALANCE ?= $(SLICE_ECO_PROVISION)
+export SLICE_SPINE_BALANCE SLICE_ECO_PROVISION SLICE_PORT_BALANCE
 
 # The delay buffers go in by default; with SLICE_HOLD_ECO=0 the stage
 # passes the routed database on (see holdfix.tcl).

@@ -419,6 +419,70 @@ proc balance_spine {limit} {
   return [llength $moves]
 }
 
+# The registers on the slice's port paths
+proc port_registers {} {
+  set found {}
+  foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {![$pin is_top_level_port]} { lappend found [get_full_name [get_cells -of_objects $pin]] }
+  }
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path startpoint]
+    if {![$pin is_top_level_port]} { lappend found [get_full_name [get_cells -of_objects $pin]] }
+  }
+  flop_clock_pins $found
+}
+
+# Bring late port register branches to the mean
+# Sign-off holds every register on a port path within 5% of the period
+# (58.8 ps) of the mean register arrival at every corner. The tree builder
+# hangs each stage-2 input buffer's slot registers behind a clock gate and a
+# two-level subtree below a leaf of the ungated tree, about 70 ps after that
+# leaf: on a global route the slot registers of one input stood +49.1 ps
+# from the mean at SS (provision-trial-4), and in sign-off
+# +45.4 ps (slice-signoff-21), +62.9 ps (slice-signoff-19) and +70.5 ps
+# (provision-trial-3), the last two over the limit. Each gate whose port
+# registers reach more than 30 ps after the mean takes its clock from an
+# earlier net of its own branch (earlier_tap), by the middle of its port
+# registers' spread, but never so far that its earliest port register comes
+# more than 30 ps before the mean. The early side is mended after the
+# chains are reordered (below). On with SLICE_PORT_BALANCE=1, which follows
+# SLICE_ECO_PROVISION unless given.
+proc balance_late_ports {limit} {
+  set mean [mean_arrival core_clk slow]
+  set groups {}
+  foreach pin [port_registers] {
+    set time [slow_time $pin core_clk]
+    if {$time eq ""} continue
+    dict lappend groups [branch_gate $pin] [expr {$time - $mean}]
+  }
+  set moves {}
+  dict for {gate values} $groups {
+    set sorted [lsort -real $values]
+    set low [lindex $sorted 0]
+    set high [lindex $sorted end]
+    if {$high <= $limit} continue
+    set shift [expr {min(($low + $high) / 2, $low + $limit)}]
+    if {$shift < $::buffer_delay / 2} continue
+    set tap [earlier_tap $gate $shift]
+    if {![llength $tap]} {
+      puts [format "cts: %-40s %3d port registers %+6.1f to %+6.1f ps of the mean, no earlier tap" \
+        [$gate getName] [llength $values] $low $high]
+      continue
+    }
+    lappend moves [list $gate [llength $values] $low $high {*}$tap]
+  }
+  foreach move $moves {
+    lassign $move gate size low high net earlier
+    set iterm [gate_clock_pin $gate]
+    $iterm disconnect
+    $iterm connect $net
+    puts [format "cts: %-40s %3d port registers %+6.1f to %+6.1f ps of the mean, moved %+6.1f ps" \
+      [$gate getName] $size $low $high [expr {-$earlier}]]
+  }
+  return [llength $moves]
+}
+
 # Balance unless SLICE_SPINE_BALANCE is 0
 # With the balancing the spine registers met the 30 ps skew limit after
 # routing (-17.7 to +14.5 ps at SS), but cluster 3 stood +13.3 ps from the
@@ -430,20 +494,41 @@ proc balance_spine {limit} {
 # balanced slice's sign-off met setup (+3.2 ps) and hold (+2.7 ps), and
 # without the balancing it missed setup by 2.7 ps (slice-signoff-15 and -14,
 # timing and routing alone), so the balancing is on by default.
+proc report_ports {label} {
+  set mean [mean_arrival core_clk slow]
+  set offsets {}
+  foreach pin [port_registers] {
+    set time [slow_time $pin core_clk]
+    if {$time ne ""} { lappend offsets [expr {$time - $mean}] }
+  }
+  set sorted [lsort -real $offsets]
+  puts [format "cts: %s: %d core_clk port registers %+6.1f to %+6.1f ps of the mean at the slow corner" \
+    $label [llength $sorted] [lindex $sorted 0] [lindex $sorted end]]
+}
+
 set spine_delays 0
-if {$::env(SLICE_SPINE_BALANCE) eq "1"} {
+set balance_spine [expr {$::env(SLICE_SPINE_BALANCE) eq "1"}]
+set balance_ports [expr {$::env(SLICE_PORT_BALANCE) eq "1"}]
+if {$balance_spine || $balance_ports} {
   estimate_from_route
   report_spine "before balancing"
+  report_ports "before balancing"
   foreach pass {1 2 3 4 5 6} {
-    set moved [balance_spine 10.0]
+    set moved [expr {$balance_spine ? [balance_spine 10.0] : 0}]
+    set ports [expr {$balance_ports ? [balance_late_ports 30.0] : 0}]
     set removed [remove_idle_clock_buffers]
-    puts "cts: pass $pass moved $moved spine branches, removed $removed idle delay buffers"
-    if {!$moved} break
+    puts "cts: pass $pass moved $moved spine branches and $ports port register branches, removed $removed idle delay buffers"
+    if {!$moved && !$ports} break
     estimate_from_route
     report_spine "after pass $pass"
+    report_ports "after pass $pass"
   }
-} else {
+}
+if {!$balance_spine} {
   puts "cts: spine branches left as the tree builder made them (SLICE_SPINE_BALANCE is not 1)"
+}
+if {!$balance_ports} {
+  puts "cts: late port register branches left as the tree builder made them (SLICE_PORT_BALANCE is not 1)"
 }
 
 # Drop the balancing's global routes
@@ -677,18 +762,6 @@ puts "cts: $trimmed delay buffers added below the cluster root gates"
 # A port register more than 30 ps before the mean at the slow corner gets a
 # string of delay buffers ahead of its clock pin, one for each buffer delay
 # that it is early.
-proc port_registers {} {
-  set found {}
-  foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-    set pin [get_property $path endpoint]
-    if {![$pin is_top_level_port]} { lappend found [get_full_name [get_cells -of_objects $pin]] }
-  }
-  foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-    set pin [get_property $path startpoint]
-    if {![$pin is_top_level_port]} { lappend found [get_full_name [get_cells -of_objects $pin]] }
-  }
-  flop_clock_pins $found
-}
 set delayed 0
 foreach clock {core_clk axi_clk} {
   set mean [mean_arrival $clock slow]
