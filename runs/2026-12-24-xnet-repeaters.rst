@@ -168,8 +168,8 @@ The routed slice of slice-route-9.
 
 The routed cluster of cluster-make-10.
 
-Not run or not ended
---------------------
+Not run or not ended at the first stop
+--------------------------------------
 
 At the stop, ``make signoff`` was still building the ECO revision; the ECO
 revision's sign-off, the slice's sign-off under ``make`` (the same command
@@ -178,3 +178,52 @@ timing, clock skew, Vt share, outline, scan shift, idle power, gate idling)
 had not run, and the stop ended them. The estimate's wire figures still read
 the coupling of bus segments low; the fix takes the slew margin from the
 placement and leaves the estimate as it is.
+
+The ECO revision and the project's checks on the same build
+-----------------------------------------------------------
+
+The next session ran them by hand in the same folder, on the databases that
+``make signoff`` had built at fdc370f (nothing was rebuilt: ``make -n
+eco-signoff`` listed only the sign-off command).
+
+===================  ========================================================
+run                  what ran
+===================  ========================================================
+eco-13               the ECO stages of that ``make signoff`` (``eco.log``,
+                     ``eco_figures.txt``)
+eco-signoff-13       ``signoff run signoff/slice_eco.toml`` on eco-13's
+                     layout, with an output folder of its own
+flat-timing-14       ``make -k checks`` with ``CHECKS_SLICE_SIGNOFF`` set to
+clock-skew-13        slice-signoff-21's folder; every check of the list ran
+===================  ========================================================
+
+eco-13 added 209 cells (the ECO script's count); the 116 grant endpoints read
++58.0 ps of setup at SS on the base and +47.5 ps after the ECO (the flow's
+extraction), where the specification's ECO provision asks for 120 ps on the
+base. eco-signoff-13::
+
+    SIGNOFF PASS slice_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+with setup +7.3 ps at SS and hold +2.7 ps at FF (func), IR drop 1.32%, 0 DRC
+faults, 0 router violations, mutants 90% (control 100%). The lock item is
+not applicable only because the copy of the checkout lies outside the
+project's folder.
+
+The project's checks (``make -k checks``), all PASS:
+
+- flat timing (flat-timing-14): func setup +21.0 ps at SS, func hold +3.0
+  ps at FF, shift hold +1.7 ps at FF; every abutted link passes (hold at
+  least +37.5 ps).
+- clock skew (clock-skew-13): cluster registers +4.1 to +19.2 ps of the
+  mean at SS and +10.4 to +16.3 ps at FF; spine registers -21.4 to +16.0 ps
+  (SS) and -14.5 to +10.0 ps (FF), limit 30 ps. The core_clk port registers
+  stand -29.4 to +45.4 ps of the mean at SS (reported only; sign-off's limit
+  is 58.8 ps), the latest being stage-2 input 6's slot registers behind one
+  clock gate.
+- reset check, Vt share, outline, scan shift (46 chains), idle power (2.72%
+  of full load) and gate idling (every root gate shut within 8 edges).
+
+So every level of the fdc370f build passes: the cluster, the slice and the
+ECO revision signed off, and the project's checks pass. Two of the three
+sign-offs and the checks were started by hand, not by the one ``make
+signoff``.

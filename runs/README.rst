@@ -143,6 +143,10 @@ run                    level    stage reached       RTL      WNS (ps)    TNS (ps
 `slice-route-9`_       slice    final stage         c7424b5  +8.2        0         +2.5 (FF)   -         0    -
 `slice-signoff-21`_    slice    SIGNOFF PASS        c7424b5  +10.0       0         +3.0 (FF)   0         0    1,930
 `repeater-trial-1`_    slice    post-route stage    c7424b5  +4.7        0         +3.7 (FF)   -         0    -
+`eco-13`_              eco      ECO, routed         c7424b5  +58.0       -         +29.3 (FF)  -         0    -
+`eco-signoff-13`_      eco      SIGNOFF PASS        c7424b5  +7.3        0         +2.7 (FF)   0         0    1,953
+`flat-timing-14`_      both     flat                c7424b5  +21.0       0         +1.7 (FF)   -         -    -
+`clock-skew-13`_       slice    clock spread        c7424b5  -           -         -           -         -    -
 =====================  =======  ==================  =======  ==========  ========  ==========  ========  ===  ==========
 
 The placement rows come from the flow at 3eacf04 (cluster) and de05653
@@ -374,3 +378,7 @@ hold stages and give the post-route stage's own timing after its repair.
 .. _slice-route-9: 2026-12-24-xnet-repeaters.rst
 .. _slice-signoff-21: 2026-12-24-xnet-repeaters.rst
 .. _repeater-trial-1: 2026-12-24-xnet-repeaters.rst
+.. _eco-13: 2026-12-24-xnet-repeaters.rst
+.. _eco-signoff-13: 2026-12-24-xnet-repeaters.rst
+.. _flat-timing-14: 2026-12-24-xnet-repeaters.rst
+.. _clock-skew-13: 2026-12-24-xnet-repeaters.rst

@@ -148,9 +148,19 @@ ran at bc704ab, whose cluster files are the same):
 - The slice's sign-off, started by hand on that layout with its own output
   folder, gave SIGNOFF PASS (`slice-signoff-21`): setup +10.0 ps at SS, hold
   +3.0 ps at FF, worst cluster pin slew 36.1 ps, IR 1.32%, DRC and LVS
-  clean, mutants with survivors 5 and 18 only. The ECO revision's sign-off
-  and the project's checks had not run at this commit, so the
-  build does not yet close the rebuild from an empty folder.
+  clean, mutants with survivors 5 and 18 only.
+- The ECO revision built by the same run (`eco-13`: 209 cells added; the
+  grant endpoints read +58.0 ps on the base) gave SIGNOFF PASS in a
+  sign-off started by hand on its layout (`eco-signoff-13`: setup +7.3 ps,
+  hold +2.7 ps, IR 1.32%).
+- The project's checks, run by hand on those sign-off layouts, all pass:
+  flat timing (`flat-timing-14`: func setup +21.0 ps, func hold +3.0 ps,
+  shift hold +1.7 ps, abutted links' hold at least +37.5 ps), clock skew
+  (`clock-skew-13`), reset, Vt share, outline, scan shift, idle power
+  (2.72%) and gate idling.
+
+So every level of that build passes; two of its three sign-offs and the
+checks were started by hand rather than by the one `make signoff`.
 
 The same placement on cluster-make-9's cluster (`repeater-trial-1`) also
 left no pin over its slew limit after routing. Release 1.2 stays the
