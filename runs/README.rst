@@ -147,6 +147,9 @@ run                    level    stage reached       RTL      WNS (ps)    TNS (ps
 `eco-signoff-13`_      eco      SIGNOFF PASS        c7424b5  +7.3        0         +2.7 (FF)   0         0    1,953
 `flat-timing-14`_      both     flat                c7424b5  +21.0       0         +1.7 (FF)   -         -    -
 `clock-skew-13`_       slice    clock spread        c7424b5  -           -         -           -         -    -
+`provision-trial-4`_   slice    global routing      c7424b5  +3.3        0         -7.5 (FF)   -         -    -
+`default-check-1`_     slice    tree stage          c7424b5  -           -         -           -         -    -
+`provision-trial-5`_   slice    SIGNOFF FAIL        c7424b5  +5.6        0         -3.3 (FF)   0         0    1,900
 =====================  =======  ==================  =======  ==========  ========  ==========  ========  ===  ==========
 
 The placement rows come from the flow at 3eacf04 (cluster) and de05653
@@ -382,3 +385,6 @@ hold stages and give the post-route stage's own timing after its repair.
 .. _eco-signoff-13: 2026-12-24-xnet-repeaters.rst
 .. _flat-timing-14: 2026-12-24-xnet-repeaters.rst
 .. _clock-skew-13: 2026-12-24-xnet-repeaters.rst
+.. _provision-trial-4: 2026-12-24-port-balance.rst
+.. _default-check-1: 2026-12-24-port-balance.rst
+.. _provision-trial-5: 2026-12-24-port-balance.rst
