@@ -82,33 +82,6 @@ proc cluster_hold {cluster} {
   return $hold
 }
 
-proc cluster_setup {cluster} {
-  set setup 1e9
-  foreach pin [get_pins -of_objects $cluster] {
-    set name [get_property $pin lib_pin_name]
-    if {$name eq "clk" || [string match scan_* $name] || [get_property $pin direction] ne "input"} continue
-    set slack [get_property $pin slack_max]
-    if {$slack ne "" && $slack < $setup} { set setup $slack }
-  }
-  return $setup
-}
-
-# Size the pin driver of a cluster that stands late
-# The tree stage's trim buffers and the pin drivers are LVT already, so a
-# cluster that routing made later than its estimate cannot move earlier by a
-# swap. In the build of dd3fba9 from an empty folder, cluster 1 stood +18.4
-# ps after the top's mean at SS on the tree stage's estimate and +33.2 ps
-# after routing, over the 30 ps within which the clock-skew check holds each
-# cluster (specification, the X-net and spine budgets). Its pin driver, a
-# BUFx4 with the pin's 14 fF and 46 ps of delay at SS, is sized up a step at
-# a time while the cluster stands more than 26 ps after the mean, and a step
-# is taken back when it leaves the worst setup slack at the cluster's data
-# pins under 8 ps: moving a cluster earlier costs setup at its inputs. The
-# final stage legalizes the sized driver and routes its nets again.
-set late_limit 26.0
-set late_setup 8.0
-set driver_sizes {BUFx4 BUFx6f BUFx6f BUFx8 BUFx8 BUFx12}
-
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
 set bias 12.0
@@ -131,25 +104,6 @@ foreach pin [get_pins -hierarchical g_cluster*/clk] {
     }
     set offset $moved
     set hold $moved_hold
-  }
-  set driver [lindex [branch_buffers $pin] 0]
-  while {$offset > $late_limit && $driver ne ""} {
-    set master [[$driver getMaster] getName]
-    if {![regexp {^(\w+?)_ASAP7_75t_(\w+)$} $master -> size flavor] || ![dict exists $driver_sizes $size]} break
-    set cell [get_cells [$driver getName]]
-    replace_cell $cell [lindex [get_lib_cells */[dict get $driver_sizes $size]_ASAP7_75t_$flavor] 0]
-    set moved [cluster_offset $pin]
-    set setup [cluster_setup $cluster]
-    if {$moved >= $offset || $setup < $late_setup} {
-      replace_cell $cell [lindex [get_lib_cells */$master] 0]
-      puts [format "postroute: %s driver %s left at %s: %+.1f ps and %.1f ps of setup at its pins a size up" \
-        [get_full_name $pin] [$driver getName] $master $moved $setup]
-      break
-    }
-    puts [format "postroute: %s driver %s sized from %s to %s: %+.1f ps, setup %.1f ps at its pins" \
-      [get_full_name $pin] [$driver getName] $master [[$driver getMaster] getName] $moved $setup]
-    set offset $moved
-    set hold [cluster_hold $cluster]
   }
   puts [format "postroute: %s registers %+.1f ps against the top's mean at SS, %+.1f ps before the swaps, worst hold %.1f ps at its pins" \
     [get_full_name $pin] $offset $start $hold]
