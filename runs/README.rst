@@ -150,6 +150,16 @@ run                    level    stage reached       RTL      WNS (ps)    TNS (ps
 `provision-trial-4`_   slice    global routing      c7424b5  +3.3        0         -7.5 (FF)   -         -    -
 `default-check-1`_     slice    tree stage          c7424b5  -           -         -           -         -    -
 `provision-trial-5`_   slice    SIGNOFF FAIL        c7424b5  +5.6        0         -3.3 (FF)   0         0    1,900
+`cluster-make-11`_     cluster  GDS, from empty     c7424b5  +8.9        0         +5.0 (FF)   -         0    -
+`cluster-signoff-15`_  cluster  SIGNOFF PASS        c7424b5  +8.6        0         +5.1 (FF)   0         0    3,887
+`slice-route-10`_      slice    final stage         c7424b5  +6.0        0         +1.3 (FF)   -         0    -
+`eco-14`_              eco      ECO, routed         c7424b5  +77.8       -         +28.2 (FF)  -         0    -
+`slice-signoff-22`_    slice    SIGNOFF PASS        c7424b5  +5.2        0         +0.7 (FF)   0         0    1,911
+`eco-signoff-14`_      eco      SIGNOFF FAIL        c7424b5  -1.2        -1.2      +1.6 (FF)   0         0    1,934
+`checks-early-1`_      both     project checks      c7424b5  -           -         -           -         -    -
+`flat-timing-15`_      both     flat                c7424b5  +16.1       0         -3.0 (FF)   -         -    -
+`clock-skew-14`_       slice    clock spread        c7424b5  -           -         -           -         -    -
+`size-trial-1`_        slice    post-route stage    c7424b5  -           -         -           -         -    -
 =====================  =======  ==================  =======  ==========  ========  ==========  ========  ===  ==========
 
 The placement rows come from the flow at 3eacf04 (cluster) and de05653
@@ -388,3 +398,13 @@ hold stages and give the post-route stage's own timing after its repair.
 .. _provision-trial-4: 2026-12-24-port-balance.rst
 .. _default-check-1: 2026-12-24-port-balance.rst
 .. _provision-trial-5: 2026-12-24-port-balance.rst
+.. _cluster-make-11: 2026-12-24-make-signoff-dd3fba9.rst
+.. _cluster-signoff-15: 2026-12-24-make-signoff-dd3fba9.rst
+.. _slice-route-10: 2026-12-24-make-signoff-dd3fba9.rst
+.. _eco-14: 2026-12-24-make-signoff-dd3fba9.rst
+.. _slice-signoff-22: 2026-12-24-make-signoff-dd3fba9.rst
+.. _eco-signoff-14: 2026-12-24-make-signoff-dd3fba9.rst
+.. _checks-early-1: 2026-12-24-make-signoff-dd3fba9.rst
+.. _flat-timing-15: 2026-12-24-make-signoff-dd3fba9.rst
+.. _clock-skew-14: 2026-12-24-make-signoff-dd3fba9.rst
+.. _size-trial-1: 2026-12-24-make-signoff-dd3fba9.rst

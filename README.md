@@ -21,200 +21,105 @@ executes it under its own activity mask.
 | [doc/design_review.rst](doc/design_review.rst) | review findings and the runs that cover them |
 | [runs/](runs/README.rst) | the runs table and a record of each run that decided something |
 
+## State at this commit
+
+**Release 1.2** (below) stays the signed-off release: its run gave SIGNOFF
+PASS on the cluster, the slice and the ECO revision, and every project check
+passed, on a build that `make` updated stage by stage. Two builds from an
+empty folder have been made since on the same flow (fdc370f, whose slice and
+cluster files equal dd3fba9's):
+
+- **The build of fdc370f** (runs/2026-12-24-xnet-repeaters.rst) passed at
+  every level: `cluster-signoff-14` (+9.1 / +4.4 ps), `slice-signoff-21`
+  (+10.0 / +3.0 ps), `eco-signoff-13` (+7.3 / +2.7 ps) and all the
+  project's checks (`flat-timing-14`: func setup +21.0 ps, hold +3.0 ps,
+  shift hold +1.7 ps; `clock-skew-13`). `make signoff` built it and gave
+  the cluster's verdict; the slice's and the ECO's sign-offs and the checks
+  were started by hand, with the same commands, on the databases it built.
+- **One `make signoff` at dd3fba9** (runs/2026-12-24-make-signoff-dd3fba9.rst)
+  did not pass at every level. The cluster passed (`cluster-signoff-15`:
+  +8.6 / +5.1 ps) and so did the slice (`slice-signoff-22`: SIGNOFF PASS,
+  +5.2 / +0.7 ps, port registers within 56.4 ps of the mean against 58.8);
+  the ECO revision missed setup by 1.2 ps on one path
+  from its own refusal counter (`eco-signoff-14`); flat timing missed hold at
+  FF at cluster 1's memory write data from the X-net (-1.2 ps func, -3.0 ps
+  shift; `flat-timing-15`), and the clock-skew check found cluster 1's
+  registers +33.2 ps after the top's mean at SS against 30 ps
+  (`clock-skew-14`). The last two have one cause: routing put cluster 1's
+  branch 14.8 ps later than the tree stage's estimate, on top of a trim that
+  comes in 24 ps steps. Reset, Vt share, outline, scan shift, idle power
+  (2.72%) and gate idling passed (`checks-early-1`).
+
+So the flow does not yet reproduce a passing build in every run: the
+cluster's routing differs from run to run, and the tree stage leaves no
+room for the spread that routing adds to a cluster's branch. What comes next
+is in the open list below.
+
+## Earlier releases and runs
+
+Each line names its record in [runs/](runs/README.rst).
+
+- **Release 1.1** (15164e7, runs/2026-12-23-hold-and-skew.rst): SIGNOFF PASS
+  on the cluster, the slice and the ECO revision; flat timing and clock skew
+  failed then.
+- **After release 1.1** (runs/2026-12-23-spine-balance.rst): three slice
+  builds with the spine balancing and the ECO provision's tightening missed
+  setup or hold at the clusters' X-net inputs by 2.9 to 6.8 ps
+  (`slice-signoff-11` to `-13`); the flow had read those paths about 15 ps
+  better than sign-off.
+- **Release 1.2** (runs/2026-12-23-reference-register.rst, flow of 8b1f7ac):
+  SIGNOFF PASS on the cluster (`cluster-signoff-9`), the slice
+  (`slice-signoff-17`) and the ECO revision (`eco-signoff-10a`), with the
+  project's checks passing, on a build that `make` had updated stage by
+  stage rather than rebuilt from an empty folder. Its two fixes: every slice
+  stage reads the constraints again after each estimate, so that the port
+  budgets' reference register is chosen on the session's arrivals (53b5256),
+  and a slew check of sign-off's kind after the final stage's reroute
+  (8b1f7ac).
+- **Builds from an empty folder after release 1.2**
+  (runs/2026-12-23-empty-folder-builds.rst): at 3dd562d the slice missed
+  setup by 0.24 ps (`slice-signoff-18`); at d711d6f, with the provision's
+  tightening, by 3.9 ps, and the port registers' clock spread by 4.1 ps
+  (`slice-signoff-19`).
+- **Setup check and edge straps** (runs/2026-12-24-edge-straps.rst): the
+  final stage's setup check with threshold-voltage swaps (34fd209), and M5
+  straps that start 1.5 um from the north and south edges, where the router
+  had stalled at 21 to 25 violations (4b21674).
+- **The build from an empty folder at 9c56fb4**
+  (runs/2026-12-24-rebuild-9c56fb4.rst): 18 far cluster pins over their
+  slew limit after routing; the final stage's splits for them cost the worst
+  X-net input 20 ps (`slice-signoff-20`, -12.9 ps).
+- **Two repeaters on the far X-net branches** (fdc370f,
+  runs/2026-12-24-xnet-repeaters.rst): behind one halfway repeater the last
+  63 um of each far branch coupled to its neighbours (up to 45% more
+  capacitance than the estimate). With two repeaters the build from an empty
+  folder passed at every level: `cluster-signoff-14`, `slice-signoff-21`
+  (+10.0 / +3.0 ps), `eco-signoff-13` (+7.3 / +2.7 ps) and the project's
+  checks (`flat-timing-14`, `clock-skew-13`), two of the sign-offs and the
+  checks started by hand on the databases that `make` built.
+- **Late port register branches** (e24f4ee, runs/2026-12-24-port-balance.rst):
+  with `SLICE_PORT_BALANCE=1` (on with the ECO provision's tightening) the
+  tree stage moves a clock gate whose port registers stand more than 30 ps
+  after the mean to an earlier net of its branch. The provision's fifth
+  trial then held the port registers within 28.4 ps of the mean (limit 58.8
+  ps) and kept 145.5 ps on the grant endpoints, and missed hold by 2.5 /
+  3.3 ps at cluster 3's X-net inputs (`provision-trial-5`). Off by default;
+  with the defaults the tree stage's database is unchanged byte for byte.
+
+
 ## Release 1.2
 
 Release 1.2 is the commit that records the release run in
 runs/2026-12-23-reference-register.rst. Its figures come from the flow of
-8b1f7ac; the commits after it change the flow as the sections below say,
-and no run of a later flow has yet passed at every level. `signoff run`
-gives SIGNOFF PASS on the cluster (`cluster-signoff-9`), the slice
-(`slice-signoff-17`) and the ECO revision (`eco-signoff-10a`), and the
-project's checks pass, flat timing (`flat-timing-11`) and clock skew
-(`clock-skew-10`) included.
-
-How the run was laid out: `make` rebuilt the stages whose inputs had changed,
-in a build folder that held the earlier runs' databases. The cluster is
-cluster-make-5, which `make signoff` built from an empty build folder at
-f526d83; its flow files have not changed since, except the view code shared
-with the slice (35f4870), which wrote the views that the slice used. The
-slice's stages up to the scan stitch come from the third run after release
-1.1 (b071a8c), whose inputs have not changed since. The tree stage through
-the post-route stage were built at 53b5256 with `SLICE_SPINE_BALANCE=1`, now
-the default; those files differ from 8b1f7ac's only in comments. The final
-stage on, the ECO, the views and the sign-offs were built at 8b1f7ac. No
-single `make signoff` from an empty build folder has been run on this flow.
-
-Two changes made the difference (record runs/2026-12-23-reference-register.rst):
-
-- **The port budgets' reference register.** Every port budget counts from the
-  register that `at_mean_arrival` finds nearest the mean clock arrival. That
-  register is found when the constraints are read. The final and global-route
-  stages read them before any parasitics, so the flow's reference at SS stood
-  11.5 ps early: the flow read the worst X-net input at +12.1 ps where
-  sign-off read -2.9 ps, and the global-route repair under-repaired those
-  inputs. Every slice stage and both ECO sessions now read the constraints
-  again after each estimate or extraction (53b5256).
-- **A slew check after the final stage's reroute.** The reroute around the
-  final stage's splits and sizes gave neighbouring X-net branches new wires,
-  with up to 10 ps more slew at cluster pins. A session of sign-off's kind
-  (flow/slice/final_check.tcl) now lists every pin over its limit less 2 ps,
-  and the final stage repairs those pins, three rounds at most (8b1f7ac).
-
-With the reference right, the spine balancing that had failed sign-off in
-the first run after release 1.1 now meets it, so it is on by default again.
-
-## After release 1.2: builds from an empty build folder
-
-Two runs of `make signoff` from an empty build folder followed release 1.2
-(record runs/2026-12-23-empty-folder-builds.rst). Neither passed the slice's
-sign-off, so release 1.2 above stays the signed-off release.
-
-- At 3dd562d, the release flow: the cluster passed (`cluster-signoff-10`,
-  +12.3 / +5.5 ps) and the ECO revision passed (`eco-signoff-11`, +1.0 /
-  +5.2 ps), but the slice missed setup by 0.24 ps at one X-net input
-  (`slice-signoff-18`). The grant endpoints kept 70.7 ps (`eco-11`).
-- At d711d6f, with the ECO provision's tightening on: the same cluster,
-  byte for byte in its views; the grant endpoints kept 138.6 ps (`eco-12`),
-  but the slice missed setup by 3.9 ps and the port registers' clock spread
-  by 4.1 ps (`slice-signoff-19`), and the ECO revision by 5.6 ps. The
-  tightening is off by default again.
-- Both misses are an east spine input crossing to cluster 3's south-west
-  pins through a wire that the final stage split for the slew at the cluster
-  pin, with no setup timing after the split.
-- The project's checks, run by hand on each build's sign-off layouts, pass
-  on both: flat timing (`flat-timing-12`: setup +8.7 ps, hold +2.9 ps;
-  `flat-timing-13`: +5.2 and +3.5 ps), clock skew (`clock-skew-11`, `-12`),
-  reset, Vt share, outline, scan shift, gate idle and idle power (2.73%).
-
-On release 1.2's cluster, a trial with the tightening on passed the slice's
-and the ECO's sign-off and kept 167.5 ps on the grant endpoints
-(`provision-trial-2`); flat timing read its shift-mode hold at FF at -0.4 ps.
-It needed a new retry in the hold stage: when the router stops on a pin
-without an access point (DRT-1231), the stage runs again with that pin's
-cell's nets freed (cde27d6).
-
-## After the builds from an empty folder: setup check, edge straps
-
-Record runs/2026-12-24-edge-straps.rst. Two flow changes followed:
-
-- **A setup check after the final stage's splits (34fd209).** The final
-  stage's check session now also lists every endpoint under 3 ps of setup
-  at SS and the RVT cells on its worst path. Sessions in func and shift,
-  each with both corners, make the LVT swaps and take back any that leaves
-  its cell with less than 12 ps of hold. Up to three rounds; nothing is
-  routed again, since the swaps keep the footprint.
-- **The M5 straps at the north and south edge pins (4b21674).** The first
-  `make signoff` from an empty folder at 34fd209 ran on a replaced machine.
-  Its cluster passed sign-off (`cluster-signoff-12`: +8.6 / +5.1 ps, where
-  the same flow files read +12.3 / +5.5 ps on the earlier machine). Its
-  slice's detailed routing stalled at 21 to 25 violations (`slice-route-6`),
-  all on M5 where straps ended 56 nm past the south edge pins on their
-  tracks. Each such strap now starts 1.5 um from its edge, and the slice
-  rebuilt from its power grid stage on the same cluster routed to 0
-  violations (`slice-route-7`; not a build from an empty folder).
-
-In that slice's final stage, the new setup check found one X-net input at
--0.57 ps after the splits (cluster 3's `xnet_sw_in[2]`, the kind that
-failed `slice-signoff-18` and `-19`), swapped two buffers on its path to
-LVT with 13.1 ps of hold or more kept, and the next check found no endpoint
-under 3 ps. Sign-off's timing groups alone then failed the parasitics item:
-the two swaps, made inside the router's incremental mode with no detailed
-route after them, had lost the wires of their four nets. Since the commit
-after 4b21674 every threshold-voltage swap of the final stage is made with
-that mode closed (a session on the hold stage's database kept the wires
-that way and lost them the other way); the final stage has not run again
-since. No sign-off judged a full slice in this work, so release 1.2 stays
-the signed-off release.
-
-## Two repeaters on the far X-net branches (fdc370f)
-
-Record runs/2026-12-24-xnet-repeaters.rst. Behind one halfway repeater the
-last 63 um of each far X-net branch ran beside the other branches of its
-word, and extraction gave it up to 45% more capacitance than the
-global-route estimate. In the build of 9c56fb4 this put 18 far cluster
-pins over the 40 ps slew limit after routing, and the splits that mended
-them cost the worst X-net input 20 ps (`slice-signoff-20`, -12.9 ps).
-Since fdc370f a branch longer than 90 um gets two repeaters, at a third and
-two thirds of the way.
-
-`make -j3 signoff` from an empty build folder at fdc370f (its cluster stages
-ran at bc704ab, whose cluster files are the same):
-
-- The cluster passed sign-off (`cluster-signoff-14`: setup +9.1 ps, hold
-  +4.4 ps).
-- The slice routed to 0 violations. After routing no cluster pin was over
-  its slew limit, so nothing was sized or split, and the final stage's
-  setup check found no endpoint under 3 ps (`slice-route-9`).
-- The slice's sign-off, started by hand on that layout with its own output
-  folder, gave SIGNOFF PASS (`slice-signoff-21`): setup +10.0 ps at SS, hold
-  +3.0 ps at FF, worst cluster pin slew 36.1 ps, IR 1.32%, DRC and LVS
-  clean, mutants with survivors 5 and 18 only.
-- The ECO revision built by the same run (`eco-13`: 209 cells added; the
-  grant endpoints read +58.0 ps on the base) gave SIGNOFF PASS in a
-  sign-off started by hand on its layout (`eco-signoff-13`: setup +7.3 ps,
-  hold +2.7 ps, IR 1.32%).
-- The project's checks, run by hand on those sign-off layouts, all pass:
-  flat timing (`flat-timing-14`: func setup +21.0 ps, func hold +3.0 ps,
-  shift hold +1.7 ps, abutted links' hold at least +37.5 ps), clock skew
-  (`clock-skew-13`), reset, Vt share, outline, scan shift, idle power
-  (2.72%) and gate idling.
-
-So every level of that build passes; two of its three sign-offs and the
-checks were started by hand rather than by the one `make signoff`.
-
-The same placement on cluster-make-9's cluster (`repeater-trial-1`) also
-left no pin over its slew limit after routing. Release 1.2 stays the
-signed-off release until one `make signoff` passes at every level.
-
-## The build from an empty folder at 9c56fb4
-
-Record runs/2026-12-24-rebuild-9c56fb4.rst. `make -j3 signoff` from an
-empty build folder at 9c56fb4, on the replaced machine:
-
-- The cluster passed sign-off (`cluster-signoff-13`: setup +10.2 ps, hold
-  +4.3 ps). Its logs equal cluster-make-8's up to global routing; the
-  detailed router's track assignment is the first step that differs.
-- The slice routed to 0 violations in 3,057 s (`slice-route-8`). The stage
-  after the hold stage read setup +7.73 ps. The final stage's splits and
-  sizes for the slew at cluster pins then cost cluster 3's and cluster 0's
-  X-net inputs 15 to 20 ps: its setup check read -12.92 ps at cluster 3's
-  `xnet_sw_in[11]` at SS, and -8.93 and -0.12 ps at two more. One LVT swap
-  mended a fourth (cluster 0's `xnet_sw_in[6]`, to +0.93 ps); no swap on the
-  worst path keeps 12 ps of hold.
-- The slice's sign-off, started by hand on the final stage's layout, read
-  the same: setup -12.9 ps at SS in func, 3 endpoints (`slice-signoff-20`);
-  hold +4.1 ps, parasitics, slew and the clock spread passed. Its DRC, LVS,
-  IR and mutant items, the ECO revision's sign-off and the project's checks
-  had not ended when this was written.
-
-Beside it, the slice with the provision's tightening on cluster-make-8
-(`provision-trial-3`) kept 163.3 ps on the grant endpoints and failed
-sign-off on one cluster pin's slew (40.92 ps, limit 40) and on the port
-registers' clock spread (70.5 ps, limit 58.8: stage-2 input 5's slot
-registers, on one late gated branch). Release 1.2 stays the signed-off
-release.
-
-## Release 1.1
-
-Release 1.1 is commit 15164e7, the commit of the release run recorded in
-runs/2026-12-23-hold-and-skew.rst. That run rebuilt by `make` every stage
-whose inputs changed since release 1.0 (2337348): the slice from its hold
-lists on, the ECO, the views and the three sign-offs; the cluster and the
-slice's stages up to routing have the inputs of release 1.0, whose run built
-them by `make signoff` from an empty build folder
-(runs/2026-12-22-release.rst). The record says how the run was laid out and
-restarted. `signoff run` gives SIGNOFF PASS on the cluster, the slice and the ECO revision. The project's flat-timing and clock-skew checks
-still fail, so the design is not signed off as a whole; those two and the
-allocator's slack provision are open (below).
-
-## After release 1.1
-
-Three runs of `make signoff` followed release 1.1 (record
-runs/2026-12-23-spine-balance.rst), with the spine balancing and the ECO
-provision's tightening on and off. None of them passed the slice's sign-off:
-setup -6.8, -2.9 ps or hold -5.2 ps at the clusters' X-net inputs
-(`slice-signoff-11` to `-13`). The flow's own timing had read the worst path
-about 15 ps better than sign-off; Release 1.2 above gives the cause.
+8b1f7ac. `signoff run` gives SIGNOFF PASS on the cluster
+(`cluster-signoff-9`), the slice (`slice-signoff-17`) and the ECO revision
+(`eco-signoff-10a`), and the project's checks pass, flat timing
+(`flat-timing-11`) and clock skew (`clock-skew-10`) included. The cluster
+is cluster-make-5, built by `make signoff` from an empty build folder at
+f526d83; the slice's stages came from runs at b071a8c and 53b5256 whose
+inputs had not changed, and the final stage on, the ECO, the views and the
+sign-offs were built at 8b1f7ac (record of that run). runs/signoff.csv holds
+its recorded figures.
 
 ## Targets and results
 
@@ -247,7 +152,7 @@ on 4b21674 (about 6 to 8 minutes each), and on 213b4c3, bc704ab and fdc370f
 | static IR drop, slice | 2% (the slice's share) | 1.32% | met | `slice-signoff-17` |
 | flat timing, abutted copies | no negative slack | func setup +14.3 ps (SS), func hold +2.5 ps (FF), shift hold +0.5 ps (FF); every abutted link passes (hold at least +37.1 ps) | met | `flat-timing-11` |
 | cluster and spine register skew | within 30 ps of the top's mean | clusters +4.5 to +19.5 ps (SS), +10.6 to +16.6 ps (FF); spine registers -21.6 to +16.1 ps (SS), -13.6 to +9.8 ps (FF) | met | `clock-skew-10` |
-| stage-2 grant slack (first ECO) | at least 120 ps on the base | +61.4 ps on the release base (the flow's extraction; release 1.1 +100.7 ps); with `SLICE_ECO_PROVISION=1`, off by default, +167.5 ps on a slice that passed sign-off and +138.6 ps on one that did not | open | `eco-10`, `provision-trial-2`, `eco-12` |
+| stage-2 grant slack (first ECO) | at least 120 ps on the base | +61.4 ps on the release base (the flow's extraction); +58.0 ps (fdc370f) and +77.8 ps (dd3fba9) from an empty folder; with `SLICE_ECO_PROVISION=1`, off by default, +167.5 ps on a slice that passed sign-off and +145.5 ps on one that missed hold by 3.3 ps | open | `eco-10`, `eco-13`, `eco-14`, `provision-trial-2`, `provision-trial-5` |
 | cluster utilization, channel | 46% start, at most 12 um | 45.5% placed, 51.5% routed; channel 11.90 um | met | `cluster-signoff-5`, `make check-outline` |
 | SLVT share per level | at most 28% | cluster 1.6%, slice 0.0% | met | `make vt-share` |
 | idle power | at most 15% of full load | 2.72% on the routed netlists with their SPEF | met | `make idle-power` |
@@ -297,24 +202,34 @@ idle power and gate idling.
 Open, each with its figure and cause in its run record:
 
 - No single `make signoff` from an empty build folder has passed at every
-  level yet. Every such run up to 9c56fb4 missed the slice's setup at X-net
-  inputs behind the final stage's splits for the slew at cluster pins: by
-  0.24 ps at 3dd562d (`slice-signoff-18`), by 3.9 ps at d711d6f with the
-  provision's tightening (`slice-signoff-19`), and by 12.9 ps at 9c56fb4
-  (`slice-signoff-20`). The cause was the coupling of the 63 um segments
-  behind one halfway repeater; with two repeaters (fdc370f) the cluster and
-  the slice built from an empty folder both gave SIGNOFF PASS
-  (`cluster-signoff-14`, `slice-signoff-21`, +10.0 / +3.0 ps). The ECO
-  revision's sign-off and the project's checks on that build are open (Two
-  repeaters on the far X-net branches, above).
+  level and check yet. The build of fdc370f passed everything with two
+  sign-offs and the checks started by hand; the one `make signoff` at
+  dd3fba9 missed the ECO revision's setup (-1.2 ps), flat timing's hold at
+  cluster 1's inputs (-3.0 ps shift, -1.2 ps func) and the clock-skew
+  check (cluster 1 at +33.2 ps, limit 30). Record
+  runs/2026-12-24-make-signoff-dd3fba9.rst.
+- The tree stage trims each cluster's branch in whole delay buffers of
+  about 24 ps, so a cluster lands 0 to +24 ps after the top's mean on its
+  estimate, and routing has added up to 14.8 ps to a branch since
+  (cluster 1 in the build of dd3fba9). The post-route stage can move a
+  cluster earlier only by an LVT swap, and cluster 1's branch was LVT
+  already. Sizing its pin driver after routing moved it to +18.7 ps but
+  left its X-net inputs at -13.6 ps of setup (`size-trial-1`), since
+  the repairs before routing had worked against the late clock; the trim
+  needs finer steps and an allowance for routing.
+- The ECO script places its guard cells at size x1 and has no setup repair
+  after its routing: in eco-14 a refusal counter flop drove six loads and
+  one NAND2x1 eight, and the path to the router's clock gate missed setup by
+  1.2 ps in sign-off (the ECO's own timing read -1.2 ps too).
 - The base keeps 61.4 ps of setup slack on the allocator's grant endpoints
-  (`eco-10`; 100.7 ps in release 1.1), where the specification's ECO
-  provision asks for 120 ps. The repairs' tightening (`SLICE_ECO_PROVISION=1`)
-  kept 152.6 and 155.0 ps (`eco-7`, `eco-8`), in runs whose slice failed
-  sign-off for other reasons. On release 1.2's flow and cluster it passed
-  the slice's and the ECO's sign-off and kept 167.5 ps (`provision-trial-2`),
-  with flat timing's shift-mode hold at -0.4 ps; from an empty folder it
-  kept 138.6 ps and failed the slice's sign-off (`slice-signoff-19`).
+  in release 1.2 (`eco-10`), 58.0 ps in the build of fdc370f (`eco-13`)
+  and 77.8 ps at dd3fba9 (`eco-14`), where the specification's ECO
+  provision asks for 120 ps. The repairs' tightening (`SLICE_ECO_PROVISION=1`,
+  off by default) kept 138.6 to 167.5 ps in five trials; the two builds
+  from an empty folder with it failed the port registers' clock spread,
+  which the late-branch balancing of e24f4ee mends (28.4 ps, limit 58.8, in
+  `provision-trial-5`, which kept 145.5 ps), and that trial missed hold by
+  2.5 / 3.3 ps at cluster 3's X-net inputs (runs/2026-12-24-port-balance.rst).
 - The hold stage gives a cluster input short of setup slack fewer buffers
   than its 10 ps target asks for; provision-trial-2's flat timing missed
   shift-mode hold by 0.4 ps at such a pin (3.4 ps below the hierarchical
@@ -331,7 +246,10 @@ Open, each with its figure and cause in its run record:
   makes; the check's list (`build/slice/final_check_N.txt`) holds it.
 - The slice's hand-off views count the SDC's 4 fF output load on top of the
   chip's in every clock-to-output arc, 5.3 to 7.2 ps at FF (integration
-  notes, "Deliverables").
+  notes, "Deliverables"). Removing the SDC's `set_load` before
+  `write_timing_model` left the fast view the same line for line, in a
+  trial before release 1.2 and again on the build of fdc370f, so the cause
+  is elsewhere and open.
 - The cluster's detailed routing does not repeat exactly. The release 1.0
   run placed every cell where cluster-make-3 did and routed it differently
   (setup +12.3 against +10.3 ps, both SIGNOFF PASS); cluster-make-6 and -7,
@@ -367,11 +285,10 @@ Open, each with its figure and cause in its run record:
   (and the register's output stuck at 1 failed all ten). No test was added.
 
 `signoff run` signs off the cluster, the slice and the ECO revision of
-release 1.2, and the project's checks pass on the same layouts. The ECO
-provision and a passing rebuild of the whole design from an empty build
-folder stay open: every such rebuild so far missed the slice's setup
-(`slice-signoff-18` by 0.24 ps, `slice-signoff-19` by 3.9 ps, and
-`slice-route-8`'s final stage by 12.9 ps).
+release 1.2, and the project's checks pass on the same layouts; the build of
+fdc370f from an empty folder passed them all as well, with two sign-offs and
+the checks started by hand. The ECO provision and one `make signoff` from an
+empty build folder that passes at every level and check stay open.
 
 ## Tools
 
@@ -423,7 +340,9 @@ as well, up to three runs (flow/slice/access_pins.sh, flow/slice/reroute.tcl);
 without such a stop the stage runs once, as before. The tree stage balances the
 spine registers' branches unless `SLICE_SPINE_BALANCE=0`, and
 `SLICE_ECO_PROVISION=1` has the repairs keep the ECO provision at the grant
-endpoints (off by default). The project's own checks are `make
+endpoints (off by default); `SLICE_PORT_BALANCE`, which follows it unless
+given, has the tree stage move clock gates whose port registers stand more
+than 30 ps after the mean to an earlier net of their branch. The project's own checks are `make
 reset-xcheck flat-timing clock-skew vt-share check-outline scan-shift
 idle-power gate-idle`.
 
