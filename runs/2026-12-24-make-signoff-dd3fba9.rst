@@ -141,7 +141,7 @@ Not run or not ended
 --------------------
 
 ``make signoff``'s last step, ``make -k checks``, had started when the
-session stopped, and the stop ended it; the checks' figures above come from
+work stopped, and the stop ended it; the checks' figures above come from
 the same scripts run by hand on the same files (checks-early-1,
 flat-timing-15, clock-skew-14). runs/signoff.csv keeps release 1.2's
 figures: this run's ``--record`` wrote its own copy in the clone, which was

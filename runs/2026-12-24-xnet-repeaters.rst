@@ -182,7 +182,7 @@ placement and leaves the estimate as it is.
 The ECO revision and the project's checks on the same build
 -----------------------------------------------------------
 
-The next session ran them by hand in the same folder, on the databases that
+They were later run by hand in the same folder, on the databases that
 ``make signoff`` had built at fdc370f (nothing was rebuilt: ``make -n
 eco-signoff`` listed only the sign-off command).
 
