@@ -45,13 +45,26 @@ set_output_delay {*}$core -max 353 $spine_outputs
 set_output_delay {*}$core -min 0 $spine_outputs
 
 # Budget the X-net on all four edges
-# At the slice edge an X-net path has 470 ps inside the slice. The top's ring
-# takes 70 ps of it (port buffers and reordering tracks 40 ps, port register
-# skew 30 ps), so the outside is the slice's 706 ps plus 70 ps. Paths between
-# clusters then have 411 ps left for the channel.
+# The slice keeps 405 ps inside for its X-net outputs and 345 ps on the row
+# words next to the spine (slice rows 2 and 3). Its ring takes 70 ps of that
+# (port buffers and reordering tracks 40 ps, port register skew 30 ps), so a
+# cluster output keeps 335 ps inside (806 ps outside), and the west word of
+# local row 2, which is slice row 2 or 3 wherever the cluster sits, 275 ps
+# (866 ps outside). Inputs keep 365 ps inside (776 ps outside), which leaves
+# the slice 100 ps of its 465 ps from its port to the cluster's pin. Between
+# two clusters a path uses 335 + 365 ps and leaves 441 ps for the channel.
 set xnet_inputs [get_ports -filter "direction == input" xnet_*]
 set xnet_outputs [get_ports -filter "direction == output" xnet_*]
+set row2_west_outputs {}
+for {set bit 64} {$bit < 96} {incr bit} {
+  lappend row2_west_outputs "xnet_w_out\[$bit\]"
+}
+set other_xnet_outputs {}
+foreach port $xnet_outputs {
+  if {[get_full_name $port] ni $row2_west_outputs} { lappend other_xnet_outputs [get_full_name $port] }
+}
 set_input_delay {*}$core -max 776 $xnet_inputs
 set_input_delay {*}$core -min 0 $xnet_inputs
-set_output_delay {*}$core -max 776 $xnet_outputs
+set_output_delay {*}$core -max 806 [get_ports $other_xnet_outputs]
+set_output_delay {*}$core -max 866 [get_ports $row2_west_outputs]
 set_output_delay {*}$core -min 0 $xnet_outputs

@@ -47,9 +47,19 @@ set_input_delay {*}$scan -max 353 $spine_inputs
 set_input_delay {*}$scan -min 0 $spine_inputs
 set_output_delay {*}$scan -max 353 $spine_outputs
 set_output_delay {*}$scan -min 0 $spine_outputs
+# X-net budgets as in the functional constraints
 set xnet_inputs [get_ports -filter "direction == input" xnet_*]
 set xnet_outputs [get_ports -filter "direction == output" xnet_*]
+set row2_west_outputs {}
+for {set bit 64} {$bit < 96} {incr bit} {
+  lappend row2_west_outputs "xnet_w_out\[$bit\]"
+}
+set other_xnet_outputs {}
+foreach port $xnet_outputs {
+  if {[get_full_name $port] ni $row2_west_outputs} { lappend other_xnet_outputs [get_full_name $port] }
+}
 set_input_delay {*}$scan -max 776 $xnet_inputs
 set_input_delay {*}$scan -min 0 $xnet_inputs
-set_output_delay {*}$scan -max 776 $xnet_outputs
+set_output_delay {*}$scan -max 806 [get_ports $other_xnet_outputs]
+set_output_delay {*}$scan -max 866 [get_ports $row2_west_outputs]
 set_output_delay {*}$scan -min 0 $xnet_outputs

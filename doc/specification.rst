@@ -316,7 +316,11 @@ pins                        outside (in / out, ps)  inside (ps)  derivation
 ``instr_*``, ``row_*``,     353 / 353               788          spine register at
 ``up_*``, ``dn_*``,                                              the south edge
 ``or_*``, ``rst_n``
-X-net, all edges            776 / 776               365          706 + 70 ps ring
+X-net inputs                776 / -                 365          see below
+X-net outputs               - / 806                 335          slice's 405 - 70 ps
+                                                                 ring
+``xnet_w_out``, local row   - / 866                 275          slice's 345 - 70 ps
+2 (bits 95:64)                                                   ring
 ``scan_*`` (shift)          2,200 / 2,200           -            2,000 + 200 ps top
 ==========================  ======================  ===========  ====================
 
@@ -326,11 +330,22 @@ flip-flop, about 30 ps of port buffer and 12 um of wire, 2 x 30 ps of port
 register skew and 40 ps for the difference between the cluster's abstract and
 the routed block. 353 ps (30% of the period) leaves the top 160 ps of margin.
 
-At the slice edge an X-net path has 470 ps of the period inside the slice. The
-ring takes 70 ps of it (40 ps of port buffers and reordering tracks, 30 ps of
-port register skew), so the cluster's outside is 706 + 70 = 776 ps. Between two
-clusters a path then uses 2 x 365 ps and leaves 411 ps for the channel or the
-spine crossing.
+The X-net budgets follow the slice's split (Port budgets): 405 ps inside
+the slice for an X-net output, 345 ps on the row words next to the spine, and
+465 ps for an input. The ring takes 70 ps of each (40 ps of port buffers and
+reordering tracks, 30 ps of port register skew). A cluster output therefore
+keeps 405 - 70 = 335 ps inside (806 ps outside). The west word of local row 2
+(``xnet_w_out`` bits 95:64) leaves the slice as row 2 or 3 in every
+placement, since the south clusters are mirrored, and keeps 345 - 70 = 275 ps
+(866 ps outside). The other outputs that feed slice ports (``xnet_n_out``,
+``xnet_nw_out`` and rows 0 and 1 of ``xnet_w_out``) and those that feed
+another cluster (``xnet_e_out``, ``xnet_s_out``, ``xnet_se_out``) share the
+335 ps, since the same partition serves all four places. An input keeps 365 ps
+inside (776 ps outside), which leaves the slice 465 - 365 = 100 ps from its
+port register to the cluster's pin, ring included. The path from a port to
+the far cluster's ``xnet_sw_in`` takes about 122 ps (design review, F2); the
+slice's sign-off times it on the cluster's views. Between two clusters a path uses 335 + 365 =
+700 ps and leaves 441 ps for the channel or the spine crossing.
 
 Cluster timing views
 ^^^^^^^^^^^^^^^^^^^^

@@ -735,7 +735,7 @@ foreach pass {1 2} {
 # Delay buffers below each cluster's root gate bring its registers to half
 # a buffer after the top's mean at the slow corner, where setup is judged.
 # The late side serves the X-net inputs, whose diagonal words cross the
-# spine after 706 ps outside, while the cluster's outputs keep about 100
+# spine after 616 ps outside, while the cluster's outputs keep about 100
 # ps. Hold repair then covers the fast corner.
 set trimmed 0
 set skews [cluster_skew]
