@@ -45,13 +45,13 @@ early-slice: slice-synth
 check-floorplan: cluster-place
 	$(MAKE) cluster-check
 
-ci: function reset-xcheck cluster-ci early check-floorplan
+ci: function reset-xcheck reset-xcheck-eco cluster-ci early check-floorplan
 
 # Sign-off of every level and the project's own checks
 # Each sign-off run builds what it judges first. The checks read the signed-off
 # layouts, so they run after the sign-off runs. SIGNOFF_ARGS=--record renews
 # runs/signoff.csv from a release run.
-CHECKS := reset-xcheck flat-timing clock-skew vt-share check-outline scan-shift idle-power gate-idle
+CHECKS := reset-xcheck reset-xcheck-eco flat-timing clock-skew vt-share check-outline scan-shift idle-power gate-idle
 
 checks: $(CHECKS)
 

@@ -1,7 +1,6 @@
 Starvation guard and sticky STARVED bit, against rtl/
-diff -u base_rtl/pea_axi_slave.sv rtl/pea_axi_slave.sv
---- base_rtl/pea_axi_slave.sv	2026-12-22 03:38:13.351341973 +0000
-+++ rtl/pea_axi_slave.sv	2026-12-22 03:38:13.359732355 +0000
+--- base_rtl/pea_axi_slave.sv	2026-12-25 03:16:55.462663395 +0000
++++ rtl/pea_axi_slave.sv	2026-12-25 03:16:55.481467871 +0000
 @@ -43,6 +43,7 @@
    // Router status
    input  logic [7:0] router_input_busy,
@@ -49,9 +48,8 @@ diff -u base_rtl/pea_axi_slave.sv rtl/pea_axi_slave.sv
        default: read_resp = RESP_DECERR;
      endcase
    end
-diff -u base_rtl/pea_router_stage2.sv rtl/pea_router_stage2.sv
---- base_rtl/pea_router_stage2.sv	2026-12-22 03:38:13.352282831 +0000
-+++ rtl/pea_router_stage2.sv	2026-12-22 03:38:17.666867350 +0000
+--- base_rtl/pea_router_stage2.sv	2026-12-25 03:16:55.463528337 +0000
++++ rtl/pea_router_stage2.sv	2026-12-25 03:17:09.119184374 +0000
 @@ -31,7 +31,8 @@
    output logic [7:0] output_held,
    output logic router_active,
@@ -69,13 +67,13 @@ diff -u base_rtl/pea_router_stage2.sv rtl/pea_router_stage2.sv
 +  // A guarded cluster input keeps every other head off the output that its own head is for
 +  logic [CLUSTERS-1:0] guarded;
 +  logic [PORTS-1:0] guard_blocked;
++  logic [CLUSTERS:0][PORTS-1:0] guard_blocked_upto;
 +
-+  always_comb begin
-+    guard_blocked = '0;
-+    for (int k = 0; k < CLUSTERS; k++) begin
-+      guard_blocked = guard_blocked | (guarded[k] ? in_head[k][ROUTE_LO +: PORTS] : '0);
-+    end
++  assign guard_blocked_upto[0] = '0;
++  for (genvar k = 0; k < CLUSTERS; k++) begin : g_guard_blocked
++    assign guard_blocked_upto[k+1] = guard_blocked_upto[k] | (guarded[k] ? in_head[k][ROUTE_LO +: PORTS] : '0);
 +  end
++  assign guard_blocked = guard_blocked_upto[CLUSTERS];
 +
    for (genvar i = 0; i < PORTS; i++) begin : g_request
 +    localparam bit GUARDED_INPUT = (i < CLUSTERS);
@@ -96,7 +94,7 @@ diff -u base_rtl/pea_router_stage2.sv rtl/pea_router_stage2.sv
  
      for (genvar o = 0; o < PORTS; o++) begin : g_output
        assign alloc_request[o][i] = in_not_empty[i] && in_reach[i][o] && (in_is_head[i] ? (route[o] && out_free[o]) : (current_q[o] && !out_full[o]));
-@@ -176,6 +195,42 @@
+@@ -176,6 +195,41 @@
      end
    end
  
@@ -107,14 +105,13 @@ diff -u base_rtl/pea_router_stage2.sv rtl/pea_router_stage2.sv
 +
 +  for (genvar k = 0; k < CLUSTERS; k++) begin : g_guard
 +    logic requested;
++    logic [PORTS-1:0] request_to;
 +    logic [1:0] count_kept;
 +
-+    always_comb begin
-+      requested = 1'b0;
-+      for (int o = 0; o < PORTS; o++) begin
-+        requested = requested | alloc_request[o][k];
-+      end
++    for (genvar o = 0; o < PORTS; o++) begin : g_output
++      assign request_to[o] = alloc_request[o][k];
 +    end
++    assign requested = |request_to;
 +
 +    assign guarded[k] = (refusal_count_q[k] == 2'd3);
 +    assign guarded_request[k] = guarded[k] && requested;
@@ -139,9 +136,8 @@ diff -u base_rtl/pea_router_stage2.sv rtl/pea_router_stage2.sv
    // Each input asks for one output, so one arbiter per output is the whole allocator
    for (genvar o = 0; o < PORTS; o++) begin : g_arbiter
      pea_router_arbiter u_arbiter (
-diff -u base_rtl/pea_slice.sv rtl/pea_slice.sv
---- base_rtl/pea_slice.sv	2026-12-22 03:38:13.352443537 +0000
-+++ rtl/pea_slice.sv	2026-12-22 03:38:13.360400456 +0000
+--- base_rtl/pea_slice.sv	2026-12-25 03:16:55.463634637 +0000
++++ rtl/pea_slice.sv	2026-12-25 03:16:55.482399388 +0000
 @@ -243,6 +243,7 @@
    logic [CLUSTERS-1:0] dn_ready;
    logic [7:0] router_input_busy;
