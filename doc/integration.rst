@@ -23,10 +23,14 @@ timing of two abutted copies assumes.
 Resets
 ------
 
-``core_rst_n`` and ``axi_rst_n`` may be asserted asynchronously. Every slice
-synchronizes the release on its own, so the sequencer must send no
-instruction at the first 15 core_clk edges after ``core_rst_n`` rises. The
-16th edge may accept an instruction, and every slice then executes it.
+``core_rst_n`` and ``axi_rst_n`` may be asserted asynchronously. Each must
+stay low for at least 3 cycles of its own clock (core_clk for ``core_rst_n``,
+axi_clk for ``axi_rst_n``) at the pins of every slice, so that every slice of
+the array samples it whatever the skew of its reset input. A shorter pulse can
+end before a slice is in reset. Every slice synchronizes the release on its
+own, so the sequencer must send no instruction at the first 15 core_clk edges
+after ``core_rst_n`` rises. The 16th edge may accept an instruction, and every
+slice then executes it.
 
 X-net
 -----
@@ -73,7 +77,9 @@ Staging
 Chip memory reaches the slice over ``stg_in`` and ``stg_out``, 64-bit
 valid/ready links in the beat order of the interface guide. A full reload of
 the slice's 24 KB takes 3,072 beats with the input never held off, provided
-that the program leaves memory slots free.
+that every cycle in which the program makes no memory access is followed by
+another such cycle 6 to 12 cycles later (CE to 2·CE, with CE = 6 elements per
+cluster), for example when every 12th instruction makes none.
 
 Power
 -----

@@ -118,7 +118,9 @@ rs2. The accumulator d is register rd.
 =====  ======  ===============================================  ===============
 code   name    result (16 bits)                                 C flag
 =====  ======  ===============================================  ===============
-0      NOP     no register is written; the result is 0          0
+0      NOP     no register is written, and the result is 0      0
+               (with xwr = 1 it is written into the X-net
+               output register)
 1      ADD     a + b                                            carry out
 2      SUB     a - b                                            1 when a >= b
                                                                 (unsigned)
@@ -188,7 +190,10 @@ Memory
   register 2p gets bits 15:0 and register 2p+1 bits 31:16. A store writes
   {register 2p+1, register 2p}. The access uses the address register as left
   by earlier instructions. After the access, inc adds 1 (modulo 256). The aop
-  field acts after the access and overrides inc when it is not 0.
+  field acts in every instruction of an active element, with or without a
+  memory access. It acts after the access and overrides inc when it is not 0,
+  and aop = 3 adds aimm (modulo 256) to the address register as the
+  instruction found it.
 
 Send
   A send builds a two-flit packet: the head carries a (the destination word)
@@ -196,12 +201,26 @@ Send
   packet enters it and SR is cleared. If it holds a packet, nothing is sent and
   SR is set. A send never blocks.
 
+  The send buffer is empty again from the edge at which router stage 2 takes
+  the head flit of its packet from the cluster (``up_valid`` and ``up_ready``
+  high). A send accepted at edge t finds it empty when that edge is t+5 or
+  earlier. With no other traffic, the head of a packet sent at edge t leaves
+  at edge t+8. A second send of the same element then finds the buffer full
+  when it is accepted at edge t+1 or t+2, and empty from edge t+3 on.
+
 Receive
   A receive takes the oldest packet from the element's receive buffer: the
   tail word goes to register 2p and the head word to register 2p+1, and RE is
   cleared. If the buffer is empty nothing is written and RE is set. A receive
   in an instruction that also loads (mem = 1) is not executed: the packet stays
   and RE is unchanged.
+
+  A packet enters the receive buffer one edge after its tail flit reaches the
+  cluster, or one edge after a receive empties the buffer if that is later. A
+  receive accepted at edge t finds a packet that entered at edge t+5 or
+  earlier, and not one that enters later. For a packet on a chip input port
+  whose head is accepted at edge a and tail at a+1 (see Routing), the receive
+  finds it when a <= t+1.
 
 Write conflicts within one instruction
   A pair written by a load or a receive wins over the ALU's write to rd.
@@ -271,9 +290,10 @@ dx = 0 and dy > 0 south (port 3). The destination word leaves unchanged.
 Router stage 3 in the chip spine carries the packet to the destination slice.
 Every packet that arrives on a chip input port is delivered to element n of
 this slice, whatever its offset, so a packet can never circulate between
-slices. On delivery the offset field (bits 15:8) of the head word is cleared,
-so the receiving element always reads dx = dy = 0. A destination number n that
-is not an element of the slice (n >= 4CE) is delivered to element n mod 4CE.
+slices. On delivery the offset field (bits 15:8) of the head word is cleared
+and bits 7:0 arrive as sent (n is not reduced), so the receiving element
+always reads dx = dy = 0. A destination number n that is not an element of the
+slice (n >= 4CE) is delivered to element n mod 4CE.
 
 Stage 2 serves chip input ports ahead of cluster inputs and round-robin
 within each group. Once an output grants a head flit it stays with that input
@@ -310,8 +330,11 @@ slice [20p+19:20p] for port p. A flit is transferred at an edge at which valid
 and ready are both high. ``rtr_out_valid`` never waits for ``rtr_out_ready``,
 and a flit, once valid, stays unchanged until transferred. ``rtr_in_ready`` is
 registered and does not depend on ``rtr_in_valid``. A sender may hold
-``rtr_out_ready`` low for any time; packets then wait in the slice and block
-other traffic to that port.
+``rtr_out_ready`` low for any time. Packets then wait in the slice and block
+other traffic to that port. The port's output register holds one packet, and
+the next packet for the port waits in its stage-2 input buffer. The input
+buffers are in order, so once such a packet waits in a cluster's input buffer,
+that cluster's later packets wait behind it, whatever their destination.
 
 A core reset drops every flit inside the slice. After it, each chip input port
 must start with a head flit: the chip resets its router stage 3 with the same
@@ -370,9 +393,12 @@ carries, in order, row A, A+1 and so on (modulo 256), and within a row entry
 Load (chip memory to private memories)
   Write BASE and COUNT, then write 1 to CTRL.LOAD. The slice raises
   ``stg_in_ready`` and takes 2·CE·COUNT beats. One bank fills at one beat a
-  cycle while the other drains into the private memories, so the input is
-  never held off while the program leaves memory slots free (below). A full
-  reload (COUNT = 256 at A = 0) takes 128·CE·4 beats, 3,072 at CE = 6.
+  cycle while the other drains into the private memories, one row command
+  (below) per row. The input is never held off while every cycle that leaves
+  the memory slot free is followed by another such cycle CE to 2·CE cycles
+  later, for example when every 2·CE-th instruction makes no memory access.
+  A full reload (COUNT = 256 at A = 0) then takes 128·CE·4 beats in as many
+  cycles, 3,072 at CE = 6. With fewer free slots it takes longer.
   STATUS.LOAD_DONE is set once the last row is written into the private
   memories, 234 core cycles after the last beat of a full reload at CE = 6,
   because a bank drains only once its block is complete.
@@ -422,8 +448,11 @@ offset    name        access  fields
 ========  ==========  ======  =======================================================
 
 A start while BUSY, a start with COUNT = 0 or above 256, or LOAD and UNLOAD
-together is ignored and sets CMD_ERROR. Rows done counts the rows finished by
-the running or last command.
+together is ignored and sets CMD_ERROR. A start counts as one while BUSY
+exactly when a STATUS read accepted at the edge at which the start takes
+effect returns BUSY = 1. A command uses BASE and COUNT as they were at its
+start. Rows done counts the rows finished by the running or last command (0
+after a core reset).
 
 Responses: OKAY (0) for every mapped register, SLVERR (2) for a write to ID,
 DECERR (3) for an unmapped address (reads return 0).
@@ -507,7 +536,10 @@ input k does not request   unchanged
 
 The count is thus of the refused cycles since the last grant. Cycles in which
 the head waits without requesting (its output held or full, or the head held
-back by the guard) don't end the run.
+back by the guard) don't end the run. This is how the guide reads the slice
+requirement of a cluster input "refused on three consecutive cycles", because
+a head is never refused at two edges in a row (the packet that won holds the
+output at the next edge).
 
 Input k is *guarded* at an edge when its counter is 3 just before that edge.
 For example, a head refused at edges e, e+1 and e+2 is guarded from edge e+3
@@ -615,7 +647,11 @@ scan_clk      10 ns      every register in scan shift, asynchronous
 ============  =========  ==========================================================
 
 ``core_rst_n`` and ``axi_rst_n`` are active low. They may be asserted at any
-time and are synchronized inside.
+time and are synchronized inside. Each must stay low for at least 3 cycles of
+its own clock (core_clk for ``core_rst_n``, axi_clk for ``axi_rst_n``). A
+reset acts only through its synchronizer (the core reset also through an
+axi_clk register), so a shorter pulse can end before the slice is in reset,
+and a transfer taken in between is lost.
 
 Idle slice
   The slice is idle while it has no instruction and its router and staging
@@ -636,19 +672,35 @@ Core reset alone
   From at most 8 core_clk edges after ``core_rst_n`` falls until it rises,
   the core is held in reset: ``instr_valid`` is ignored, and ``stg_in_ready``,
   ``rtr_in_ready``, the AXI ready outputs and every valid output are low. An
-  AXI response already raised stays until it is taken. The AXI ready outputs fall before the core enters
-  reset, so no AXI transfer is accepted that the core in reset cannot take.
-  A running staging command is abandoned. After ``core_rst_n`` rises, the
-  sequencer sends no instruction at the first RESET_QUIET_CYCLES - 1 = 15
-  core_clk edges; the 16th edge may accept one. Every slice of the array then
-  leaves reset in lockstep.
+  AXI response already raised stays until it is taken. The AXI ready outputs
+  fall before the core enters reset, so no AXI transfer is accepted that the
+  core in reset cannot take. An AXI write whose address or data the slave
+  took before its ready outputs fell takes effect, and raises its response,
+  only after the core leaves reset. A CTRL start written that way starts its
+  command after the reset. A running staging command is abandoned. The AXI
+  registers keep BASE, COUNT and the LOAD_DONE, UNLOAD_DONE and CMD_ERROR
+  bits, and BUSY and rows done read 0 after the reset.
+
+  After ``core_rst_n`` rises, the sequencer sends no instruction at the first
+  RESET_QUIET_CYCLES - 1 = 15 core_clk edges; the 16th edge may accept one.
+  Every slice of the array then leaves reset in lockstep. The chip router
+  ports accept a flit again from the 7th core_clk edge after ``core_rst_n``
+  rises at the latest, and the AXI slave accepts a request again from the 4th
+  axi_clk edge after it (the 7th or 8th core_clk edge).
+
+  A pulse on ``core_rst_n`` that its synchronizer samples at one core_clk edge
+  alone can miss the axi_clk register. It then resets the chip's router stage
+  3 and the sequencer but not the slice.
 
 AXI reset alone
-  While ``axi_rst_n`` is low the AXI registers are held at their reset values
-  and the ready and valid outputs of the slave are low. The core keeps
-  running, and a staging command already started completes; if it completes
-  during the reset its DONE bit is not set. After ``axi_rst_n`` rises the
-  slave accepts a request within AXI_RESET_CYCLES = 8 axi_clk cycles.
+  From the 4th axi_clk edge after ``axi_rst_n`` falls until it rises, the AXI
+  registers are held at their reset values and the ready and valid outputs of
+  the slave are low. Before that edge the slave works as usual. The reset acts
+  at that edge, so a request accepted at it is lost, and a response that is
+  not taken by then is withdrawn. The core keeps running, and a staging
+  command already started completes; if it completes during the reset its DONE
+  bit is not set. After ``axi_rst_n`` rises the slave accepts a request within
+  AXI_RESET_CYCLES = 8 axi_clk cycles.
 
 Scan
 ----
