@@ -51,7 +51,7 @@ set_output_delay {*}$scan -min 0 $spine_outputs
 set xnet_inputs [get_ports -filter "direction == input" xnet_*]
 set xnet_outputs [get_ports -filter "direction == output" xnet_*]
 set row2_west_outputs {}
-for {set bit 64} {$bit < 96} {incr bit} {
+for {set bit 32} {$bit < 48} {incr bit} {
   lappend row2_west_outputs "xnet_w_out\[$bit\]"
 }
 set other_xnet_outputs {}

@@ -320,7 +320,7 @@ X-net inputs                776 / -                 365          see below
 X-net outputs               - / 806                 335          slice's 405 - 70 ps
                                                                  ring
 ``xnet_w_out``, local row   - / 866                 275          slice's 345 - 70 ps
-2 (bits 95:64)                                                   ring
+2 (bits 47:32)                                                   ring
 ``scan_*`` (shift)          2,200 / 2,200           -            2,000 + 200 ps top
 ==========================  ======================  ===========  ====================
 
@@ -335,7 +335,7 @@ the slice for an X-net output, 345 ps on the row words next to the spine, and
 465 ps for an input. The ring takes 70 ps of each (40 ps of port buffers and
 reordering tracks, 30 ps of port register skew). A cluster output therefore
 keeps 405 - 70 = 335 ps inside (806 ps outside). The west word of local row 2
-(``xnet_w_out`` bits 95:64) leaves the slice as row 2 or 3 in every
+(``xnet_w_out`` bits 47:32) leaves the slice as row 2 or 3 in every
 placement, since the south clusters are mirrored, and keeps 345 - 70 = 275 ps
 (866 ps outside). The other outputs that feed slice ports (``xnet_n_out``,
 ``xnet_nw_out`` and rows 0 and 1 of ``xnet_w_out``) and those that feed

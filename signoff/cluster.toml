@@ -39,10 +39,8 @@ reason = "reserved instruction bits 63 to 59, ignored by every element"
 # The west word of local row 2 is slice row 2 or 3, next to the spine.
 [[timing.port]]
 name = [
-  "xnet_w_out[64]", "xnet_w_out[65]", "xnet_w_out[66]", "xnet_w_out[67]", "xnet_w_out[68]", "xnet_w_out[69]", "xnet_w_out[70]", "xnet_w_out[71]",
-  "xnet_w_out[72]", "xnet_w_out[73]", "xnet_w_out[74]", "xnet_w_out[75]", "xnet_w_out[76]", "xnet_w_out[77]", "xnet_w_out[78]", "xnet_w_out[79]",
-  "xnet_w_out[80]", "xnet_w_out[81]", "xnet_w_out[82]", "xnet_w_out[83]", "xnet_w_out[84]", "xnet_w_out[85]", "xnet_w_out[86]", "xnet_w_out[87]",
-  "xnet_w_out[88]", "xnet_w_out[89]", "xnet_w_out[90]", "xnet_w_out[91]", "xnet_w_out[92]", "xnet_w_out[93]", "xnet_w_out[94]", "xnet_w_out[95]",
+  "xnet_w_out[32]", "xnet_w_out[33]", "xnet_w_out[34]", "xnet_w_out[35]", "xnet_w_out[36]", "xnet_w_out[37]", "xnet_w_out[38]", "xnet_w_out[39]",
+  "xnet_w_out[40]", "xnet_w_out[41]", "xnet_w_out[42]", "xnet_w_out[43]", "xnet_w_out[44]", "xnet_w_out[45]", "xnet_w_out[46]", "xnet_w_out[47]",
 ]
 output_ns = [0.0, 0.866]
 
