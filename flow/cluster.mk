@@ -62,7 +62,7 @@ $(CLUSTER_BUILD)/stitch.odb: $(CLUSTER_BUILD)/place.odb $(CLUSTER_FLOW)/stitch.t
 # These stages load the slow and the fast corner together.
 # Each setting below is private, because make would otherwise pass it on to
 # every stage that it builds on the way.
-$(addprefix $(CLUSTER_BUILD)/,cts.odb repair.odb grt.odb final.odb): private CLUSTER_CORNER = slow fast
+$(addprefix $(CLUSTER_BUILD)/,cts.odb repair.odb grt.odb holdswaps.txt final.odb): private CLUSTER_CORNER = slow fast
 
 $(CLUSTER_BUILD)/cts.odb: $(CLUSTER_BUILD)/stitch.odb $(CLUSTER_FLOW)/cts.tcl \
   $(CLUSTER_ROOT)/constraints/cluster_func.sdc
@@ -89,8 +89,13 @@ $(CLUSTER_BUILD)/swaps.txt: $(CLUSTER_BUILD)/route.odb $(CLUSTER_FLOW)/postroute
   $(CLUSTER_ROOT)/constraints/cluster_func.sdc $(CLUSTER_FLOW)/setup.tcl
 	$(CLUSTER_OPENROAD) -log $(CLUSTER_BUILD)/postroute.log $(CLUSTER_FLOW)/postroute.tcl
 
+# Hold repair by threshold voltage on the same parasitics
+$(CLUSTER_BUILD)/holdswaps.txt: $(CLUSTER_BUILD)/route.odb $(CLUSTER_BUILD)/swaps.txt $(CLUSTER_FLOW)/holdswap.tcl \
+  $(CLUSTER_ROOT)/constraints/cluster_func.sdc $(CLUSTER_FLOW)/setup.tcl
+	$(CLUSTER_OPENROAD) -log $(CLUSTER_BUILD)/holdswap.log $(CLUSTER_FLOW)/holdswap.tcl
+
 # Fill, netlist, parasitics and chain record
-$(CLUSTER_BUILD)/final.odb: $(CLUSTER_BUILD)/route.odb $(CLUSTER_BUILD)/swaps.txt $(CLUSTER_FLOW)/final.tcl \
+$(CLUSTER_BUILD)/final.odb: $(CLUSTER_BUILD)/route.odb $(CLUSTER_BUILD)/swaps.txt $(CLUSTER_BUILD)/holdswaps.txt $(CLUSTER_FLOW)/final.tcl \
   $(CLUSTER_FLOW)/chains.tcl $(CLUSTER_ROOT)/constraints/cluster_func.sdc
 	$(CLUSTER_OPENROAD) -log $(CLUSTER_BUILD)/final.log $(CLUSTER_FLOW)/final.tcl
 

@@ -5,16 +5,18 @@ source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/chains.tcl
 set block [ord::get_db_block]
 
-# Make the threshold-voltage swaps of the repair after routing
+# Make the threshold-voltage swaps of the repairs after routing
 # The router's incremental mode is opened first, because every swap is
 # reported to it.
 set_routing_layers -signal M2-M6 -clock M4-M6
 global_route -start_incremental
-set file [open $build/swaps.txt]
-foreach {name master} [read $file] {
-  [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+foreach list {swaps.txt holdswaps.txt} {
+  set file [open $build/$list]
+  foreach {name master} [read $file] {
+    [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+  }
+  close $file
 }
-close $file
 
 # Fill the rows
 # Plain fillers carry only the rails. Decaps are left out, because placed
