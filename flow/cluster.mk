@@ -99,7 +99,7 @@ $(CLUSTER_BUILD)/final.odb: $(CLUSTER_BUILD)/route.odb $(CLUSTER_BUILD)/swaps.tx
   $(CLUSTER_FLOW)/chains.tcl $(CLUSTER_ROOT)/constraints/cluster_func.sdc
 	$(CLUSTER_OPENROAD) -log $(CLUSTER_BUILD)/final.log $(CLUSTER_FLOW)/final.tcl
 
-$(addprefix $(CLUSTER_BUILD)/,final.def final.v final.spef scan_chains.txt): $(CLUSTER_BUILD)/final.odb
+$(addprefix $(CLUSTER_BUILD)/,final.def final.v final.spef scan_chains.txt): $(CLUSTER_BUILD)/final.odb ;
 
 $(addprefix $(CLUSTER_BUILD)/,floorplan.odb pdn.odb scan.odb place.odb stitch.odb cts.odb repair.odb \
   grt.odb route.odb final.odb): $(CLUSTER_FLOW)/setup.tcl
@@ -113,7 +113,7 @@ $(CLUSTER_BUILD)/klayout.lyt: $(CLUSTER_BUILD)/files.mk
 	  --lef-files $(CLUSTER_TECH_LEF) $(CLUSTER_SC_LEF) $(CLUSTER_ADDITIONAL_LEFS) \
 	  --reference-dir $(CLUSTER_BUILD)
 
-$(CLUSTER_BUILD)/final.gds: $(CLUSTER_BUILD)/final.def $(CLUSTER_BUILD)/klayout.lyt
+$(CLUSTER_BUILD)/final.gds: $(CLUSTER_BUILD)/final.odb $(CLUSTER_BUILD)/final.def $(CLUSTER_BUILD)/klayout.lyt
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=pea_cluster \
 	  -rd in_def=$(CLUSTER_BUILD)/final.def -rd in_files="$(CLUSTER_GDS_FILES)" \
 	  -rd seal_file= -rd layer_map= -rd out_file=$@ -rd tech_file=$(CLUSTER_BUILD)/klayout.lyt \
