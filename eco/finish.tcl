@@ -25,6 +25,23 @@ foreach net [$block getNets] {
   $net setNonDefaultRule NULL
 }
 puts "eco: rules of [expr {[llength $rules] / 2}] clock nets off while routing"
+
+# Free the nets around pins that an earlier run found without access point
+set freed 0
+if {[file exists $::env(ECO_ACCESS_PINS)]} {
+  foreach {stage pin} [read [set file [open $::env(ECO_ACCESS_PINS)]]] {
+    set inst [$block findInst [file dirname $pin]]
+    if {$inst eq "NULL"} { error "eco: no cell for $pin" }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      incr freed
+    }
+  }
+  close $file
+}
+puts "finish: wires of $freed nets removed around pins without access point"
 set start [clock seconds]
 detailed_route -output_drc $build/finish_drc.rpt -drc_report_iter_step 1 -verbose 1
 puts "eco: repair pass took [expr {[clock seconds] - $start}] s"

@@ -111,8 +111,18 @@ $(ECO_SCRATCH)/spliced.def: $(ECO_SCRATCH)/routed.def $(ECO_ROOT)/eco/splice_net
 	  --guides $(ECO_SCRATCH)/groute.guide $(ECO_SCRATCH)/routed.guide $(ECO_SCRATCH)/spliced.guide
 
 # Repair the spliced layout with every net ordinary, then fill and extract
-$(ECO_BUILD)/final.odb: $(ECO_SCRATCH)/spliced.def $(ECO_ROOT)/eco/finish.tcl
-	$(ECO_STAGE) -log $(ECO_BUILD)/finish.log $(ECO_ROOT)/eco/finish.tcl
+# The repair runs on 12 threads, as the slice's detailed routing. When the
+# router stops on a pin without an access point (DRT-1231), the stage runs
+# again with the wires of every net on that pin's cell freed as well, up to
+# three runs, as the slice's stages after routing do.
+$(ECO_BUILD)/final.odb: $(ECO_SCRATCH)/spliced.def $(ECO_ROOT)/eco/finish.tcl $(ECO_ROOT)/flow/slice/access_pins.sh
+	rm -f $(ECO_BUILD)/access_finish.txt
+	for run in 1 2 3; do \
+	  if ECO_ACCESS_PINS=$(ECO_BUILD)/access_finish.txt $(subst -threads 4,-threads 12,$(ECO_STAGE)) \
+	    -log $(ECO_BUILD)/finish.log $(ECO_ROOT)/eco/finish.tcl; then exit 0; fi; \
+	  cp $(ECO_BUILD)/finish.log $(ECO_BUILD)/finish_$$run.log; \
+	  $(ECO_ROOT)/flow/slice/access_pins.sh $(ECO_BUILD)/finish.log >> $(ECO_BUILD)/access_finish.txt || exit 1; \
+	done; exit 1
 
 # Stream the GDS as the base does
 $(ECO_BUILD)/klayout.lyt: $(SLICE_PLATFORM)/KLayout/asap7.lyt
