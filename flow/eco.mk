@@ -117,9 +117,9 @@ $(ECO_SCRATCH)/spliced.def: $(ECO_SCRATCH)/routed.def $(ECO_ROOT)/eco/splice_net
 # three runs, as the slice's stages after routing do.
 $(ECO_BUILD)/final.odb: $(ECO_SCRATCH)/spliced.def $(ECO_ROOT)/eco/finish.tcl $(ECO_ROOT)/flow/slice/access_pins.sh
 	rm -f $(ECO_BUILD)/access_finish.txt
+	export ECO_ACCESS_PINS=$(ECO_BUILD)/access_finish.txt; \
 	for run in 1 2 3; do \
-	  if ECO_ACCESS_PINS=$(ECO_BUILD)/access_finish.txt $(subst -threads 4,-threads 12,$(ECO_STAGE)) \
-	    -log $(ECO_BUILD)/finish.log $(ECO_ROOT)/eco/finish.tcl; then exit 0; fi; \
+	  if $(subst -threads 4,-threads 12,$(ECO_STAGE)) -log $(ECO_BUILD)/finish.log $(ECO_ROOT)/eco/finish.tcl; then exit 0; fi; \
 	  cp $(ECO_BUILD)/finish.log $(ECO_BUILD)/finish_$$run.log; \
 	  $(ECO_ROOT)/flow/slice/access_pins.sh $(ECO_BUILD)/finish.log >> $(ECO_BUILD)/access_finish.txt || exit 1; \
 	done; exit 1
