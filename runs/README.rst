@@ -160,6 +160,18 @@ run                    level    stage reached       RTL      WNS (ps)    TNS (ps
 `flat-timing-15`_      both     flat                c7424b5  +16.1       0         -3.0 (FF)   -         -    -
 `clock-skew-14`_       slice    clock spread        c7424b5  -           -         -           -         -    -
 `size-trial-1`_        slice    post-route stage    c7424b5  -           -         -           -         -    -
+`cluster-make-12`_     cluster  GDS, from empty     c7424b5  +5.1        0         +3.6 (FF)   -         0    -
+`cluster-signoff-16`_  cluster  sign-off, stopped   c7424b5  -           -         -3.2 (FF)   -         -    -
+`budget-check-1`_      cluster  sdc item, old SDC   c7424b5  -           -         -           -         -    -
+`cluster-signoff-17`_  cluster  sign-off, stopped   c7424b5  -           -         -           -         -    -
+`cluster-signoff-18`_  cluster  SIGNOFF PASS        c7424b5  +3.4        0         +3.8 (FF)   0         0    3,916
+`slice-route-11`_      slice    GDS, from empty     c7424b5  +2.0        0         -4.4 (FF)   0         0    -
+`slice-signoff-23`_    slice    SIGNOFF FAIL        c7424b5  +1.2        0         -5.0 (FF)   0         0    1,901
+`flat-timing-16`_      both     flat                c7424b5  +11.4       0         -7.9 (FF)   -         -    -
+`clock-skew-15`_       slice    clock spread        c7424b5  -           -         -           -         -    -
+`eco-15`_              eco      GDS                 c7424b5  +0.8        0         -3.2 (FF)   -         0    -
+`eco-signoff-15`_      eco      SIGNOFF FAIL        c7424b5  +4.5        0         -4.6 (FF)   0         0    1,923
+`checks-2`_            both     project checks      c7424b5  -           -         -           -         -    -
 =====================  =======  ==================  =======  ==========  ========  ==========  ========  ===  ==========
 
 The placement rows come from the flow at 3eacf04 (cluster) and de05653
@@ -408,3 +420,15 @@ hold stages and give the post-route stage's own timing after its repair.
 .. _flat-timing-15: 2026-12-24-make-signoff-dd3fba9.rst
 .. _clock-skew-14: 2026-12-24-make-signoff-dd3fba9.rst
 .. _size-trial-1: 2026-12-24-make-signoff-dd3fba9.rst
+.. _cluster-make-12: 2026-12-25-output-budgets.rst
+.. _cluster-signoff-16: 2026-12-25-output-budgets.rst
+.. _budget-check-1: 2026-12-25-output-budgets.rst
+.. _cluster-signoff-17: 2026-12-25-output-budgets.rst
+.. _cluster-signoff-18: 2026-12-25-output-budgets.rst
+.. _slice-route-11: 2026-12-25-output-budgets.rst
+.. _slice-signoff-23: 2026-12-25-output-budgets.rst
+.. _flat-timing-16: 2026-12-25-output-budgets.rst
+.. _clock-skew-15: 2026-12-25-output-budgets.rst
+.. _eco-15: 2026-12-25-output-budgets.rst
+.. _eco-signoff-15: 2026-12-25-output-budgets.rst
+.. _checks-2: 2026-12-25-output-budgets.rst

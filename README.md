@@ -23,37 +23,44 @@ executes it under its own activity mask.
 
 ## State at this commit
 
-**Release 1.2** (below) stays the signed-off release: its run gave SIGNOFF
-PASS on the cluster, the slice and the ECO revision, and every project check
-passed, on a build that `make` updated stage by stage. Two builds from an
-empty folder have been made since on the same flow (fdc370f, whose slice and
-cluster files equal dd3fba9's):
+No build passes every level and check on this commit's constraints yet.
+The cluster's X-net outputs are now budgeted from the slice's present split
+(806 ps outside, 866 ps on the west word of local row 2), so **release 1.2**
+(below), which gave SIGNOFF PASS on every level with every project check,
+was signed off on the earlier budget of 776 ps, which the present sign-off
+configuration refuses (`budget-check-1`). The four-state reset check now
+runs on both revisions and passes on both.
 
-- **The build of fdc370f** (runs/2026-12-24-xnet-repeaters.rst) passed at
-  every level: `cluster-signoff-14` (+9.1 / +4.4 ps), `slice-signoff-21`
-  (+10.0 / +3.0 ps), `eco-signoff-13` (+7.3 / +2.7 ps) and all the
-  project's checks (`flat-timing-14`: func setup +21.0 ps, hold +3.0 ps,
-  shift hold +1.7 ps; `clock-skew-13`). `make signoff` built it and gave
-  the cluster's verdict; the slice's and the ECO's sign-offs and the checks
-  were started by hand, with the same commands, on the databases it built.
-- **One `make signoff` at dd3fba9** (runs/2026-12-24-make-signoff-dd3fba9.rst)
-  did not pass at every level. The cluster passed (`cluster-signoff-15`:
-  +8.6 / +5.1 ps) and so did the slice (`slice-signoff-22`: SIGNOFF PASS,
-  +5.2 / +0.7 ps, port registers within 56.4 ps of the mean against 58.8);
-  the ECO revision missed setup by 1.2 ps on one path
-  from its own refusal counter (`eco-signoff-14`); flat timing missed hold at
-  FF at cluster 1's memory write data from the X-net (-1.2 ps func, -3.0 ps
-  shift; `flat-timing-15`), and the clock-skew check found cluster 1's
-  registers +33.2 ps after the top's mean at SS against 30 ps
-  (`clock-skew-14`). The last two have one cause: routing put cluster 1's
-  branch 14.8 ps later than the tree stage's estimate, on top of a trim that
-  comes in 24 ps steps. Reset, Vt share, outline, scan shift, idle power
-  (2.72%) and gate idling passed (`checks-early-1`).
+The rebuild on these budgets (runs/2026-12-25-output-budgets.rst; `make
+signoff` from an empty folder, continued in the same folder after three
+mends of the flow, the last at 6dc8f20):
 
-So the flow does not yet reproduce a passing build in every run: the
-cluster's routing differs from run to run, and the tree stage leaves no
-room for the spread that routing adds to a cluster's branch. What comes next
-is in the open list below.
+- **Cluster**: SIGNOFF PASS (`cluster-signoff-18`), setup +3.4 ps at SS,
+  hold +3.8 ps at FF. The new hold stage after routing swapped 26 cells one
+  threshold voltage up; the cluster had failed hold by 3.2 ps at a memory's
+  write data without it (`cluster-signoff-16`).
+- **Slice**: SIGNOFF FAIL on hold alone (`slice-signoff-23`): -3.3 ps func
+  and -5.0 ps shift at FF, from X-net input ports to cluster 3's and
+  cluster 1's X-net pins, where the hold stage had no setup slack for more
+  delay buffers.
+- **ECO revision**: SIGNOFF FAIL on hold alone (`eco-signoff-15`): the
+  base's misses at cluster 3's X-net inputs (-3.0 ps func, -4.6 ps shift
+  at FF); equivalence with the patched RTL, the frozen check and the bench
+  pass.
+- **Checks**: flat timing fails hold at FF (-6.2 ps func, -7.9 ps shift)
+  at element 4's memory write data in clusters 1 to 3 (`flat-timing-16`);
+  clock skew fails with cluster 1 at +31.0 ps (SS) and a cluster at +30.9
+  ps (FF) after the top's mean, against 30 ps (`clock-skew-15`). Vt share, outline, scan shift, idle
+  power (2.88%), gate idling and the reset check of both revisions pass
+  (`checks-2`).
+
+The three misses lie on the late clusters' clock and X-net inputs, as in
+the build of dd3fba9: the tree stage puts each cluster's registers 0 to 24 ps
+after the top's mean in whole delay buffers of about 24 ps, and routing
+adds up to 15 ps more, so a late cluster reaches the skew limit and its
+X-net inputs lose the hold margin that the cluster and the slice each
+assume. The next step is a finer trim with room for that spread (open list
+below).
 
 ## Earlier releases and runs
 
@@ -105,7 +112,10 @@ Each line names its record in [runs/](runs/README.rst).
   ps) and kept 145.5 ps on the grant endpoints, and missed hold by 2.5 /
   3.3 ps at cluster 3's X-net inputs (`provision-trial-5`). Off by default;
   with the defaults the tree stage's database is unchanged byte for byte.
-
+- **One `make signoff` at dd3fba9** (runs/2026-12-24-make-signoff-dd3fba9.rst),
+  on the earlier cluster budgets: the cluster and the slice passed; the ECO
+  revision missed setup by 1.2 ps, flat timing missed hold by 3.0 ps and
+  cluster 1 stood +33.2 ps after the top's mean against 30 ps.
 
 ## Release 1.2
 
@@ -125,15 +135,17 @@ its recorded figures.
 
 Figures come from the runs named in the last column; the runs table in
 [runs/README.rst](runs/README.rst) gives the commit of each. Every figure rests
-on RTL c7424b5 and comes from the release run of release 1.2 unless the run
-column says otherwise. Timing is at the slow corner (SS) in the func mode with 5% OCV and
+on RTL c7424b5. Rows that name a run of the rebuild on the present cluster
+budgets (`cluster-signoff-18`, `slice-signoff-23`, `flat-timing-16`,
+`clock-skew-15`, `budget-check-1`, `checks-2`, `eco-15`, `eco-signoff-15`) give its figures; the others come from
+the release run of release 1.2, whose cluster had the earlier budgets. Timing is at the slow corner (SS) in the func mode with 5% OCV and
 35 ps of setup uncertainty unless it says otherwise. Figures at the memory
 pins rest on the memories' typical-only views (10% derate) and are estimates.
 CI passed on a clean clone of a6b6532, the commit that records release 1.1, and
 again on bb26022, which records the runs after it, on ee15c2a, the
 commit that records release 1.2, on 3dd562d, on 527e2c7, on 34fd209 and
-on 4b21674 (about 6 to 8 minutes each), and on 213b4c3, bc704ab and fdc370f
-(11 to 35 minutes beside long runs).
+on 4b21674 (about 6 to 8 minutes each), and on 213b4c3, bc704ab, fdc370f and
+1639531 (11 to 40 minutes beside long runs).
 
 | target | specification | measured | state | run |
 |---|---|---|---|---|
@@ -144,15 +156,16 @@ on 4b21674 (about 6 to 8 minutes each), and on 213b4c3, bc704ab and fdc370f
 | testbench, coverage | every run passes, 90% of lines and branches | slice 15 runs, cluster 13, 100% / 100% | met (both levels) | `cluster-signoff-9`, `slice-signoff-17` |
 | mutants | 85% of 30, 70% of 20 in control | slice 28/30, 20/20; cluster 30/30, 18/20 | met | `cluster-signoff-9`, `slice-signoff-17` |
 | root gates shut when idle | within 8 edges (interface guide) | 8 edges for the cluster gates, 2 to 5 for the others, in all 10 runs | met | `make gate-idle` |
-| four-state reset check | no control output unknown after reset | 0 unknown samples in 607 edges | met | `make reset-xcheck` (release 1.1; PASS again in release 1.2's run) |
+| four-state reset check | no control output unknown after reset, both revisions | 0 unknown samples in 607 edges on the base and on the ECO revision | met | `make reset-xcheck`, `make reset-xcheck-eco` `checks-2` |
 | outline, partition and slice | about 2:1 (1.8 to 2.2), die at most 12,300 and 74,500 um2 | cluster 81.00 x 148.50 um (1.83:1, 12,028.5 um2); slice 182.14 x 397.17 um (2.18:1, 72,341 um2) | met | `cluster-signoff-9`, `slice-signoff-17`, `make check-outline` |
-| core_clk at the cluster | 1,176 ps at SS, hold at FF | SIGNOFF PASS: setup +9.1 ps (SS), hold +4.4 ps (FF) | met | `cluster-signoff-9` |
-| core_clk at the slice | 1,176 ps at SS, hold at FF | SIGNOFF PASS: setup +3.2 ps (SS), hold +2.7 ps func and shift (FF); clock-pin slew 53.8 ps (TT); every cluster X-net pin within the view's 40 ps slew | met | `slice-signoff-17` |
+| cluster X-net output budget | the slice's split less the 70 ps ring: 806 ps outside, 866 ps on local row 2's west word | the SDCs and the sign-off configuration at 806 / 866 ps; sign-off's sdc item passes, and fails on the earlier 776 ps | met | `cluster-signoff-18`, `budget-check-1` |
+| core_clk at the cluster | 1,176 ps at SS, hold at FF | SIGNOFF PASS: setup +3.4 ps (SS), hold +3.8 ps (FF) | met | `cluster-signoff-18` |
+| core_clk at the slice | 1,176 ps at SS, hold at FF | SIGNOFF FAIL on hold alone: setup +1.2 ps (SS); hold -3.3 ps func, -5.0 ps shift (FF) at X-net inputs of cluster 3; port registers within 40.2 ps of the mean (limit 58.8); clock-pin slew 40.2 ps (TT). Release 1.2 met it (`slice-signoff-17`: +3.2 / +2.7 ps) | missed | `slice-signoff-23` |
 | detailed routing, slice | no violation | 0 violations after routing and after each reroute stage; DRC 0 in the judged rules | met | `slice-signoff-17` |
 | static IR drop, slice | 2% (the slice's share) | 1.32% | met | `slice-signoff-17` |
-| flat timing, abutted copies | no negative slack | func setup +14.3 ps (SS), func hold +2.5 ps (FF), shift hold +0.5 ps (FF); every abutted link passes (hold at least +37.1 ps) | met | `flat-timing-11` |
-| cluster and spine register skew | within 30 ps of the top's mean | clusters +4.5 to +19.5 ps (SS), +10.6 to +16.6 ps (FF); spine registers -21.6 to +16.1 ps (SS), -13.6 to +9.8 ps (FF) | met | `clock-skew-10` |
-| stage-2 grant slack (first ECO) | at least 120 ps on the base | +61.4 ps on the release base (the flow's extraction); +58.0 ps (fdc370f) and +77.8 ps (dd3fba9) from an empty folder; with `SLICE_ECO_PROVISION=1`, off by default, +167.5 ps on a slice that passed sign-off and +145.5 ps on one that missed hold by 3.3 ps | open | `eco-10`, `eco-13`, `eco-14`, `provision-trial-2`, `provision-trial-5` |
+| flat timing, abutted copies | no negative slack | func setup +11.4 ps (SS); hold at FF -6.2 ps func and -7.9 ps shift at element 4's memory write data in clusters 1 to 3; every abutted link passes (hold at least +12.9 ps) | missed | `flat-timing-16` |
+| cluster and spine register skew | within 30 ps of the top's mean | clusters +3.7 to +31.0 ps (SS), +13.5 to +30.9 ps (FF); spine registers -16.5 to +17.4 ps (SS), -13.1 to +19.3 ps (FF) | missed | `clock-skew-15` |
+| stage-2 grant slack (first ECO) | at least 120 ps on the base | +61.4 ps on the release base (the flow's extraction); +58.0 ps (fdc370f), +77.8 ps (dd3fba9) and +65.2 ps (the rebuild on the present budgets) from an empty folder; with `SLICE_ECO_PROVISION=1`, off by default, +167.5 ps on a slice that passed sign-off and +145.5 ps on one that missed hold by 3.3 ps | open | `eco-10`, `eco-13`, `eco-14`, `eco-15`, `provision-trial-2`, `provision-trial-5` |
 | cluster utilization, channel | 46% start, at most 12 um | 45.5% placed, 51.5% routed; channel 11.90 um | met | `cluster-signoff-5`, `make check-outline` |
 | SLVT share per level | at most 28% | cluster 1.6%, slice 0.0% | met | `make vt-share` |
 | idle power | at most 15% of full load | 2.72% on the routed netlists with their SPEF | met | `make idle-power` |
@@ -166,52 +179,65 @@ guard to the stage-2 allocator and the sticky STARVED bit of RTR_STATUS
 and a script on the routed base: nine new flops on two ungated core_clk leaves
 and the top's scan chains, the changed nets routed with every other net held
 and then one repair pass of the router with every net ordinary.
-Built by release 1.2's run on its base (run `eco-10`): 209 cells added, by
-the ECO script's own count (limit 250; `make eco-count` was not run on this
-revision, and sign-off's frozen check passes). The allocator's 116 grant
-endpoints read +61.4 ps of setup at SS on the base and +48.8 ps after the ECO
-(the flow's extraction). Its sign-off (`eco-signoff-10a`) gives SIGNOFF PASS;
-the first run of it (`eco-signoff-10`) failed only on a pending row that no
-longer had anything under it.
+Rebuilt on the present cluster budgets (run `eco-15`, record
+runs/2026-12-25-output-budgets.rst): 199 cells added, by the ECO script's own
+count (limit 250). The allocator's 116 grant endpoints read +65.2 ps of
+setup at SS on the base and +62.8 ps after the ECO (the flow's extraction).
+Its sign-off (`eco-signoff-15`) fails on hold alone, at the base's misses
+at cluster 3's X-net inputs; equivalence with the patched RTL, the frozen
+check and the bench pass. Release 1.2's ECO revision (`eco-10`, 209 cells,
++61.4 / +48.8 ps on the grant endpoints) gave SIGNOFF PASS
+(`eco-signoff-10a`) on the earlier cluster budgets.
 
 | target | specification | measured | state | run |
 |---|---|---|---|---|
-| cells added or moved | at most 250 | 209 added (the ECO script's count) | met | `eco-10` |
-| grant endpoints keep their slack | no loss | +61.4 ps base, +48.8 ps after | open | `eco-10` |
-| equivalence, frozen, bench, gate-level, mutants | pass | pass (mutants 28/30, 20/20) | met | `eco-signoff-10a` |
-| routing and DRC | no violation | 0 router violations, 0 DRC faults in the judged rules | met | `eco-signoff-10a` |
-| setup at SS, hold at FF | 0 ps | +2.1 ps, +2.4 ps | met | `eco-signoff-10a` |
-| static IR drop | 2% | 1.32% | met | `eco-signoff-10a` |
+| cells added or moved | at most 250 | 199 added (the ECO script's count) | met | `eco-15` |
+| grant endpoints keep their slack | no loss | +65.2 ps base, +62.8 ps after | open | `eco-15` |
+| four-state reset check | no control output unknown after reset | 0 unknown samples in 607 edges | met | `make reset-xcheck-eco`, `checks-2` |
+| equivalence, frozen, bench, gate-level, mutants | pass | pass (mutants 90%, control 100%; survivors 5, 18 and 29 as on the base) | met | `eco-signoff-15` |
+| routing and DRC | no violation | 0 router violations, 0 DRC faults in the judged rules; sign-off counts 199 cells added, none removed, resized or moved | met | `eco-signoff-15` |
+| setup at SS, hold at FF | 0 ps | setup +4.5 ps; hold -3.0 ps func, -4.6 ps shift at the base's cluster 3 X-net inputs | missed | `eco-signoff-15` |
+| static IR drop | 2% | 1.32% | met | `eco-signoff-15` |
 
 ## Closed and open
 
 Closed: the specification, the interface guide and the integration notes; the
 RTL of both levels at full size (6 elements per cluster), frozen at c7424b5;
 the testbench with its reference model, coverage and mutants of both levels;
-the four-state reset check; the constraints of both modes at both levels; the
-2:1 outline of both levels, reviewed before it was built (F1 to F4 in
-doc/design_review.rst); the cluster partition, the slice and the ECO
-revision, each signed off on its routed GDS by release 1.2's run
-(`cluster-signoff-9`, `slice-signoff-17`, `eco-signoff-10a`); flat timing
-across the hierarchy and two abutted slices (`flat-timing-11`); the skew of
-the clusters' and the spine registers' clocks (`clock-skew-10`); the hand-off
+the four-state reset check of both revisions; the constraints of both modes
+at both levels, with the cluster's X-net output budgets from the slice's
+present split; the 2:1 outline of both levels, reviewed before it was built
+(F1 to F4 in doc/design_review.rst); the cluster partition on the present
+budgets (`cluster-signoff-18`); the slice and the ECO revision signed off by
+release 1.2's run on the earlier cluster budgets (`slice-signoff-17`,
+`eco-signoff-10a`, with `flat-timing-11` and `clock-skew-10`); the hand-off
 views of every level and both revisions (`make views`, built and not
-committed); and the project's checks of reset, Vt share, outline, scan shift,
-idle power and gate idling.
+committed); and the project's checks of reset, Vt share, outline, scan
+shift, idle power and gate idling.
 
 Open, each with its figure and cause in its run record:
 
-- No single `make signoff` from an empty build folder has passed at every
-  level and check yet. The build of fdc370f passed everything with two
-  sign-offs and the checks started by hand; the one `make signoff` at
-  dd3fba9 missed the ECO revision's setup (-1.2 ps), flat timing's hold at
-  cluster 1's inputs (-3.0 ps shift, -1.2 ps func) and the clock-skew
-  check (cluster 1 at +33.2 ps, limit 30). Record
-  runs/2026-12-24-make-signoff-dd3fba9.rst.
+- The slice, flat timing and the skew check on the present cluster budgets
+  (runs/2026-12-25-output-budgets.rst): `slice-signoff-23` misses hold at
+  FF by 3.3 ps func and 5.0 ps shift at X-net inputs of cluster 3, whose
+  single hold buffer was all that setup allowed; `flat-timing-16` misses
+  hold at FF by 6.2 ps func and 7.9 ps shift at element 4's memory write
+  data in clusters 1 to 3; `clock-skew-15` finds cluster 1 at +31.0 ps
+  (SS) and +30.9 ps (FF), limit 30; `eco-signoff-15` misses hold at the same
+  inputs as the base (-3.0 ps func, -4.6 ps shift).
+- The cluster's hold stage works to 5 ps at FF on the cluster alone, while
+  flat timing reads hold at the memories' write data inside the slice
+  below that: the cluster alone reads +3.8 ps at worst
+  (`cluster-signoff-18`) and the flat slice -7.9 ps (`flat-timing-16`).
+- The cluster's X-net inputs keep 365 ps inside (776 ps outside), which
+  leaves the slice 100 ps from its port register to the cluster's pin; the
+  path to the far cluster's `xnet_sw_in` takes about 122 ps (design review,
+  F2), and the slice's sign-off, not the cluster's budget, holds it.
 - The tree stage trims each cluster's branch in whole delay buffers of
   about 24 ps, so a cluster lands 0 to +24 ps after the top's mean on its
   estimate, and routing has added up to 14.8 ps to a branch since
-  (cluster 1 in the build of dd3fba9). The post-route stage can move a
+  (cluster 1 in the build of dd3fba9; 12.0 ps, from +19.0 to +31.0 ps, in
+  the rebuild on the present budgets). The post-route stage can move a
   cluster earlier only by an LVT swap, and cluster 1's branch was LVT
   already. Sizing its pin driver after routing moved it to +18.7 ps but
   left its X-net inputs at -13.6 ps of setup (`size-trial-1`), since
@@ -284,11 +310,14 @@ Open, each with its figure and cause in its run record:
   simulation of that mutant through the ten bench tests passed all ten
   (and the register's output stuck at 1 failed all ten). No test was added.
 
-`signoff run` signs off the cluster, the slice and the ECO revision of
-release 1.2, and the project's checks pass on the same layouts; the build of
-fdc370f from an empty folder passed them all as well, with two sign-offs and
-the checks started by hand. The ECO provision and one `make signoff` from an
-empty build folder that passes at every level and check stay open.
+On this commit's constraints `signoff run` signs off the cluster
+(`cluster-signoff-18`); the slice and the ECO revision of the same rebuild
+miss hold by 3.0 to 5.0 ps at cluster 3's X-net inputs, and flat timing and
+the skew check fail on the late clusters. Release 1.2 passed every level and
+check on the earlier cluster budgets. The figures of this state come from the
+flow of 0004677 (record runs/2026-12-25-output-budgets.rst). The ECO
+provision and one `make signoff` from an empty build folder that passes at
+every level and check stay open.
 
 ## Tools
 
@@ -303,7 +332,8 @@ run pictures, and GNU make.
     make ci
 
 `.ci/run` checks the tools and runs it. It takes the function checks of both
-levels through `signoff run --only`, the four-state reset check, the cluster
+levels through `signoff run --only`, the four-state reset check of both
+revisions, the cluster
 flow through global placement, `signoff run --early` on both levels, and the
 floorplan and scan check of the placed cluster.
 
@@ -323,7 +353,10 @@ clock insertion at SS than the routed block, and a slice clocked on them
 missed setup across the spine. Global routing repairs hold on wire figures
 fitted to extraction and repairs the scan inputs in a shift-mode session.
 Detailed routing and the slice's post-route hold stage take 12 threads, the
-cluster's detailed routing 8, every other stage 4. The slice's stages after
+cluster's detailed routing 8, every other stage 4. After routing the cluster
+swaps threshold voltages twice on extracted parasitics, down where setup is
+short and then up along every path under 5 ps of hold at FF while 5 ps of
+setup stays (flow/cluster/holdswap.tcl), before fill and the GDS. The slice's stages after
 routing are: the hold list from an extracted session, the delay buffers and
 their routing (on by default; `SLICE_HOLD_ECO=0` leaves them out), the clock
 balance and VT repair, a buffer halfway along each wire whose cluster pin
@@ -334,17 +367,18 @@ cells on any path under 3 ps to LVT where hold keeps 12 ps in func and
 shift, up to three rounds (flow/slice/final_guard.tcl), then fill and the
 GDS. The power grid stage starts each M5 strap that a north or south edge
 pin comes near 1.5 um from that edge. When the
-router of the hold or the final stage stops on a pin without an access point
-(DRT-1231), make runs the stage again with every net on that pin's cell freed
-as well, up to three runs (flow/slice/access_pins.sh, flow/slice/reroute.tcl);
+router of the hold or the final stage, or of the ECO's repair pass, stops on
+a pin without an access point (DRT-1231), make runs the stage again with
+every net on that pin's cell freed as well, up to three runs
+(flow/slice/access_pins.sh, flow/slice/reroute.tcl, eco/finish.tcl);
 without such a stop the stage runs once, as before. The tree stage balances the
 spine registers' branches unless `SLICE_SPINE_BALANCE=0`, and
 `SLICE_ECO_PROVISION=1` has the repairs keep the ECO provision at the grant
 endpoints (off by default); `SLICE_PORT_BALANCE`, which follows it unless
 given, has the tree stage move clock gates whose port registers stand more
 than 30 ps after the mean to an earlier net of their branch. The project's own checks are `make
-reset-xcheck flat-timing clock-skew vt-share check-outline scan-shift
-idle-power gate-idle`.
+reset-xcheck reset-xcheck-eco flat-timing clock-skew vt-share check-outline
+scan-shift idle-power gate-idle`.
 
 Make `build/` a link to a folder outside the checkout (for example under
 /var/cache) before a long run. A detailed route takes about 12 GB.
