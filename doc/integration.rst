@@ -23,11 +23,13 @@ timing of two abutted copies assumes.
 Resets
 ------
 
-``core_rst_n`` and ``axi_rst_n`` may be asserted asynchronously. Each must
-stay low for at least 3 cycles of its own clock (core_clk for ``core_rst_n``,
-axi_clk for ``axi_rst_n``) at the pins of every slice, so that every slice of
-the array samples it whatever the skew of its reset input. A shorter pulse can
-end before a slice is in reset. Every slice synchronizes the release on its
+``core_rst_n`` and ``axi_rst_n`` may be asserted asynchronously. They must
+stay low at the pins of every slice, ``core_rst_n`` for at least 8 core_clk
+cycles and ``axi_rst_n`` for at least 4 axi_clk cycles, so that each reset
+acts in every slice of the array, through its synchronizer, before its pin
+rises, whatever the skew of its reset input (interface guide, "Core reset
+alone" and "AXI reset alone"). A shorter pulse can end before a slice is
+in reset. Every slice synchronizes the release on its
 own, so the sequencer must send no instruction at the first 15 core_clk edges
 after ``core_rst_n`` rises. The 16th edge may accept an instruction, and every
 slice then executes it.

@@ -647,11 +647,13 @@ scan_clk      10 ns      every register in scan shift, asynchronous
 ============  =========  ==========================================================
 
 ``core_rst_n`` and ``axi_rst_n`` are active low. They may be asserted at any
-time and are synchronized inside. Each must stay low for at least 3 cycles of
-its own clock (core_clk for ``core_rst_n``, axi_clk for ``axi_rst_n``). A
-reset acts only through its synchronizer (the core reset also through an
-axi_clk register), so a shorter pulse can end before the slice is in reset,
-and a transfer taken in between is lost.
+time and are synchronized inside. ``core_rst_n`` must stay low for at least
+8 core_clk cycles and ``axi_rst_n`` for at least 4 axi_clk cycles, so that
+each reset acts within the window that "Core reset alone" and "AXI reset
+alone" give, before its pin rises. A reset acts only through its
+synchronizer (the core reset also through an axi_clk register), so a shorter
+pulse can end before the slice is in reset, and a transfer taken in between
+is lost.
 
 Idle slice
   The slice is idle while it has no instruction and its router and staging
