@@ -561,10 +561,10 @@ which its timing view gives (from the clock pin to the mean of its
 registers). Each multiplexer drives a BUFx12 beside
 it, and the top's registers get delay buffers at their tree's root so that
 their mean arrival meets the clusters'. Delay buffers below each cluster's
-root gate then bring that cluster's registers to half a buffer (12 ps) after
-the top's mean at SS. The late side is chosen because the diagonal X-net
-words at the spine's west and east ends cross the spine, while every cluster
-output keeps about 100 ps of slack. Those words also get two repeaters, at a
+root gate then bring that cluster's registers to 8 ps after the top's mean
+at SS and at FF. The late side is chosen because the diagonal X-net words at
+the spine's west and east ends cross the spine, while every cluster output
+keeps about 100 ps of slack. Those words also get two repeaters, at a
 third and two thirds of the 125 to 131 um branch to the far cluster: behind
 one halfway repeater the last 63 um ran beside the other branches of its
 word, extraction gave it up to 45% more capacitance than the global-route
@@ -573,6 +573,24 @@ the cluster view's 40 ps, which cost the split buffers of the final stage
 20 ps of setup (slice-signoff-20). Hold repair keeps its
 buffers off the net between an X-net input pin and its port buffer, so that
 a hold buffer for the near cluster never delays the far branch.
+
+The FF target keeps hold at the X-net inputs and at the memories' write data
+behind them at FF. A cluster's own tree slows less from FF to SS than the
+top's, so a branch of LVT BUFx4 (about 25 ps at SS and 15 ps at FF each) stood
+8 to 10 ps later against the mean at FF than at SS, and whole buffers left the
+clusters anywhere from +3.7 to +31.0 ps at SS and +13.5 to +30.9 ps at FF
+after routing (clock-skew-15). The string therefore mixes LVT and RVT BUFx4:
+an RVT buffer in place of an LVT one adds 7.3 ps at SS and 2.2 ps at FF
+(trim-estimate-1). The tree stage chooses the string's length and mix on the
+buffers' delays, then times every mix of LVT and RVT over the string and the
+pin's buffer and keeps the one with the least sum of squared distances from
+the two targets. It judges them on a global route with the slice's calibrated
+wire figures, which on slice-route-11's layout read the clusters within -5.9
+to +2.3 ps of extraction at either corner, where the placement estimate was
+-12.0 to +4.5 ps off (trim-estimate-1). The stage after routing times every
+mix again on extraction and keeps the one nearest the targets among those that
+leave the worst setup and hold at that cluster's pins at 5 ps or more, or no
+worse than they stood.
 
 The top registers that face the clusters' spine pins are held within 30 ps
 of the top's mean, as the spine's port budget assumes (Cluster port budgets).

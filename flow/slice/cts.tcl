@@ -732,27 +732,147 @@ foreach pass {1 2} {
 }
 
 # Trim each cluster's branch
-# Delay buffers below each cluster's root gate bring its registers to half
-# a buffer after the top's mean at the slow corner, where setup is judged.
-# The late side serves the X-net inputs, whose diagonal words cross the
-# spine after 616 ps outside, while the cluster's outputs keep about 100
-# ps. Hold repair then covers the fast corner.
+# Delay buffers below each cluster's root gate bring its registers to 8 ps
+# after the top's mean at both SS, where setup is judged, and FF, where hold
+# is. The late side serves the X-net inputs, whose diagonal words cross the
+# spine after 616 ps outside, while the cluster's outputs keep about 100 ps.
+# In the run of slice-route-11, cluster 0 stood +3.7 ps (SS) and +13.5 ps
+# (FF) after the mean and kept 4.3 ps of setup and 6.8 ps of hold at its
+# pins after the hold stage, while cluster 3 at +16.8 and +25.4 ps missed
+# hold at FF (slice-signoff-23).
+#
+# The branch is timed on a global route with the slice's calibrated wire
+# figures. On the routed layout of slice-route-11 the placement estimate
+# read the four clusters -12.0 to +4.5 ps off extraction at SS and -7.3 to
+# +3.2 ps at FF, the global-route estimate -5.9 to +0.3 ps and -3.0 to +2.3
+# ps (run trim-estimate-1). Whole LVT BUFx4, each about 25 ps at SS and 15
+# ps at FF, had left the clusters anywhere from +3.7 to +31.0 ps at SS and
+# +13.5 to +30.9 ps at FF after routing (clock-skew-15). An RVT BUFx4 in
+# place of an LVT one adds 7.3 ps at SS and 2.2 ps at FF (trim-estimate-1),
+# so the string mixes the two: its length and mix are chosen on the
+# buffers' delays (LVT 25.5 and 15.0 ps, RVT 32.8 and 17.2 ps at SS and FF),
+# and then every mix of LVT and RVT over the string and the pin's buffer is
+# timed, and the one nearest the targets (least sum of the squared
+# distances at the two corners) is kept. A cluster's own tree slows less
+# from FF to SS than the top's, so most branches stay a few ps later at FF
+# than at SS whatever the mix. The swaps keep footprint, pins and wires,
+# and the stage after routing makes the same kind on extraction.
+set cluster_target {slow 8.0 fast 8.0}
+set buffer_model {L {25.5 15.0} R {32.8 17.2}}
+
+proc cluster_offsets {} {
+  set result {}
+  foreach corner {slow fast} {
+    set insertion [insertion $::env(CLUSTER_[string toupper $corner]_LIB)]
+    set mean [sta::time_sta_ui [dict get [lindex [::clock_arrival::measure core_clk] 2] $corner]]
+    foreach pin [get_pins -hierarchical g_cluster*/clk] {
+      set arrival [sta::time_sta_ui [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] core_clk $corner]]
+      dict lappend result $corner [expr {$arrival + $insertion - $mean}]
+    }
+  }
+  return $result
+}
+
+proc trim_cost {offsets index} {
+  set cost 0.0
+  foreach corner {slow fast} {
+    set offset [lindex [dict get $offsets $corner] $index]
+    set cost [expr {$cost + ($offset - [dict get $::cluster_target $corner]) ** 2}]
+  }
+  return $cost
+}
+
+# Put a string of buffers of the given masters ahead of an input pin,
+# beside its cell, the first master nearest the pin
+proc string_ahead {iterm masters name} {
+  set block [ord::get_db_block]
+  lassign [center [[$iterm getInst] getBBox]] x y
+  set made {}
+  foreach master $masters {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_[llength $made]]
+    set net [odb::dbNet_create $block ${name}_[llength $made]_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$iterm getNet]
+    [$buffer findITerm Y] connect $net
+    $iterm disconnect
+    $iterm connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend made $buffer
+    set iterm [$buffer findITerm A]
+  }
+  return $made
+}
+
+proc vt_of {master flavor} {
+  regsub {_75t_[LR]$} $master _75t_$flavor
+}
+
+estimate_from_route
+set offsets [cluster_offsets]
 set trimmed 0
-set skews [cluster_skew]
-set bias 12.0
+set strings {}
 foreach index {0 1 2 3} pin [get_pins -hierarchical g_cluster*/clk] {
-  set early [expr {-[lindex [dict get $skews slow] $index]}]
-  set count [expr {int(round(($early + $bias) / $buffer_delay))}]
-  if {$count <= 0} continue
+  set best {}
+  for {set count 0} {$count <= 8} {incr count} {
+    for {set slow_vt 0} {$slow_vt <= $count} {incr slow_vt} {
+      set cost 0.0
+      foreach corner {slow fast} k {0 1} {
+        set offset [expr {[lindex [dict get $offsets $corner] $index] \
+          + ($count - $slow_vt) * [lindex [dict get $buffer_model L] $k] + $slow_vt * [lindex [dict get $buffer_model R] $k]}]
+        set cost [expr {$cost + ($offset - [dict get $cluster_target $corner]) ** 2}]
+      }
+      if {![llength $best] || $cost < [lindex $best 0]} { set best [list $cost $count $slow_vt] }
+    }
+  }
+  lassign $best cost count slow_vt
+  set masters [concat [lrepeat $slow_vt BUFx4_ASAP7_75t_R] [lrepeat [expr {$count - $slow_vt}] BUFx4_ASAP7_75t_L]]
   set driver [driver_of [[sta::sta_to_db_pin $pin] getNet]]
-  delay_ahead [get_pins [$driver getName]/A] $count cluster_${index}_clock_delay
+  puts [format "cts: %s at %+.1f ps (SS) and %+.1f ps (FF) of the mean gets %d LVT and %d RVT delay buffers" \
+    [get_full_name $pin] [lindex [dict get $offsets slow] $index] [lindex [dict get $offsets fast] $index] \
+    [expr {$count - $slow_vt}] $slow_vt]
+  dict set strings $index [concat [string_ahead [$driver findITerm A] $masters cluster_${index}_clock_delay] [list $driver]]
   incr trimmed $count
 }
-if {$trimmed} {
-  estimate_parasitics -placement
-  cluster_skew
-}
 puts "cts: $trimmed delay buffers added below the cluster root gates"
+
+estimate_from_route
+global_route -start_incremental
+set swaps 0
+foreach index {0 1 2 3} {
+  set buffers [dict get $strings $index]
+  set masters [lmap inst $buffers { [$inst getMaster] getName }]
+  set best {}
+  for {set mix 0} {$mix < (1 << [llength $buffers])} {incr mix} {
+    foreach inst $buffers master $masters bit [split [format %0[llength $buffers]b $mix] ""] {
+      set twin [vt_of $master [expr {$bit ? "R" : "L"}]]
+      if {[[$inst getMaster] getName] ne $twin} { $inst swapMaster [[ord::get_db] findMaster $twin] }
+    }
+    set cost [trim_cost [cluster_offsets] $index]
+    if {![llength $best] || $cost < [lindex $best 0]} {
+      set best [list $cost [lmap inst $buffers { [$inst getMaster] getName }]]
+    }
+  }
+  foreach inst $buffers master $masters chosen [lindex $best 1] {
+    if {[[$inst getMaster] getName] ne $chosen} { $inst swapMaster [[ord::get_db] findMaster $chosen] }
+    if {$chosen ne $master} {
+      puts "cts: cluster $index: [$inst getName] takes $chosen"
+      incr swaps
+    }
+  }
+}
+global_route -end_incremental -allow_congestion
+puts "cts: $swaps threshold-voltage swaps in the cluster branches"
+cluster_skew
+foreach net [$block getNets] {
+  $net clearGuides
+}
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+source constraints/slice_func.sdc
+source [file dirname [info script]]/provision.tcl
+estimate_parasitics -placement
+cluster_skew
 
 # Bring early port registers to the mean
 # Sign-off holds every register on a port path within 5% of the period

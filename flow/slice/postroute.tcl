@@ -27,12 +27,16 @@ foreach inst [$block getInsts] {
 }
 
 # Balance each cluster's registers against the top's on extracted wires
-# The tree was trimmed on the cluster's planning views, whose insertion
-# delay at SS came out about 30 ps above the routed cluster's, and on
-# estimated wires. The buffers below each cluster's root gate are swapped
-# between LVT and RVT, which keeps footprint, pins and routing, one at a
-# time until that cluster's registers stand nearest 12 ps after the top's
-# mean at SS.
+# The tree stage trimmed each cluster's branch on a global-route estimate,
+# which read the clusters up to 5.9 ps early at SS (trim-estimate-1). Every
+# mix of LVT and RVT over the buffers below each cluster's root gate, which
+# keeps footprint, pins and routing, is timed, and the one nearest the tree
+# stage's targets (8 ps after the top's mean at SS and at FF; least sum of
+# the squared distances) is kept, among the mixes that leave the worst
+# setup and hold at the cluster's data pins at 5 ps or more, or no worse
+# than they stood. A later cluster costs hold at its pins and an earlier one
+# setup: cluster 3's inputs had no hold to spare in the run of 7213690, and
+# two swaps took their worst hold from -0.8 to -4.8 ps.
 proc insertion {file} {
   set channel [open $file]
   set text [read $channel]
@@ -46,10 +50,23 @@ proc insertion {file} {
   expr {$sum / 2}
 }
 
-proc cluster_offset {pin} {
-  set mean [sta::time_sta_ui [dict get [lindex [::clock_arrival::measure core_clk] 2] slow]]
-  set arrival [sta::time_sta_ui [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] core_clk slow]]
-  expr {$arrival + [insertion $::env(CLUSTER_SLOW_LIB)] - $mean}
+set cluster_target {slow 8.0 fast 8.0}
+proc cluster_offsets {pin} {
+  set result {}
+  foreach corner {slow fast} {
+    set mean [sta::time_sta_ui [dict get [lindex [::clock_arrival::measure core_clk] 2] $corner]]
+    set arrival [sta::time_sta_ui [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] core_clk $corner]]
+    dict set result $corner [expr {$arrival + [insertion $::env(CLUSTER_[string toupper $corner]_LIB)] - $mean}]
+  }
+  return $result
+}
+
+proc trim_cost {offsets} {
+  set cost 0.0
+  foreach corner {slow fast} {
+    set cost [expr {$cost + ([dict get $offsets $corner] - [dict get $::cluster_target $corner]) ** 2}]
+  }
+  return $cost
 }
 
 proc branch_buffers {pin} {
@@ -67,46 +84,62 @@ proc branch_buffers {pin} {
   return $found
 }
 
-# A swap that moves a cluster later costs hold at its inputs, so it is
-# taken back when the worst hold slack at the cluster's data pins falls under
-# 5 ps, or under where it stood. Cluster 3's inputs had no hold to spare in the
-# run of 7213690, and two swaps took their worst hold from -0.8 to -4.8 ps.
-proc cluster_hold {cluster} {
-  set hold 1e9
+proc cluster_slack {cluster} {
+  set result {max 1e9 min 1e9}
   foreach pin [get_pins -of_objects $cluster] {
     set name [get_property $pin lib_pin_name]
     if {$name eq "clk" || [string match scan_* $name]} continue
-    set slack [get_property $pin slack_min]
-    if {$slack ne "" && $slack < $hold} { set hold $slack }
+    foreach side {max min} {
+      set slack [get_property $pin slack_$side]
+      if {$slack ne "" && $slack < [dict get $result $side]} { dict set result $side $slack }
+    }
   }
-  return $hold
+  return $result
+}
+
+proc vt_of {master flavor} {
+  regsub {_75t_[LR]$} $master _75t_$flavor
+}
+
+proc slack_kept {before after} {
+  foreach side {max min} {
+    set old [dict get $before $side]
+    set new [dict get $after $side]
+    if {$new < 5.0 && $new < $old} { return 0 }
+  }
+  return 1
 }
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
-set bias 12.0
 foreach pin [get_pins -hierarchical g_cluster*/clk] {
   set cluster [get_cells -of_objects $pin]
-  set offset [cluster_offset $pin]
-  set start $offset
-  set hold [cluster_hold $cluster]
-  foreach inst [branch_buffers $pin] {
-    set master [[$inst getMaster] getName]
-    set twin [expr {$offset < $bias ? [string map {_75t_L _75t_R} $master] : [string map {_75t_R _75t_L} $master]}]
-    if {$twin eq $master} continue
-    set cell [get_cells [$inst getName]]
-    replace_cell $cell [lindex [get_lib_cells */$twin] 0]
-    set moved [cluster_offset $pin]
-    set moved_hold [cluster_hold $cluster]
-    if {abs($moved - $bias) >= abs($offset - $bias) || ($moved_hold < 5.0 && $moved_hold < $hold)} {
-      replace_cell $cell [lindex [get_lib_cells */$master] 0]
-      break
+  set buffers [lmap inst [branch_buffers $pin] { get_cells [$inst getName] }]
+  set masters [lmap cell $buffers { get_property $cell ref_name }]
+  set start [cluster_offsets $pin]
+  set start_slack [cluster_slack $cluster]
+  set best [list [trim_cost $start] $masters $start $start_slack]
+  for {set mix 0} {$mix < (1 << [llength $buffers])} {incr mix} {
+    set mixed {}
+    foreach cell $buffers master $masters bit [split [format %0[llength $buffers]b $mix] ""] {
+      set twin [vt_of $master [expr {$bit ? "R" : "L"}]]
+      if {[get_property $cell ref_name] ne $twin} { replace_cell $cell [lindex [get_lib_cells */$twin] 0] }
+      lappend mixed $twin
     }
-    set offset $moved
-    set hold $moved_hold
+    set offsets [cluster_offsets $pin]
+    set slack [cluster_slack $cluster]
+    set cost [trim_cost $offsets]
+    if {$cost < [lindex $best 0] && [slack_kept $start_slack $slack]} { set best [list $cost $mixed $offsets $slack] }
   }
-  puts [format "postroute: %s registers %+.1f ps against the top's mean at SS, %+.1f ps before the swaps, worst hold %.1f ps at its pins" \
-    [get_full_name $pin] $offset $start $hold]
+  lassign $best cost chosen offsets slack
+  set swaps 0
+  foreach cell $buffers master $masters twin $chosen {
+    if {[get_property $cell ref_name] ne $twin} { replace_cell $cell [lindex [get_lib_cells */$twin] 0] }
+    if {$twin ne $master} { incr swaps }
+  }
+  puts [format "postroute: %s registers %+.1f ps (SS) and %+.1f ps (FF) against the top's mean, %+.1f and %+.1f ps before %d swaps, worst setup %.1f and hold %.1f ps at its pins" \
+    [get_full_name $pin] [dict get $offsets slow] [dict get $offsets fast] [dict get $start slow] [dict get $start fast] \
+    $swaps [dict get $slack max] [dict get $slack min]]
 }
 report_worst_slack -max
 report_worst_slack -min
