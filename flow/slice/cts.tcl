@@ -732,14 +732,12 @@ foreach pass {1 2} {
 }
 
 # Trim each cluster's branch
-# Delay buffers below each cluster's root gate bring its registers to 8 ps
-# after the top's mean at both SS, where setup is judged, and FF, where hold
-# is. The late side serves the X-net inputs, whose diagonal words cross the
-# spine after 616 ps outside, while the cluster's outputs keep about 100 ps.
-# In the run of slice-route-11, cluster 0 stood +3.7 ps (SS) and +13.5 ps
-# (FF) after the mean and kept 4.3 ps of setup and 6.8 ps of hold at its
-# pins after the hold stage, while cluster 3 at +16.8 and +25.4 ps missed
-# hold at FF (slice-signoff-23).
+# Delay buffers below each cluster's root gate bring its registers to 12 ps
+# after the top's mean at SS, where setup is judged, and 8 ps after it at
+# FF, where hold is. The late side serves the X-net inputs, whose diagonal
+# words cross the spine after 616 ps outside, while the cluster's outputs
+# keep about 100 ps. A first trim to 8 ps at both corners read the X-net
+# inputs into cluster 1 4.4 ps short of setup at the global-route stage.
 #
 # The branch is timed on a global route with the slice's calibrated wire
 # figures. On the routed layout of slice-route-11 the placement estimate
@@ -751,13 +749,15 @@ foreach pass {1 2} {
 # place of an LVT one adds 7.3 ps at SS and 2.2 ps at FF (trim-estimate-1),
 # so the string mixes the two: its length and mix are chosen on the
 # buffers' delays (LVT 25.5 and 15.0 ps, RVT 32.8 and 17.2 ps at SS and FF),
-# and then every mix of LVT and RVT over the string and the pin's buffer is
-# timed, and the one nearest the targets (least sum of the squared
-# distances at the two corners) is kept. A cluster's own tree slows less
-# from FF to SS than the top's, so most branches stay a few ps later at FF
-# than at SS whatever the mix. The swaps keep footprint, pins and wires,
-# and the stage after routing makes the same kind on extraction.
-set cluster_target {slow 8.0 fast 8.0}
+# and then every mix of LVT and RVT over the string and the pin's buffer
+# that keeps at least one of each is timed, and the one nearest the targets
+# (least sum of the squared distances at the two corners) is kept. A
+# cluster's own tree slows less from FF to SS than the top's, so a branch
+# may stay later at FF than at SS whatever the mix. The swaps keep
+# footprint, pins and wires, and the stage after routing, which can move a
+# cluster either way because each branch keeps both kinds, balances each
+# cluster's setup and hold by the same swaps on extraction.
+set cluster_target {slow 12.0 fast 8.0}
 set buffer_model {L {25.5 15.0} R {32.8 17.2}}
 
 proc cluster_offsets {} {
@@ -844,7 +844,9 @@ foreach index {0 1 2 3} {
   set masters [lmap inst $buffers { [$inst getMaster] getName }]
   set best {}
   for {set mix 0} {$mix < (1 << [llength $buffers])} {incr mix} {
-    foreach inst $buffers master $masters bit [split [format %0[llength $buffers]b $mix] ""] {
+    set bits [split [format %0[llength $buffers]b $mix] ""]
+    if {[llength $buffers] > 1 && ("0" ni $bits || "1" ni $bits)} continue
+    foreach inst $buffers master $masters bit $bits {
       set twin [vt_of $master [expr {$bit ? "R" : "L"}]]
       if {[[$inst getMaster] getName] ne $twin} { $inst swapMaster [[ord::get_db] findMaster $twin] }
     }

@@ -26,17 +26,27 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-# Balance each cluster's registers against the top's on extracted wires
+# Balance each cluster's setup and hold on extracted wires
 # The tree stage trimmed each cluster's branch on a global-route estimate,
-# which read the clusters up to 5.9 ps early at SS (trim-estimate-1). Every
-# mix of LVT and RVT over the buffers below each cluster's root gate, which
-# keeps footprint, pins and routing, is timed, and the one nearest the tree
-# stage's targets (8 ps after the top's mean at SS and at FF; least sum of
-# the squared distances) is kept, among the mixes that leave the worst
-# setup and hold at the cluster's data pins at 5 ps or more, or no worse
-# than they stood. A later cluster costs hold at its pins and an earlier one
-# setup: cluster 3's inputs had no hold to spare in the run of 7213690, and
-# two swaps took their worst hold from -0.8 to -4.8 ps.
+# which read the clusters up to 5.9 ps early at SS (trim-estimate-1) and
+# up to 19.6 ps early on the present layout, where routing took the long
+# net of the leaf that feeds clusters 2 and 3's root gates from 20.6 to
+# 26.1 fF. A later cluster gains setup at its pins and loses hold, and an
+# RVT BUFx4 in place of an LVT one moves it 7.3 ps at SS but only 2.2 ps at
+# FF, so each such swap widens the window between the two. Every mix of LVT
+# and RVT over the buffers below the cluster's root gate, which keeps
+# footprint, pins and routing, is timed. The one kept misses setup and hold
+# at the cluster's data pins by least in sum, then leaves the most of the
+# lesser of the worst setup slack and the worst hold slack less 5 ps, and
+# then stands nearest the tree stage's targets, among those that keep the
+# cluster within 25 ps of the top's mean at both corners (the project's
+# skew limit is 30 ps) or no further from it than the present mix; the
+# present mix stays if none is better. The 5 ps
+# are the view's optimism on hold that flat timing found (4.4 ps,
+# flat-timing-7). On the first run of this stage on the present trim the
+# clusters' setup ran from 14 to 26 ps under their offset at SS, and their
+# hold from 20 to 33 ps over minus their offset at FF, so each cluster has
+# a place of its own.
 proc insertion {file} {
   set channel [open $file]
   set text [read $channel]
@@ -50,7 +60,7 @@ proc insertion {file} {
   expr {$sum / 2}
 }
 
-set cluster_target {slow 8.0 fast 8.0}
+set cluster_target {slow 12.0 fast 8.0}
 proc cluster_offsets {pin} {
   set result {}
   foreach corner {slow fast} {
@@ -101,46 +111,62 @@ proc vt_of {master flavor} {
   regsub {_75t_[LR]$} $master _75t_$flavor
 }
 
-proc slack_kept {before after} {
-  foreach side {max min} {
-    set old [dict get $before $side]
-    set new [dict get $after $side]
-    if {$new < 5.0 && $new < $old} { return 0 }
+proc furthest {offsets} {
+  expr {max(abs([dict get $offsets slow]), abs([dict get $offsets fast]))}
+}
+
+proc better {a b} {
+  lassign $a violation margin cost
+  lassign $b best_violation best_margin best_cost
+  if {$violation > $best_violation + 0.5} { return 1 }
+  if {$violation < $best_violation - 0.5} { return 0 }
+  if {$margin > $best_margin + 0.5} { return 1 }
+  if {$margin < $best_margin - 0.5} { return 0 }
+  expr {$cost < $best_cost}
+}
+
+proc score {slack offsets} {
+  set setup [dict get $slack max]
+  set hold [dict get $slack min]
+  list [expr {min(0.0, $setup) + min(0.0, $hold)}] [expr {min($setup, $hold - 5.0)}] [trim_cost $offsets]
+}
+
+proc balance_clusters {label} {
+  foreach pin [get_pins -hierarchical g_cluster*/clk] {
+    set cluster [get_cells -of_objects $pin]
+    set buffers [lmap inst [branch_buffers $pin] { get_cells [$inst getName] }]
+    set masters [lmap cell $buffers { get_property $cell ref_name }]
+    set start [cluster_offsets $pin]
+    set start_slack [cluster_slack $cluster]
+    set best [list [score $start_slack $start] $masters $start $start_slack]
+    for {set mix 0} {$mix < (1 << [llength $buffers])} {incr mix} {
+      set mixed {}
+      foreach cell $buffers master $masters bit [split [format %0[llength $buffers]b $mix] ""] {
+        set twin [vt_of $master [expr {$bit ? "R" : "L"}]]
+        if {[get_property $cell ref_name] ne $twin} { replace_cell $cell [lindex [get_lib_cells */$twin] 0] }
+        lappend mixed $twin
+      }
+      set offsets [cluster_offsets $pin]
+      if {[furthest $offsets] > max(25.0, [furthest $start])} continue
+      set slack [cluster_slack $cluster]
+      set score [score $slack $offsets]
+      if {[better $score [lindex $best 0]]} { set best [list $score $mixed $offsets $slack] }
+    }
+    lassign $best score chosen offsets slack
+    set swaps 0
+    foreach cell $buffers master $masters twin $chosen {
+      if {[get_property $cell ref_name] ne $twin} { replace_cell $cell [lindex [get_lib_cells */$twin] 0] }
+      if {$twin ne $master} { incr swaps }
+    }
+    puts [format "postroute: %s: %s registers %+.1f ps (SS) and %+.1f ps (FF) against the top's mean, %+.1f and %+.1f ps before %d swaps, worst setup %.1f and hold %.1f ps at its pins" \
+      $label [get_full_name $pin] [dict get $offsets slow] [dict get $offsets fast] [dict get $start slow] [dict get $start fast] \
+      $swaps [dict get $slack max] [dict get $slack min]]
   }
-  return 1
 }
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
-foreach pin [get_pins -hierarchical g_cluster*/clk] {
-  set cluster [get_cells -of_objects $pin]
-  set buffers [lmap inst [branch_buffers $pin] { get_cells [$inst getName] }]
-  set masters [lmap cell $buffers { get_property $cell ref_name }]
-  set start [cluster_offsets $pin]
-  set start_slack [cluster_slack $cluster]
-  set best [list [trim_cost $start] $masters $start $start_slack]
-  for {set mix 0} {$mix < (1 << [llength $buffers])} {incr mix} {
-    set mixed {}
-    foreach cell $buffers master $masters bit [split [format %0[llength $buffers]b $mix] ""] {
-      set twin [vt_of $master [expr {$bit ? "R" : "L"}]]
-      if {[get_property $cell ref_name] ne $twin} { replace_cell $cell [lindex [get_lib_cells */$twin] 0] }
-      lappend mixed $twin
-    }
-    set offsets [cluster_offsets $pin]
-    set slack [cluster_slack $cluster]
-    set cost [trim_cost $offsets]
-    if {$cost < [lindex $best 0] && [slack_kept $start_slack $slack]} { set best [list $cost $mixed $offsets $slack] }
-  }
-  lassign $best cost chosen offsets slack
-  set swaps 0
-  foreach cell $buffers master $masters twin $chosen {
-    if {[get_property $cell ref_name] ne $twin} { replace_cell $cell [lindex [get_lib_cells */$twin] 0] }
-    if {$twin ne $master} { incr swaps }
-  }
-  puts [format "postroute: %s registers %+.1f ps (SS) and %+.1f ps (FF) against the top's mean, %+.1f and %+.1f ps before %d swaps, worst setup %.1f and hold %.1f ps at its pins" \
-    [get_full_name $pin] [dict get $offsets slow] [dict get $offsets fast] [dict get $start slow] [dict get $start fast] \
-    $swaps [dict get $slack max] [dict get $slack min]]
-}
+balance_clusters "before the setup repair"
 report_worst_slack -max
 report_worst_slack -min
 
@@ -156,6 +182,12 @@ report_worst_slack -min
 # stage's reroute around them cost the spine-crossing inputs more than the
 # sizes gained (-4.8 against -3.6 ps in the flow's own extraction).
 repair_timing -setup -sequence vt_swap -setup_margin 15
+
+# Balance the clusters again
+# The repair's swaps speed up data paths into the clusters, which costs
+# hold there: cluster 3's worst hold at its pins went from 3.3 to -0.2 ps
+# at FF in the first run of this stage on the present trim.
+balance_clusters "after the setup repair"
 
 # Keep the repair's sizes
 # The repair sizes a few cells up in this mode, most of them repeaters on
