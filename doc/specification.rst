@@ -561,8 +561,9 @@ which its timing view gives (from the clock pin to the mean of its
 registers). Each multiplexer drives a BUFx12 beside
 it, and the top's registers get delay buffers at their tree's root so that
 their mean arrival meets the clusters'. Delay buffers below each cluster's
-root gate then bring that cluster's registers to 8 ps after the top's mean
-at SS and at FF. The late side is chosen because the diagonal X-net words at
+root gate then bring that cluster's registers after the top's mean, and the
+stage after routing places each cluster between setup and hold at its own
+inputs (below). The late side is chosen because the diagonal X-net words at
 the spine's west and east ends cross the spine, while every cluster output
 keeps about 100 ps of slack. Those words also get two repeaters, at a
 third and two thirds of the 125 to 131 um branch to the far cluster: behind
@@ -574,23 +575,37 @@ the cluster view's 40 ps, which cost the split buffers of the final stage
 buffers off the net between an X-net input pin and its port buffer, so that
 a hold buffer for the near cluster never delays the far branch.
 
-The FF target keeps hold at the X-net inputs and at the memories' write data
-behind them at FF. A cluster's own tree slows less from FF to SS than the
-top's, so a branch of LVT BUFx4 (about 25 ps at SS and 15 ps at FF each) stood
-8 to 10 ps later against the mean at FF than at SS, and whole buffers left the
+Each cluster's registers are brought toward 12 ps after the top's mean at SS
+and 8 ps at FF. A cluster's own tree slows less from FF to SS than the top's,
+so a branch of LVT BUFx4 (about 25 ps at SS and 15 ps at FF each) stood 8 to
+10 ps later against the mean at FF than at SS, and whole buffers left the
 clusters anywhere from +3.7 to +31.0 ps at SS and +13.5 to +30.9 ps at FF
 after routing (clock-skew-15). The string therefore mixes LVT and RVT BUFx4:
 an RVT buffer in place of an LVT one adds 7.3 ps at SS and 2.2 ps at FF
-(trim-estimate-1). The tree stage chooses the string's length and mix on the
-buffers' delays, then times every mix of LVT and RVT over the string and the
-pin's buffer and keeps the one with the least sum of squared distances from
-the two targets. It judges them on a global route with the slice's calibrated
-wire figures, which on slice-route-11's layout read the clusters within -5.9
-to +2.3 ps of extraction at either corner, where the placement estimate was
--12.0 to +4.5 ps off (trim-estimate-1). The stage after routing times every
-mix again on extraction and keeps the one nearest the targets among those that
-leave the worst setup and hold at that cluster's pins at 5 ps or more, or no
-worse than they stood.
+(trim-estimate-1), so each such swap widens the window between setup at SS and
+hold at FF at the cluster's inputs by about 5 ps. The tree stage chooses the
+string's length and mix on the buffers' delays, then times every mix of LVT
+and RVT over the string and the pin's buffer that keeps at least one of each
+and keeps the one with the least sum of squared distances from the two
+targets. It judges them on a global route with the slice's calibrated wire
+figures, which on slice-route-11's layout read the clusters within -5.9 to
++2.3 ps of extraction at either corner, where the placement estimate was -12.0
+to +4.5 ps off (trim-estimate-1). Routing still moves a branch: on
+slice-route-12 the long net of the leaf that feeds the root gates of clusters
+2 and 3 came out at 26.1 fF where slice-route-11's had 20.6 fF, and cluster 3
+stood 19.6 ps later at SS than the estimate.
+
+The targets are a starting point: the X-net inputs of each cluster need a
+place of their own. On slice-route-12's routed layout a cluster's worst setup
+slack at its pins ran 14 to 26 ps under its offset at SS, and its worst hold
+slack 20 to 33 ps over minus its offset at FF. The stage after routing
+therefore times every mix of LVT and RVT over each branch again on extraction,
+before and after its setup repair, and keeps the one that misses setup and
+hold at the cluster's data pins by least in sum, then leaves the most of the
+lesser of the worst setup slack and the worst hold slack less 5 ps (the view's
+optimism on hold, Cluster timing views), then stands nearest the targets,
+among those within 25 ps of the top's mean at both corners or no further from
+it than the present mix.
 
 The top registers that face the clusters' spine pins are held within 30 ps
 of the top's mean, as the spine's port budget assumes (Cluster port budgets).

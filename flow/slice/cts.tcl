@@ -736,8 +736,8 @@ foreach pass {1 2} {
 # after the top's mean at SS, where setup is judged, and 8 ps after it at
 # FF, where hold is. The late side serves the X-net inputs, whose diagonal
 # words cross the spine after 616 ps outside, while the cluster's outputs
-# keep about 100 ps. A first trim to 8 ps at both corners read the X-net
-# inputs into cluster 1 4.4 ps short of setup at the global-route stage.
+# keep about 100 ps. The stage after routing then places each cluster
+# between setup and hold at its own inputs.
 #
 # The branch is timed on a global route with the slice's calibrated wire
 # figures. On the routed layout of slice-route-11 the placement estimate
@@ -754,9 +754,8 @@ foreach pass {1 2} {
 # (least sum of the squared distances at the two corners) is kept. A
 # cluster's own tree slows less from FF to SS than the top's, so a branch
 # may stay later at FF than at SS whatever the mix. The swaps keep
-# footprint, pins and wires, and the stage after routing, which can move a
-# cluster either way because each branch keeps both kinds, balances each
-# cluster's setup and hold by the same swaps on extraction.
+# footprint, pins and wires; the stage after routing makes the same kind
+# on extraction, either way, since each branch keeps both kinds.
 set cluster_target {slow 12.0 fast 8.0}
 set buffer_model {L {25.5 15.0} R {32.8 17.2}}
 

@@ -29,9 +29,8 @@ foreach inst [$block getInsts] {
 # Balance each cluster's setup and hold on extracted wires
 # The tree stage trimmed each cluster's branch on a global-route estimate,
 # which read the clusters up to 5.9 ps early at SS (trim-estimate-1) and
-# up to 19.6 ps early on the present layout, where routing took the long
-# net of the leaf that feeds clusters 2 and 3's root gates from 20.6 to
-# 26.1 fF. A later cluster gains setup at its pins and loses hold, and an
+# 19.6 ps early on slice-route-12, whose routing took the long net of the
+# leaf that feeds clusters 2 and 3's root gates from 20.6 to 26.1 fF. A later cluster gains setup at its pins and loses hold, and an
 # RVT BUFx4 in place of an LVT one moves it 7.3 ps at SS but only 2.2 ps at
 # FF, so each such swap widens the window between the two. Every mix of LVT
 # and RVT over the buffers below the cluster's root gate, which keeps
@@ -43,10 +42,9 @@ foreach inst [$block getInsts] {
 # skew limit is 30 ps) or no further from it than the present mix; the
 # present mix stays if none is better. The 5 ps
 # are the view's optimism on hold that flat timing found (4.4 ps,
-# flat-timing-7). On the first run of this stage on the present trim the
-# clusters' setup ran from 14 to 26 ps under their offset at SS, and their
-# hold from 20 to 33 ps over minus their offset at FF, so each cluster has
-# a place of its own.
+# flat-timing-7). On slice-route-12 the clusters' worst setup ran 14 to 26
+# ps under their offset at SS, and their worst hold 20 to 33 ps over minus
+# their offset at FF, so each cluster has a place of its own.
 proc insertion {file} {
   set channel [open $file]
   set text [read $channel]
@@ -185,8 +183,8 @@ repair_timing -setup -sequence vt_swap -setup_margin 15
 
 # Balance the clusters again
 # The repair's swaps speed up data paths into the clusters, which costs
-# hold there: cluster 3's worst hold at its pins went from 3.3 to -0.2 ps
-# at FF in the first run of this stage on the present trim.
+# hold there: on slice-route-12 cluster 3's worst hold at its pins went
+# from 3.3 to -0.2 ps at FF.
 balance_clusters "after the setup repair"
 
 # Keep the repair's sizes
