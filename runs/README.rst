@@ -172,6 +172,17 @@ run                    level    stage reached       RTL      WNS (ps)    TNS (ps
 `eco-15`_              eco      GDS                 c7424b5  +0.8        0         -3.2 (FF)   -         0    -
 `eco-signoff-15`_      eco      SIGNOFF FAIL        c7424b5  +4.5        0         -4.6 (FF)   0         0    1,923
 `checks-2`_            both     project checks      c7424b5  -           -         -           -         -    -
+`trim-estimate-1`_     slice    estimate check      c7424b5  -           -         -           -         -    -
+`trim-trial-1`_        slice    global routing      c7424b5  -4.4        -20.9     -8.2 (FF)   0         -    -
+`slice-route-12`_      slice    GDS                 c7424b5  +2.5        0         +2.2 (FF)   0         0    -
+`slice-signoff-24`_    slice    FAIL, stale row     c7424b5  +1.9        0         +2.0 (FF)   0         0    1,900
+`slice-signoff-25`_    slice    SIGNOFF PASS        c7424b5  +1.9        0         +2.0 (FF)   0         0    1,900
+`eco-16`_              eco      GDS                 c7424b5  +2.0        0         +4.1 (FF)   -         0    -
+`eco-signoff-16`_      eco      SIGNOFF PASS        c7424b5  +2.5        0         +3.0 (FF)   0         0    1,922
+`checks-early-2`_      both     checks, flow RC     c7424b5  +12.3       0         -1.1 (FF)   -         -    -
+`flat-timing-17`_      both     flat                c7424b5  +12.3       0         -1.1 (FF)   -         -    -
+`clock-skew-16`_       slice    clock spread        c7424b5  -           -         -           -         -    -
+`checks-3`_            both     project checks      c7424b5  -           -         -           -         -    -
 =====================  =======  ==================  =======  ==========  ========  ==========  ========  ===  ==========
 
 The placement rows come from the flow at 3eacf04 (cluster) and de05653
@@ -432,3 +443,14 @@ hold stages and give the post-route stage's own timing after its repair.
 .. _eco-15: 2026-12-25-output-budgets.rst
 .. _eco-signoff-15: 2026-12-25-output-budgets.rst
 .. _checks-2: 2026-12-25-output-budgets.rst
+.. _trim-estimate-1: 2026-12-25-cluster-trim.rst
+.. _trim-trial-1: 2026-12-25-cluster-trim.rst
+.. _slice-route-12: 2026-12-25-cluster-trim.rst
+.. _slice-signoff-24: 2026-12-25-cluster-trim.rst
+.. _slice-signoff-25: 2026-12-25-cluster-trim.rst
+.. _eco-16: 2026-12-25-cluster-trim.rst
+.. _eco-signoff-16: 2026-12-25-cluster-trim.rst
+.. _checks-early-2: 2026-12-25-cluster-trim.rst
+.. _flat-timing-17: 2026-12-25-cluster-trim.rst
+.. _clock-skew-16: 2026-12-25-cluster-trim.rst
+.. _checks-3: 2026-12-25-cluster-trim.rst

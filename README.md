@@ -9,7 +9,7 @@ spine with the instruction pipeline, the OR-tree root, router stage 2, two
 The sequencer broadcasts one 64-bit instruction per cycle and every element
 executes it under its own activity mask.
 
-![routed slice](runs/pictures/slice_route_17.png)
+![routed slice](runs/pictures/slice_route_12.png)
 
 ## Documents
 
@@ -23,44 +23,30 @@ executes it under its own activity mask.
 
 ## State at this commit
 
-No build passes every level and check on this commit's constraints yet.
-The cluster's X-net outputs are now budgeted from the slice's present split
-(806 ps outside, 866 ps on the west word of local row 2), so **release 1.2**
-(below), which gave SIGNOFF PASS on every level with every project check,
-was signed off on the earlier budget of 776 ps, which the present sign-off
-configuration refuses (`budget-check-1`). The four-state reset check now
-runs on both revisions and passes on both.
-
-The rebuild on these budgets (runs/2026-12-25-output-budgets.rst; `make
-signoff` from an empty folder, continued in the same folder after three
-mends of the flow, the last at 6dc8f20):
+The rebuild of the slice and the ECO revision on the clusters' new clock
+trim (runs/2026-12-25-cluster-trim.rst; flow of 6f67e38, the cluster
+unchanged since cluster-make-12):
 
 - **Cluster**: SIGNOFF PASS (`cluster-signoff-18`), setup +3.4 ps at SS,
-  hold +3.8 ps at FF. The new hold stage after routing swapped 26 cells one
-  threshold voltage up; the cluster had failed hold by 3.2 ps at a memory's
-  write data without it (`cluster-signoff-16`).
-- **Slice**: SIGNOFF FAIL on hold alone (`slice-signoff-23`): -3.3 ps func
-  and -5.0 ps shift at FF, from X-net input ports to cluster 3's and
-  cluster 1's X-net pins, where the hold stage had no setup slack for more
-  delay buffers.
-- **ECO revision**: SIGNOFF FAIL on hold alone (`eco-signoff-15`): the
-  base's misses at cluster 3's X-net inputs (-3.0 ps func, -4.6 ps shift
-  at FF); equivalence with the patched RTL, the frozen check and the bench
-  pass.
-- **Checks**: flat timing fails hold at FF (-6.2 ps func, -7.9 ps shift)
-  at element 4's memory write data in clusters 1 to 3 (`flat-timing-16`);
-  clock skew fails with cluster 1 at +31.0 ps (SS) and a cluster at +30.9
-  ps (FF) after the top's mean, against 30 ps (`clock-skew-15`). Vt share, outline, scan shift, idle
-  power (2.88%), gate idling and the reset check of both revisions pass
-  (`checks-2`).
+  hold +3.8 ps at FF, on the present X-net budgets (806 ps outside, 866 ps
+  on the west word of local row 2).
+- **Slice**: SIGNOFF PASS (`slice-signoff-25`), setup +1.9 ps at SS, hold
+  +3.7 ps func and +2.0 ps shift at FF.
+- **ECO revision**: SIGNOFF PASS (`eco-signoff-16`), setup +2.5 ps, hold
+  +3.9 ps func and +3.0 ps shift; 199 cells added (`eco-16`).
+- **Checks**: the clusters' registers stand +5.2 to +17.0 ps (SS) and +9.5
+  to +25.0 ps (FF) after the top's mean, and clock skew passes
+  (`clock-skew-16`). Flat timing fails hold by 1.1 ps in shift at one
+  endpoint, element 4's memory write data in cluster 1 from the X-net
+  (`flat-timing-17`; func hold +0.6 ps).
+  Vt share, outline, scan shift (46 chains), idle power (2.89%), gate idling
+  and the reset check of both revisions pass (`checks-3`).
 
-The three misses lie on the late clusters' clock and X-net inputs, as in
-the build of dd3fba9: the tree stage puts each cluster's registers 0 to 24 ps
-after the top's mean in whole delay buffers of about 24 ps, and routing
-adds up to 15 ps more, so a late cluster reaches the skew limit and its
-X-net inputs lose the hold margin that the cluster and the slice each
-assume. The next step is a finer trim with room for that spread (open list
-below).
+The tree stage trims each cluster's branch on a global route with the
+slice's calibrated wire figures, in a string of LVT and RVT BUFx4, and the
+stage after routing places each cluster between setup and hold at its own
+X-net inputs by swapping those buffers between LVT and RVT on extraction
+(specification, "Clocks, resets and modes").
 
 ## Earlier releases and runs
 
@@ -116,6 +102,14 @@ Each line names its record in [runs/](runs/README.rst).
   on the earlier cluster budgets: the cluster and the slice passed; the ECO
   revision missed setup by 1.2 ps, flat timing missed hold by 3.0 ps and
   cluster 1 stood +33.2 ps after the top's mean against 30 ps.
+- **The rebuild on the present cluster budgets** (flow of 0004677,
+  runs/2026-12-25-output-budgets.rst): the cluster passed
+  (`cluster-signoff-18`); the slice and the ECO revision missed hold at FF
+  by 3.3 to 5.0 ps at cluster 3's X-net inputs (`slice-signoff-23`,
+  `eco-signoff-15`), flat timing missed hold by 7.9 ps at element 4's memory
+  write data (`flat-timing-16`), and cluster 1 stood +31.0 ps after the
+  top's mean (`clock-skew-15`), all on clusters that the tree stage had
+  trimmed in whole LVT buffers on the placement estimate.
 
 ## Release 1.2
 
@@ -135,10 +129,11 @@ its recorded figures.
 
 Figures come from the runs named in the last column; the runs table in
 [runs/README.rst](runs/README.rst) gives the commit of each. Every figure rests
-on RTL c7424b5. Rows that name a run of the rebuild on the present cluster
-budgets (`cluster-signoff-18`, `slice-signoff-23`, `flat-timing-16`,
-`clock-skew-15`, `budget-check-1`, `checks-2`, `eco-15`, `eco-signoff-15`) give its figures; the others come from
-the release run of release 1.2, whose cluster had the earlier budgets. Timing is at the slow corner (SS) in the func mode with 5% OCV and
+on RTL c7424b5. Rows that name a run of the present build (`slice-signoff-25`,
+`eco-16`, `eco-signoff-16`, `flat-timing-17`, `clock-skew-16`, `checks-3`) or
+of the cluster it uses (`cluster-signoff-18`, `budget-check-1`) give their
+figures; the others come from the release run of release 1.2, whose cluster
+had the earlier budgets. Timing is at the slow corner (SS) in the func mode with 5% OCV and
 35 ps of setup uncertainty unless it says otherwise. Figures at the memory
 pins rest on the memories' typical-only views (10% derate) and are estimates.
 CI passed on a clean clone of a6b6532, the commit that records release 1.1, and
@@ -154,22 +149,22 @@ on 4b21674 (about 6 to 8 minutes each), on 213b4c3, bc704ab, fdc370f and
 | OR-tree latency from the result register | at most 5 cycles | 3 cycles | met | bench assertions |
 | X-net move, stage-2 grant | one cycle each | one cycle | met | bench assertions |
 | testbench, coverage | every run passes, 90% of lines and branches | slice 15 runs, cluster 13, 100% / 100% | met (both levels) | `cluster-signoff-9`, `slice-signoff-17` |
-| mutants | 85% of 30, 70% of 20 in control | slice 28/30, 20/20; cluster 30/30, 18/20 | met | `cluster-signoff-9`, `slice-signoff-17` |
+| mutants | 85% of 30, 70% of 20 in control | slice 27/30 (survivors 5, 18 and 29), 20/20; cluster 30/30, 18/20 | met | `cluster-signoff-18`, `slice-signoff-25` |
 | root gates shut when idle | within 8 edges (interface guide) | 8 edges for the cluster gates, 2 to 5 for the others, in all 10 runs | met | `make gate-idle` |
-| four-state reset check | no control output unknown after reset, both revisions | 0 unknown samples in 607 edges on the base and on the ECO revision | met | `make reset-xcheck`, `make reset-xcheck-eco` `checks-2` |
+| four-state reset check | no control output unknown after reset, both revisions | 0 unknown samples in 607 edges on the base and on the ECO revision | met | `make reset-xcheck`, `make reset-xcheck-eco`, `checks-3` |
 | outline, partition and slice | about 2:1 (1.8 to 2.2), die at most 12,300 and 74,500 um2 | cluster 81.00 x 148.50 um (1.83:1, 12,028.5 um2); slice 182.14 x 397.17 um (2.18:1, 72,341 um2) | met | `cluster-signoff-9`, `slice-signoff-17`, `make check-outline` |
 | cluster X-net output budget | the slice's split less the 70 ps ring: 806 ps outside, 866 ps on local row 2's west word | the SDCs and the sign-off configuration at 806 / 866 ps; sign-off's sdc item passes, and fails on the earlier 776 ps | met | `cluster-signoff-18`, `budget-check-1` |
 | core_clk at the cluster | 1,176 ps at SS, hold at FF | SIGNOFF PASS: setup +3.4 ps (SS), hold +3.8 ps (FF) | met | `cluster-signoff-18` |
-| core_clk at the slice | 1,176 ps at SS, hold at FF | SIGNOFF FAIL on hold alone: setup +1.2 ps (SS); hold -3.3 ps func, -5.0 ps shift (FF) at X-net inputs of cluster 3; port registers within 40.2 ps of the mean (limit 58.8); clock-pin slew 40.2 ps (TT). Release 1.2 met it (`slice-signoff-17`: +3.2 / +2.7 ps) | missed | `slice-signoff-23` |
-| detailed routing, slice | no violation | 0 violations after routing and after each reroute stage; DRC 0 in the judged rules | met | `slice-signoff-17` |
-| static IR drop, slice | 2% (the slice's share) | 1.32% | met | `slice-signoff-17` |
-| flat timing, abutted copies | no negative slack | func setup +11.4 ps (SS); hold at FF -6.2 ps func and -7.9 ps shift at element 4's memory write data in clusters 1 to 3; every abutted link passes (hold at least +12.9 ps) | missed | `flat-timing-16` |
-| cluster and spine register skew | within 30 ps of the top's mean | clusters +3.7 to +31.0 ps (SS), +13.5 to +30.9 ps (FF); spine registers -16.5 to +17.4 ps (SS), -13.1 to +19.3 ps (FF) | missed | `clock-skew-15` |
-| stage-2 grant slack (first ECO) | at least 120 ps on the base | +61.4 ps on the release base (the flow's extraction); +58.0 ps (fdc370f), +77.8 ps (dd3fba9) and +65.2 ps (the rebuild on the present budgets) from an empty folder; with `SLICE_ECO_PROVISION=1`, off by default, +167.5 ps on a slice that passed sign-off and +145.5 ps on one that missed hold by 3.3 ps | open | `eco-10`, `eco-13`, `eco-14`, `eco-15`, `provision-trial-2`, `provision-trial-5` |
+| core_clk at the slice | 1,176 ps at SS, hold at FF | SIGNOFF PASS: setup +1.9 ps (SS, `xnet_s_in[41]` to cluster 3); hold +3.7 ps func, +2.0 ps shift (FF); port registers within 40.0 ps of the mean (limit 58.8) | met | `slice-signoff-25` |
+| detailed routing, slice | no violation | 0 violations after routing and after the final stage; DRC 0 in the judged rules | met | `slice-signoff-25` |
+| static IR drop, slice | 2% (the slice's share) | 1.32% | met | `slice-signoff-25` |
+| flat timing, abutted copies | no negative slack | func setup +12.3 ps (SS); hold at FF +0.6 ps func and -1.1 ps shift at one endpoint, element 4's memory write data in cluster 1 from `xnet_e_in[30]`; every abutted link passes | missed | `flat-timing-17` |
+| cluster and spine register skew | within 30 ps of the top's mean | clusters +5.2 to +17.0 ps (SS), +9.5 to +25.0 ps (FF); spine registers -15.5 to +17.3 ps (SS), -12.7 to +17.2 ps (FF) | met | `clock-skew-16` |
+| stage-2 grant slack (first ECO) | at least 120 ps on the base | +59.1 ps on the base of the present build (the flow's extraction); +61.4 ps on release 1.2's base, +58.0 ps (fdc370f), +77.8 ps (dd3fba9) and +65.2 ps (the rebuild on the present budgets); with `SLICE_ECO_PROVISION=1`, off by default, +167.5 ps on a slice that passed sign-off and +145.5 ps on one that missed hold by 3.3 ps | open | `eco-16`, `eco-10`, `eco-13`, `eco-14`, `eco-15`, `provision-trial-2`, `provision-trial-5` |
 | cluster utilization, channel | 46% start, at most 12 um | 45.5% placed, 51.5% routed; channel 11.90 um | met | `cluster-signoff-5`, `make check-outline` |
-| SLVT share per level | at most 28% | cluster 1.6%, slice 0.0% | met | `make vt-share` |
-| idle power | at most 15% of full load | 2.72% on the routed netlists with their SPEF | met | `make idle-power` |
-| scan chains | at most 500 flops | cluster 293-294, top 95 to 381 flops (46 chains); every chain returns its pattern | met | `make scan-shift` |
+| SLVT share per level | at most 28% | cluster 1.7%, slice 0.0% | met | `make vt-share`, `checks-3` |
+| idle power | at most 15% of full load | 2.89% on the routed netlists with their SPEF | met | `make idle-power`, `checks-3` |
+| scan chains | at most 500 flops | cluster 293-294, top 95 to 381 flops (46 chains); every chain returns its pattern | met | `make scan-shift`, `checks-3` |
 
 ## Revisions
 
@@ -179,25 +174,22 @@ guard to the stage-2 allocator and the sticky STARVED bit of RTR_STATUS
 and a script on the routed base: nine new flops on two ungated core_clk leaves
 and the top's scan chains, the changed nets routed with every other net held
 and then one repair pass of the router with every net ordinary.
-Rebuilt on the present cluster budgets (run `eco-15`, record
-runs/2026-12-25-output-budgets.rst): 199 cells added, by the ECO script's own
-count (limit 250). The allocator's 116 grant endpoints read +65.2 ps of
-setup at SS on the base and +62.8 ps after the ECO (the flow's extraction).
-Its sign-off (`eco-signoff-15`) fails on hold alone, at the base's misses
-at cluster 3's X-net inputs; equivalence with the patched RTL, the frozen
-check and the bench pass. Release 1.2's ECO revision (`eco-10`, 209 cells,
-+61.4 / +48.8 ps on the grant endpoints) gave SIGNOFF PASS
-(`eco-signoff-10a`) on the earlier cluster budgets.
+Rebuilt on the present build (run `eco-16`, record
+runs/2026-12-25-cluster-trim.rst): 199 cells added, by the ECO script's own
+count (limit 250). The allocator's 116 grant endpoints read +59.1 ps of
+setup at SS on the base and +59.6 ps after the ECO (the flow's extraction).
+Its sign-off (`eco-signoff-16`) gives SIGNOFF PASS: equivalence with the
+patched RTL, the frozen check, the bench, timing and the layout checks.
 
 | target | specification | measured | state | run |
 |---|---|---|---|---|
-| cells added or moved | at most 250 | 199 added (the ECO script's count) | met | `eco-15` |
-| grant endpoints keep their slack | no loss | +65.2 ps base, +62.8 ps after | open | `eco-15` |
-| four-state reset check | no control output unknown after reset | 0 unknown samples in 607 edges | met | `make reset-xcheck-eco`, `checks-2` |
-| equivalence, frozen, bench, gate-level, mutants | pass | pass (mutants 90%, control 100%; survivors 5, 18 and 29 as on the base) | met | `eco-signoff-15` |
-| routing and DRC | no violation | 0 router violations, 0 DRC faults in the judged rules; sign-off counts 199 cells added, none removed, resized or moved | met | `eco-signoff-15` |
-| setup at SS, hold at FF | 0 ps | setup +4.5 ps; hold -3.0 ps func, -4.6 ps shift at the base's cluster 3 X-net inputs | missed | `eco-signoff-15` |
-| static IR drop | 2% | 1.32% | met | `eco-signoff-15` |
+| cells added or moved | at most 250 | 199 added (the ECO script's count) | met | `eco-16` |
+| grant endpoints keep their slack | no loss | +59.1 ps base, +59.6 ps after | met | `eco-16` |
+| four-state reset check | no control output unknown after reset | 0 unknown samples in 607 edges | met | `make reset-xcheck-eco`, `checks-3` |
+| equivalence, frozen, bench, gate-level, mutants | pass | pass (mutants 90%, control 100%; survivors 5, 18 and 29 as on the base); frozen: 0 changes to placement, clock tree, ports, pins and outline | met | `eco-signoff-16` |
+| routing and DRC | no violation | 0 router violations, 0 DRC faults in the judged rules | met | `eco-signoff-16` |
+| setup at SS, hold at FF | 0 ps | setup +2.5 ps; hold +3.9 ps func, +3.0 ps shift | met | `eco-signoff-16` |
+| static IR drop | 2% | 1.32% | met | `eco-signoff-16` |
 
 ## Closed and open
 
@@ -208,41 +200,34 @@ the four-state reset check of both revisions; the constraints of both modes
 at both levels, with the cluster's X-net output budgets from the slice's
 present split; the 2:1 outline of both levels, reviewed before it was built
 (F1 to F4 in doc/design_review.rst); the cluster partition on the present
-budgets (`cluster-signoff-18`); the slice and the ECO revision signed off by
-release 1.2's run on the earlier cluster budgets (`slice-signoff-17`,
-`eco-signoff-10a`, with `flat-timing-11` and `clock-skew-10`); the hand-off
-views of every level and both revisions (`make views`, built and not
-committed); and the project's checks of reset, Vt share, outline, scan
-shift, idle power and gate idling.
+budgets (`cluster-signoff-18`); the slice and the ECO revision on it
+(`slice-signoff-25`, `eco-signoff-16`); the clusters' clock skew
+(`clock-skew-16`); the hand-off views of every level and both revisions
+(`make views`, built and not committed); and the project's checks of reset,
+Vt share, outline, scan shift, idle power and gate idling.
 
 Open, each with its figure and cause in its run record:
 
-- The slice, flat timing and the skew check on the present cluster budgets
-  (runs/2026-12-25-output-budgets.rst): `slice-signoff-23` misses hold at
-  FF by 3.3 ps func and 5.0 ps shift at X-net inputs of cluster 3, whose
-  single hold buffer was all that setup allowed; `flat-timing-16` misses
-  hold at FF by 6.2 ps func and 7.9 ps shift at element 4's memory write
-  data in clusters 1 to 3; `clock-skew-15` finds cluster 1 at +31.0 ps
-  (SS) and +30.9 ps (FF), limit 30; `eco-signoff-15` misses hold at the same
-  inputs as the base (-3.0 ps func, -4.6 ps shift).
-- The cluster's hold stage works to 5 ps at FF on the cluster alone, while
-  flat timing reads hold at the memories' write data inside the slice
-  below that: the cluster alone reads +3.8 ps at worst
-  (`cluster-signoff-18`) and the flat slice -7.9 ps (`flat-timing-16`).
+- Flat timing misses hold at FF by 1.1 ps in shift at one endpoint
+  (`flat-timing-17`): element 4's memory write data in cluster 1, from the
+  X-net input `xnet_e_in[30]`; func reads +0.6 ps. The slice's sign-off
+  reads that cluster pin 2.0 ps above zero on the cluster's view, and flat
+  timing reads hold inside a cluster a few ps worse than the view does. The
+  cluster alone keeps +3.8 ps there (`cluster-signoff-18`), since its hold
+  stage works to 5 ps; the window at cluster 1's X-net inputs (setup 3.9 ps,
+  hold 2.2 ps at the post-route stage) and its branch, all LVT after that
+  stage's placing, leave no threshold-voltage mix that moves it earlier.
 - The cluster's X-net inputs keep 365 ps inside (776 ps outside), which
   leaves the slice 100 ps from its port register to the cluster's pin; the
   path to the far cluster's `xnet_sw_in` takes about 122 ps (design review,
   F2), and the slice's sign-off, not the cluster's budget, holds it.
-- The tree stage trims each cluster's branch in whole delay buffers of
-  about 24 ps, so a cluster lands 0 to +24 ps after the top's mean on its
-  estimate, and routing has added up to 14.8 ps to a branch since
-  (cluster 1 in the build of dd3fba9; 12.0 ps, from +19.0 to +31.0 ps, in
-  the rebuild on the present budgets). The post-route stage can move a
-  cluster earlier only by an LVT swap, and cluster 1's branch was LVT
-  already. Sizing its pin driver after routing moved it to +18.7 ps but
-  left its X-net inputs at -13.6 ps of setup (`size-trial-1`), since
-  the repairs before routing had worked against the late clock; the trim
-  needs finer steps and an allowance for routing.
+- Routing still moves a cluster's branch away from the tree stage's
+  global-route estimate: in slice-route-12 the long net of the leaf that
+  feeds the root gates of clusters 2 and 3 came out at 26.1 fF where the
+  rebuild before had 20.6 fF, and cluster 3 stood 19.6 ps later at SS than
+  the estimate. The post-route stage can move a cluster only as far as the
+  LVT and RVT mixes of its four buffers reach (about 7.3 ps at SS and 2.2 ps
+  at FF a swap).
 - The ECO script places its guard cells at size x1 and has no setup repair
   after its routing: in eco-14 a refusal counter flop drove six loads and
   one NAND2x1 eight, and the path to the router's clock gate missed setup by
@@ -297,6 +282,11 @@ Open, each with its figure and cause in its run record:
   and the tree stage finds the spine registers as the clock-skew check does,
   in code of its own. The final stage's setup loop repeats the slew loop's
   lines that run a check session and read its list (flow/slice/final.tcl).
+- The view's insertion delay is read by the same procedure in
+  flow/slice/cts.tcl, flow/slice/postroute.tcl and scripts/trim_estimate.tcl,
+  and the tree stage repeats its lines that drop a global route and go back
+  to the placement estimate after the spine balancing and after the clusters'
+  trim.
 - The idle-gate check catches two slice mutants that sign-off's bench cannot
   see from the ports; sign-off counts them as survivors (28 of 30).
 - The mutants of slice-signoff-20 (at 9c56fb4) had a third survivor, 29:
@@ -310,14 +300,15 @@ Open, each with its figure and cause in its run record:
   simulation of that mutant through the ten bench tests passed all ten
   (and the register's output stuck at 1 failed all ten). No test was added.
 
-On this commit's constraints `signoff run` signs off the cluster
-(`cluster-signoff-18`); the slice and the ECO revision of the same rebuild
-miss hold by 3.0 to 5.0 ps at cluster 3's X-net inputs, and flat timing and
-the skew check fail on the late clusters. Release 1.2 passed every level and
-check on the earlier cluster budgets. The figures of this state come from the
-flow of 0004677 (record runs/2026-12-25-output-budgets.rst). The ECO
-provision and one `make signoff` from an empty build folder that passes at
-every level and check stay open.
+On this commit's flow and constraints `signoff run` signs off the cluster
+(`cluster-signoff-18`), the slice (`slice-signoff-25`) and the ECO revision
+(`eco-signoff-16`), and the project's checks pass except flat timing, which
+misses hold by 1.1 ps in shift at one endpoint (`flat-timing-17`). The
+figures of this state come from the flow of 6f67e38 (record
+runs/2026-12-25-cluster-trim.rst), whose clone took the cluster and the
+slice's stages up to stitching from the rebuild's folder, where their inputs
+are the same. The ECO provision, flat timing and one `make signoff` from an
+empty build folder that passes at every level and check stay open.
 
 ## Tools
 
