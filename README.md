@@ -217,6 +217,9 @@ Open, each with its figure and cause in its run record:
   stage works to 5 ps; the window at cluster 1's X-net inputs (setup 3.9 ps,
   hold 2.2 ps at the post-route stage) and its branch, all LVT after that
   stage's placing, leave no threshold-voltage mix that moves it earlier.
+  Hold margin inside the cluster on the paths from the X-net inputs to the
+  memories' write data beyond the few ps by which flat timing reads them
+  worse, or a wider window at cluster 1's inputs, is still to be built.
 - The cluster's X-net inputs keep 365 ps inside (776 ps outside), which
   leaves the slice 100 ps from its port register to the cluster's pin; the
   path to the far cluster's `xnet_sw_in` takes about 122 ps (design review,
