@@ -25,12 +25,13 @@ file mkdir $build/plan
 set file [open $build/plan/views_$corner.sdc w]
 puts $file $constraints
 close $file
-set ocv [measure_inside_ocv]
+set max_slew 40
+set ocv [measure_inside_ocv $view_slews $max_slew]
 set ::clock_tree_built 1
 source $build/plan/views_$corner.sdc
 
 # Characterize the inputs at the slew limit
-set max_slew 40
+# The checks are then written as tables over the slews of view_slews.
 set_input_transition $max_slew [get_ports -filter "direction == input" {rst_n instr_* row_* dn_* up_* xnet_*}]
 puts "Corner $corner: mean clock arrival at the flops [format %.1f [mean_clock_arrival core_clk]] ps"
 

@@ -1,5 +1,11 @@
 # Timing view corrections
 
+# Slews of the views' check tables, in ps
+# From an ideal edge to the cluster's input slew limit. The views' users
+# time a pin driven faster or slower than these by the table's end values
+# and slope.
+set view_slews {0 5 10 20 40}
+
 # Measure the OCV inside a block from each input
 # write_timing_model leaves the derates out, so every setup and hold value of
 # the view lacks 5% of the data and clock paths behind its pin. Each input's
@@ -10,8 +16,15 @@
 # and memory names the macro that gets twice the derate.
 # The outputs' clock-to-output is measured in the same session without
 # derates and left in ::output_arrivals for correct_view.
-proc measure_port_ocv {inputs outputs memory} {
+# With slews given, each input's setup and hold are also measured, without
+# derates, at every slew of that list and at the reference slew at which the
+# view is then written; what each check gains or loses against the
+# reference is left in ::slew_offsets for correct_view, which writes the
+# checks as tables over the input's transition (see there).
+proc measure_port_ocv {inputs outputs memory {slews {}} {reference 0}} {
   set ::output_arrivals {}
+  set ::slew_index $slews
+  set ::slew_offsets {}
   set_propagated_clock [all_clocks]
   set_load 4 [all_outputs]
   foreach {clock ports} $inputs {
@@ -35,6 +48,42 @@ proc measure_port_ocv {inputs outputs memory} {
               dict set slacks $label [get_name $port] $edge $side [sta::time_sta_ui [[lindex $paths 0] slack]]
             }
           }
+        }
+      }
+    }
+  }
+
+  # Measure each input's checks at the tables' slews
+  # The derates are nominal after the loop above. A check's offset at a slew
+  # is the slack at the reference less the slack there, which is what the
+  # constraint grows by.
+  if {[llength $slews]} {
+    set ports_in {}
+    foreach {clock ports} $inputs {
+      lappend ports_in {*}$ports
+    }
+    set measured {}
+    foreach slew [lsort -unique -real [concat $slews [list $reference]]] {
+      set_input_transition $slew $ports_in
+      foreach port $ports_in {
+        foreach edge {rise fall} {
+          foreach side {max min} {
+            set paths [find_timing_paths -${edge}_from $port -path_delay $side]
+            if {[llength $paths]} {
+              dict set measured [get_name $port] $edge [dict get {max setup min hold} $side] $slew \
+                [sta::time_sta_ui [[lindex $paths 0] slack]]
+            }
+          }
+        }
+      }
+    }
+    set_input_transition 0 $ports_in
+    dict for {port edges} $measured {
+      dict for {edge checks} $edges {
+        dict for {check by_slew} $checks {
+          set at_reference [dict get $by_slew $reference]
+          dict set ::slew_offsets $port $edge $check \
+            [lmap slew $slews {expr {$at_reference - [dict get $by_slew $slew]}}]
         }
       }
     }
@@ -73,20 +122,26 @@ proc measure_port_ocv {inputs outputs memory} {
 }
 
 # Measure the cluster's inside OCV
-proc measure_inside_ocv {} {
+proc measure_inside_ocv {{slews {}} {reference 0}} {
   create_clock -name core_clk -period 1176 [get_ports clk]
   set_case_analysis 0 [get_ports {scan_en scan_in*}]
   set inputs [get_ports -filter "direction == input" {rst_n instr_* row_* dn_* up_* xnet_*}]
   set outputs [get_ports -filter "direction == output" {up_* dn_* xnet_*}]
-  return [measure_port_ocv [list core_clk $inputs] [list core_clk $outputs] fakeram7_256x32]
+  return [measure_port_ocv [list core_clk $inputs] [list core_clk $outputs] fakeram7_256x32 $slews $reference]
 }
 
 # Add the inside OCV to the view's checks and bound the slew at its inputs
-# The view's setup and hold values hold for an ideal edge at the pin. At SS a
-# cluster X-net input check grew from 72 ps at no slew to 107 ps at 179 ps,
-# so every data input of the cluster gets a slew limit that the slice's
-# repair and sign-off's electrical check then keep, within which the values
-# stay a few ps apart. An empty max_slew writes no limit.
+# write_timing_model writes each check as one value, for the transition set
+# on the input when it runs. The checks follow the transition: at SS a
+# cluster X-net input's setup grew from 72 ps at no slew to 107 ps at 179 ps,
+# and at FF the cluster's hold checks at 40 ps stood 4 to 11 ps below those
+# for an ideal edge, so that a slice timed on them read hold at a cluster
+# pin driven at 6 ps about 3 ps better than flat timing did. With slew
+# offsets measured (measure_port_ocv), each check is written as a table over
+# the constrained pin's transition, so that the top reads it at the slew it
+# gives the pin. The inputs of a view written with a max_slew get that slew
+# limit, which the slice's repair and sign-off's electrical check keep
+# inside the tables; an empty max_slew writes no limit.
 # write_timing_model gives each output the latest clock-to-output, which
 # holds for setup. The fast and typical views serve hold at the top, so
 # their arcs are lowered to the earliest one. The slice read hold from
@@ -104,6 +159,10 @@ proc correct_view {file_name ocv max_slew {earliest 0}} {
   set lowered 0
   set lowest 0.0
   set faults {}
+  set tabled 0
+  set spread 0.0
+  set tables [expr {[llength $::slew_index] > 0}]
+  set index [join [lmap slew $::slew_index {format %.5f $slew}] ", "]
   set pieces {}
   set at 0
   foreach {whole name} [regexp -all -inline -indices {\n    pin\("([^"]+)"\) \{} $view] {
@@ -147,9 +206,25 @@ proc correct_view {file_name ocv max_slew {earliest 0}} {
         set close [expr {[string first {")} $block $open] - 1}]
         set margin [dict get $ocv $pin $edge $check]
         set largest [expr {max($largest, $margin)}]
-        set block [string replace $block $open $close \
-          [format %.5f [expr {[string range $block $open $close] + $margin}]]]
+        set checked [expr {[string range $block $open $close] + $margin}]
+        if {!$tables} {
+          set block [string replace $block $open $close [format %.5f $checked]]
+          incr patched
+          continue
+        }
+        if {![dict exists $::slew_offsets $pin $edge $check]} {
+          lappend faults "no slew offsets for the $edge $check check of $pin"
+          continue
+        }
+        set offsets [dict get $::slew_offsets $pin $edge $check]
+        set values [join [lmap offset $offsets {format %.5f [expr {$checked + $offset}]}] ", "]
+        set spread [expr {max($spread, [tcl::mathfunc::max {*}$offsets] - [tcl::mathfunc::min {*}$offsets])}]
+        set head [expr {$value + [string length "${edge}_constraint(scalar) \{"]}]
+        set indent [string range $block [expr {$head + 1}] [expr {$open - 9}]]
+        set block [string replace $block $value $close \
+          "${edge}_constraint(constraint_slew) \{\n${indent}index_1(\"$index\");\n${indent}values(\"$values"]
         incr patched
+        incr tabled
       }
     }
     lappend pieces [string range $view $at [expr {$start - 1}]] $block
@@ -157,17 +232,34 @@ proc correct_view {file_name ocv max_slew {earliest 0}} {
   }
   lappend pieces [string range $view $at end]
 
+  # Add the checks' table template ahead of the first one
+  if {$tables} {
+    set first [string first "\n  lu_table_template(" [lindex $pieces 0]]
+    if {$first < 0} {
+      lappend faults "no table template to add the checks' one to"
+    } else {
+      lset pieces 0 [string replace [lindex $pieces 0] $first $first \
+        "\n  lu_table_template(constraint_slew) \{\n    variable_1 : constrained_pin_transition;\n    index_1(\"$index\");\n  \}\n"]
+    }
+  }
+
   # Report the corrections
   set report "View $file_name: inside OCV added to $patched checks, at most [format %.1f $largest] ps"
   if {$max_slew ne ""} {
     append report "; slew limit of $max_slew ps on $limited inputs"
   }
   puts $report
+  if {$tables} {
+    puts "View $file_name: $tabled checks written as tables over the input transition ($index ps), each spanning at most [format %.1f $spread] ps"
+  }
   if {$earliest} {
     puts "View $file_name: $lowered clock-to-output tables lowered to the earliest path, at most [format %.1f $lowest] ps"
   }
   if {!$patched} {
     lappend faults "no check found"
+  }
+  if {$tables && $tabled != $patched} {
+    lappend faults "[expr {$patched - $tabled}] checks left without a table"
   }
   if {$max_slew ne "" && !$limited} {
     lappend faults "no input found"

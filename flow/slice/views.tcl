@@ -19,8 +19,9 @@ read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 read_liberty $::env(CLUSTER_VIEW_LIB)
 read_spef $build/final_slow.spef
 
-# Measure the inside OCV and the outputs' earliest path
-# This comes before the SDC, whose input delays have reference pins that
+# Measure the inside OCV, the outputs' earliest path and the checks' slews
+# The view is written with an ideal edge at every input, the reference for
+# the checks' tables over the input transition. This comes before the SDC, whose input delays have reference pins that
 # OpenSTA can't replace. The resets have no hold, as in the SDC. Their setup
 # is measured like any input's, because the view writes it as a plain check
 # at the clock pin and drops the SDC's set_max_delay, which ignores the
@@ -35,7 +36,7 @@ set axi_inputs [get_ports -filter "direction == input" {axi_rst_n s_axi_*}]
 set core_outputs [get_ports -filter "direction == output" {ortree_* rtr_* stg_* xnet_* scan_out*}]
 set axi_outputs [get_ports -filter "direction == output" s_axi_*]
 set ocv [measure_port_ocv [list core_clk $core_inputs axi_clk $axi_inputs] \
-  [list core_clk $core_outputs axi_clk $axi_outputs] fakeram_256x128]
+  [list core_clk $core_outputs axi_clk $axi_outputs] fakeram_256x128 $view_slews 0]
 
 # Read the constraints without drivers
 # write_timing_model counts a port's driving cell into every arc.
