@@ -139,7 +139,8 @@ corner and the SDC of the functional and the shift mode, under
 ``build/views``.
 
 Each slice view carries the OCV of the slice's inside paths in its setup and
-hold checks. Its clock-to-output arcs carry no derate, so apply your own cell
+hold checks, which are tables over the input's transition from 0 to 40 ps;
+an edge slower than 40 ps at a slice input reads the table's last slope. Its clock-to-output arcs carry no derate, so apply your own cell
 derate to them. The slow view gives every output the latest path, for setup,
 and the typical and fast views the earliest, for hold (specification, "Slice
 timing views"). Those arcs count the slice's 4 fF output load on top of the

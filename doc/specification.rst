@@ -351,33 +351,41 @@ Cluster timing views
 ^^^^^^^^^^^^^^^^^^^^
 
 The slice times each cluster by its timing view, one per corner, written in a
-session of its own. OpenROAD's timing model leaves the derates out and
-characterizes every check for an ideal edge at the pin, so the view is
-corrected in two ways before the slice reads it. The OCV inside the cluster
-behind each input (5% of its data and clock paths, 10% on the memories) is
-measured as the difference of that input's worst slack with and without the
-derates and added to its setup and hold values: up to 34.7 ps at SS and 20.6
-ps at FF on the planning views. Every data input is characterized at a slew of
-40 ps and carries that slew as its limit, which the slice's repair and
-sign-off's electrical check then hold. Without the limit an X-net input check
-at SS grew from 72 ps at no slew to 107 ps at 179 ps, which the top could not
-see.
+session of its own. OpenROAD's timing model leaves the derates out and writes
+each check as one value, for the slew set on the input when it runs, so the
+view is corrected in three ways before the slice reads it. The OCV inside the
+cluster behind each input (5% of its data and clock paths, 10% on the
+memories) is measured as the difference of that input's worst slack with and
+without the derates and added to its setup and hold values: up to 34.7 ps at
+SS and 20.6 ps at FF on the planning views. Every data input carries a slew
+limit of 40 ps, which the slice's repair and sign-off's electrical check then
+hold. Without the limit an X-net input check at SS grew from 72 ps at no slew
+to 107 ps at 179 ps.
 
-The checks are scalars, written for one data slew (40 ps) and an ideal edge at
-the clock pin, and the top cannot index them by the slews it presents. Hold at
-an input is worst for the fastest data edge and the slowest clock edge: with
-the routed slice's slews at FF (7.6 ps of data and 31.9 ps of clock at
-cluster 3's ``xnet_n_in[12]``, slice-signoff-8) the cluster alone needed 7.8 ps
-more hold there than its view said, and flat timing found the view 4.4 ps
-optimistic on that path (flat-timing-7). Views bounded for the worst slews (an
+Each check is also measured without derates at data slews of 0, 5, 10, 20 and
+40 ps, and written as a table over the constrained pin's transition, with the
+OCV on every entry, so that the slice reads it at the slew that it gives the
+pin. Hold at an input is worst for the fastest data edge. Written as one value
+at 40 ps, the hold checks at FF stood 4 to 11 ps below those for an ideal
+edge, and the slice's sign-off read hold at cluster 1's ``xnet_w_in[30]``,
+driven at 6 ps, 3.1 ps better than flat timing did (flat-timing-17 against
+slice-signoff-25). On the tables the same layout reads that pin 0.5 ps worse
+than flat timing (slack-tables-1). Setup, which grows with the slew, reads up
+to 14.5 ps less at SS for a sharp edge than at the limit.
+
+The clock edge at the cluster's clock pin is still taken as ideal, and hold at
+an input is also worst for the slowest clock edge: with the routed slice's
+slews at FF (7.6 ps of data and 31.9 ps of clock at cluster 3's
+``xnet_n_in[12]``, slice-signoff-8) the cluster alone needed 7.8 ps more hold
+there than its one-value view said. Views bounded for the worst slews (an
 ideal data edge, and the clock pin at a stated limit of 75, 55 and 40 ps at
 SS, TT and FF) were tried in run views-bound-1: they raised every input's hold
 check by 8.5 to 16.2 ps at FF, and the slice's hold stage after routing then
 left 97 endpoints at up to -18.7 ps, because an X-net input has about 30 ps of
-setup slack at SS for each 10 ps of hold that a BUFx2 buys at FF. The views
-therefore stay as written, and the slice's hold repair after routing works to
-10 ps instead of 5 ps on every path that ends at a cluster's input pin, in both
-modes (see below). Flat timing remains the check of the views.
+setup slack at SS for each 10 ps of hold that a BUFx2 buys at FF. The slice's
+hold repair after routing therefore works to 10 ps instead of 5 ps on every
+path that ends at a cluster's input pin, in both modes (see below). Flat
+timing remains the check of the views.
 
 The timing model gives each output one clock-to-output arc, taken from the
 latest path, which serves setup. The fast and typical views serve hold, so
@@ -414,7 +422,11 @@ setup only, because they have no hold check. In run slice-views-1 the largest
 addition was 53.8 ps at SS, 37.9 ps at TT and 29.4 ps at FF, on the setup of
 ``s_axi_araddr``, and hold got up to 43.7, 31.3 and 24.3 ps. The X-net inputs
 got about 11 ps at FF, because their paths end at a cluster pin whose view
-already holds the cluster's own share.
+already holds the cluster's own share. Each check is a table over the input's
+transition at 0, 5, 10, 20 and 40 ps, as in the cluster's views, with an
+ideal edge as the reference at which the view is written. The slice's inputs
+carry no slew limit, so the chip reads a slower edge on the table's last
+slope.
 
 The typical and fast views have every clock-to-output arc lowered to the
 earliest path, by up to 20.2 ps at TT and 14.9 ps at FF (``stg_out_valid``).
@@ -505,10 +517,12 @@ slice hold after routing  12 ps       5 ps, and the 6.4 ps by which the view
 from a cluster output                 reads the launch at the cluster's clock
                                       pin late (flat against hierarchical
                                       timing on slice-signoff-5)
-slice hold after routing  10 ps       5 ps, and the 4.4 ps by which the view's
-into a cluster input                  scalar hold check at an X-net input read
-(func and shift)                      optimistic against flat timing
-                                      (flat-timing-7)
+slice hold after routing  10 ps       5 ps, and the clock edge at the cluster's
+into a cluster input                  pin, which the view takes as ideal; set
+(func and shift)                      when the view's one-value hold check
+                                      read 4.4 ps optimistic against flat
+                                      timing (flat-timing-7), and kept with
+                                      the tables
 slice setup after the     3 ps        the final stage's check reads sign-off's
 final stage's splits                  slow session to the tenth of a ps
                                       (slice-signoff-15); only LVT swaps on
@@ -602,8 +616,8 @@ slack 20 to 33 ps over minus its offset at FF. The stage after routing
 therefore times every mix of LVT and RVT over each branch again on extraction,
 before and after its setup repair, and keeps the one that misses setup and
 hold at the cluster's data pins by least in sum, then leaves the most of the
-lesser of the worst setup slack and the worst hold slack less 5 ps (the view's
-optimism on hold, Cluster timing views), then stands nearest the targets,
+lesser of the worst setup slack and the worst hold slack less 5 ps (a margin
+for the clock edge at the cluster's pin, Cluster timing views), then stands nearest the targets,
 among those within 25 ps of the top's mean at both corners or no further from
 it than the present mix.
 

@@ -27,9 +27,12 @@ report_worst_slack -min
 # at a cluster's input pin. The view lumps the cluster's clock net at its
 # pin, so the slice's tree reached the pin 6.4 ps later than in flat timing,
 # and the launch was read that much late (flat-timing-5 with the corrected
-# fast view). The view's hold checks at the inputs are scalars written for
-# 40 ps of data slew and an ideal clock edge, and flat timing read them up to
+# fast view). The 10 ps at the inputs were set when the view's hold checks
+# were scalars written for 40 ps of data slew, which flat timing read up to
 # 4.4 ps optimistic (flat-timing-7, shift mode, cluster 3's xnet_n_in[12]).
+# The checks are now tables over the data slew (flow/cluster/view_ocv.tcl),
+# but still take an ideal clock edge at the cluster's clock pin, and the
+# target stands.
 set misses {}
 foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 1000 -endpoint_path_count 1 -slack_max 12] {
   set target [cluster_hold_target [get_property $path startpoint] [get_property $path endpoint]]

@@ -41,8 +41,10 @@ foreach inst [$block getInsts] {
 # cluster within 25 ps of the top's mean at both corners (the project's
 # skew limit is 30 ps) or no further from it than the present mix; the
 # present mix stays if none is better. The 5 ps
-# are the view's optimism on hold that flat timing found (4.4 ps,
-# flat-timing-7). On slice-route-12 the clusters' worst setup ran 14 to 26
+# were set for the view's optimism on hold that flat timing found while the
+# view's checks were scalars written at 40 ps of data slew (4.4 ps,
+# flat-timing-7). The checks now follow the data slew, and the margin stands
+# for the clock edge at the cluster's pin, which the view takes as ideal. On slice-route-12 the clusters' worst setup ran 14 to 26
 # ps under their offset at SS, and their worst hold 20 to 33 ps over minus
 # their offset at FF, so each cluster has a place of its own.
 proc insertion {file} {
