@@ -183,6 +183,17 @@ run                    level    stage reached       RTL      WNS (ps)    TNS (ps
 `flat-timing-17`_      both     flat                c7424b5  +12.3       0         -1.1 (FF)   -         -    -
 `clock-skew-16`_       slice    clock spread        c7424b5  -           -         -           -         -    -
 `checks-3`_            both     project checks      c7424b5  -           -         -           -         -    -
+`cluster-views-1`_     cluster  views, 3 corners    c7424b5  -           -         -           -         -    -
+`slack-tables-1`_      slice    slack, new views    c7424b5  +10.6       0         -1.6 (FF)   -         -    -
+`slice-route-13`_      slice    GDS                 c7424b5  +5.8        0         +5.2 (FF)   0         0    -
+`slice-signoff-26`_    slice    SIGNOFF PASS        c7424b5  +5.5        0         +6.0 (FF)   0         0    1,895
+`eco-17`_              eco      GDS                 c7424b5  +5.0        0         +4.8 (FF)   -         0    -
+`eco-signoff-17`_      eco      SIGNOFF PASS        c7424b5  +5.0        0         +4.8 (FF)   0         0    1,918
+`checks-early-3`_      both     checks, flow RC     c7424b5  +7.1        0         +5.3 (FF)   -         -    -
+`flat-timing-18`_      both     flat                c7424b5  +7.1        0         +5.3 (FF)   -         -    -
+`clock-skew-17`_       slice    clock spread        c7424b5  -           -         -           -         -    -
+`checks-4`_            both     project checks      c7424b5  -           -         -           -         -    -
+`cluster-signoff-19`_  cluster  SIGNOFF PASS        c7424b5  +3.4        0         +3.8 (FF)   0         0    3,916
 =====================  =======  ==================  =======  ==========  ========  ==========  ========  ===  ==========
 
 The placement rows come from the flow at 3eacf04 (cluster) and de05653
@@ -454,3 +465,14 @@ hold stages and give the post-route stage's own timing after its repair.
 .. _flat-timing-17: 2026-12-25-cluster-trim.rst
 .. _clock-skew-16: 2026-12-25-cluster-trim.rst
 .. _checks-3: 2026-12-25-cluster-trim.rst
+.. _cluster-views-1: 2026-12-25-view-slew-tables.rst
+.. _slack-tables-1: 2026-12-25-view-slew-tables.rst
+.. _slice-route-13: 2026-12-25-view-slew-tables.rst
+.. _slice-signoff-26: 2026-12-25-view-slew-tables.rst
+.. _eco-17: 2026-12-25-view-slew-tables.rst
+.. _eco-signoff-17: 2026-12-25-view-slew-tables.rst
+.. _checks-early-3: 2026-12-25-view-slew-tables.rst
+.. _flat-timing-18: 2026-12-25-view-slew-tables.rst
+.. _clock-skew-17: 2026-12-25-view-slew-tables.rst
+.. _checks-4: 2026-12-25-view-slew-tables.rst
+.. _cluster-signoff-19: 2026-12-25-view-slew-tables.rst

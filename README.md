@@ -9,7 +9,7 @@ spine with the instruction pipeline, the OR-tree root, router stage 2, two
 The sequencer broadcasts one 64-bit instruction per cycle and every element
 executes it under its own activity mask.
 
-![routed slice](runs/pictures/slice_route_12.png)
+![routed slice](runs/pictures/slice_route_tables.png)
 
 ## Documents
 
@@ -23,25 +23,33 @@ executes it under its own activity mask.
 
 ## State at this commit
 
-The rebuild of the slice and the ECO revision on the clusters' new clock
-trim (runs/2026-12-25-cluster-trim.rst; flow of 6f67e38, the cluster
-unchanged since cluster-make-12):
+The rebuild of the slice and the ECO revision on the cluster's views whose
+checks are tables over the input transition (runs/2026-12-25-view-slew-tables.rst;
+flow of 1d392c2, the cluster's layout unchanged since cluster-make-12):
 
-- **Cluster**: SIGNOFF PASS (`cluster-signoff-18`), setup +3.4 ps at SS,
+- **Cluster**: SIGNOFF PASS (`cluster-signoff-18`, again as
+  `cluster-signoff-19` with its figures recorded), setup +3.4 ps at SS,
   hold +3.8 ps at FF, on the present X-net budgets (806 ps outside, 866 ps
   on the west word of local row 2).
-- **Slice**: SIGNOFF PASS (`slice-signoff-25`), setup +1.9 ps at SS, hold
-  +3.7 ps func and +2.0 ps shift at FF.
-- **ECO revision**: SIGNOFF PASS (`eco-signoff-16`), setup +2.5 ps, hold
-  +3.9 ps func and +3.0 ps shift; 199 cells added (`eco-16`).
-- **Checks**: the clusters' registers stand +5.2 to +17.0 ps (SS) and +9.5
-  to +25.0 ps (FF) after the top's mean, and clock skew passes
-  (`clock-skew-16`). Flat timing fails hold by 1.1 ps in shift at one
-  endpoint, element 4's memory write data in cluster 1 from the X-net
-  (`flat-timing-17`; func hold +0.6 ps).
-  Vt share, outline, scan shift (46 chains), idle power (2.89%), gate idling
-  and the reset check of both revisions pass (`checks-3`).
+- **Slice**: SIGNOFF PASS (`slice-signoff-26`), setup +5.5 ps at SS, hold
+  +6.8 ps func and +6.0 ps shift at FF.
+- **ECO revision**: SIGNOFF PASS (`eco-signoff-17`), setup +5.0 ps, hold
+  +4.8 ps func and shift; 200 cells added (`eco-17`).
+- **Checks**: all pass (`checks-4`). Flat timing across the abutted copies
+  reads setup +7.1 ps at SS and hold +5.3 ps at FF in func and shift
+  (`flat-timing-18`); the clusters' registers stand -2.8 to +7.7 ps (SS)
+  and +5.1 to +14.6 ps (FF) from the top's mean (`clock-skew-17`). Vt
+  share, outline, scan shift (46 chains), idle power (2.90%), gate idling
+  and the reset check of both revisions pass.
+- **Open**: the ECO provision on the grant endpoints (84.5 ps on the base,
+  against 120 ps), and one `make signoff` from an empty build folder on
+  this flow: this build took the cluster's layout and the slice's stages up
+  to scan insertion from earlier folders whose inputs are unchanged.
 
+The cluster's views write each input's setup and hold check as a table over
+the slew at its pin, so that the slice reads hold at a sharp edge as the
+cluster has it; written as one value at the 40 ps slew limit they had read
+hold up to 11.7 ps better at FF (specification, "Cluster timing views").
 The tree stage trims each cluster's branch on a global route with the
 slice's calibrated wire figures, in a string of LVT and RVT BUFx4, and the
 stage after routing places each cluster between setup and hold at its own
@@ -110,6 +118,13 @@ Each line names its record in [runs/](runs/README.rst).
   write data (`flat-timing-16`), and cluster 1 stood +31.0 ps after the
   top's mean (`clock-skew-15`), all on clusters that the tree stage had
   trimmed in whole LVT buffers on the placement estimate.
+- **The clusters' new trim** (flow of 6f67e38,
+  runs/2026-12-25-cluster-trim.rst): the slice (`slice-signoff-25`) and the
+  ECO revision (`eco-signoff-16`) passed and clock skew passed
+  (`clock-skew-16`); flat timing missed hold by 1.1 ps in shift at element
+  4's memory write data in cluster 1 (`flat-timing-17`), where the slice's
+  sign-off read the cluster's pin +2.0 ps on views whose hold checks were
+  written for a 40 ps edge.
 
 ## Release 1.2
 
@@ -122,15 +137,17 @@ runs/2026-12-23-reference-register.rst. Its figures come from the flow of
 is cluster-make-5, built by `make signoff` from an empty build folder at
 f526d83; the slice's stages came from runs at b071a8c and 53b5256 whose
 inputs had not changed, and the final stage on, the ECO, the views and the
-sign-offs were built at 8b1f7ac (record of that run). runs/signoff.csv holds
-its recorded figures.
+sign-offs were built at 8b1f7ac (record of that run). runs/signoff.csv held
+its recorded figures until the build of
+runs/2026-12-25-view-slew-tables.rst recorded its own
+(`cluster-signoff-19`, `slice-signoff-26`, `eco-signoff-17`).
 
 ## Targets and results
 
 Figures come from the runs named in the last column; the runs table in
 [runs/README.rst](runs/README.rst) gives the commit of each. Every figure rests
-on RTL c7424b5. Rows that name a run of the present build (`slice-signoff-25`,
-`eco-16`, `eco-signoff-16`, `flat-timing-17`, `clock-skew-16`, `checks-3`) or
+on RTL c7424b5. Rows that name a run of the present build (`slice-signoff-26`,
+`eco-17`, `eco-signoff-17`, `flat-timing-18`, `clock-skew-17`, `checks-4`) or
 of the cluster it uses (`cluster-signoff-18`, `budget-check-1`) give their
 figures; the others come from the release run of release 1.2, whose cluster
 had the earlier budgets. Timing is at the slow corner (SS) in the func mode with 5% OCV and
@@ -140,7 +157,7 @@ CI passed on a clean clone of a6b6532, the commit that records release 1.1, and
 again on bb26022, which records the runs after it, on ee15c2a, the
 commit that records release 1.2, on 3dd562d, on 527e2c7, on 34fd209 and
 on 4b21674 (about 6 to 8 minutes each), on 213b4c3, bc704ab, fdc370f and
-1639531 (11 to 40 minutes beside long runs), and on 4d2c04b, whose CI files equal those of the commit that records the rebuild (about 25 minutes).
+1639531 (11 to 40 minutes beside long runs), on 4d2c04b, whose CI files equal those of the commit that records the rebuild (about 25 minutes), and on 1c7681f (about 10 minutes).
 
 | target | specification | measured | state | run |
 |---|---|---|---|---|
@@ -149,22 +166,22 @@ on 4b21674 (about 6 to 8 minutes each), on 213b4c3, bc704ab, fdc370f and
 | OR-tree latency from the result register | at most 5 cycles | 3 cycles | met | bench assertions |
 | X-net move, stage-2 grant | one cycle each | one cycle | met | bench assertions |
 | testbench, coverage | every run passes, 90% of lines and branches | slice 15 runs, cluster 13, 100% / 100% | met (both levels) | `cluster-signoff-9`, `slice-signoff-17` |
-| mutants | 85% of 30, 70% of 20 in control | slice 27/30 (survivors 5, 18 and 29), 20/20; cluster 30/30, 18/20 | met | `cluster-signoff-18`, `slice-signoff-25` |
+| mutants | 85% of 30, 70% of 20 in control | slice 27/30 (survivors 5, 18 and 29), 20/20; cluster 30/30, 18/20 | met | `cluster-signoff-18`, `slice-signoff-26` |
 | root gates shut when idle | within 8 edges (interface guide) | 8 edges for the cluster gates, 2 to 5 for the others, in all 10 runs | met | `make gate-idle` |
-| four-state reset check | no control output unknown after reset, both revisions | 0 unknown samples in 607 edges on the base and on the ECO revision | met | `make reset-xcheck`, `make reset-xcheck-eco`, `checks-3` |
+| four-state reset check | no control output unknown after reset, both revisions | 0 unknown samples in 607 edges on the base and on the ECO revision | met | `make reset-xcheck`, `make reset-xcheck-eco`, `checks-4` |
 | outline, partition and slice | about 2:1 (1.8 to 2.2), die at most 12,300 and 74,500 um2 | cluster 81.00 x 148.50 um (1.83:1, 12,028.5 um2); slice 182.14 x 397.17 um (2.18:1, 72,341 um2) | met | `cluster-signoff-9`, `slice-signoff-17`, `make check-outline` |
 | cluster X-net output budget | the slice's split less the 70 ps ring: 806 ps outside, 866 ps on local row 2's west word | the SDCs and the sign-off configuration at 806 / 866 ps; sign-off's sdc item passes, and fails on the earlier 776 ps | met | `cluster-signoff-18`, `budget-check-1` |
 | core_clk at the cluster | 1,176 ps at SS, hold at FF | SIGNOFF PASS: setup +3.4 ps (SS), hold +3.8 ps (FF) | met | `cluster-signoff-18` |
-| core_clk at the slice | 1,176 ps at SS, hold at FF | SIGNOFF PASS: setup +1.9 ps (SS, `xnet_s_in[41]` to cluster 3); hold +3.7 ps func, +2.0 ps shift (FF); port registers within 40.0 ps of the mean (limit 58.8) | met | `slice-signoff-25` |
-| detailed routing, slice | no violation | 0 violations after routing and after the final stage; DRC 0 in the judged rules | met | `slice-signoff-25` |
-| static IR drop, slice | 2% (the slice's share) | 1.32% | met | `slice-signoff-25` |
-| flat timing, abutted copies | no negative slack | func setup +12.3 ps (SS); hold at FF +0.6 ps func and -1.1 ps shift at one endpoint, element 4's memory write data in cluster 1 from `xnet_e_in[30]`; every abutted link passes | missed | `flat-timing-17` |
-| cluster and spine register skew | within 30 ps of the top's mean | clusters +5.2 to +17.0 ps (SS), +9.5 to +25.0 ps (FF); spine registers -15.5 to +17.3 ps (SS), -12.7 to +17.2 ps (FF) | met | `clock-skew-16` |
-| stage-2 grant slack (first ECO) | at least 120 ps on the base | +59.1 ps on the base of the present build (the flow's extraction); +61.4 ps on release 1.2's base, +58.0 ps (fdc370f), +77.8 ps (dd3fba9) and +65.2 ps (the rebuild on the present budgets); with `SLICE_ECO_PROVISION=1`, off by default, +167.5 ps on a slice that passed sign-off and +145.5 ps on one that missed hold by 3.3 ps | open | `eco-16`, `eco-10`, `eco-13`, `eco-14`, `eco-15`, `provision-trial-2`, `provision-trial-5` |
+| core_clk at the slice | 1,176 ps at SS, hold at FF | SIGNOFF PASS: setup +5.5 ps (SS, `xnet_e_in[43]` to cluster 3); hold +6.8 ps func, +6.0 ps shift (FF); port registers within 38.6 ps of the mean (limit 58.8) | met | `slice-signoff-26` |
+| detailed routing, slice | no violation | 0 violations after routing and after the final stage; DRC 0 in the judged rules | met | `slice-signoff-26` |
+| static IR drop, slice | 2% (the slice's share) | 1.32% | met | `slice-signoff-26` |
+| flat timing, abutted copies | no negative slack | setup +7.1 ps (SS); hold +5.3 ps at FF in func and shift; every abutted link passes | met | `flat-timing-18` |
+| cluster and spine register skew | within 30 ps of the top's mean | clusters -2.8 to +7.7 ps (SS), +5.1 to +14.6 ps (FF); spine registers -13.4 to +15.9 ps (SS), -13.6 to +15.7 ps (FF) | met | `clock-skew-17` |
+| stage-2 grant slack (first ECO) | at least 120 ps on the base | +84.5 ps on the base of the present build (the flow's extraction); +61.4 ps on release 1.2's base, +58.0 ps (fdc370f), +77.8 ps (dd3fba9), +65.2 ps (the rebuild on the present budgets) and +59.1 ps (the clusters' new trim); with `SLICE_ECO_PROVISION=1`, off by default, +167.5 ps on a slice that passed sign-off and +145.5 ps on one that missed hold by 3.3 ps | open | `eco-17`, `eco-10`, `eco-13`, `eco-14`, `eco-15`, `eco-16`, `provision-trial-2`, `provision-trial-5` |
 | cluster utilization, channel | 46% start, at most 12 um | 45.5% placed, 51.5% routed; channel 11.90 um | met | `cluster-signoff-5`, `make check-outline` |
-| SLVT share per level | at most 28% | cluster 1.7%, slice 0.0% | met | `make vt-share`, `checks-3` |
-| idle power | at most 15% of full load | 2.89% on the routed netlists with their SPEF | met | `make idle-power`, `checks-3` |
-| scan chains | at most 500 flops | cluster 293-294, top 95 to 381 flops (46 chains); every chain returns its pattern | met | `make scan-shift`, `checks-3` |
+| SLVT share per level | at most 28% | cluster 1.7%, slice 0.0% | met | `make vt-share`, `checks-4` |
+| idle power | at most 15% of full load | 2.90% on the routed netlists with their SPEF | met | `make idle-power`, `checks-4` |
+| scan chains | at most 500 flops | cluster 293-294, top 95 to 381 flops (46 chains); every chain returns its pattern | met | `make scan-shift`, `checks-4` |
 
 ## Revisions
 
@@ -174,22 +191,24 @@ guard to the stage-2 allocator and the sticky STARVED bit of RTR_STATUS
 and a script on the routed base: nine new flops on two ungated core_clk leaves
 and the top's scan chains, the changed nets routed with every other net held
 and then one repair pass of the router with every net ordinary.
-Rebuilt on the present build (run `eco-16`, record
-runs/2026-12-25-cluster-trim.rst): 199 cells added, by the ECO script's own
-count (limit 250). The allocator's 116 grant endpoints read +59.1 ps of
-setup at SS on the base and +59.6 ps after the ECO (the flow's extraction).
-Its sign-off (`eco-signoff-16`) gives SIGNOFF PASS: equivalence with the
-patched RTL, the frozen check, the bench, timing and the layout checks.
+Rebuilt on the present build (run `eco-17`, record
+runs/2026-12-25-view-slew-tables.rst): 200 cells added, by the ECO script's
+own count (limit 250). The allocator's 116 grant endpoints read +84.5 ps of
+setup at SS on the base and +68.9 ps after the ECO (the flow's extraction);
+after the ECO the worst of them is reached from the guard's own refusal
+counter. Its sign-off (`eco-signoff-17`) gives SIGNOFF PASS: equivalence
+with the patched RTL, the frozen check, the bench, timing and the layout
+checks.
 
 | target | specification | measured | state | run |
 |---|---|---|---|---|
-| cells added or moved | at most 250 | 199 added (the ECO script's count) | met | `eco-16` |
-| grant endpoints keep their slack | no loss | +59.1 ps base, +59.6 ps after | met | `eco-16` |
-| four-state reset check | no control output unknown after reset | 0 unknown samples in 607 edges | met | `make reset-xcheck-eco`, `checks-3` |
-| equivalence, frozen, bench, gate-level, mutants | pass | pass (mutants 90%, control 100%; survivors 5, 18 and 29 as on the base); frozen: 0 changes to placement, clock tree, ports, pins and outline | met | `eco-signoff-16` |
-| routing and DRC | no violation | 0 router violations, 0 DRC faults in the judged rules | met | `eco-signoff-16` |
-| setup at SS, hold at FF | 0 ps | setup +2.5 ps; hold +3.9 ps func, +3.0 ps shift | met | `eco-signoff-16` |
-| static IR drop | 2% | 1.32% | met | `eco-signoff-16` |
+| cells added or moved | at most 250 | 200 added (the ECO script's count) | met | `eco-17` |
+| grant endpoints keep their slack | no loss | +84.5 ps base, +68.9 ps after, on the guard's own path from its refusal counter (earlier builds: +59.1 / +59.6 ps, `eco-16`) | missed | `eco-17` |
+| four-state reset check | no control output unknown after reset | 0 unknown samples in 607 edges | met | `make reset-xcheck-eco`, `checks-4` |
+| equivalence, frozen, bench, gate-level, mutants | pass | pass (mutants 90%, control 100%; survivors 5, 18 and 29 as on the base); frozen: 0 changes to placement, clock tree, ports, pins and outline | met | `eco-signoff-17` |
+| routing and DRC | no violation | 0 router violations, 0 DRC faults in the judged rules | met | `eco-signoff-17` |
+| setup at SS, hold at FF | 0 ps | setup +5.0 ps; hold +4.8 ps func and shift | met | `eco-signoff-17` |
+| static IR drop | 2% | 1.32% | met | `eco-signoff-17` |
 
 ## Closed and open
 
@@ -201,30 +220,31 @@ at both levels, with the cluster's X-net output budgets from the slice's
 present split; the 2:1 outline of both levels, reviewed before it was built
 (F1 to F4 in doc/design_review.rst); the cluster partition on the present
 budgets (`cluster-signoff-18`); the slice and the ECO revision on it
-(`slice-signoff-25`, `eco-signoff-16`); the clusters' clock skew
-(`clock-skew-16`); the hand-off views of every level and both revisions
+(`slice-signoff-26`, `eco-signoff-17`); flat timing across the abutted
+copies (`flat-timing-18`); the clusters' clock skew (`clock-skew-17`); the
+hand-off views of every level and both revisions
 (`make views`, built and not committed); and the project's checks of reset,
 Vt share, outline, scan shift, idle power and gate idling.
 
 Open, each with its figure and cause in its run record:
 
-- Flat timing misses hold at FF by 1.1 ps in shift at one endpoint
-  (`flat-timing-17`): element 4's memory write data in cluster 1, from the
-  X-net input `xnet_e_in[30]`; func reads +0.6 ps. The slice's sign-off
-  reads that cluster pin 2.0 ps above zero on the cluster's view, and flat
-  timing reads hold inside a cluster a few ps worse than the view does. The
-  cluster alone keeps +3.8 ps there (`cluster-signoff-18`), since its hold
-  stage works to 5 ps; the window at cluster 1's X-net inputs (setup 3.9 ps,
-  hold 2.2 ps at the post-route stage) and its branch, all LVT after that
-  stage's placing, leave no threshold-voltage mix that moves it earlier.
-  Hold margin inside the cluster on the paths from the X-net inputs to the
-  memories' write data beyond the few ps by which flat timing reads them
-  worse, or a wider window at cluster 1's inputs, is still to be built.
+- After the ECO the grant endpoints read +68.9 ps against +84.5 ps on the
+  base (`eco-17`): the guard's own path from its refusal counter, the two
+  or three gate levels for which the specification keeps the provision, is
+  now the worst, where in the earlier builds a path of the base bound the
+  figure before and after. The ECO revision passes sign-off.
+- The cluster's views write each check as a table over the data slew at
+  its pin, but take an ideal clock edge at the cluster's clock pin. The
+  slice's hold targets at the cluster's pins (10 ps at an input, 12 ps from
+  an output) and the post-route stage's 5 ps margin on hold were set while
+  the checks were one value at 40 ps, and stand for that edge; flat timing
+  read hold 0.5 ps better than the slice's sign-off on the failing pin of
+  flat-timing-17 (`slack-tables-1`), and +5.3 ps on the present build.
 - The cluster's X-net inputs keep 365 ps inside (776 ps outside), which
   leaves the slice 100 ps from its port register to the cluster's pin; the
   path to the far cluster's `xnet_sw_in` takes about 122 ps (design review,
   F2), and the slice's sign-off, not the cluster's budget, holds it.
-- Routing still moves a cluster's branch away from the tree stage's
+- Routing can move a cluster's branch away from the tree stage's
   global-route estimate: in slice-route-12 the long net of the leaf that
   feeds the root gates of clusters 2 and 3 came out at 26.1 fF where the
   rebuild before had 20.6 fF, and cluster 3 stood 19.6 ps later at SS than
@@ -304,14 +324,15 @@ Open, each with its figure and cause in its run record:
   (and the register's output stuck at 1 failed all ten). No test was added.
 
 On this commit's flow and constraints `signoff run` signs off the cluster
-(`cluster-signoff-18`), the slice (`slice-signoff-25`) and the ECO revision
-(`eco-signoff-16`), and the project's checks pass except flat timing, which
-misses hold by 1.1 ps in shift at one endpoint (`flat-timing-17`). The
-figures of this state come from the flow of 6f67e38 (record
-runs/2026-12-25-cluster-trim.rst), whose clone took the cluster and the
-slice's stages up to stitching from the rebuild's folder, where their inputs
-are the same. The ECO provision, flat timing and one `make signoff` from an
-empty build folder that passes at every level and check stay open.
+(`cluster-signoff-18`), the slice (`slice-signoff-26`) and the ECO revision
+(`eco-signoff-17`), and every project check passes (`checks-4`). The
+figures of this state come from the flow of 1d392c2 (record
+runs/2026-12-25-view-slew-tables.rst); later commits change comments and
+documents only. That build took the cluster's layout (cluster-make-12) and
+the slice's floorplan, grid and scan insertion from earlier folders whose
+inputs are the same, and wrote the cluster's views and every slice stage
+from placement on afresh. The ECO provision (84.5 ps against 120 ps) and
+one `make signoff` from an empty build folder on this flow stay open.
 
 ## Tools
 
