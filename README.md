@@ -157,7 +157,7 @@ CI passed on a clean clone of a6b6532, the commit that records release 1.1, and
 again on bb26022, which records the runs after it, on ee15c2a, the
 commit that records release 1.2, on 3dd562d, on 527e2c7, on 34fd209 and
 on 4b21674 (about 6 to 8 minutes each), on 213b4c3, bc704ab, fdc370f and
-1639531 (11 to 40 minutes beside long runs), on 4d2c04b, whose CI files equal those of the commit that records the rebuild (about 25 minutes), and on 1c7681f (about 10 minutes).
+1639531 (11 to 40 minutes beside long runs), on 4d2c04b, whose CI files equal those of the commit that records the rebuild (about 25 minutes), on 1c7681f (about 10 minutes), and on 5374f33 and a6b5860, whose flow and CI files equal this commit's (about 13 minutes each).
 
 | target | specification | measured | state | run |
 |---|---|---|---|---|
