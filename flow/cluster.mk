@@ -62,7 +62,7 @@ $(CLUSTER_BUILD)/stitch.odb: $(CLUSTER_BUILD)/place.odb $(CLUSTER_FLOW)/stitch.t
 # These stages load the slow and the fast corner together.
 # Each setting below is private, because make would otherwise pass it on to
 # every stage that it builds on the way.
-$(addprefix $(CLUSTER_BUILD)/,cts.odb repair.odb grt.odb holdswaps.txt final.odb): private CLUSTER_CORNER = slow fast
+$(addprefix $(CLUSTER_BUILD)/,cts.odb repair.odb sramclk.odb grt.odb holdswaps.txt final.odb): private CLUSTER_CORNER = slow fast
 
 $(CLUSTER_BUILD)/cts.odb: $(CLUSTER_BUILD)/stitch.odb $(CLUSTER_FLOW)/cts.tcl \
   $(CLUSTER_ROOT)/constraints/cluster_func.sdc
@@ -72,9 +72,14 @@ $(CLUSTER_BUILD)/repair.odb: $(CLUSTER_BUILD)/cts.odb $(CLUSTER_FLOW)/repair.tcl
   $(CLUSTER_ROOT)/constraints/cluster_func.sdc
 	$(CLUSTER_OPENROAD) -log $(CLUSTER_BUILD)/repair.log $(CLUSTER_FLOW)/repair.tcl
 
+# SRAM clocks on the global route's parasitics
+$(CLUSTER_BUILD)/sramclk.odb: $(CLUSTER_BUILD)/repair.odb $(CLUSTER_FLOW)/sramclk.tcl $(CLUSTER_FLOW)/sram_clock.tcl \
+  $(CLUSTER_FLOW)/timing.tcl $(CLUSTER_ROOT)/constraints/cluster_func.sdc
+	$(CLUSTER_OPENROAD) -log $(CLUSTER_BUILD)/sramclk.log $(CLUSTER_FLOW)/sramclk.tcl
+
 # Routing
 # Detailed routing runs on 8 threads.
-$(CLUSTER_BUILD)/grt.odb: $(CLUSTER_BUILD)/repair.odb $(CLUSTER_FLOW)/grt.tcl $(CLUSTER_FLOW)/timing.tcl \
+$(CLUSTER_BUILD)/grt.odb: $(CLUSTER_BUILD)/sramclk.odb $(CLUSTER_FLOW)/sram_clock.tcl $(CLUSTER_FLOW)/grt.tcl $(CLUSTER_FLOW)/timing.tcl \
   $(CLUSTER_ROOT)/constraints/cluster_func.sdc
 	$(CLUSTER_OPENROAD) -log $(CLUSTER_BUILD)/grt.log $(CLUSTER_FLOW)/grt.tcl
 
@@ -102,7 +107,7 @@ $(CLUSTER_BUILD)/final.odb: $(CLUSTER_BUILD)/route.odb $(CLUSTER_BUILD)/swaps.tx
 $(addprefix $(CLUSTER_BUILD)/,final.def final.v final.spef scan_chains.txt): $(CLUSTER_BUILD)/final.odb ;
 
 $(addprefix $(CLUSTER_BUILD)/,floorplan.odb pdn.odb scan.odb place.odb stitch.odb cts.odb repair.odb \
-  grt.odb route.odb final.odb): $(CLUSTER_FLOW)/setup.tcl
+  sramclk.odb grt.odb route.odb final.odb): $(CLUSTER_FLOW)/setup.tcl
 
 # Stream the GDS
 # KLayout finds the LEFs from the DEF's folder, so the technology file is
@@ -139,7 +144,7 @@ $(CLUSTER_BUILD)/plan/pea_cluster_%.lib: $(CLUSTER_BUILD)/grt.odb $(CLUSTER_FLOW
 $(CLUSTER_BUILD)/plan/pea_cluster.lef: $(CLUSTER_BUILD)/plan/pea_cluster_slow.lib
 
 .PHONY: cluster-synth cluster-floorplan cluster-pdn cluster-scan cluster-place cluster-stitch cluster-cts \
-  cluster-repair cluster-grt cluster-route cluster-postroute cluster-final cluster-gds cluster-views \
+  cluster-repair cluster-sramclk cluster-grt cluster-route cluster-postroute cluster-final cluster-gds cluster-views \
   cluster-plan-views
 cluster-synth: $(CLUSTER_BUILD)/synth.odb
 cluster-floorplan: $(CLUSTER_BUILD)/floorplan.odb
@@ -149,6 +154,7 @@ cluster-place: $(CLUSTER_BUILD)/place.odb
 cluster-stitch: $(CLUSTER_BUILD)/stitch.odb
 cluster-cts: $(CLUSTER_BUILD)/cts.odb
 cluster-repair: $(CLUSTER_BUILD)/repair.odb
+cluster-sramclk: $(CLUSTER_BUILD)/sramclk.odb
 cluster-grt: $(CLUSTER_BUILD)/grt.odb
 cluster-route: $(CLUSTER_BUILD)/route.odb
 cluster-postroute: $(CLUSTER_BUILD)/swaps.txt

@@ -113,6 +113,8 @@ while {[llength $pending]} {
 # balance alone. The buffer first takes the tree net, driven within 30 um,
 # whose arrival is nearest the mean. What the buffer adds is then measured,
 # and the buffer moves to the net that brings the pin nearest the mean.
+# The stage after the repair does this again on the global route's
+# parasitics and at both corners (sramclk.tcl).
 set reach [expr {30 * [$block getDbUnitsPerMicron]}]
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set added {}

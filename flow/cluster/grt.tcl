@@ -1,6 +1,6 @@
 # Cluster global routing
 
-set previous repair
+set previous sramclk
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/timing.tcl
 source $platform/setRC.tcl
@@ -14,6 +14,12 @@ set_global_routing_layer_adjustment M2-M6 0.25
 # Route globally
 pin_access
 global_route -congestion_report_file $build/congestion.rpt -verbose
+
+# Report the SRAM clocks on the global route's parasitics
+# The stage before hung them on these parasitics (sramclk.tcl).
+source [file dirname [info script]]/sram_clock.tcl
+estimate_parasitics -global_routing
+sram_report
 
 # Repair with global-route parasitics
 estimate_parasitics -global_routing
