@@ -570,6 +570,14 @@ the average over that level's flip-flops, at one corner, of the clock latency
 midway between its early and late values, with clock gates, memories and, at
 the slice, the clusters' registers left out.
 
+Each memory of a cluster is clocked through a buffer of its own on the
+cluster's ungated register tree. Its tap is the tree net, driven within 30
+um, that brings the memory's clock pin nearest the flops' mean arrival at the
+worse of SS and FF, judged on the global route's parasitics: the memories'
+data inputs need 50 ps of hold, and a memory clocked after that mean at FF
+takes the difference out of the hold of every path into it from an X-net
+input, whose budget counts from the mean.
+
 The slice's clock tree is balanced against each cluster's insertion delay,
 which its timing view gives (from the clock pin to the mean of its
 registers). Each multiplexer drives a BUFx12 beside

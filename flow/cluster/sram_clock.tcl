@@ -13,12 +13,11 @@
 #
 # The stage sramclk.tcl measures every SRAM clock pin and every tree net at
 # each corner loaded, on the global route's parasitics, and moves the
-# buffer's input to
-# the tree net, driven within reach, that brings the pin nearest the flops'
-# mean at the worse of the corners. Port budgets count from that mean
-# (at_mean_arrival in the constraints), so it is the point at which setup
-# into an SRAM at SS and hold at FF keep the balance that placement gave
-# them.
+# buffer's input to the tree net, driven within reach, that brings the pin
+# nearest the flops' mean at the worse of the corners. Port budgets count
+# from that mean (at_mean_arrival in the constraints), so it is the point at
+# which setup into an SRAM at SS and hold at FF keep the balance that
+# placement gave them.
 
 # The nets of the ungated register tree, each as {net driver x y}
 # Trees behind the leaf clock gates are left out, because the SRAM clocks are

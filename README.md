@@ -368,7 +368,11 @@ clock insertion at SS than the routed block, and a slice clocked on them
 missed setup across the spine. Global routing repairs hold on wire figures
 fitted to extraction and repairs the scan inputs in a shift-mode session.
 Detailed routing and the slice's post-route hold stage take 12 threads, the
-cluster's detailed routing 8, every other stage 4. After routing the cluster
+cluster's detailed routing 8, every other stage 4. Before the cluster's
+global routing, a stage of its own routes the cluster globally and hangs
+each SRAM's clock buffer again, on those parasitics, on the register tree
+net that brings the SRAM's clock pin nearest the flops' mean arrival at the
+worse of SS and FF (flow/cluster/sramclk.tcl). After routing the cluster
 swaps threshold voltages twice on extracted parasitics, down where setup is
 short and then up along every path under 5 ps of hold at FF while 5 ps of
 setup stays (flow/cluster/holdswap.tcl), before fill and the GDS. The slice's stages after
