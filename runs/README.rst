@@ -194,6 +194,18 @@ run                    level    stage reached       RTL      WNS (ps)    TNS (ps
 `clock-skew-17`_       slice    clock spread        c7424b5  -           -         -           -         -    -
 `checks-4`_            both     project checks      c7424b5  -           -         -           -         -    -
 `cluster-signoff-19`_  cluster  SIGNOFF PASS        c7424b5  +3.4        0         +3.8 (FF)   0         0    3,916
+`cluster-make-13`_     cluster  GDS, from empty     c7424b5  +5.2        0         -11.3 (FF)  -         0    -
+`grt-sram-1`_          cluster  global routing      c7424b5  +4.3        0         +5.8 (FF)   0         -    -
+`grt-sram-2`_          cluster  global routing      c7424b5  +2.4        0         +2.0 (FF)   0         -    -
+`cluster-make-14`_     cluster  GDS                 c7424b5  +12.1       0         +5.3 (FF)   -         0    -
+`cluster-signoff-20`_  cluster  SIGNOFF PASS        c7424b5  +11.6       0         +5.3 (FF)   0         0    3,945
+`slice-route-14`_      slice    GDS                 c7424b5  +4.1        0         +4.7 (FF)   0         0    -
+`slice-signoff-27`_    slice    SIGNOFF PASS        c7424b5  +2.4        0         +4.0 (FF)   0         0    1,923
+`eco-18`_              eco      GDS                 c7424b5  +2.1        0         +6.7 (FF)   -         0    -
+`checks-5`_            both     project checks      c7424b5  -           -         -           -         -    -
+`flat-timing-19`_      both     flat                c7424b5  +4.2        0         +4.4 (FF)   -         -    -
+`clock-skew-18`_       slice    clock spread        c7424b5  -           -         -           -         -    -
+`eco-signoff-18`_      eco      SIGNOFF PASS        c7424b5  +2.0        0         +4.7 (FF)   0         0    1,945
 =====================  =======  ==================  =======  ==========  ========  ==========  ========  ===  ==========
 
 The placement rows come from the flow at 3eacf04 (cluster) and de05653
@@ -476,3 +488,15 @@ hold stages and give the post-route stage's own timing after its repair.
 .. _clock-skew-17: 2026-12-25-view-slew-tables.rst
 .. _checks-4: 2026-12-25-view-slew-tables.rst
 .. _cluster-signoff-19: 2026-12-25-view-slew-tables.rst
+.. _cluster-make-13: 2026-12-26-sram-clock-taps.rst
+.. _grt-sram-1: 2026-12-26-sram-clock-taps.rst
+.. _grt-sram-2: 2026-12-26-sram-clock-taps.rst
+.. _cluster-make-14: 2026-12-26-sram-clock-taps.rst
+.. _cluster-signoff-20: 2026-12-26-sram-clock-taps.rst
+.. _slice-route-14: 2026-12-26-sram-clock-taps.rst
+.. _slice-signoff-27: 2026-12-26-sram-clock-taps.rst
+.. _eco-18: 2026-12-26-sram-clock-taps.rst
+.. _checks-5: 2026-12-26-sram-clock-taps.rst
+.. _flat-timing-19: 2026-12-26-sram-clock-taps.rst
+.. _clock-skew-18: 2026-12-26-sram-clock-taps.rst
+.. _eco-signoff-18: 2026-12-26-sram-clock-taps.rst

@@ -23,38 +23,42 @@ executes it under its own activity mask.
 
 ## State at this commit
 
-The rebuild of the slice and the ECO revision on the cluster's views whose
-checks are tables over the input transition (runs/2026-12-25-view-slew-tables.rst;
-flow of 1d392c2, the cluster's layout unchanged since cluster-make-12):
+The cluster rebuilt with its SRAM clocks hung again on the global route's
+parasitics, and the slice and the ECO revision built on its views
+(runs/2026-12-26-sram-clock-taps.rst; flow of d631fca):
 
-- **Cluster**: SIGNOFF PASS (`cluster-signoff-18`, again as
-  `cluster-signoff-19` with its figures recorded), setup +3.4 ps at SS,
-  hold +3.8 ps at FF, on the present X-net budgets (806 ps outside, 866 ps
-  on the west word of local row 2).
-- **Slice**: SIGNOFF PASS (`slice-signoff-26`), setup +5.5 ps at SS, hold
-  +6.8 ps func and +6.0 ps shift at FF.
-- **ECO revision**: SIGNOFF PASS (`eco-signoff-17`), setup +5.0 ps, hold
-  +4.8 ps func and shift; 200 cells added (`eco-17`).
-- **Checks**: all pass (`checks-4`). Flat timing across the abutted copies
-  reads setup +7.1 ps at SS and hold +5.3 ps at FF in func and shift
-  (`flat-timing-18`); the clusters' registers stand -2.8 to +7.7 ps (SS)
-  and +5.1 to +14.6 ps (FF) from the top's mean (`clock-skew-17`). Vt
-  share, outline, scan shift (46 chains), idle power (2.90%), gate idling
-  and the reset check of both revisions pass.
-- **Open**: the ECO provision on the grant endpoints (84.5 ps on the base,
-  against 120 ps), and one `make signoff` from an empty build folder on
-  this flow: this build took the cluster's layout and the slice's stages up
-  to scan insertion from earlier folders whose inputs are unchanged.
+- **Cluster**: SIGNOFF PASS (`cluster-signoff-20`), setup +11.6 ps at SS,
+  hold +5.3 ps at FF in func and shift, the worst hold at element 5's
+  memory write data from the X-net inputs. Once routed, the memories'
+  clock pins stand within 10.9 ps of the flops' mean at SS and 10.6 ps at
+  FF.
+- **Slice**: SIGNOFF PASS (`slice-signoff-27`), setup +2.4 ps at SS, hold
+  +5.6 ps func and +4.0 ps shift at FF.
+- **ECO revision**: SIGNOFF PASS (`eco-signoff-18`), setup +2.0 ps at SS,
+  hold +6.7 ps func and +4.7 ps shift at FF; 199 cells added (`eco-18`).
+- **Checks** (`checks-5`): flat timing passes (setup +4.2 ps at SS, hold
+  +6.1 ps func and +4.4 ps shift at FF, `flat-timing-19`), clock skew
+  passes (clusters +2.7 to +10.3 ps at SS and +10.3 to +20.9 ps at FF from
+  the top's mean, `clock-skew-18`), and so do Vt share, scan shift (46
+  chains), idle power (2.84%), gate idling and the reset check of both
+  revisions. **check-outline fails**: the routed cluster uses 52.0% of its
+  core (6,129 of 11,782 um2) where the check allows 43% to 52% after
+  placement.
+- **Open**: the cluster's utilization after routing (above), the ECO
+  provision on the grant endpoints (96.0 ps on the base, against 120 ps),
+  and one `make signoff` from an empty build folder on this flow: this
+  build copied the cluster's stages up to the repair from the clean build
+  of bf531ee (same inputs) and ran the new stage and global routing by hand
+  before `make` took over.
 
 The cluster's views write each input's setup and hold check as a table over
 the slew at its pin, so that the slice reads hold at a sharp edge as the
-cluster has it; written as one value at the 40 ps slew limit they had read
-hold up to 11.7 ps better at FF (specification, "Cluster timing views").
-The tree stage trims each cluster's branch on a global route with the
-slice's calibrated wire figures, in a string of LVT and RVT BUFx4, and the
-stage after routing places each cluster between setup and hold at its own
-X-net inputs by swapping those buffers between LVT and RVT on extraction
-(specification, "Clocks, resets and modes").
+cluster has it (specification, "Cluster timing views"). The tree stage
+trims each cluster's branch on a global route with the slice's calibrated
+wire figures, in a string of LVT and RVT BUFx4, and the stage after routing
+places each cluster between setup and hold at its own X-net inputs by
+swapping those buffers between LVT and RVT on extraction (specification,
+"Clocks, resets and modes").
 
 ## Earlier releases and runs
 
@@ -125,6 +129,14 @@ Each line names its record in [runs/](runs/README.rst).
   4's memory write data in cluster 1 (`flat-timing-17`), where the slice's
   sign-off read the cluster's pin +2.0 ps on views whose hold checks were
   written for a 40 ps edge.
+- **The views with slew tables** (flow of 1d392c2,
+  runs/2026-12-25-view-slew-tables.rst): SIGNOFF PASS on the cluster
+  (`cluster-signoff-19`), the slice (`slice-signoff-26`) and the ECO
+  revision (`eco-signoff-17`), and every project check passed
+  (`checks-4`), on cluster-make-12, a cluster built before the X-net output
+  names were mended and kept when the constraints changed. A clean build of
+  that flow misses hold inside the cluster by 10.8 ps at sign-off
+  (`cluster-make-13`, runs/2026-12-26-sram-clock-taps.rst).
 
 ## Release 1.2
 
@@ -146,18 +158,18 @@ runs/2026-12-25-view-slew-tables.rst recorded its own
 
 Figures come from the runs named in the last column; the runs table in
 [runs/README.rst](runs/README.rst) gives the commit of each. Every figure rests
-on RTL c7424b5. Rows that name a run of the present build (`slice-signoff-26`,
-`eco-17`, `eco-signoff-17`, `flat-timing-18`, `clock-skew-17`, `checks-4`) or
-of the cluster it uses (`cluster-signoff-18`, `budget-check-1`) give their
-figures; the others come from the release run of release 1.2, whose cluster
-had the earlier budgets. Timing is at the slow corner (SS) in the func mode with 5% OCV and
+on RTL c7424b5. Rows that name a run of the present build
+(`cluster-signoff-20`, `cluster-make-14`, `slice-signoff-27`, `eco-18`,
+`eco-signoff-18`, `flat-timing-19`, `clock-skew-18`, `checks-5`) give its
+figures, `budget-check-1` the earlier cluster's; the others come from the
+release run of release 1.2, whose cluster had the earlier budgets. Timing is at the slow corner (SS) in the func mode with 5% OCV and
 35 ps of setup uncertainty unless it says otherwise. Figures at the memory
 pins rest on the memories' typical-only views (10% derate) and are estimates.
 CI passed on a clean clone of a6b6532, the commit that records release 1.1, and
 again on bb26022, which records the runs after it, on ee15c2a, the
 commit that records release 1.2, on 3dd562d, on 527e2c7, on 34fd209 and
 on 4b21674 (about 6 to 8 minutes each), on 213b4c3, bc704ab, fdc370f and
-1639531 (11 to 40 minutes beside long runs), on 4d2c04b, whose CI files equal those of the commit that records the rebuild (about 25 minutes), on 1c7681f (about 10 minutes), and on 5374f33 and a6b5860, whose flow and CI files equal this commit's (about 13 minutes each).
+1639531 (11 to 40 minutes beside long runs), on 4d2c04b, whose CI files equal those of the commit that records the rebuild (about 25 minutes), on 1c7681f (about 10 minutes), on 5374f33 and a6b5860 (about 13 minutes each), on b8ab40e (about 11 minutes), and on a clean clone of b8ab40e with this commit's pending list, whose flow, CI and sign-off files equal this commit's (about 12 minutes).
 
 | target | specification | measured | state | run |
 |---|---|---|---|---|
@@ -166,22 +178,22 @@ on 4b21674 (about 6 to 8 minutes each), on 213b4c3, bc704ab, fdc370f and
 | OR-tree latency from the result register | at most 5 cycles | 3 cycles | met | bench assertions |
 | X-net move, stage-2 grant | one cycle each | one cycle | met | bench assertions |
 | testbench, coverage | every run passes, 90% of lines and branches | slice 15 runs, cluster 13, 100% / 100% | met (both levels) | `cluster-signoff-9`, `slice-signoff-17` |
-| mutants | 85% of 30, 70% of 20 in control | slice 27/30 (survivors 5, 18 and 29), 20/20; cluster 30/30, 18/20 | met | `cluster-signoff-18`, `slice-signoff-26` |
+| mutants | 85% of 30, 70% of 20 in control | slice 28/30 (survivors 5 and 18), 20/20; cluster 30/30, 18/20 | met | `cluster-signoff-20`, `slice-signoff-27` |
 | root gates shut when idle | within 8 edges (interface guide) | 8 edges for the cluster gates, 2 to 5 for the others, in all 10 runs | met | `make gate-idle` |
-| four-state reset check | no control output unknown after reset, both revisions | 0 unknown samples in 607 edges on the base and on the ECO revision | met | `make reset-xcheck`, `make reset-xcheck-eco`, `checks-4` |
+| four-state reset check | no control output unknown after reset, both revisions | 0 unknown samples in 607 edges on the base and on the ECO revision | met | `make reset-xcheck`, `make reset-xcheck-eco`, `checks-5` |
 | outline, partition and slice | about 2:1 (1.8 to 2.2), die at most 12,300 and 74,500 um2 | cluster 81.00 x 148.50 um (1.83:1, 12,028.5 um2); slice 182.14 x 397.17 um (2.18:1, 72,341 um2) | met | `cluster-signoff-9`, `slice-signoff-17`, `make check-outline` |
-| cluster X-net output budget | the slice's split less the 70 ps ring: 806 ps outside, 866 ps on local row 2's west word | the SDCs and the sign-off configuration at 806 / 866 ps; sign-off's sdc item passes, and fails on the earlier 776 ps | met | `cluster-signoff-18`, `budget-check-1` |
-| core_clk at the cluster | 1,176 ps at SS, hold at FF | SIGNOFF PASS: setup +3.4 ps (SS), hold +3.8 ps (FF) | met | `cluster-signoff-18` |
-| core_clk at the slice | 1,176 ps at SS, hold at FF | SIGNOFF PASS: setup +5.5 ps (SS, `xnet_e_in[43]` to cluster 3); hold +6.8 ps func, +6.0 ps shift (FF); port registers within 38.6 ps of the mean (limit 58.8) | met | `slice-signoff-26` |
-| detailed routing, slice | no violation | 0 violations after routing and after the final stage; DRC 0 in the judged rules | met | `slice-signoff-26` |
-| static IR drop, slice | 2% (the slice's share) | 1.32% | met | `slice-signoff-26` |
-| flat timing, abutted copies | no negative slack | setup +7.1 ps (SS); hold +5.3 ps at FF in func and shift; every abutted link passes | met | `flat-timing-18` |
-| cluster and spine register skew | within 30 ps of the top's mean | clusters -2.8 to +7.7 ps (SS), +5.1 to +14.6 ps (FF); spine registers -13.4 to +15.9 ps (SS), -13.6 to +15.7 ps (FF) | met | `clock-skew-17` |
-| stage-2 grant slack (first ECO) | at least 120 ps on the base | +84.5 ps on the base of the present build (the flow's extraction); +61.4 ps on release 1.2's base, +58.0 ps (fdc370f), +77.8 ps (dd3fba9), +65.2 ps (the rebuild on the present budgets) and +59.1 ps (the clusters' new trim); with `SLICE_ECO_PROVISION=1`, off by default, +167.5 ps on a slice that passed sign-off and +145.5 ps on one that missed hold by 3.3 ps | open | `eco-17`, `eco-10`, `eco-13`, `eco-14`, `eco-15`, `eco-16`, `provision-trial-2`, `provision-trial-5` |
-| cluster utilization, channel | 46% start, at most 12 um | 45.5% placed, 51.5% routed; channel 11.90 um | met | `cluster-signoff-5`, `make check-outline` |
-| SLVT share per level | at most 28% | cluster 1.7%, slice 0.0% | met | `make vt-share`, `checks-4` |
-| idle power | at most 15% of full load | 2.90% on the routed netlists with their SPEF | met | `make idle-power`, `checks-4` |
-| scan chains | at most 500 flops | cluster 293-294, top 95 to 381 flops (46 chains); every chain returns its pattern | met | `make scan-shift`, `checks-4` |
+| cluster X-net output budget | the slice's split less the 70 ps ring: 806 ps outside, 866 ps on local row 2's west word | the SDCs and the sign-off configuration at 806 / 866 ps; sign-off's sdc item passes, and fails on the earlier 776 ps | met | `cluster-signoff-20`, `budget-check-1` |
+| core_clk at the cluster | 1,176 ps at SS, hold at FF | SIGNOFF PASS: setup +11.6 ps (SS), hold +5.3 ps (FF, `xnet_s_in[22]` to element 5's memory) | met | `cluster-signoff-20` |
+| core_clk at the slice | 1,176 ps at SS, hold at FF | SIGNOFF PASS: setup +2.4 ps (SS, `xnet_w_in[90]` to cluster 2); hold +5.6 ps func, +4.0 ps shift (FF); port registers within 38.1 ps of the mean (limit 58.8) | met | `slice-signoff-27` |
+| detailed routing, slice | no violation | 0 violations after routing and after the final stage; DRC 0 in the judged rules | met | `slice-signoff-27` |
+| static IR drop, slice | 2% (the slice's share) | 1.32% | met | `slice-signoff-27` |
+| flat timing, abutted copies | no negative slack | setup +4.2 ps (SS); hold +6.1 ps func, +4.4 ps shift at FF; every abutted link passes | met | `flat-timing-19` |
+| cluster and spine register skew | within 30 ps of the top's mean | clusters +2.7 to +10.3 ps (SS), +10.3 to +20.9 ps (FF); spine registers -13.1 to +17.2 ps (SS), -10.1 to +20.7 ps (FF) | met | `clock-skew-18` |
+| stage-2 grant slack (first ECO) | at least 120 ps on the base | +96.0 ps on the base of the present build (the flow's extraction); +84.5 ps (the views with slew tables), +61.4 ps on release 1.2's base, +58.0 ps (fdc370f), +77.8 ps (dd3fba9), +65.2 ps (the rebuild on the present budgets) and +59.1 ps (the clusters' new trim); with `SLICE_ECO_PROVISION=1`, off by default, +167.5 ps on a slice that passed sign-off and +145.5 ps on one that missed hold by 3.3 ps | open | `eco-18`, `eco-17`, `eco-10`, `eco-13`, `eco-14`, `eco-15`, `eco-16`, `provision-trial-2`, `provision-trial-5` |
+| cluster utilization, channel | 46% start, at most 12 um | 45.5% placed (`cluster-signoff-5`); routed 52.02% (6,129 of 11,782 um2), over the 52% that the project's outline check allows after placement, so `make check-outline` fails; channel 11.90 um | start met, check-outline missed | `cluster-make-14`, `checks-5` |
+| SLVT share per level | at most 28% | cluster 2.0%, slice 0.0% | met | `make vt-share`, `checks-5` |
+| idle power | at most 15% of full load | 2.84% on the routed netlists with their SPEF | met | `make idle-power`, `checks-5` |
+| scan chains | at most 500 flops | cluster 293-294, top 95 to 381 flops (46 chains); every chain returns its pattern | met | `make scan-shift`, `checks-5` |
 
 ## Revisions
 
@@ -191,24 +203,24 @@ guard to the stage-2 allocator and the sticky STARVED bit of RTR_STATUS
 and a script on the routed base: nine new flops on two ungated core_clk leaves
 and the top's scan chains, the changed nets routed with every other net held
 and then one repair pass of the router with every net ordinary.
-Rebuilt on the present build (run `eco-17`, record
-runs/2026-12-25-view-slew-tables.rst): 200 cells added, by the ECO script's
-own count (limit 250). The allocator's 116 grant endpoints read +84.5 ps of
-setup at SS on the base and +68.9 ps after the ECO (the flow's extraction);
-after the ECO the worst of them is reached from the guard's own refusal
-counter. Its sign-off (`eco-signoff-17`) gives SIGNOFF PASS: equivalence
-with the patched RTL, the frozen check, the bench, timing and the layout
-checks.
+Rebuilt on the present build (run `eco-18`, record
+runs/2026-12-26-sram-clock-taps.rst): 199 cells added and 66 pins moved, by
+the ECO script's own count (limit 250). The allocator's 116 grant endpoints
+read +96.0 ps of setup at SS on the base and +63.5 ps after the ECO (the
+flow's extraction); after the ECO the worst of them is reached from the
+guard's own refusal counter. Its sign-off (`eco-signoff-18`) gives SIGNOFF
+PASS: equivalence with the patched RTL, the frozen check, the bench, timing
+and the layout checks.
 
 | target | specification | measured | state | run |
 |---|---|---|---|---|
-| cells added or moved | at most 250 | 200 added (the ECO script's count) | met | `eco-17` |
-| grant endpoints keep their slack | no loss | +84.5 ps base, +68.9 ps after, on the guard's own path from its refusal counter (earlier builds: +59.1 / +59.6 ps, `eco-16`) | missed | `eco-17` |
-| four-state reset check | no control output unknown after reset | 0 unknown samples in 607 edges | met | `make reset-xcheck-eco`, `checks-4` |
-| equivalence, frozen, bench, gate-level, mutants | pass | pass (mutants 90%, control 100%; survivors 5, 18 and 29 as on the base); frozen: 0 changes to placement, clock tree, ports, pins and outline | met | `eco-signoff-17` |
-| routing and DRC | no violation | 0 router violations, 0 DRC faults in the judged rules | met | `eco-signoff-17` |
-| setup at SS, hold at FF | 0 ps | setup +5.0 ps; hold +4.8 ps func and shift | met | `eco-signoff-17` |
-| static IR drop | 2% | 1.32% | met | `eco-signoff-17` |
+| cells added or moved | at most 250 | 199 added, 66 pins moved (the ECO script's count) | met | `eco-18` |
+| grant endpoints keep their slack | no loss | +96.0 ps base, +63.5 ps after, on the guard's own path from its refusal counter (earlier builds: +84.5 / +68.9 ps, `eco-17`; +59.1 / +59.6 ps, `eco-16`) | missed | `eco-18` |
+| four-state reset check | no control output unknown after reset | 0 unknown samples in 607 edges | met | `make reset-xcheck-eco`, `checks-5` |
+| equivalence, frozen, bench, gate-level, mutants | pass | pass (mutants 90%, control 100%; survivors 5, 18 and 29, where the base's run caught 29); frozen: 0 changes to placement, clock tree, ports, pins and outline | met | `eco-signoff-18` |
+| routing and DRC | no violation | 0 router violations, 0 DRC faults in the judged rules | met | `eco-signoff-18` |
+| setup at SS, hold at FF | 0 ps | setup +2.0 ps; hold +6.7 ps func, +4.7 ps shift | met | `eco-signoff-18` |
+| static IR drop | 2% | 1.32% | met | `eco-signoff-18` |
 
 ## Closed and open
 
@@ -219,27 +231,44 @@ the four-state reset check of both revisions; the constraints of both modes
 at both levels, with the cluster's X-net output budgets from the slice's
 present split; the 2:1 outline of both levels, reviewed before it was built
 (F1 to F4 in doc/design_review.rst); the cluster partition on the present
-budgets (`cluster-signoff-18`); the slice and the ECO revision on it
-(`slice-signoff-26`, `eco-signoff-17`); flat timing across the abutted
-copies (`flat-timing-18`); the clusters' clock skew (`clock-skew-17`); the
+budgets, with its SRAM clocks hung on the global route's parasitics
+(`cluster-signoff-20`); the slice and the ECO revision on it
+(`slice-signoff-27`, `eco-signoff-18`); flat timing across the abutted
+copies (`flat-timing-19`); the clusters' clock skew (`clock-skew-18`); the
 hand-off views of every level and both revisions
 (`make views`, built and not committed); and the project's checks of reset,
-Vt share, outline, scan shift, idle power and gate idling.
+Vt share, scan shift, idle power and gate idling.
 
 Open, each with its figure and cause in its run record:
 
-- After the ECO the grant endpoints read +68.9 ps against +84.5 ps on the
-  base (`eco-17`): the guard's own path from its refusal counter, the two
-  or three gate levels for which the specification keeps the provision, is
-  now the worst, where in the earlier builds a path of the base bound the
-  figure before and after. The ECO revision passes sign-off.
+- The routed cluster uses 52.02% of its core (6,129 of 11,782 um2;
+  `cluster-make-14`), and `make check-outline` fails on it: the check
+  allows 43% to 52% after placement, for the 46% at which the core is
+  sized and about 6 points that the tree, the hold buffers and the repairs
+  add. The check stands as written; the cluster was not rebuilt for it.
+- This build is not one `make signoff` from an empty folder: the cluster's
+  stages up to the repair came from the clean build of bf531ee (inputs
+  unchanged), the new stage and global routing from a run by hand on the
+  committed script (`grt-sram-1`), and the slice's floorplan, grid and scan
+  insertion ran on that build's abstract, byte-identical to the final one.
+- Element 1's memory has no register tree net within 30 um that brings its
+  clock nearer the flops' mean than 15.7 ps on the global route's
+  parasitics (8.8 ps before the mean at SS once routed); that costs setup
+  into it, which sign-off passes.
+- After the ECO the grant endpoints read +63.5 ps against +96.0 ps on the
+  base (`eco-18`; +68.9 against +84.5 ps in `eco-17`): the guard's own
+  path from its refusal counter, the two or three gate levels for which
+  the specification keeps the provision, is the worst after the ECO, where
+  in the earlier builds a path of the base bound the figure before and
+  after.
 - The cluster's views write each check as a table over the data slew at
   its pin, but take an ideal clock edge at the cluster's clock pin. The
   slice's hold targets at the cluster's pins (10 ps at an input, 12 ps from
   an output) and the post-route stage's 5 ps margin on hold were set while
   the checks were one value at 40 ps, and stand for that edge; flat timing
   read hold 0.5 ps better than the slice's sign-off on the failing pin of
-  flat-timing-17 (`slack-tables-1`), and +5.3 ps on the present build.
+  flat-timing-17 (`slack-tables-1`), and +4.4 ps (shift) on the present
+  build.
 - The cluster's X-net inputs keep 365 ps inside (776 ps outside), which
   leaves the slice 100 ps from its port register to the cluster's pin; the
   path to the far cluster's `xnet_sw_in` takes about 122 ps (design review,
@@ -305,6 +334,12 @@ Open, each with its figure and cause in its run record:
   and the tree stage finds the spine registers as the clock-skew check does,
   in code of its own. The final stage's setup loop repeats the slew loop's
   lines that run a check session and read its list (flow/slice/final.tcl).
+- The SRAM clock stage walks the cluster's register tree as the tree stage
+  does (flow/cluster/sram_clock.tcl, flow/cluster/cts.tcl), in code of its
+  own, and its global routing repeats the first lines of the global-route
+  stage (flow/cluster/sramclk.tcl, flow/cluster/grt.tcl); the tree stage
+  was left as built so that its database stays that of the signed-off
+  cluster.
 - The view's insertion delay is read by the same procedure in
   flow/slice/cts.tcl, flow/slice/postroute.tcl and scripts/trim_estimate.tcl,
   and the tree stage repeats its lines that drop a global route and go back
@@ -324,80 +359,11 @@ Open, each with its figure and cause in its run record:
   (and the register's output stuck at 1 failed all ten). No test was added.
 
 On this commit's flow and constraints `signoff run` signs off the cluster
-(`cluster-signoff-18`), the slice (`slice-signoff-26`) and the ECO revision
-(`eco-signoff-17`), and every project check passes (`checks-4`). The
-figures of this state come from the flow of 1d392c2 (record
-runs/2026-12-25-view-slew-tables.rst); later commits change comments and
-documents only. That build took the cluster's layout (cluster-make-12) and
-the slice's floorplan, grid and scan insertion from earlier folders whose
-inputs are the same, and wrote the cluster's views and every slice stage
-from placement on afresh. The ECO provision (84.5 ps against 120 ps) and
-one `make signoff` from an empty build folder on this flow stay open.
-
-## Tools
-
-The project needs the machine's `signoff` command (version 1.6d), which is its
-sign-off: only `SIGNOFF PASS` counts as signed off. It also needs
-OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, OpenROAD, Yosys
-with `read_slang`, Verilator 5, Icarus Verilog, KLayout, ImageMagick for the
-run pictures, and GNU make.
-
-## Test command
-
-    make ci
-
-`.ci/run` checks the tools and runs it. It takes the function checks of both
-levels through `signoff run --only`, the four-state reset check of both
-revisions, the cluster
-flow through global placement, `signoff run --early` on both levels, and the
-floorplan and scan check of the placed cluster.
-
-## Building
-
-    make                              # both levels to GDS and the hand-off views
-    make cluster-gds cluster-views    # the cluster to GDS and its views
-    make slice-gds                    # the slice to GDS on the cluster's views
-    make views                        # GDS, LEF, Liberty, netlist, SPEF and SDC of each level in build/views
-    make signoff                      # every level and the ECO to GDS, sign-off of cluster, slice and slice_eco, the views, then the project's checks
-
-Each stage writes its database to `build/cluster` or `build/slice` and
-starts from the one before it. Every slice stage takes the routed cluster's
-views (LEF and Liberty at SS and FF): the planning views that the cluster
-can write from its global routing (`make cluster-plan-views`) read 31 ps more
-clock insertion at SS than the routed block, and a slice clocked on them
-missed setup across the spine. Global routing repairs hold on wire figures
-fitted to extraction and repairs the scan inputs in a shift-mode session.
-Detailed routing and the slice's post-route hold stage take 12 threads, the
-cluster's detailed routing 8, every other stage 4. Before the cluster's
-global routing, a stage of its own routes the cluster globally and hangs
-each SRAM's clock buffer again, on those parasitics, on the register tree
-net that brings the SRAM's clock pin nearest the flops' mean arrival at the
-worse of SS and FF (flow/cluster/sramclk.tcl). After routing the cluster
-swaps threshold voltages twice on extracted parasitics, down where setup is
-short and then up along every path under 5 ps of hold at FF while 5 ps of
-setup stays (flow/cluster/holdswap.tcl), before fill and the GDS. The slice's stages after
-routing are: the hold list from an extracted session, the delay buffers and
-their routing (on by default; `SLICE_HOLD_ECO=0` leaves them out), the clock
-balance and VT repair, a buffer halfway along each wire whose cluster pin
-stays over the slew limit behind a driver of the largest size, a slew check
-of the rerouted slice that repairs any pin within 2 ps of its limit, up to
-three rounds (flow/slice/final_check.tcl), a setup check that swaps RVT
-cells on any path under 3 ps to LVT where hold keeps 12 ps in func and
-shift, up to three rounds (flow/slice/final_guard.tcl), then fill and the
-GDS. The power grid stage starts each M5 strap that a north or south edge
-pin comes near 1.5 um from that edge. When the
-router of the hold or the final stage, or of the ECO's repair pass, stops on
-a pin without an access point (DRT-1231), make runs the stage again with
-every net on that pin's cell freed as well, up to three runs
-(flow/slice/access_pins.sh, flow/slice/reroute.tcl, eco/finish.tcl);
-without such a stop the stage runs once, as before. The tree stage balances the
-spine registers' branches unless `SLICE_SPINE_BALANCE=0`, and
-`SLICE_ECO_PROVISION=1` has the repairs keep the ECO provision at the grant
-endpoints (off by default); `SLICE_PORT_BALANCE`, which follows it unless
-given, has the tree stage move clock gates whose port registers stand more
-than 30 ps after the mean to an earlier net of their branch. The project's own checks are `make
-reset-xcheck reset-xcheck-eco flat-timing clock-skew vt-share check-outline
-scan-shift idle-power gate-idle`.
-
-Make `build/` a link to a folder outside the checkout (for example under
-/var/cache) before a long run. A detailed route takes about 12 GB.
+(`cluster-signoff-20`), the slice (`slice-signoff-27`) and the ECO revision
+(`eco-signoff-18`), and every project check passes but the outline check, which
+fails on the cluster's utilization after routing (`checks-5`). The figures
+of this state come from the flow of d631fca (record
+runs/2026-12-26-sram-clock-taps.rst); later commits change comments,
+documents and records only. The ECO provision (96.0 ps against 120 ps),
+the cluster's utilization after routing and one `make signoff` from an
+empty build folder on this flow stay open.
