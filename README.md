@@ -367,3 +367,71 @@ runs/2026-12-26-sram-clock-taps.rst); later commits change comments,
 documents and records only. The ECO provision (96.0 ps against 120 ps),
 the cluster's utilization after routing and one `make signoff` from an
 empty build folder on this flow stay open.
+
+## Tools
+
+The project needs the machine's `signoff` command (version 1.6d), which is its
+sign-off: only `SIGNOFF PASS` counts as signed off. It also needs
+OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, OpenROAD, Yosys
+with `read_slang`, Verilator 5, Icarus Verilog, KLayout, ImageMagick for the
+run pictures, and GNU make.
+
+## Test command
+
+    make ci
+
+`.ci/run` checks the tools and runs it. It takes the function checks of both
+levels through `signoff run --only`, the four-state reset check of both
+revisions, the cluster
+flow through global placement, `signoff run --early` on both levels, and the
+floorplan and scan check of the placed cluster.
+
+## Building
+
+    make                              # both levels to GDS and the hand-off views
+    make cluster-gds cluster-views    # the cluster to GDS and its views
+    make slice-gds                    # the slice to GDS on the cluster's views
+    make views                        # GDS, LEF, Liberty, netlist, SPEF and SDC of each level in build/views
+    make signoff                      # every level and the ECO to GDS, sign-off of cluster, slice and slice_eco, the views, then the project's checks
+
+Each stage writes its database to `build/cluster` or `build/slice` and
+starts from the one before it. Every slice stage takes the routed cluster's
+views (LEF and Liberty at SS and FF): the planning views that the cluster
+can write from its global routing (`make cluster-plan-views`) read 31 ps more
+clock insertion at SS than the routed block, and a slice clocked on them
+missed setup across the spine. Global routing repairs hold on wire figures
+fitted to extraction and repairs the scan inputs in a shift-mode session.
+Detailed routing and the slice's post-route hold stage take 12 threads, the
+cluster's detailed routing 8, every other stage 4. Before the cluster's
+global routing, a stage of its own routes the cluster globally and hangs
+each SRAM's clock buffer again, on those parasitics, on the register tree
+net that brings the SRAM's clock pin nearest the flops' mean arrival at the
+worse of SS and FF (flow/cluster/sramclk.tcl). After routing the cluster
+swaps threshold voltages twice on extracted parasitics, down where setup is
+short and then up along every path under 5 ps of hold at FF while 5 ps of
+setup stays (flow/cluster/holdswap.tcl), before fill and the GDS. The slice's stages after
+routing are: the hold list from an extracted session, the delay buffers and
+their routing (on by default; `SLICE_HOLD_ECO=0` leaves them out), the clock
+balance and VT repair, a buffer halfway along each wire whose cluster pin
+stays over the slew limit behind a driver of the largest size, a slew check
+of the rerouted slice that repairs any pin within 2 ps of its limit, up to
+three rounds (flow/slice/final_check.tcl), a setup check that swaps RVT
+cells on any path under 3 ps to LVT where hold keeps 12 ps in func and
+shift, up to three rounds (flow/slice/final_guard.tcl), then fill and the
+GDS. The power grid stage starts each M5 strap that a north or south edge
+pin comes near 1.5 um from that edge. When the
+router of the hold or the final stage, or of the ECO's repair pass, stops on
+a pin without an access point (DRT-1231), make runs the stage again with
+every net on that pin's cell freed as well, up to three runs
+(flow/slice/access_pins.sh, flow/slice/reroute.tcl, eco/finish.tcl);
+without such a stop the stage runs once, as before. The tree stage balances the
+spine registers' branches unless `SLICE_SPINE_BALANCE=0`, and
+`SLICE_ECO_PROVISION=1` has the repairs keep the ECO provision at the grant
+endpoints (off by default); `SLICE_PORT_BALANCE`, which follows it unless
+given, has the tree stage move clock gates whose port registers stand more
+than 30 ps after the mean to an earlier net of their branch. The project's own checks are `make
+reset-xcheck reset-xcheck-eco flat-timing clock-skew vt-share check-outline
+scan-shift idle-power gate-idle`.
+
+Make `build/` a link to a folder outside the checkout (for example under
+/var/cache) before a long run. A detailed route takes about 12 GB.
