@@ -491,8 +491,16 @@ cluster setup, tree       20 ps       a working margin, not derived
 cluster setup, global     10 ps       a working margin, not derived
 route
 cluster hold, tree        10 ps       a working margin, not derived
-cluster hold, global      20 ps       the estimate read up to 12.7 ps more hold
-route                                 than extraction (cluster-make-2)
+cluster hold, global      15 ps       extraction read up to 8.5 ps less hold
+route, flops and ports                than the estimate at flops repaired to
+                                      within 5 ps of a 20 ps target
+                                      (cluster-make-14)
+cluster hold, global      20 ps       extraction read up to 13.9 ps less hold
+route, memory inputs                  than the estimate on X-net inputs into
+                                      the memories' write data
+                                      (cluster-make-14); the flow adds 5 ps of
+                                      hold uncertainty at the memories' clock
+                                      pins for this repair
 cluster setup after       5 ps        extracted parasitics, threshold-voltage
 routing                               swaps
 slice setup after         15 ps       sign-off read the worst X-net input 9.4
