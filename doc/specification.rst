@@ -496,9 +496,9 @@ route, flops and ports                than the estimate at flops repaired to
                                       within 5 ps of a 20 ps target
                                       (cluster-make-14)
 cluster hold, global      20 ps       extraction read up to 13.9 ps less hold
-route, memory inputs                  than the estimate on X-net inputs into
-                                      the memories' write data
-                                      (cluster-make-14); the flow adds 5 ps of
+route, memory inputs                  than the estimate at the memories'
+                                      write-data inputs (cluster-make-14);
+                                      the flow adds 5 ps of
                                       hold uncertainty at the memories' clock
                                       pins for this repair
 cluster setup after       5 ps        extracted parasitics, threshold-voltage

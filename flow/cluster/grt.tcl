@@ -34,10 +34,9 @@ repair_timing -setup -setup_margin 10 -repair_tns 100
 # Hold keeps 15 ps in hand at the flops and 20 ps at the memories' inputs
 # Extraction after routing reads up to 8.5 ps less hold slack than this
 # estimate at flops repaired to near the margin, and up to 14 ps less at the
-# memories' inputs, on X-net inputs into the write data (specification,
-# "Repair targets and margins"). A hold uncertainty on the memories' clock
-# pins, which replaces the clock's 8 ps there, gives them 5 ps more for this
-# repair.
+# memories' write-data inputs (specification, "Repair targets and
+# margins"). A hold uncertainty on the memories' clock pins, which replaces
+# the clock's 8 ps there, gives them 5 ps more for this repair.
 set memory_clocks [get_pins -hierarchical */u_macro/clk]
 if {[llength $memory_clocks] != [llength [memories]]} {
   error "found [llength $memory_clocks] memory clock pins for [llength [memories]] memories"
