@@ -206,6 +206,21 @@ run                    level    stage reached       RTL      WNS (ps)    TNS (ps
 `flat-timing-19`_      both     flat                c7424b5  +4.2        0         +4.4 (FF)   -         -    -
 `clock-skew-18`_       slice    clock spread        c7424b5  -           -         -           -         -    -
 `eco-signoff-18`_      eco      SIGNOFF PASS        c7424b5  +2.0        0         +4.7 (FF)   0         0    1,945
+`outline-1`_           both     project check       c7424b5  -           -         -           -         -    -
+`hold-correlation-1`_  cluster  hold per endpoint   c7424b5  -           -         -           -         -    -
+`repair-hold-1`_       cluster  tree repair         c7424b5  +20.0       0         -3.8 (FF)   -         -    -
+`grt-hold-1`_          cluster  global routing      c7424b5  +8.7        0         +1.6 (FF)   0         -    -
+`grt-hold-2`_          cluster  global routing      c7424b5  +0.7        0         +6.7 (FF)   0         -    -
+`cluster-make-15`_     cluster  GDS                 c7424b5  +3.0        0         +8.8 (FF)   -         0    -
+`cluster-signoff-21`_  cluster  SIGNOFF PASS        c7424b5  +5.2        0         +8.6 (FF)   0         0    3,855
+`slice-route-15`_      slice    GDS                 c7424b5  +2.3        0         +3.7 (FF)   0         0    -
+`outline-2`_           both     project check       c7424b5  -           -         -           -         -    -
+`eco-19`_              eco      GDS                 c7424b5  +1.7        0         +6.3 (FF)   -         0    -
+`slice-signoff-28`_    slice    SIGNOFF FAIL        c7424b5  -1.1        -2.0      +2.4 (FF)   0         0    1,899
+`checks-6`_            both     project checks      c7424b5  -           -         -           -         -    -
+`flat-timing-20`_      both     flat                c7424b5  +1.0        0         +3.0 (FF)   -         -    -
+`clock-skew-19`_       slice    clock spread        c7424b5  -           -         -           -         -    -
+`eco-signoff-19`_      eco      SIGNOFF FAIL        c7424b5  -1.8        -4.2      +2.7 (FF)   0         0    1,922
 =====================  =======  ==================  =======  ==========  ========  ==========  ========  ===  ==========
 
 The placement rows come from the flow at 3eacf04 (cluster) and de05653
@@ -500,3 +515,18 @@ hold stages and give the post-route stage's own timing after its repair.
 .. _flat-timing-19: 2026-12-26-sram-clock-taps.rst
 .. _clock-skew-18: 2026-12-26-sram-clock-taps.rst
 .. _eco-signoff-18: 2026-12-26-sram-clock-taps.rst
+.. _outline-1: 2026-12-26-hold-margins.rst
+.. _hold-correlation-1: 2026-12-26-hold-margins.rst
+.. _repair-hold-1: 2026-12-26-hold-margins.rst
+.. _grt-hold-1: 2026-12-26-hold-margins.rst
+.. _grt-hold-2: 2026-12-26-hold-margins.rst
+.. _cluster-make-15: 2026-12-26-hold-margins.rst
+.. _cluster-signoff-21: 2026-12-26-hold-margins.rst
+.. _slice-route-15: 2026-12-26-hold-margins.rst
+.. _outline-2: 2026-12-26-hold-margins.rst
+.. _eco-19: 2026-12-26-hold-margins.rst
+.. _slice-signoff-28: 2026-12-26-hold-margins.rst
+.. _checks-6: 2026-12-26-hold-margins.rst
+.. _flat-timing-20: 2026-12-26-hold-margins.rst
+.. _clock-skew-19: 2026-12-26-hold-margins.rst
+.. _eco-signoff-19: 2026-12-26-hold-margins.rst

@@ -9,7 +9,7 @@ spine with the instruction pipeline, the OR-tree root, router stage 2, two
 The sequencer broadcasts one 64-bit instruction per cycle and every element
 executes it under its own activity mask.
 
-![routed slice](runs/pictures/slice_route_tables.png)
+![routed slice](runs/pictures/slice_route_hold_margins.png)
 
 ## Documents
 
@@ -23,33 +23,39 @@ executes it under its own activity mask.
 
 ## State at this commit
 
-The cluster rebuilt with its SRAM clocks hung again on the global route's
-parasitics, and the slice and the ECO revision built on its views
-(runs/2026-12-26-sram-clock-taps.rst; flow of d631fca):
+The cluster rebuilt with its global-route hold repair keeping 20 ps only at
+the memories' inputs, and the slice and the ECO revision built on its views
+(runs/2026-12-26-hold-margins.rst; flow of 7e6b12b):
 
-- **Cluster**: SIGNOFF PASS (`cluster-signoff-20`), setup +11.6 ps at SS,
-  hold +5.3 ps at FF in func and shift, the worst hold at element 5's
-  memory write data from the X-net inputs. Once routed, the memories'
-  clock pins stand within 10.9 ps of the flops' mean at SS and 10.6 ps at
-  FF.
-- **Slice**: SIGNOFF PASS (`slice-signoff-27`), setup +2.4 ps at SS, hold
-  +5.6 ps func and +4.0 ps shift at FF.
-- **ECO revision**: SIGNOFF PASS (`eco-signoff-18`), setup +2.0 ps at SS,
-  hold +6.7 ps func and +4.7 ps shift at FF; 199 cells added (`eco-18`).
-- **Checks** (`checks-5`): flat timing passes (setup +4.2 ps at SS, hold
-  +6.1 ps func and +4.4 ps shift at FF, `flat-timing-19`), clock skew
-  passes (clusters +2.7 to +10.3 ps at SS and +10.3 to +20.9 ps at FF from
-  the top's mean, `clock-skew-18`), and so do Vt share, scan shift (46
-  chains), idle power (2.84%), gate idling and the reset check of both
-  revisions. **check-outline fails**: the routed cluster uses 52.0% of its
-  core (6,129 of 11,782 um2) where the check allows 43% to 52% after
-  placement.
-- **Open**: the cluster's utilization after routing (above), the ECO
-  provision on the grant endpoints (96.0 ps on the base, against 120 ps),
-  and one `make signoff` from an empty build folder on this flow: this
-  build copied the cluster's stages up to the repair from the clean build
-  of bf531ee (same inputs) and ran the new stage and global routing by hand
-  before `make` took over.
+- **Cluster**: SIGNOFF PASS (`cluster-signoff-21`), setup +5.2 ps at SS
+  (X-net inputs into element 1's memory write data), hold +8.6 ps at FF in
+  func and shift; 51.3% of the core after routing (6,040 of 11,782 um2).
+  Once routed, the memories' clock pins stand within 11.7 ps of the flops'
+  mean.
+- **Slice**: SIGNOFF FAIL (`slice-signoff-28`) on setup at SS alone:
+  -1.1 ps from `xnet_s_in[21]` to cluster 3's `xnet_ne_in[5]`, 3 of 5,765
+  endpoints, by 2.0 ps in all, through a hold buffer that the slice's hold
+  stage put on that input; the flow's final stage had read at least 3 ps.
+  Hold +4.3 ps func and +2.4 ps shift at FF.
+- **ECO revision**: SIGNOFF FAIL (`eco-signoff-19`) on the same path, setup
+  -1.8 ps at SS (3 endpoints, 4.2 ps in all); hold +4.6 ps func and
+  +2.7 ps shift at FF; 199 cells added (`eco-19`).
+- **Checks** (`checks-6`): the outline check passes (cluster 51.3% within
+  43% to 52%), flat timing passes (setup +1.0 ps at SS, hold +4.9 ps func
+  and +3.0 ps shift at FF, `flat-timing-20`), clock skew passes (clusters
+  +2.1 to +8.2 ps at SS and +9.7 to +15.6 ps at FF from the top's mean,
+  `clock-skew-19`), and so do Vt share (cluster 2.2%, slice 0.0%), scan
+  shift (46 chains), idle power (2.85%), gate idling and the reset check of
+  both revisions.
+- **Not signed off**: the slice's and the ECO revision's setup miss above
+  stands in signoff/pending.
+- **Open**: the slice's and the ECO revision's setup at that X-net input,
+  the ECO provision on the grant endpoints (44.3 ps on the base,
+  against 120 ps) and their slack after the ECO (42.1 ps), and one `make
+  signoff` from an empty build folder on this flow (this build took the
+  cluster's stages up to the SRAM clock stage, the slice's synthesis and
+  its floorplan, grid and scan insertion from the build of d631fca, whose
+  inputs are the same; see the record).
 
 The cluster's views write each input's setup and hold check as a table over
 the slew at its pin, so that the slice reads hold at a sharp edge as the
@@ -137,6 +143,12 @@ Each line names its record in [runs/](runs/README.rst).
   names were mended and kept when the constraints changed. A clean build of
   that flow misses hold inside the cluster by 10.8 ps at sign-off
   (`cluster-make-13`, runs/2026-12-26-sram-clock-taps.rst).
+- **The SRAM clock taps** (flow of d631fca,
+  runs/2026-12-26-sram-clock-taps.rst): SIGNOFF PASS on the cluster
+  (`cluster-signoff-20`), the slice (`slice-signoff-27`) and the ECO
+  revision (`eco-signoff-18`), flat timing and clock skew passed; the
+  outline check failed on the routed cluster's utilization, 52.02% against
+  52% (`checks-5`).
 
 ## Release 1.2
 
@@ -159,8 +171,8 @@ runs/2026-12-25-view-slew-tables.rst recorded its own
 Figures come from the runs named in the last column; the runs table in
 [runs/README.rst](runs/README.rst) gives the commit of each. Every figure rests
 on RTL c7424b5. Rows that name a run of the present build
-(`cluster-signoff-20`, `cluster-make-14`, `slice-signoff-27`, `eco-18`,
-`eco-signoff-18`, `flat-timing-19`, `clock-skew-18`, `checks-5`) give its
+(`cluster-signoff-21`, `cluster-make-15`, `slice-signoff-28`, `eco-19`,
+`eco-signoff-19`, `flat-timing-20`, `clock-skew-19`, `checks-6`) give its
 figures, `budget-check-1` the earlier cluster's; the others come from the
 release run of release 1.2, whose cluster had the earlier budgets. Timing is at the slow corner (SS) in the func mode with 5% OCV and
 35 ps of setup uncertainty unless it says otherwise. Figures at the memory
@@ -169,7 +181,7 @@ CI passed on a clean clone of a6b6532, the commit that records release 1.1, and
 again on bb26022, which records the runs after it, on ee15c2a, the
 commit that records release 1.2, on 3dd562d, on 527e2c7, on 34fd209 and
 on 4b21674 (about 6 to 8 minutes each), on 213b4c3, bc704ab, fdc370f and
-1639531 (11 to 40 minutes beside long runs), on 4d2c04b, whose CI files equal those of the commit that records the rebuild (about 25 minutes), on 1c7681f (about 10 minutes), on 5374f33 and a6b5860 (about 13 minutes each), on b8ab40e (about 11 minutes), and on a clean clone of b8ab40e with this commit's pending list, whose flow, CI and sign-off files equal this commit's (about 12 minutes).
+1639531 (11 to 40 minutes beside long runs), on 4d2c04b, whose CI files equal those of the commit that records the rebuild (about 25 minutes), on 1c7681f (about 10 minutes), on 5374f33 and a6b5860 (about 13 minutes each), on b8ab40e (about 11 minutes), on 2c3910c (about 9 minutes) and on 267fa37 (about 10 minutes), and on 82c5cd7, whose flow, CI and sign-off files equal this commit's (about 17 minutes beside the sign-off runs).
 
 | target | specification | measured | state | run |
 |---|---|---|---|---|
@@ -178,22 +190,22 @@ on 4b21674 (about 6 to 8 minutes each), on 213b4c3, bc704ab, fdc370f and
 | OR-tree latency from the result register | at most 5 cycles | 3 cycles | met | bench assertions |
 | X-net move, stage-2 grant | one cycle each | one cycle | met | bench assertions |
 | testbench, coverage | every run passes, 90% of lines and branches | slice 15 runs, cluster 13, 100% / 100% | met (both levels) | `cluster-signoff-9`, `slice-signoff-17` |
-| mutants | 85% of 30, 70% of 20 in control | slice 28/30 (survivors 5 and 18), 20/20; cluster 30/30, 18/20 | met | `cluster-signoff-20`, `slice-signoff-27` |
-| root gates shut when idle | within 8 edges (interface guide) | 8 edges for the cluster gates, 2 to 5 for the others, in all 10 runs | met | `make gate-idle` |
-| four-state reset check | no control output unknown after reset, both revisions | 0 unknown samples in 607 edges on the base and on the ECO revision | met | `make reset-xcheck`, `make reset-xcheck-eco`, `checks-5` |
-| outline, partition and slice | about 2:1 (1.8 to 2.2), die at most 12,300 and 74,500 um2 | cluster 81.00 x 148.50 um (1.83:1, 12,028.5 um2); slice 182.14 x 397.17 um (2.18:1, 72,341 um2) | met | `cluster-signoff-9`, `slice-signoff-17`, `make check-outline` |
-| cluster X-net output budget | the slice's split less the 70 ps ring: 806 ps outside, 866 ps on local row 2's west word | the SDCs and the sign-off configuration at 806 / 866 ps; sign-off's sdc item passes, and fails on the earlier 776 ps | met | `cluster-signoff-20`, `budget-check-1` |
-| core_clk at the cluster | 1,176 ps at SS, hold at FF | SIGNOFF PASS: setup +11.6 ps (SS), hold +5.3 ps (FF, `xnet_s_in[22]` to element 5's memory) | met | `cluster-signoff-20` |
-| core_clk at the slice | 1,176 ps at SS, hold at FF | SIGNOFF PASS: setup +2.4 ps (SS, `xnet_w_in[90]` to cluster 2); hold +5.6 ps func, +4.0 ps shift (FF); port registers within 38.1 ps of the mean (limit 58.8) | met | `slice-signoff-27` |
-| detailed routing, slice | no violation | 0 violations after routing and after the final stage; DRC 0 in the judged rules | met | `slice-signoff-27` |
-| static IR drop, slice | 2% (the slice's share) | 1.32% | met | `slice-signoff-27` |
-| flat timing, abutted copies | no negative slack | setup +4.2 ps (SS); hold +6.1 ps func, +4.4 ps shift at FF; every abutted link passes | met | `flat-timing-19` |
-| cluster and spine register skew | within 30 ps of the top's mean | clusters +2.7 to +10.3 ps (SS), +10.3 to +20.9 ps (FF); spine registers -13.1 to +17.2 ps (SS), -10.1 to +20.7 ps (FF) | met | `clock-skew-18` |
-| stage-2 grant slack (first ECO) | at least 120 ps on the base | +96.0 ps on the base of the present build (the flow's extraction); +84.5 ps (the views with slew tables), +61.4 ps on release 1.2's base, +58.0 ps (fdc370f), +77.8 ps (dd3fba9), +65.2 ps (the rebuild on the present budgets) and +59.1 ps (the clusters' new trim); with `SLICE_ECO_PROVISION=1`, off by default, +167.5 ps on a slice that passed sign-off and +145.5 ps on one that missed hold by 3.3 ps | open | `eco-18`, `eco-17`, `eco-10`, `eco-13`, `eco-14`, `eco-15`, `eco-16`, `provision-trial-2`, `provision-trial-5` |
-| cluster utilization, channel | 46% start, at most 12 um | 45.5% placed (`cluster-signoff-5`); routed 52.02% (6,129 of 11,782 um2), over the 52% that the project's outline check allows after placement, so `make check-outline` fails; channel 11.90 um | start met, check-outline missed | `cluster-make-14`, `checks-5` |
-| SLVT share per level | at most 28% | cluster 2.0%, slice 0.0% | met | `make vt-share`, `checks-5` |
-| idle power | at most 15% of full load | 2.84% on the routed netlists with their SPEF | met | `make idle-power`, `checks-5` |
-| scan chains | at most 500 flops | cluster 293-294, top 95 to 381 flops (46 chains); every chain returns its pattern | met | `make scan-shift`, `checks-5` |
+| mutants | 85% of 30, 70% of 20 in control | slice 27/30 (survivors 5, 18 and 29), 20/20; cluster 30/30, 18/20 | met | `cluster-signoff-21`, `slice-signoff-28` |
+| root gates shut when idle | within 8 edges (interface guide) | 8 edges for the cluster gates, 2 to 5 for the others, in all 10 runs | met | `make gate-idle`, `checks-6` |
+| four-state reset check | no control output unknown after reset, both revisions | 0 unknown samples in 607 edges on the base and on the ECO revision | met | `make reset-xcheck`, `make reset-xcheck-eco`, `checks-6` |
+| outline, partition and slice | about 2:1 (1.8 to 2.2), die at most 12,300 and 74,500 um2 | cluster 81.00 x 148.50 um (1.83:1, 12,028.5 um2); slice 182.14 x 397.17 um (2.18:1, 72,341 um2) | met | `cluster-signoff-9`, `slice-signoff-17`, `make check-outline`, `checks-6` |
+| cluster X-net output budget | the slice's split less the 70 ps ring: 806 ps outside, 866 ps on local row 2's west word | the SDCs and the sign-off configuration at 806 / 866 ps; sign-off's sdc item passes, and fails on the earlier 776 ps | met | `cluster-signoff-21`, `budget-check-1` |
+| core_clk at the cluster | 1,176 ps at SS, hold at FF | SIGNOFF PASS: setup +5.2 ps (SS, `xnet_e_in[22]` to element 1's memory), hold +8.6 ps (FF, `dn_flit[16]` to the router) | met | `cluster-signoff-21` |
+| core_clk at the slice | 1,176 ps at SS, hold at FF | SIGNOFF FAIL: setup -1.1 ps (SS, `xnet_s_in[21]` to cluster 3's `xnet_ne_in[5]`, 3 endpoints); hold +4.3 ps func, +2.4 ps shift (FF); port registers within 35.4 ps of the mean (limit 58.8) | missed | `slice-signoff-28` |
+| detailed routing, slice | no violation | 0 violations after routing and after the final stage; DRC 0 in the judged rules | met | `slice-signoff-28` |
+| static IR drop, slice | 2% (the slice's share) | 1.32% | met | `slice-signoff-28` |
+| flat timing, abutted copies | no negative slack | setup +1.0 ps (SS); hold +4.9 ps func, +3.0 ps shift at FF; every abutted link passes | met | `flat-timing-20` |
+| cluster and spine register skew | within 30 ps of the top's mean | clusters +2.1 to +8.2 ps (SS), +9.7 to +15.6 ps (FF); spine registers -15.7 to +29.2 ps (SS), -10.1 to +23.2 ps (FF) | met | `clock-skew-19` |
+| stage-2 grant slack (first ECO) | at least 120 ps on the base | +44.3 ps on the base of the present build (the flow's extraction); +96.0 ps (the SRAM clock taps), +84.5 ps (the views with slew tables), +61.4 ps on release 1.2's base, +58.0 ps (fdc370f), +77.8 ps (dd3fba9), +65.2 ps (the rebuild on the present budgets) and +59.1 ps (the clusters' new trim); with `SLICE_ECO_PROVISION=1`, off by default, +167.5 ps on a slice that passed sign-off and +145.5 ps on one that missed hold by 3.3 ps | open | `eco-19`, `eco-18`, `eco-17`, `eco-10`, `eco-13`, `eco-14`, `eco-15`, `eco-16`, `provision-trial-2`, `provision-trial-5` |
+| cluster utilization, channel | 46% start, at most 12 um | 45.5% placed (`cluster-signoff-5`); routed 51.3% (6,040 of 11,782 um2), within the outline check's 43% to 52%; channel 11.90 um | met | `cluster-make-15`, `checks-6` |
+| SLVT share per level | at most 28% | cluster 2.2%, slice 0.0% | met | `make vt-share`, `checks-6` |
+| idle power | at most 15% of full load | 2.85% on the routed netlists with their SPEF | met | `make idle-power`, `checks-6` |
+| scan chains | at most 500 flops | cluster 293-294, top 95 to 381 flops (46 chains); every chain returns its pattern | met | `make scan-shift`, `checks-6` |
 
 ## Revisions
 
@@ -203,24 +215,24 @@ guard to the stage-2 allocator and the sticky STARVED bit of RTR_STATUS
 and a script on the routed base: nine new flops on two ungated core_clk leaves
 and the top's scan chains, the changed nets routed with every other net held
 and then one repair pass of the router with every net ordinary.
-Rebuilt on the present build (run `eco-18`, record
-runs/2026-12-26-sram-clock-taps.rst): 199 cells added and 66 pins moved, by
+Rebuilt on the present build (run `eco-19`, record
+runs/2026-12-26-hold-margins.rst): 199 cells added and 66 pins moved, by
 the ECO script's own count (limit 250). The allocator's 116 grant endpoints
-read +96.0 ps of setup at SS on the base and +63.5 ps after the ECO (the
-flow's extraction); after the ECO the worst of them is reached from the
-guard's own refusal counter. Its sign-off (`eco-signoff-18`) gives SIGNOFF
-PASS: equivalence with the patched RTL, the frozen check, the bench, timing
-and the layout checks.
+read +44.3 ps of setup at SS on the base and +42.1 ps after the ECO (the
+flow's extraction). Its sign-off (`eco-signoff-19`) gives SIGNOFF FAIL on
+setup at SS alone (-1.8 ps on the base's path into cluster 3, listed
+open); equivalence with the patched RTL, the frozen check, the bench, hold
+and the layout checks pass.
 
 | target | specification | measured | state | run |
 |---|---|---|---|---|
-| cells added or moved | at most 250 | 199 added, 66 pins moved (the ECO script's count) | met | `eco-18` |
-| grant endpoints keep their slack | no loss | +96.0 ps base, +63.5 ps after, on the guard's own path from its refusal counter (earlier builds: +84.5 / +68.9 ps, `eco-17`; +59.1 / +59.6 ps, `eco-16`) | missed | `eco-18` |
-| four-state reset check | no control output unknown after reset | 0 unknown samples in 607 edges | met | `make reset-xcheck-eco`, `checks-5` |
-| equivalence, frozen, bench, gate-level, mutants | pass | pass (mutants 90%, control 100%; survivors 5, 18 and 29, where the base's run caught 29); frozen: 0 changes to placement, clock tree, ports, pins and outline | met | `eco-signoff-18` |
-| routing and DRC | no violation | 0 router violations, 0 DRC faults in the judged rules | met | `eco-signoff-18` |
-| setup at SS, hold at FF | 0 ps | setup +2.0 ps; hold +6.7 ps func, +4.7 ps shift | met | `eco-signoff-18` |
-| static IR drop | 2% | 1.32% | met | `eco-signoff-18` |
+| cells added or moved | at most 250 | 199 added, 66 pins moved (the ECO script's count) | met | `eco-19` |
+| grant endpoints keep their slack | no loss | +44.3 ps base, +42.1 ps after (earlier builds: +96.0 / +63.5 ps, `eco-18`; +84.5 / +68.9 ps, `eco-17`; +59.1 / +59.6 ps, `eco-16`) | missed | `eco-19` |
+| four-state reset check | no control output unknown after reset | 0 unknown samples in 607 edges | met | `make reset-xcheck-eco`, `checks-6` |
+| equivalence, frozen, bench, gate-level, mutants | pass | pass (mutants 90%, control 100%; survivors 5, 18 and 29); frozen: 0 changes to placement, clock tree, ports, pins and outline | met | `eco-signoff-19` |
+| routing and DRC | no violation | 0 router violations, 0 DRC faults in the judged rules | met | `eco-signoff-19` |
+| setup at SS, hold at FF | 0 ps | setup -1.8 ps (the base's path into cluster 3's `xnet_ne_in[5]`); hold +4.6 ps func, +2.7 ps shift | missed | `eco-signoff-19` |
+| static IR drop | 2% | 1.32% | met | `eco-signoff-19` |
 
 ## Closed and open
 
@@ -230,45 +242,53 @@ the testbench with its reference model, coverage and mutants of both levels;
 the four-state reset check of both revisions; the constraints of both modes
 at both levels, with the cluster's X-net output budgets from the slice's
 present split; the 2:1 outline of both levels, reviewed before it was built
-(F1 to F4 in doc/design_review.rst); the cluster partition on the present
-budgets, with its SRAM clocks hung on the global route's parasitics
-(`cluster-signoff-20`); the slice and the ECO revision on it
-(`slice-signoff-27`, `eco-signoff-18`); flat timing across the abutted
-copies (`flat-timing-19`); the clusters' clock skew (`clock-skew-18`); the
+(F1 to F4 in doc/design_review.rst), and the outline check on the routed
+layouts (`checks-6`); the cluster partition on the present budgets, with
+its SRAM clocks hung on the global route's parasitics and its global-route
+hold repair keeping 20 ps only at the memories' inputs
+(`cluster-signoff-21`); flat timing across the abutted copies
+(`flat-timing-20`); the clusters' clock skew (`clock-skew-19`); the
 hand-off views of every level and both revisions
 (`make views`, built and not committed); and the project's checks of reset,
 Vt share, scan shift, idle power and gate idling.
 
 Open, each with its figure and cause in its run record:
 
-- The routed cluster uses 52.02% of its core (6,129 of 11,782 um2;
-  `cluster-make-14`), and `make check-outline` fails on it: the check
-  allows 43% to 52% after placement, for the 46% at which the core is
-  sized and about 6 points that the tree, the hold buffers and the repairs
-  add. The check stands as written; the cluster was not rebuilt for it.
-- This build is not one `make signoff` from an empty folder: the cluster's
-  stages up to the repair came from the clean build of bf531ee (inputs
-  unchanged), the new stage and global routing from a run by hand on the
-  committed script (`grt-sram-1`), and the slice's floorplan, grid and scan
-  insertion ran on that build's abstract, byte-identical to the final one.
+- The slice and the ECO revision miss setup at SS in sign-off on the path
+  from `xnet_s_in[21]` to cluster 3's `xnet_ne_in[5]` (-1.1 and -1.8 ps, 3
+  endpoints each; `slice-signoff-28`, `eco-signoff-19`). The slice's hold
+  stage put a low-threshold BUFx2 on that input, and the final stage's
+  setup check, which read at least 3 ps on the flow's extraction, found
+  nothing to mend; flat timing's worst setup on that layout is +1.0 ps
+  (`flat-timing-20`). The slice was not laid out again.
+- This build is not one `make signoff` from an empty folder. `make -j3
+  signoff` ran on a build folder that held the build of d631fca: it rebuilt
+  the cluster from global routing on, the slice from placement on, the ECO
+  revision and the views, and signed off the cluster. The slice's
+  floorplan, grid and scan insertion came from slice-route-14, on a
+  cluster abstract byte-identical to this cluster's. The rule for the
+  cluster's abstract has no recipe of its own, so make did not see the
+  abstract rewritten in that run and saw it in its next step, which started
+  the slice again from the floorplan. That rebuild repeated the slice's
+  global-route stage figure for figure and was stopped in routing; the
+  first step's slice and ECO layouts were marked up to date (`make -t`) and
+  signed off by `make slice-signoff eco-signoff` (record).
 - Element 1's memory has no register tree net within 30 um that brings its
   clock nearer the flops' mean than 15.7 ps on the global route's
-  parasitics (8.8 ps before the mean at SS once routed); that costs setup
-  into it, which sign-off passes.
-- After the ECO the grant endpoints read +63.5 ps against +96.0 ps on the
-  base (`eco-18`; +68.9 against +84.5 ps in `eco-17`): the guard's own
-  path from its refusal counter, the two or three gate levels for which
-  the specification keeps the provision, is the worst after the ECO, where
-  in the earlier builds a path of the base bound the figure before and
-  after.
+  parasitics (9.9 ps before the mean at SS and 11.7 ps at FF once routed);
+  the X-net inputs into its write data are the cluster's worst setup path
+  (+5.2 ps at SS, `cluster-signoff-21`).
+- After the ECO the grant endpoints read +42.1 ps against +44.3 ps on the
+  base (`eco-19`; +63.5 against +96.0 ps in `eco-18`), where the ECO
+  table's target asks for no loss.
 - The cluster's views write each check as a table over the data slew at
   its pin, but take an ideal clock edge at the cluster's clock pin. The
   slice's hold targets at the cluster's pins (10 ps at an input, 12 ps from
   an output) and the post-route stage's 5 ps margin on hold were set while
   the checks were one value at 40 ps, and stand for that edge; flat timing
   read hold 0.5 ps better than the slice's sign-off on the failing pin of
-  flat-timing-17 (`slack-tables-1`), and +4.4 ps (shift) on the present
-  build.
+  flat-timing-17 (`slack-tables-1`), and +3.0 ps (shift) on the present
+  build (`flat-timing-20`).
 - The cluster's X-net inputs keep 365 ps inside (776 ps outside), which
   leaves the slice 100 ps from its port register to the cluster's pin; the
   path to the far cluster's `xnet_sw_in` takes about 122 ps (design review,
@@ -359,14 +379,15 @@ Open, each with its figure and cause in its run record:
   (and the register's output stuck at 1 failed all ten). No test was added.
 
 On this commit's flow and constraints `signoff run` signs off the cluster
-(`cluster-signoff-20`), the slice (`slice-signoff-27`) and the ECO revision
-(`eco-signoff-18`), and every project check passes but the outline check, which
-fails on the cluster's utilization after routing (`checks-5`). The figures
-of this state come from the flow of d631fca (record
-runs/2026-12-26-sram-clock-taps.rst); later commits change comments,
-documents and records only. The ECO provision (96.0 ps against 120 ps),
-the cluster's utilization after routing and one `make signoff` from an
-empty build folder on this flow stay open.
+(`cluster-signoff-21`), and every project check passes (`checks-6`); the
+slice (`slice-signoff-28`) and the ECO revision (`eco-signoff-19`) fail
+sign-off on setup at SS alone, by 1.1 and 1.8 ps on one X-net input into
+cluster 3, so this state is not signed off. The figures of this state come
+from the flow of 7e6b12b (record runs/2026-12-26-hold-margins.rst); later
+commits change comments, documents and records only. The slice's setup at
+that input, the ECO provision (44.3 ps against 120 ps), the grant
+endpoints' loss after the ECO and one `make signoff` from an empty build
+folder on this flow stay open.
 
 ## Tools
 
